@@ -1,0 +1,254 @@
+# Metal, TopMetal and front-end fill, as shapes in the top cell
+#
+# Run in KLayout: klayout -b -r flow/fill.py -rd input=... -rd nofill=...
+#   -rd closed_cells="..." -rd macro_cells="..." -rd top=lamphun -rd output=...
+#   -rd report=... [-rd threads=2]
+
+import fnmatch
+import sys
+import time
+
+import pya
+
+START = time.time()
+
+
+def log(message):
+    print(f"fill: {time.time() - START:6.1f} s  {message}", flush=True)
+
+
+def fail(message):
+    print(f"fill: error: {message}")
+    sys.exit(1)
+
+
+layout = pya.Layout()
+layout.read(input)
+top_cell = layout.cell(top)
+if top_cell is None:
+    fail(f"no cell {top} in {input}")
+dbu = layout.dbu
+store = pya.DeepShapeStore()
+store.threads = int(globals().get("threads", 2))
+log(f"read {input}")
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+# Layers
+METAL_LAYERS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+TOP_LAYERS = [("TopMetal1", 126), ("TopMetal2", 134)]
+FRONT_END = {1, 5, 6, 7, 14, 26, 28, 31, 32, 46}
+FILL = 22
+TRANS = 26
+NO_METAL_FILL = 160
+EDGE_SEAL = 39
+DIE_AREA = (189, 4)
+
+# Fill patterns
+# Each pattern is a fill box (or box and stripes) inside a footprint whose
+# margins give half the fill-to-fill space, so that neighbouring footprints
+# can abut. Larger patterns go first, smaller ones into what is left.
+# A fill shape keeps the keep-out distance of its layer plus its footprint
+# margin from drawn shapes. That is 1.2 um or more from the routing layers,
+# which keeps fill capacitance off the signal wires, and 0.5 um on Metal1,
+# which carries no signal wires, so that fill fits between the rails of the
+# standard cells' fill cells. Elsewhere it is the kit's fill rules, rounded
+# up. Patterns are (width, height, fill-to-fill space) in microns.
+metal_fill = {
+    "Metal1": (0.2, [(5.0, 5.0, 0.6), (5.0, 2.0, 0.6), (1.2, 1.2, 0.6)]),
+    "Metal2": (0.6, [(5.0, 5.0, 1.2), (1.6, 1.6, 0.8)]),
+    "Metal3": (0.6, [(5.0, 5.0, 1.2), (1.6, 1.6, 0.8)]),
+    "Metal4": (0.6, [(5.0, 5.0, 1.2), (1.6, 1.6, 0.8)]),
+    "Metal5": (0.6, [(5.0, 5.0, 1.2), (1.6, 1.6, 0.8)]),
+    "TopMetal1": (1.6, [(9.0, 9.0, 3.1), (5.0, 5.0, 3.1)]),
+    "TopMetal2": (1.6, [(9.0, 9.0, 3.1), (5.0, 5.0, 3.1)]),
+}
+metal_trans_space_um = 1.0
+top_trans_space_um = 5.0
+
+# Front end: Activ squares crossed by two GatPoly stripes each, so that
+# one pattern serves both densities. The stripes overhang the square by
+# 0.2 um (end cap GFil.j 0.18) and are 5 um long (GFil.a), 1.4 um wide, and
+# 0.8 um apart (GFil.c) from one footprint to the next. Small Activ squares
+# take the rest.
+activ_um = 4.6
+stripe_um = (5.0, 1.4)
+stripes_y_um = (0.6, 2.8)
+feol_footprint_um = (5.8, 5.2)
+feol_small_um = (1.6, 0.6)
+feol_space_um = 0.9
+
+# Cell outlines
+# Pads and bond pads are closed to fill on every layer, macros on the layers
+# that their own layout draws. Every other cell is closed to front-end fill,
+# since no device layer may lie over a cell. A closed outline stands for
+# every shape of its cell on that layer.
+closed_patterns = closed_cells.split()
+macro_patterns = macro_cells.split()
+placements = {}
+for instance in top_cell.each_inst():
+    name = instance.cell.name
+    if not name.startswith("VIA_"):
+        placements.setdefault(name, []).append(instance.bbox())
+closed_layers = {}
+for name in placements:
+    master = layout.cell(name)
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in closed_patterns):
+        closed_layers[name] = None
+    elif any(fnmatch.fnmatchcase(name, pattern) for pattern in macro_patterns):
+        closed_layers[name] = {layout.get_info(index).layer for index in layout.layer_indexes()
+                               if not master.bbox_per_layer(index).empty()}
+    else:
+        closed_layers[name] = FRONT_END
+
+
+def is_closed(name, layer):
+    return closed_layers[name] is None or layer in closed_layers[name]
+
+
+def closed_outlines(layer):
+    region = pya.Region()
+    for name, boxes in placements.items():
+        if is_closed(name, layer):
+            for box in boxes:
+                region.insert(box)
+    return region.merged()
+
+
+def drawn(layer, datatypes=(0,), everywhere=False):
+    """Shapes on a layer, without those of cells whose outline is closed to it"""
+    region = pya.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        shapes = top_cell.begin_shapes_rec(index)
+        if not everywhere:
+            shapes.unselect_cells([layout.cell(name).cell_index() for name in placements
+                                   if is_closed(name, layer)])
+        region += pya.Region(shapes, store)
+    return region
+
+
+# Fill area
+# Inside the seal ring with the kit's 4.9 um (Seal.b), and out of the
+# obstructions of the database, which hold the keep-out, on every layer.
+edge_seal = drawn(EDGE_SEAL, everywhere=True).merged()
+if edge_seal.is_empty():
+    fail("no seal ring (39/0) in the top cell")
+inside = min(edge_seal.holes().each(), key=lambda polygon: polygon.area())
+inside = pya.Region(inside).sized(-um(4.9))
+
+blocked = pya.Region()
+with open(nofill) as boxes:
+    for line in boxes:
+        fields = line.split()
+        if fields:
+            x0, y0, x1, y1 = (float(value) for value in fields[1:5])
+            blocked.insert(pya.Box(um(x0), um(y0), um(x1), um(y1)))
+blocked.merge()
+log(f"{blocked.count()} obstruction areas, {inside.area() * dbu * dbu / 1e6:.3f} mm2 inside the seal ring")
+
+# Fill of one region
+scratch = pya.Layout()
+scratch.dbu = dbu
+fills = {}
+
+
+def fill(region, pattern_shapes, footprint):
+    """Fill the region with the pattern, keep the shapes and return what is left"""
+    pattern = scratch.create_cell("pattern")
+    for (layer, datatype), box in pattern_shapes:
+        pattern.shapes(scratch.layer(layer, datatype)).insert(box)
+    target = scratch.create_cell("target")
+    remaining = pya.Region()
+    region.fill(target, pattern.cell_index(), footprint,
+                pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
+                None, remaining, pya.Vector(0, 0), None)
+    for (layer, datatype), _ in pattern_shapes:
+        shapes = pya.Region(target.begin_shapes_rec(scratch.layer(layer, datatype)))
+        fills.setdefault(layer, pya.Region()).insert(shapes)
+    target.delete()
+    pattern.delete()
+    return remaining
+
+
+def rectangle(width_um, height_um, space_um):
+    """A fill box in a footprint with half the space on each side"""
+    half = um(space_um) // 2
+    box = pya.Box(0, 0, um(width_um), um(height_um))
+    return box, box.enlarged(half, half)
+
+
+# Metal and TopMetal
+for name, layer in METAL_LAYERS + TOP_LAYERS:
+    space_um, patterns = metal_fill[name]
+    trans_space_um = top_trans_space_um if layer in dict(TOP_LAYERS).values() else metal_trans_space_um
+    keep_out = drawn(layer, (0, 2, 23, 24)).sized(um(space_um))
+    keep_out += drawn(TRANS, everywhere=True).sized(um(trans_space_um))
+    keep_out += drawn(NO_METAL_FILL, everywhere=True)
+    keep_out += (blocked + closed_outlines(layer)).sized(um(space_um))
+    region = inside - keep_out
+    for pattern in patterns:
+        box, footprint = rectangle(*pattern)
+        region = fill(region, [((layer, FILL), box)], footprint)
+    log(f"{name}: {fills[layer].count()} fill boxes")
+
+# Front end
+# Outside every cell outline, and away from any other front-end shape:
+# Activ, GatPoly, Cont, pSD, nSD:block, SalBlock (AFil.c, GFil.d), NWell
+# and nBuLay (AFil.d, GFil.e), TRANS (AFil.e, GFil.f), PWell:block (AFil.i,
+# 1.5 um) and the no-fill marks.
+keep_out = pya.Region()
+for layer in [1, 5, 6, 14, 28, 31, 32, TRANS]:
+    keep_out += drawn(layer)
+keep_out += drawn(7, (21,)) + drawn(1, (23,)) + drawn(5, (23,))
+keep_out = keep_out.sized(um(feol_space_um)) + drawn(46, (21,)).sized(um(1.5))
+keep_out += (blocked + closed_outlines(1)).sized(um(feol_space_um))
+region = inside - keep_out
+
+width, height = (um(value) for value in feol_footprint_um)
+overhang = (um(stripe_um[0]) - um(activ_um)) // 2
+margin_x = (width - um(stripe_um[0])) // 2
+margin_y = (height - um(activ_um)) // 2
+pattern_shapes = [((1, FILL), pya.Box(0, 0, um(activ_um), um(activ_um)))]
+for y_um in stripes_y_um:
+    stripe = pya.Box(-overhang, um(y_um), um(activ_um) + overhang, um(y_um + stripe_um[1]))
+    pattern_shapes.append(((5, FILL), stripe))
+footprint = pya.Box(-overhang - margin_x, -margin_y, um(activ_um) + overhang + margin_x, um(activ_um) + margin_y)
+region = fill(region, pattern_shapes, footprint)
+box, footprint = rectangle(feol_small_um[0], *feol_small_um)
+region = fill(region, [((1, FILL), box)], footprint)
+log(f"Activ: {fills[1].count()} fill squares, GatPoly: {fills[5].count()} fill stripes")
+
+# Fill shapes go into a fresh copy of the layout: KLayout stops with an
+# internal error on shapes inserted into a layout that deep regions still
+# refer to.
+store = None
+layout = pya.Layout()
+layout.read(input)
+top_cell = layout.cell(top)
+for layer, region in fills.items():
+    top_cell.shapes(layout.layer(layer, FILL)).insert(region)
+layout.write(output)
+log(f"wrote {output}")
+
+# Densities
+# Drawn and fill shapes over the die, as the kit's density rules count them.
+# Fill never overlaps drawn shapes of its layer, so the areas add up.
+store = pya.DeepShapeStore()
+store.threads = int(globals().get("threads", 2))
+die = layout.find_layer(*DIE_AREA)
+die_area = pya.Region(top_cell.shapes(die)).area() if die is not None else top_cell.bbox().area()
+with open(report, "w") as table:
+    table.write(f"{'layer':10} {'drawn %':>8} {'fill %':>8} {'total %':>8} {'fill shapes':>12}\n")
+    for name, layer in [("Activ", 1), ("GatPoly", 5)] + METAL_LAYERS + TOP_LAYERS:
+        own = drawn(layer, everywhere=True).area()
+        added = fills.get(layer, pya.Region())
+        total = own + added.area()
+        table.write(f"{name:10} {100 * own / die_area:8.2f} {100 * added.area() / die_area:8.2f} "
+                    f"{100 * total / die_area:8.2f} {added.count():12d}\n")
+log(f"wrote {report}")
