@@ -28,9 +28,16 @@ define openroad_stage
 	  | tee $(FLOW_LOGS)/$(2).log
 endef
 
+# Timing by unit of a saved stage
+define stage_report
+	FLOW_REPORT_STAGE=$(1) openroad -no_init -exit -threads $(FLOW_THREADS) flow/report_timing.tcl \
+	  > $(FLOW_LOGS)/$(1)_report.log 2>&1
+endef
+
 SHELL = /bin/bash
 
-.PHONY: flow-synth flow-floorplan flow-macro flow-scan flow-pdn flow-place flow-detail flow-image
+.PHONY: flow-synth flow-floorplan flow-macro flow-scan flow-pdn flow-place flow-detail flow-image \
+  flow-cts flow-setup flow-hold flow-grt flow-route flow-final
 
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -39,30 +46,84 @@ flow-scan: $(FLOW_RESULTS)/2_3_scan.odb
 flow-pdn: $(FLOW_RESULTS)/2_4_pdn.odb
 flow-place: $(FLOW_RESULTS)/3_1_global.odb
 flow-detail: $(FLOW_RESULTS)/3_2_detail.odb
+flow-cts: $(FLOW_RESULTS)/4_1_cts.odb
+flow-setup: $(FLOW_RESULTS)/4_2_setup.odb
+flow-hold: $(FLOW_RESULTS)/4_3_hold.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_2_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RTL) flow/config.mk
+# Content stamps
+# A stage depends on the hash of its scripts and sources, rewritten only when
+# the content changes, so that a fresh checkout over a kept build folder
+# reruns only the stages whose inputs differ.
+FLOW_STAMPS = $(FLOW_RESULTS)/stamps
+
+define stamp_rule
+$(FLOW_STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call stamp_rule,synth,$(FLOW_RTL) flow/config.mk))
+$(eval $(call stamp_rule,floorplan,flow/setup.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call stamp_rule,macro,flow/setup.tcl flow/macro_place.tcl))
+$(eval $(call stamp_rule,scan,flow/setup.tcl flow/scan_replace.tcl))
+$(eval $(call stamp_rule,pdn,flow/setup.tcl flow/pdn.tcl))
+$(eval $(call stamp_rule,place,flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp_rule,detail,flow/setup.tcl flow/detail_place.tcl flow/report_timing.tcl))
+$(eval $(call stamp_rule,cts,flow/setup.tcl flow/cts.tcl))
+$(eval $(call stamp_rule,setup,flow/setup.tcl flow/repair_setup.tcl))
+$(eval $(call stamp_rule,hold,flow/setup.tcl flow/repair_hold.tcl flow/report_timing.tcl))
+$(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl))
+$(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
+$(eval $(call stamp_rule,final,flow/setup.tcl flow/final.tcl))
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha256
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v flow/setup.tcl flow/floorplan.tcl \
-  $(wildcard constraints/*.sdc)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/floorplan.sha256
 	$(call openroad_stage,floorplan,2_1_floorplan)
 
-$(FLOW_RESULTS)/2_2_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macro_place.tcl
+$(FLOW_RESULTS)/2_2_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STAMPS)/macro.sha256
 	$(call openroad_stage,macro_place,2_2_macro)
 
-$(FLOW_RESULTS)/2_3_scan.odb: $(FLOW_RESULTS)/2_2_macro.odb flow/scan_replace.tcl
+$(FLOW_RESULTS)/2_3_scan.odb: $(FLOW_RESULTS)/2_2_macro.odb $(FLOW_STAMPS)/scan.sha256
 	$(call openroad_stage,scan_replace,2_3_scan)
 
-$(FLOW_RESULTS)/2_4_pdn.odb: $(FLOW_RESULTS)/2_3_scan.odb flow/pdn.tcl
+$(FLOW_RESULTS)/2_4_pdn.odb: $(FLOW_RESULTS)/2_3_scan.odb $(FLOW_STAMPS)/pdn.sha256
 	$(call openroad_stage,pdn,2_4_pdn)
 
-$(FLOW_RESULTS)/3_1_global.odb: $(FLOW_RESULTS)/2_4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_1_global.odb: $(FLOW_RESULTS)/2_4_pdn.odb $(FLOW_STAMPS)/place.sha256
 	$(call openroad_stage,global_place,3_1_global)
 
-$(FLOW_RESULTS)/3_2_detail.odb: $(FLOW_RESULTS)/3_1_global.odb flow/detail_place.tcl flow/report_timing.tcl
+$(FLOW_RESULTS)/3_2_detail.odb: $(FLOW_RESULTS)/3_1_global.odb $(FLOW_STAMPS)/detail.sha256
 	$(call openroad_stage,detail_place,3_2_detail)
-	FLOW_REPORT_STAGE=3_2_detail openroad -no_init -exit -threads $(FLOW_THREADS) flow/report_timing.tcl \
-	  > $(FLOW_LOGS)/3_2_detail_report.log 2>&1
+	$(call stage_report,3_2_detail)
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail.odb $(FLOW_STAMPS)/cts.sha256
+	$(call openroad_stage,cts,4_1_cts)
+
+$(FLOW_RESULTS)/4_2_setup.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_STAMPS)/setup.sha256
+	$(call openroad_stage,repair_setup,4_2_setup)
+
+$(FLOW_RESULTS)/4_3_hold.odb: $(FLOW_RESULTS)/4_2_setup.odb $(FLOW_STAMPS)/hold.sha256
+	$(call openroad_stage,repair_hold,4_3_hold)
+	$(call stage_report,4_3_hold)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_3_hold.odb $(FLOW_STAMPS)/grt.sha256
+	$(call openroad_stage,global_route,5_1_grt)
+	$(call stage_report,5_1_grt)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
+	$(call openroad_stage,detail_route,5_2_route)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/final.sha256
+	$(call openroad_stage,final,6_final)
 
 # Picture of a stage, FLOW_IMAGE_STAGE=3_2_detail by default
 FLOW_IMAGE_STAGE ?= 3_2_detail

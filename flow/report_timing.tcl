@@ -5,7 +5,14 @@
 source [file dirname [info script]]/setup.tcl
 set stage $::env(FLOW_REPORT_STAGE)
 load_stage $stage
-estimate_parasitics -placement
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {[string index $stage 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # The register's hierarchy without the core prefix, or the port
 proc unit_of {pin} {
@@ -43,7 +50,7 @@ proc report_line {channel end} {
 
 # Path ends live only until the next search, so each is read at once.
 set report [open $reports/${stage}_paths.txt w]
-puts $report "Setup at the slow corner, $stage, placement parasitics"
+puts $report "Setup at the slow corner, $stage"
 puts $report ""
 puts $report "Worst slack and failing endpoints by path group (ns)"
 set pairs {}
@@ -93,5 +100,7 @@ close $report
 
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 3 > $reports/${stage}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $reports/${stage}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
 puts "wrote $reports/${stage}_paths.txt"

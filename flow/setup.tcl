@@ -8,11 +8,28 @@ set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 
-# Slow corner views
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach sram $srams {
-  read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+# Liberty views
+# Up to placement the stages read the slow corner alone. From the clock tree
+# on, a stage sets flow_corners to {slow fast} before sourcing this file, so
+# that hold is repaired at the fast corner.
+if {![info exists flow_corners]} {
+  set flow_corners {slow}
+}
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  lassign [dict get $corner_views $corner] cells pads sram_corner
+  set corner_arg [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$corner_arg $platform/lib/$cells.lib
+  read_liberty {*}$corner_arg $platform/lib/$pads.lib
+  foreach sram $srams {
+    read_liberty {*}$corner_arg $sram_dir/lib/${sram}_$sram_corner.lib
+  }
 }
 
 # Constraints, wire models and the cells that the resizer and scan
@@ -52,7 +69,7 @@ proc clock_source {inst} {
       return {}
     }
     set cell [$driver getInst]
-    if {[string match *u_mux_* [$cell getName]]} {
+    if {[string match sg13g2_mux2_* [[$cell getMaster] getName]] && [string match *u_mux_* [$cell getName]]} {
       return [list $cell $inversions $gated]
     }
     switch -glob [[$cell getMaster] getName] {

@@ -74,3 +74,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops, chains and the scan-out multiplexers at the fl_io0 pads are added at placement; the RTL's test-mode pad muxing compares equal in func"
+
+# Output and bidirectional pads drive the board's 10 pF, above the 0.7 to
+# 2.6 pF that their Liberty cells state as a limit, although their delay
+# tables reach 10 to 30 pF. The pads are held to their tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_fl_*/pad", "u_pad_pb_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the board's 10 pF load lies inside the pad's delay tables but above its Liberty limit"

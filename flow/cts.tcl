@@ -1,0 +1,176 @@
+# Clock trees and timing repair against them
+
+source [file dirname [info script]]/setup.tcl
+load_stage 3_2_detail
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+set sink_count {}
+set sink_x {}
+set sink_y {}
+
+# Domain roots at their sinks
+# Each domain's last clock multiplexer roots its tree. Its registers spread
+# over most of the die, so the multiplexer moves to their centre, and the
+# pad clock reaches the four group roots over similar distances.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source $inst]
+  if {![llength $source]} {
+    continue
+  }
+  set mux [lindex $source 0]
+  lassign [$inst getLocation] x y
+  if {![dict exists $sink_count $mux]} {
+    dict set sink_count $mux 0
+    dict set sink_x $mux 0
+    dict set sink_y $mux 0
+  }
+  dict incr sink_count $mux
+  dict set sink_x $mux [expr {[dict get $sink_x $mux] + $x}]
+  dict set sink_y $mux [expr {[dict get $sink_y $mux] + $y}]
+}
+dict for {mux count} $sink_count {
+  set x [expr {[dict get $sink_x $mux] / $count}]
+  set y [expr {[dict get $sink_y $mux] / $count}]
+  puts [format "%s roots %d registers, moved to %.1f %.1f um" [$mux getName] $count \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  $mux setLocation $x $y
+
+  # The test multiplexer ahead of it goes along
+  set upstream [[[$mux findITerm A1] getNet] getFirstOutput]
+  if {$upstream ne "NULL" && [string match *u_mux_* [[$upstream getInst] getName]]} {
+    [$upstream getInst] setLocation $x $y
+  }
+}
+detailed_placement
+
+# The instance that roots the tree above a clock net, through buffers
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a short tree of their own, about
+# 3 ns ahead of their registers. Their clock pins come off for now and join
+# the tree one level above the nearest leaf buffer afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set root [tree_root $net]
+      lappend sram_clocks [list $iterm $root]
+      $iterm disconnect
+
+      # Buffers left driving nothing go too
+      while {[llength [$net getITerms]] == 1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+          break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+      }
+    }
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+
+# Trees
+# Liberty's fanout limit of 8 binds the clock nets too, so leaves get
+# clusters of eight at most. Each group multiplexer roots a tree of its own,
+# and the builder balances the four behind the pad clock.
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 80 \
+  -distance_between_buffers 200 \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# Each SRAM clock pin joins the input net of the nearest leaf buffer of its
+# own tree, one buffer ahead of the registers, for the read path.
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  puts "attaching [[$iterm getInst] getName] root [expr {$root eq "" ? "none" : [$root getName]}]" 
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {[tree_root $input] ne $root} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $input
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer under [$root getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Timing from here on reads the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# Slew and capacitance
+# scan_en and test_mode are freed, as at placement, so that repair reaches
+# the nets that they hold.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+
+save_stage 4_1_cts
