@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=spi",
       "+test=stop_closing",
-      "+test=closing_any_move"
+      "+test=closing_any_move",
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },

@@ -87,6 +87,8 @@ module instrument (
     streaming = 1;
     stop_request = 0;
     idle = period - 2 * (4 + frame_length) - 1;
+    if (idle < 0)
+      idle = 0;
     for (int frame = first; frame < first + count && !stop_request; frame++) begin
       send_frame(frame, 0);
       #(idle * PERIOD_PS / 1000.0);

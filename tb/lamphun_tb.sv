@@ -432,6 +432,7 @@ module lamphun_tb;
       "spi": run_spi();
       "stop_closing": run_stop_closing();
       "closing_any_move": run_closing_any_move();
+      "overflow": run_overflow();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -279,6 +279,7 @@ package lamphun_tb_pkg;
     static int lost;
     static int last_filled [$];
     static int moved [$];
+    static int stripe_bytes [$];        // valid bytes of each stripe
     static int rows [int];          // log_key(column, stripe): row of the stripe's page
 
     // SEC-DED check word by byte: the low three pairs follow the bit
@@ -384,6 +385,7 @@ package lamphun_tb_pkg;
       lost = 0;
       last_filled.delete();
       moved.delete();
+      stripe_bytes.delete();
       rows.delete();
       while (!done) begin
         logic [127:0] raw;
@@ -484,6 +486,7 @@ package lamphun_tb_pkg;
               || header.next_block[column] == written_in[column])
             fail($sformatf("%s: next block %0d of column %0d", where, header.next_block[column], column));
         valid_bytes = header.closing ? 0 : (header.words == 'h800 ? 8192 : 4 * header.words);
+        stripe_bytes.push_back(valid_bytes);
 
         // Data in fill order, P and Q
         wrong = 0;
@@ -582,6 +585,62 @@ package lamphun_tb_pkg;
                          played_bytes[position], expected));
           wrong++;
         end
+      end
+    endfunction
+
+    // Frames of the last walk, read from the flash in fill order and
+    // judged as the receiver judges played frames: good, padded with zero
+    // words, or wrong. Every page of the walk must be present.
+    static function void recorded_frames(string what);
+      longint position;
+      logic [7:0] frame [$];
+      played_numbers.delete();
+      played_kinds.delete();
+      played_bytes.delete();
+      position = 0;
+      for (int stripe = 0; stripe < stripes; stripe++) begin
+        for (int offset = 0; offset < stripe_bytes[stripe]; offset++) begin
+          int column;
+          column = (last_filled[stripe] + 1 + offset / DATA_BYTES) % 4;
+          if (!rows.exists(log_key(column, stripe))) begin
+            fail($sformatf("%s: stripe %0d has no page on column %0d", what, stripe, column));
+            return;
+          end
+          frame.push_back(flash.read(column, rows[log_key(column, stripe)], offset % DATA_BYTES));
+          if (frame.size() == frame_length) begin
+            judge_frame(frame, what);
+            frame.delete();
+          end
+        end
+      end
+      if (frame.size() != 0)
+        fail($sformatf("%s: recording ends %0d bytes into a frame", what, frame.size()));
+    endfunction
+
+    static function void judge_frame(logic [7:0] frame [$], string what);
+      int number;
+      int last_nonzero;
+      int first_wrong;
+      number = {frame[0], frame[1], frame[2], frame[3]};
+      last_nonzero = -1;
+      first_wrong = -1;
+      foreach (frame[index]) begin
+        played_bytes.push_back(frame[index]);
+        if (frame[index] != 8'h00)
+          last_nonzero = index;
+        if (first_wrong < 0 && frame[index] != frame_byte(number, index))
+          first_wrong = index;
+      end
+      if (first_wrong < 0) begin
+        played_numbers.push_back(number);
+        played_kinds.push_back(FRAME_GOOD);
+      end else if (first_wrong > last_nonzero) begin
+        played_numbers.push_back(last_nonzero >= 3 ? number : -1);
+        played_kinds.push_back(FRAME_PADDED);
+      end else begin
+        fail($sformatf("%s: recorded frame %0d wrong at byte %0d", what, number, first_wrong));
+        played_numbers.push_back(number);
+        played_kinds.push_back(FRAME_WRONG);
       end
     endfunction
 

@@ -193,6 +193,59 @@
       $display("FIGURE fail_response_cycles_parity %0d", response);
   endtask
 
+  // Frames back to back at the full rate of the ingest port, above what the
+  // flash can take: a frame that cannot be taken whole is padded with zero
+  // words and counted in LOST_FRAMES
+  task automatic run_overflow();
+    int count;
+    int lost;
+    int good;
+    int last;
+    power_on();
+    reg_write(REG_IRQ_ENABLE, IRQ_FRAME_LOST);
+    count = 40;
+    start_recording(16);
+
+    // FRAME_LEN written while recording is stored at once, and the
+    // recording keeps the length it started with
+    fork
+      stream(0, count, 50.0);
+      begin
+        #(100_000.0);
+        reg_write(REG_FRAME_LEN, 16);
+        reg_expect(REG_FRAME_LEN, 16, "FRAME_LEN written while recording");
+      end
+    join
+    #(2_000.0);
+    stop_recording();
+    reg_write(REG_FRAME_LEN, frame_length);
+    if (irq !== 1'b1)
+      fail("overflow: irq low with a frame lost");
+    expect_irq(IRQ_FRAME_LOST, IRQ_FRAME_LOST | IRQ_PROGRAM_FAIL, "overflow");
+    reg_read(REG_LOST_FRAMES, lost);
+
+    // Recorded frames in order, whole or padded
+    recording::walk(0, "overflow");
+    recording::recorded_frames("overflow");
+    good = 0;
+    last = -1;
+    foreach (played_numbers[index]) begin
+      if (played_kinds[index] == FRAME_GOOD)
+        good++;
+      if (played_numbers[index] >= 0) begin
+        if (played_numbers[index] <= last || played_numbers[index] >= count)
+          fail($sformatf("overflow: frame %0d recorded after frame %0d", played_numbers[index], last));
+        last = played_numbers[index];
+      end
+    end
+    note($sformatf("overflow: %0d of %0d frames recorded whole, %0d recorded, LOST_FRAMES %0d", good, count,
+                   played_numbers.size(), lost));
+    if (lost == 0)
+      fail("overflow: no frame lost at the full rate of the ingest port");
+    if (lost != count - good)
+      fail($sformatf("overflow: LOST_FRAMES %0d with %0d of %0d frames recorded whole", lost, good, count));
+  endtask
+
   // Playback with erased columns, stops, zero words and refused starts
   task automatic run_playback();
     int delta [7];
@@ -260,6 +313,20 @@
     expect_range(delta[5], 1, 2, "playback three erased: UNRECOVERABLE");
     corrupt_column[0] = 0;
     expect_irq(IRQ_UNRECOVERABLE, IRQ_UNRECOVERABLE, "playback three erased");
+
+    // Every column forced erased: no header can be read, so stripe 0 is
+    // unrecoverable and playback ends there with nothing but zeros sent
+    counters_mark();
+    playback(6'h3F, 0, "playback all erased");
+    foreach (played_bytes[index])
+      if (played_bytes[index] != 8'h00) begin
+        fail($sformatf("playback all erased: byte %0d is %02h", index, played_bytes[index]));
+        break;
+      end
+    counters_delta(delta);
+    expect_range(delta[4], 6, 6, "playback all erased: ERASED_COLUMNS");
+    expect_range(delta[5], 1, 1, "playback all erased: UNRECOVERABLE");
+    expect_irq(IRQ_UNRECOVERABLE, IRQ_UNRECOVERABLE, "playback all erased");
   endtask
 
   // SEC-DED: single errors corrected, double errors make erasures
@@ -270,22 +337,26 @@
     record(16, 0, 9, 40.0);
     recording::walk(1, "secded");
 
-    // Stripe 0 is page 0 and stripe 1 page 1 of block 16
+    // Stripe 0 is page 0 and stripe 1 page 1 of block 16. Stripe 1 holds
+    // data only in column 0.
     read_flip[byte_key(0, row_of(16, 0), 600)] = 8'h08;
     read_flip[byte_key(4, row_of(16, 0), 1500)] = 8'h40;
+    read_flip[byte_key(3, row_of(16, 0), 900)] = 8'h04;
     read_flip[byte_key(2, row_of(16, 1), 5)] = 8'h01;
-    read_flip[byte_key(3, row_of(16, 0), 1600)] = 8'h02;
-    read_flip[byte_key(3, row_of(16, 0), 1700)] = 8'h10;
+    read_flip[byte_key(3, row_of(16, 1), 1600)] = 8'h02;
+    read_flip[byte_key(3, row_of(16, 1), 1700)] = 8'h10;
     read_flip[byte_key(1, row_of(16, 1), DATA_BYTES)] = 8'h01;
     read_flip[byte_key(1, row_of(16, 1), DATA_BYTES + 2)] = 8'h20;
     read_flip[byte_key(5, row_of(16, 1), DATA_BYTES + 20)] = 8'h04;
     read_flip[byte_key(0, row_of(16, 1), DATA_BYTES + 7)] = 8'h80;
 
+    // Four data sectors are corrected. A single error in a check word or
+    // in the header may count as a corrected sector too.
     counters_mark();
     playback(0, 0, "secded playback");
     recording::compare(1, 0, none, "secded playback");
     counters_delta(delta);
-    expect_range(delta[3], 3, 6, "secded: CORRECTED");
+    expect_range(delta[3], 4, 6, "secded: CORRECTED");
     expect_range(delta[4], 2, 2, "secded: ERASED_COLUMNS");
     expect_range(delta[5], 0, 0, "secded: UNRECOVERABLE");
   endtask
@@ -293,10 +364,13 @@
   // Bad blocks from BADMAP, skipped by the start block, the prefetch and a replay
   task automatic run_badblock();
     int value;
+    int programs [COLUMNS];
     bit none [int];
+
+    // Column 3 is bad from block 40 to 47, so its search crosses a map word
     factory_bad[block_key(0, 40)] = 1;
-    factory_bad[block_key(3, 40)] = 1;
-    factory_bad[block_key(3, 41)] = 1;
+    for (int block = 40; block < 48; block++)
+      factory_bad[block_key(3, block)] = 1;
     factory_bad[block_key(1, 41)] = 1;
     factory_bad[block_key(5, 41)] = 1;
     fail_program[(1 << 16) | 0] = 1;
@@ -335,6 +409,7 @@
     stop_recording();
     reg_expect(REG_LOST_FRAMES, 0, "badblock");
     reg_expect(REG_PROGRAM_FAILS, 1, "badblock");
+    expect_irq(IRQ_PROGRAM_FAIL, IRQ_PROGRAM_FAIL | IRQ_FRAME_LOST, "badblock");
     for (int column = 0; column < COLUMNS; column++)
       if (rec_first[column] != first_good(column, 40) && !(column == 1 && rec_first[column] == 40))
         fail($sformatf("REC_FIRST%0d is %0d, expected %0d", column, rec_first[column], first_good(column, 40)));
@@ -347,6 +422,20 @@
     reg_expect(REG_BADMAP_DATA, 1, "BADMAP written beside the mark");
     playback_frames(0, 9, "badblock playback");
     recording::compare(0, 0, none, "badblock playback");
+
+    // No good block at or above REC_BLOCK on column 3: the recording ends
+    // at once, as a stop does, with no stripe written
+    programs = program_count;
+    reg_write(REG_BADMAP_ADDR, block_key(3, 4095));
+    reg_write(REG_BADMAP_DATA, 1);
+    reg_write(REG_REC_BLOCK, 4095);
+    reg_write(REG_COMMAND, CMD_START_RECORD);
+    wait_status(ST_RECORDING | ST_STOPPING | ST_IDLE, ST_IDLE, 50_000.0, "recording with no good block");
+    expect_irq(IRQ_RECORD_END, IRQ_RECORD_END | IRQ_PROGRAM_FAIL | IRQ_FRAME_LOST, "no good block");
+    reg_expect(REG_STRIPES_LO, 0, "no good block: STRIPES_LO");
+    reg_expect(REG_STRIPES_HI, 0, "no good block: STRIPES_HI");
+    if (program_count != programs)
+      fail("no good block: a page was programmed");
   endtask
 
   // Erase of a range: bad blocks left out, a failure marks its block bad
@@ -433,12 +522,14 @@
     bit none [int];
     power_on();
 
-    // Stop during frame 5: padded, counted, last stripe padded
+    // Stop during frame 7 of 1,024 bytes: the frame is padded and counted,
+    // and its padding ends the first stripe, which is then the last
+    set_frame_length(1024);
     start_recording(16);
-    stream(0, 5, 40.0);
-    frame_expect[5] = EXPECT_CUT;
+    stream(0, 7, 40.0);
+    frame_expect[7] = EXPECT_CUT;
     fork
-      u_instrument.send_frame(5, 0);
+      u_instrument.send_frame(7, 0);
       begin
         #(8_000.0);
         reg_write(REG_COMMAND, CMD_STOP_RECORD);
@@ -459,11 +550,13 @@
     expect_irq(IRQ_RECORD_END | IRQ_FRAME_LOST, IRQ_RECORD_END | IRQ_FRAME_LOST, "stop in a frame");
     reg_expect(REG_LOST_FRAMES, 1, "stop in a frame");
     recording::walk(0, "stop in a frame");
-    if (recording::stripes != 1)
-      fail($sformatf("stop in a frame: %0d stripes", recording::stripes));
+    if (recording::stripes != 1 || recording::stripe_bytes[0] != 8192)
+      fail($sformatf("stop in a frame: %0d stripes, the first with %0d bytes", recording::stripes,
+                     recording::stripe_bytes[0]));
     playback(0, 0, "stop in a frame playback");
     if (recording::check_frames("stop in a frame playback") != 1)
       fail("stop in a frame: padded frame not played back");
+    set_frame_length(1020);
 
     // A replay of the last stripe needs a closing stripe
     fail_program[(2 << 16) | (program_count[2] + 1)] = 1;
