@@ -244,6 +244,8 @@
       fail("overflow: no frame lost at the full rate of the ingest port");
     if (lost != count - good)
       fail($sformatf("overflow: LOST_FRAMES %0d with %0d of %0d frames recorded whole", lost, good, count));
+    if (played_numbers.size() != count)
+      fail($sformatf("overflow: %0d of %0d frames recorded, whole or padded", played_numbers.size(), count));
   endtask
 
   // Playback with erased columns, stops, zero words and refused starts
@@ -338,10 +340,15 @@
     recording::walk(1, "secded");
 
     // Stripe 0 is page 0 and stripe 1 page 1 of block 16. Stripe 1 holds
-    // data only in column 0.
+    // data only in column 0. Column 1 has a single error in each of its
+    // four sectors of stripe 0, which CORRECTED counts as four sectors.
     read_flip[byte_key(0, row_of(16, 0), 600)] = 8'h08;
     read_flip[byte_key(4, row_of(16, 0), 1500)] = 8'h40;
     read_flip[byte_key(3, row_of(16, 0), 900)] = 8'h04;
+    read_flip[byte_key(1, row_of(16, 0), 100)] = 8'h01;
+    read_flip[byte_key(1, row_of(16, 0), 700)] = 8'h10;
+    read_flip[byte_key(1, row_of(16, 0), 1100)] = 8'h40;
+    read_flip[byte_key(1, row_of(16, 0), 1900)] = 8'h02;
     read_flip[byte_key(2, row_of(16, 1), 5)] = 8'h01;
     read_flip[byte_key(3, row_of(16, 1), 1600)] = 8'h02;
     read_flip[byte_key(3, row_of(16, 1), 1700)] = 8'h10;
@@ -350,13 +357,13 @@
     read_flip[byte_key(5, row_of(16, 1), DATA_BYTES + 20)] = 8'h04;
     read_flip[byte_key(0, row_of(16, 1), DATA_BYTES + 7)] = 8'h80;
 
-    // Four data sectors are corrected. A single error in a check word or
+    // Eight data sectors are corrected. A single error in a check word or
     // in the header may count as a corrected sector too.
     counters_mark();
     playback(0, 0, "secded playback");
     recording::compare(1, 0, none, "secded playback");
     counters_delta(delta);
-    expect_range(delta[3], 4, 6, "secded: CORRECTED");
+    expect_range(delta[3], 8, 10, "secded: CORRECTED");
     expect_range(delta[4], 2, 2, "secded: ERASED_COLUMNS");
     expect_range(delta[5], 0, 0, "secded: UNRECOVERABLE");
   endtask
