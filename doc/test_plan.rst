@@ -7,11 +7,8 @@ the RTL's author, by two small Murphi models of the program-failure protocol,
 by the Python reference model, and by the project's own scripts for the
 targets that the ``signoff`` command does not measure. This page says what
 each of them checks and whether it exists yet. "Exists" means committed to
-the repository. The run descriptions were written from the specification
-ahead of the testbench, whose code is the record of exactly what each run
-checks. The testbench also has ``+test=closing_any_move``, a closing stripe
-written for a move record held back by an earlier one, which the pipeline
-model found.
+the repository. The testbench's code is the record of exactly what each run
+checks.
 
 Testbench
 ---------
@@ -23,6 +20,7 @@ master. ``signoff run --only design,bench`` builds it with Verilator and runs
 it once for each ``+test=NAME``. A run passes when its last line is
 ``BENCH PASS``, and every run has a watchdog. The runs share a budget of
 40 seconds together, since gate-level simulation and mutants repeat them.
+The twelve runs below are the most the sign-off command allows.
 
 Every run also checks, throughout:
 
@@ -33,14 +31,24 @@ Every run also checks, throughout:
   bus contention between our drivers and the flash;
 - every frame that playback returns against the frames the instrument sent,
   and every programmed page against pages the testbench computes itself
-  (P, Q, SEC-DED and the header, with vectors in ``tests/cases/`` from the
-  reference model);
+  (P, Q, the SEC-DED check words and the header);
 - the register outcomes and interrupts that the interface page gives for
   what the run does.
 
 The specification's goals are read from two figures: ``record_mbps`` (at
 least 40) from the workload run and ``fail_response_cycles`` (at most 8) from
 the data-column failure run.
+
+No run crosses a block boundary. A column changes blocks after 64 stripes,
+which is 13 ms of recording at 40 MB/s and about 20 s of simulation, half
+the budget of all runs together. The next-block fields are checked in every
+header, and moves to a new block are exercised by the failure runs, but the
+change at page 63 in recording and in playback is not simulated.
+
+The status column gives the state at commit 3efa925 (``signoff run --only
+lock,design,bench``). Two runs fail there on purpose: each holds a check
+that the interface page asks for and the RTL does not meet, kept in as a
+listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -50,62 +58,71 @@ the data-column failure run.
      - what it checks
      - status
    * - ``+test=workload``
-     - Sustained recording at 40 MB/s of whole frames, enough stripes to pass
-       the second block boundary of every column, then a playback of the
-       recording. No frame is lost and the encoder never stalls. Prints
-       ``FIGURE record_mbps``, the rate of frames recorded with none lost. Its
-       activity is the power workload for sign-off.
-     - exists, passes at 28f85d1
+     - Sustained recording at 40 MB/s of 50 whole frames (seven stripes),
+       with ``STRIPES_LO`` and ``STRIPES_HI`` read while recording, then a
+       playback of the first frames. No frame is lost, no page moves, every
+       header has ``L`` = 3 and no page is cache programmed. Prints
+       ``FIGURE record_mbps``, the rate of frames recorded with none lost.
+       Its activity is the power workload for sign-off.
+     - passes
    * - ``+test=fail_data``
      - Recording at 40 MB/s with a program failure on a data column other
        than column 3, so that the fill order changes, and a second failure on
        another column while the first catches up. Checks the replay (CE# of
        the column alone, the same page at the prefetched block, 15h), the
-       schedule rules (fill order and ``L`` in the headers of N+2 to N+4,
-       N+2 crossing only after the good columns' statuses, 15h only from the
-       catching-up column), the second failure left as an erasure
-       (``LOST_PAGES`` 1, no replay), no frame lost, and the move records.
-       Then plays the recording back with one more column forced erased by
-       ``PB_ERASE_MASK`` and compares the frames. Prints
-       ``FIGURE fail_response_cycles``, counted at the pins as the
-       specification defines (3 or 6).
-     - exists, passes at 28f85d1
+       schedule rules (the failed column filled last in stripe 2, 15h only
+       from the catching-up column), the second failure left as an erasure
+       (``LOST_PAGES`` 1, no replay), no frame lost, the move records and the
+       interrupt. Then plays the recording back with one more column forced
+       erased by ``PB_ERASE_MASK``. Prints ``FIGURE fail_response_cycles``,
+       counted at the pins as the specification defines (3 or 6).
+     - passes
    * - ``+test=fail_parity``
      - Recording at 40 MB/s with a program failure on P. Checks the replay
-       from the accumulator, the deferred builds of N+2 to N+4 (each stripe's
-       operation starting only after its build), P accumulating again from
-       N+5, no frame lost, and a playback with Q forced erased, so that the
-       deferred P pages are used.
-     - exists, passes at 28f85d1
+       from the accumulator, the deferred builds of stripes 2 to 4 (each
+       stripe's operation starting only after its data is complete), no frame
+       lost, and a playback with Q forced erased, so that the deferred P
+       pages are used.
+     - passes
    * - ``+test=playback``
      - Playback of a short recording with no, one and two erased columns
        (data and parity), a change of ``PB_ERASE_MASK`` while playing (taken
        from the next stripe), three erased columns (zero words,
-       ``UNRECOVERABLE``, interrupt bit 5), ``PB_STRIPES``, stop playback at
-       a frame boundary, the end after the last stripe, and start commands
-       refused while playing. Checks the playback pins: ``pb_clk``, markers,
-       nibble order and ``pb_valid``.
-     - exists, passes at 28f85d1
+       ``UNRECOVERABLE``, interrupt bit 5), all six columns forced erased (no
+       header can be read, so stripe 0 is unrecoverable with six erased
+       column pages and only zeros leave), stop playback at a frame boundary,
+       the end after the last stripe, and start commands refused while
+       playing. Checks the playback pins: ``pb_clk``, markers, nibble order,
+       ``pb_valid``, and data changing only with a rising edge of ``pb_clk``.
+     - passes
    * - ``+test=secded``
-     - The flash model flips one bit, then two bits, in data sectors, in a
-       check word and in a header. Single errors are corrected and counted in
-       ``CORRECTED``, double errors make the column an erasure counted in
-       ``ERASED_COLUMNS``, and the frames still come back whole.
-     - exists, passes at 28f85d1
+     - The flash model flips bits in data sectors of every data column and
+       of P, in a check word of Q and in headers, single and double. Single
+       errors are corrected, double errors make the column an erasure counted
+       in ``ERASED_COLUMNS`` (2), and the frames still come back whole. One
+       page has a single error in each of its four sectors, so
+       ``CORRECTED``, which counts sectors, must rise by 8 to 10 (eight data
+       sectors, and a check word and a header that may count).
+     - fails: ``CORRECTED`` rises by 6, since the RTL counts column pages
+       with a corrected sector
    * - ``+test=badblock``
      - ``BADMAP`` writes and reads, including a column of 6 or 7; a
-       recording whose ``REC_BLOCK`` and block boundaries fall on bad blocks
-       (``REC_FIRSTc`` and the next-block fields skip them); a host write to
-       the map in the cycles around an allocator mark of the same word, with
-       both kept.
-     - exists, passes at 28f85d1
+       recording whose ``REC_BLOCK`` and block boundaries fall on bad blocks,
+       with one column bad for eight blocks so that its search crosses a map
+       word (``REC_FIRSTc`` and the next-block fields skip them); a host write
+       to the map in the cycles around an allocator mark of the same word,
+       with both kept; a start with no good block at or above ``REC_BLOCK`` on
+       one column, which ends at once as a stop does (interrupt bit 0, no
+       stripe, nothing programmed).
+     - passes
    * - ``+test=erase``
      - Erase of a range with bad blocks left out, an erase failure (block
        marked bad, interrupt bit 6), ``ERASE_FIRST`` above ``ERASE_LAST``,
        start erase refused with ``CONFIG`` bit 0 clear, start recording
-       refused while erasing, and ``fl_wp_n`` held high while erasing after
-       ``CONFIG`` bit 0 is cleared.
-     - exists, passes at 28f85d1
+       refused while erasing, ``fl_wp_n`` held high while erasing after
+       ``CONFIG`` bit 0 is cleared, and a recording of 16-byte frames into
+       the erased block played back by ``PB_STRIPES``.
+     - passes
    * - ``+test=resets``
      - Each reset alone in mid-traffic: ``rst_n`` while recording,
        ``SOFT_RESET`` bit 0 during a frame, bit 1 during playback output,
@@ -116,27 +133,51 @@ the data-column failure run.
        samples, a playback resuming at a whole frame, a start command as soon
        as idle is set (and one just before, refused), and an SPI read with
        ``spi_cs_n`` falling right after ``rst_n`` rises.
-     - exists, passes at 28f85d1
+     - passes
    * - ``+test=spi``
      - Every register's reset value, type and field width; unlisted
-       addresses; a transfer cut short; transfers 200 ns apart; a write seen
-       within 12 core cycles; a W1C clear in the cycle an event sets the bit;
-       a counter read while it counts; ``STRIPES_LO`` then ``STRIPES_HI``
-       while recording; ``COMMAND`` with two bits set; ``FRAME_LEN`` out of
-       range; ``spi_miso`` low outside read data.
-     - exists, passes at 28f85d1
+       addresses; transfers cut short; transfers 200 ns apart; a write seen
+       within 12 core cycles; ``COMMAND`` with two bits set; ``FRAME_LEN`` out
+       of range; ``SOFT_RESET`` bit 3; an interrupt cleared by W1C;
+       ``spi_miso`` low outside read data.
+     - passes
    * - ``+test=stop_closing``
-     - Stop recording mid-stripe: the frame in progress padded and counted,
-       the stripe padded and marked last with its word count, ``STATUS``
-       stopping until every status is back, then interrupt bit 0. A second
-       stop in which a page of the final stripe fails: the closing stripe is
-       written on all columns, and playback reads the moved page and ends
-       after the last stripe.
-     - exists, passes at 28f85d1
-   * - two more runs
-     - Kept free for counterexamples of the Murphi models. Each becomes a
-       run named after the case it reproduces.
-     - none found yet
+     - Stop recording during the last frame of a stripe (``FRAME_LEN``
+       1,024): the frame is padded and counted, its padding ends the stripe,
+       which is the only one and is marked last with 2,048 words, ``STATUS``
+       shows stopping until every status is back, then interrupt bit 0. A
+       second stop in which a page of the final stripe fails: the closing
+       stripe is written on all columns, and playback reads the moved page
+       and ends after the last stripe.
+     - passes
+   * - ``+test=closing_any_move``
+     - Columns 0 and 5 fail in stripe 0 and the stop comes while stripe 1
+       fills, so column 5's move record falls on the header after the last
+       stripe and a closing stripe carries it. The pipeline model found this
+       case.
+     - passes
+   * - ``+test=overflow``
+     - 40 frames back to back at the full rate of the ingest port (49.8 MB/s
+       of payload), above what the flash takes. Frames are lost: the
+       recorded frames come in order, each whole or padded with zero words,
+       ``LOST_FRAMES`` equals the frames not recorded whole, and interrupt
+       bit 4 is raised. ``FRAME_LEN`` written while recording is stored at
+       once and not used by the recording. Every frame sent must be in the
+       recording, whole or padded.
+     - fails: 2 of 40 frames are missing, since the RTL records nothing
+       of a frame lost from its first word
+
+Two rows of the interface page's table of requests that meet need an event
+in one exact core cycle: a W1C clear in the cycle an event sets the bit, and
+a counter read in the cycle it counts. No run places them, since an SPI
+access lands only somewhere within 12 core cycles.
+
+Coverage is measured by ``signoff run --only coverage`` over all runs.
+``signoff/coverage.toml`` leaves out, with a reason each, the code that no
+input at the pins reaches in function: the test-mode arms, the allocator's
+unused lookup port, unused state codes and operations that no requester
+issues. The figures and what stays uncovered are in the runs record on
+coverage.
 
 Murphi models
 -------------
@@ -147,7 +188,8 @@ models with rumur, compiled with ``-O2 -mcx16``, outside CI. Idle fields are
 left undefined so that states do not multiply, and a model that runs past
 five minutes is cut down, with what it leaves out written here. What they
 find, and what their writer had to decide, goes into the specification, and
-each counterexample becomes a bench run.
+each counterexample becomes a case in a bench run. The bench has no run
+to spare, so such a case joins the run that is closest to it.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +243,8 @@ runs its tests in ``tests/model/``.
      - the formats of the microarchitecture page, as executable reference
      - exists
    * - ``tests/cases/``
-     - generated vectors for the testbench and the unit tests
+     - generated vectors for the model's tests; the testbench computes its
+       expected pages itself and does not read them
      - exists
    * - ``tests/model/``
      - the model against hand-worked cases (a known Q byte, a single-bit

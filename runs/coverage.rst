@@ -1,0 +1,141 @@
+Coverage and mutants
+====================
+
+Coverage is Verilator's line and branch coverage of the RTL over all bench
+runs, measured by ``signoff run signoff/lamphun.toml --only coverage``. The
+first measurement was on the testbench of commit 7fb4635 (repository at
+cc83d81), which passed the 90% bar on both counts (the summary line, then
+the items of its report cut before their lists of misses)::
+
+   PASS  coverage     3 of 3 items passed, 89 s
+   lines     pass  95.852 % (at least 90), 2126 of 2218 covered
+   branches  pass  93.04 % (at least 90), 909 of 977 covered
+
+The list of what was missed showed whole behaviours that no run reached: the
+ingest FIFO never filled, no recording started without a good block, no
+block search crossed a map word, no stop ended exactly at a stripe boundary,
+and playback never ran with every column forced erased. Commit 5e44dc9 adds
+those cases to the runs, each checked against the interface page, in a new
+run ``+test=overflow`` and in ``badblock``, ``stop_closing``, ``playback``
+and ``secded``. It also adds ``signoff/coverage.toml``, which leaves out 20
+of 1,180 points that no input at the pins reaches in function, each with its
+reason: the test-mode arms, the allocator's lookup port (tied off in the
+core), default arms of fully decoded state machines, operation kinds and
+read lengths that no requester issues, and a lane clamp that only a lane
+count of three would use. Until ``signoff/lamphun.toml`` includes the file,
+it was measured with a copy of that configuration whose include list names
+both the locked limits and ``signoff/coverage.toml``.
+
+====================================== ===================== =====================
+run (commit)                           lines                 branches
+====================================== ===================== =====================
+before (cc83d81)                       95.85% (2126 of 2218) 93.04% (909 of 977)
+after (5e44dc9)                        97.12% (2154 of 2218) 94.68% (925 of 977)
+after, with ``signoff/coverage.toml``  98.22% (2147 of 2186) 95.92% (918 of 957)
+====================================== ===================== =====================
+
+The last row's run reported every exclusion as matching, for example::
+
+   PASS  coverage     16 of 16 items passed, 82 s
+   exclude/block_allocator/JOB_LOOKUP:_begin  pass  this exclusion matches 1 points
+   lines     pass  98.216 % (at least 90), 2147 of 2186 covered
+   branches  pass  95.925 % (at least 90), 918 of 957 covered
+
+What stays uncovered is 39 branch points. Most need more simulated time or a
+finer placing of events than the bench can give:
+
+- the block change after page 63 in recording and playback (stripe manager
+  and navigator), which needs 64 stripes, 13 ms of recording and about 20 s
+  of simulation;
+- the saturation of the 16-bit counters, which needs 65,535 events;
+- an allocator search that meets a map write or a recording start within a
+  few core cycles, which an SPI access, placed only within 12 core cycles,
+  cannot aim at;
+- playback stopped while the navigator is in one particular state, and a
+  header probe repeated on the right columns alone;
+- a correction's buffer access that waits for a grant, which never happens
+  because the encoder, the only requester ahead of a sequencer, is idle in
+  playback;
+- an SPI transfer of more than 32 bits, and the encoder's paths for a short
+  frame and for a fragment, which no run produced, since the FIFO pads a cut
+  frame at once.
+
+The bench's 12 runs took 23.7 s of CPU together at 5e44dc9 (the
+``rtl_simulation_s`` figure of the coverage run), and 27.1 s at 3efa925 on a
+busier machine, against the budget of 40 s.
+
+Two runs fail at 3efa925
+------------------------
+
+Commit 3efa925 adds two checks that the interface page asks for and the RTL
+does not meet::
+
+   FAIL  bench        15 of 17 items passed, 80 s
+         fail run/test=secded: BENCH FAIL at 1103147.600 ns: secded: CORRECTED is 6, expected 8 to 10
+         fail run/test=overflow: BENCH FAIL at 1186997.600 ns: overflow: 38 of 40 frames recorded, whole or padded
+
+``CORRECTED`` is specified as the sectors corrected in playback, but the RTL
+adds one for each column page with any corrected sector, so four corrected
+sectors in one page count once. The flag that carries the result,
+``op_corrected``, is one bit a column on the microarchitecture page, so the
+two pages disagree. At a full ingest FIFO the interface page has every frame
+that cannot be taken whole padded, recorded and counted, but the RTL records
+nothing of a frame lost from its first word and only counts it (2 of the 40
+frames in the run, beside 2 padded). Either the RTL or the interface page has
+to change. While the runs fail, the coverage and mutant checks stop at them,
+so the figures on this page are from 5e44dc9.
+
+Mutants
+-------
+
+``signoff run signoff/lamphun.toml --only mutants`` at 5e44dc9 (6 threads,
+9 minutes 33 seconds)::
+
+   OPEN  mutants      1 of 2 items passed, 572 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The control draw went from 15 to 17 of 20: the stop that ends at a stripe
+boundary catches the encoder's drained-pipeline test stuck at 1, and a
+single error on column 3 in a sector that is played catches the lost write
+of its correction. The general draw stays at 25 of 30, with 26 needed. We
+found no observable difference at the pins for four of its survivors, and
+only an impractical one for the fifth:
+
+===== ========================================== ===========================================
+no.   mutant                                     why no run catches it
+===== ========================================== ===========================================
+2     ``corrected_columns[5]`` inverted when the  The register is only read when a stripe is
+      navigator quits in its decide state         counted. Before that, the next read
+                                                  overwrites it, or, with every column forced
+                                                  erased, the erase mask hides all six bits.
+                                                  Equivalent.
+4     page buffer 0's read enable held high       The macro then also loads its output with
+      during a write                              the written word. Every reader takes the
+                                                  data only with its own ``rvalid``, two
+                                                  cycles after its grant, and a write in
+                                                  between reaches the output register a
+                                                  cycle too late. Equivalent.
+12    ``lookup_pending`` inverted at a            Each start runs one extra search of
+      recording start                             column 0 from block 0, which holds the
+                                                  search engine for four core cycles a map
+                                                  word. It shows only as a stale
+                                                  ``BADMAP_DATA`` read about 4.5 us after the
+                                                  start, which needs some 2,000 bad blocks at
+                                                  the bottom of column 0, about 7 ms of SPI
+                                                  writes.
+22    group 0's capture clock inverted            Acts only in capture mode. There the SPI
+                                                  port serves one transfer after each
+                                                  ``rst_n``, long before the map clear ends,
+                                                  the flash pins are held idle, and what
+                                                  group 0 (flash bus, sequencers 0 and 1)
+                                                  changes shows only in ``STATUS`` after the
+                                                  clear, when the port no longer answers.
+                                                  Only the scan chains, inserted at
+                                                  placement, observe it.
+24    second stage of the ingest read-side reset  The read side runs one core cycle longer
+      synchroniser without reset                  when ``SOFT_RESET`` bit 0 lands, so the cut
+                                                  frame may keep one more word. The write
+                                                  lands anywhere within 12 core cycles and
+                                                  the ingest latency is not specified, so
+                                                  both outcomes meet the interface page.
+===== ========================================== ===========================================
