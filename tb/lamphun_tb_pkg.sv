@@ -279,7 +279,7 @@ package lamphun_tb_pkg;
     static int lost;
     static int last_filled [$];
     static int moved [$];
-    static int stripe_bytes [$];        // valid bytes of each stripe
+    static int stripe_bytes [$];    // valid bytes of each stripe
     static int rows [int];          // log_key(column, stripe): row of the stripe's page
 
     // SEC-DED check word by byte: the low three pairs follow the bit
@@ -592,12 +592,10 @@ package lamphun_tb_pkg;
     // judged as the receiver judges played frames: good, padded with zero
     // words, or wrong. Every page of the walk must be present.
     static function void recorded_frames(string what);
-      longint position;
       logic [7:0] frame [$];
       played_numbers.delete();
       played_kinds.delete();
       played_bytes.delete();
-      position = 0;
       for (int stripe = 0; stripe < stripes; stripe++) begin
         for (int offset = 0; offset < stripe_bytes[stripe]; offset++) begin
           int column;
