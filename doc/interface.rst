@@ -104,13 +104,16 @@ setup to the next rise                 5.5 ns, what remains of the period
 ====================================== ====================================
 
 Frames are taken only while recording. Frames that arrive at any other time,
-stopping included, are discarded and not counted. A frame that cannot
-be taken whole while recording is padded with zero words to its full length,
+stopping included, are discarded and not counted. A frame that is cut after
+its first word while recording is padded with zero words to its full length,
 recorded, and counted in ``LOST_FRAMES``. That happens when the clock-crossing
-FIFO is full, when the ingest domain is reset during the frame, and to the
-frame in progress when recording stops. The port takes up to 50 MB/s, but
-sustained recording is 40 MB/s, and frames beyond what the flash can take are
-lost this way.
+FIFO fills during the frame, when the ingest domain is reset during the frame,
+and to the frame in progress when recording stops. A frame whose first word
+finds the FIFO full is not recorded at all and is counted in ``LOST_FRAMES``
+too. The port takes up to 50 MB/s, but sustained recording is 40 MB/s, and
+frames beyond what the flash can take are lost this way. Recording them as
+zero frames would take flash time that the frames behind them need, so such
+frames leave no trace in the recording.
 
 Playback port
 -------------

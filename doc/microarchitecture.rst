@@ -376,8 +376,10 @@ Stripe manager (or reconstructor) to the flash engine
    1 and 0 of each column's status byte, in that order), ``op_fail[5:0]``
    (status bit 0 per column, which is a page's result only where the
    decode below allows it), ``op_uncorrectable[5:0]``,
-   ``op_corrected[5:0]``, ``op_header_ok[5:0]`` and ``op_read_header[127:0]``
-   (the header of the lowest-numbered data column whose header check passed).
+   ``op_corrected[17:0]`` (the number of sectors corrected in each column's
+   page, three bits a column, column ``k`` in bits ``3k+2:3k``),
+   ``op_header_ok[5:0]`` and ``op_read_header[127:0]`` (the header of the
+   lowest-numbered data column whose header check passed).
    The stripe manager owns the port in recording, erase and idle; the
    reconstructor owns it while ``playing`` is high.
 

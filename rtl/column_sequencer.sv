@@ -39,7 +39,7 @@ module column_sequencer #(
   // Results
   output logic         busy,
   output logic         uncorrectable,
-  output logic         corrected,
+  output logic [2:0]   corrected,
   output logic         header_ok,
   output logic [127:0] header,
 
@@ -283,14 +283,14 @@ module column_sequencer #(
       rotation <= 4'd0;
       flip_index <= 6'd0;
       uncorrectable <= 1'b0;
-      corrected <= 1'b0;
+      corrected <= 3'd0;
       header_ok <= 1'b0;
     end else if (op_start) begin
       slot <= op_slot;
       walk <= 3'd0;
       step <= STEP_DECIDE;
       uncorrectable <= 1'b0;
-      corrected <= 1'b0;
+      corrected <= 3'd0;
       header_ok <= 1'b0;
       whole_page <= (op_col_addr == 12'd0);
       header_read <= (op_col_addr <= 12'd2048);
@@ -340,11 +340,11 @@ module column_sequencer #(
                   state <= IDLE;
                 end
               end else if (walk_ready && sector_fixable) begin
-                corrected <= 1'b1;
+                corrected <= corrected + 3'd1;
                 flip_index <= error_index[5:0];
                 step <= STEP_READ;
               end else if (walk_ready) begin
-                corrected <= corrected | (sectors_checked & syndrome_check);
+                corrected <= corrected + {2'd0, sectors_checked & syndrome_check};
                 uncorrectable <= uncorrectable | (sectors_checked & syndrome_bad);
                 rotation <= 4'd2;
                 step <= STEP_ROTATE;

@@ -31,7 +31,7 @@ module flash_bus #(
   output logic [5:0][3:0]     op_status,
   output logic [5:0]          op_fail,
   output logic [5:0]          op_uncorrectable,
-  output logic [5:0]          op_corrected,
+  output logic [17:0]         op_corrected,
   output logic [5:0]          op_header_ok,
   output logic [127:0]        op_read_header,
 
@@ -44,7 +44,7 @@ module flash_bus #(
   input  logic [5:0]          seq_rx_ready,
   input  logic [5:0]          seq_busy,
   input  logic [5:0]          seq_uncorrectable,
-  input  logic [5:0]          seq_corrected,
+  input  logic [17:0]         seq_corrected,
   input  logic [5:0]          seq_header_ok,
   input  logic [3:0][127:0]   seq_header,
 

@@ -230,7 +230,7 @@ module lamphun_core (
   logic [5:0]  op_fail;
   logic [5:0][3:0] op_status;
   logic [5:0]  op_uncorrectable;
-  logic [5:0]  op_corrected;
+  logic [17:0] op_corrected;
   logic [5:0]  op_header_ok;
   logic [127:0] op_read_header;
 
@@ -243,7 +243,7 @@ module lamphun_core (
   logic [5:0]  seq_rx_ready;
   logic [5:0]  seq_busy;
   logic [5:0]  seq_uncorrectable;
-  logic [5:0]  seq_corrected;
+  logic [17:0] seq_corrected;
   logic [5:0]  seq_header_ok;
   // The parity columns hold no header.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -715,7 +715,7 @@ module lamphun_core (
       .rx_ready      (seq_rx_ready[k]),
       .busy          (seq_busy[k]),
       .uncorrectable (seq_uncorrectable[k]),
-      .corrected     (seq_corrected[k]),
+      .corrected     (seq_corrected[3*k +: 3]),
       .header_ok     (seq_header_ok[k]),
       .header        (seq_header[k]),
       .buf_req       (sequencer_req[k]),

@@ -34,7 +34,7 @@ module playback_navigator (
   output logic [11:0]      op_length,
   input  logic             op_done,
   input  logic [5:0]       op_uncorrectable,
-  input  logic [5:0]       op_corrected,
+  input  logic [17:0]      op_corrected,
   input  logic [5:0]       op_header_ok,
   input  logic [127:0]     op_read_header,
   input  logic [3:0][23:0] column_stripe,
@@ -84,6 +84,24 @@ module playback_navigator (
     return count;
   endfunction
 
+  // Corrected sectors are counted in three bits a column
+  function automatic logic [17:0] spread_mask(input logic [5:0] columns);
+    logic [17:0] mask;
+    for (int c = 0; c < 6; c++) begin
+      mask[3*c +: 3] = {3{columns[c]}};
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [4:0] sector_sum(input logic [17:0] counts);
+    logic [4:0] sum;
+    sum = 5'd0;
+    for (int c = 0; c < 6; c++) begin
+      sum = sum + {2'b00, counts[3*c +: 3]};
+    end
+    return sum;
+  endfunction
+
   state_t state;
   logic             stop_requested;
   logic             quit;
@@ -111,7 +129,7 @@ module playback_navigator (
   logic [3:0]       scan_set;
   logic [5:0]       uncorrectable_columns;
   logic [5:0]       header_bad;
-  logic [5:0]       corrected_columns;
+  logic [17:0]      corrected_sectors;
   logic [3:0]       wrong_number;
 
   // Header fields
@@ -222,7 +240,7 @@ module playback_navigator (
   assign quit = stop_requested && frame_closed;
 
   // Counter increments, added a cycle later
-  logic [2:0] add_corrected;
+  logic [4:0] add_corrected;
   logic [2:0] add_erased;
   logic       add_unrecoverable;
 
@@ -250,9 +268,9 @@ module playback_navigator (
       scan_set <= 4'd0;
       uncorrectable_columns <= 6'd0;
       header_bad <= 6'd0;
-      corrected_columns <= 6'd0;
+      corrected_sectors <= 18'd0;
       wrong_number <= 4'd0;
-      add_corrected <= 3'd0;
+      add_corrected <= 5'd0;
       add_erased <= 3'd0;
       add_unrecoverable <= 1'b0;
       irq_playback_end <= 1'b0;
@@ -270,7 +288,7 @@ module playback_navigator (
       irq_playback_end <= 1'b0;
       irq_unrecoverable <= 1'b0;
       play_start <= 1'b0;
-      add_corrected <= 3'd0;
+      add_corrected <= 5'd0;
       add_erased <= 3'd0;
       add_unrecoverable <= 1'b0;
 
@@ -367,7 +385,7 @@ module playback_navigator (
             if (state == READ_WAIT) begin
               uncorrectable_columns <= op_uncorrectable & ~erase_mask;
               header_bad <= ~op_header_ok & ~erase_mask;
-              corrected_columns <= op_corrected & ~erase_mask;
+              corrected_sectors <= op_corrected & ~spread_mask(erase_mask);
               wrong_number <= found & ~matching;
             end
             if (header_match && !current_valid) begin
@@ -410,7 +428,7 @@ module playback_navigator (
             end
 
             add_erased <= erased_count;
-            add_corrected <= count_ones(corrected_columns & ~erased_now);
+            add_corrected <= sector_sum(corrected_sectors & ~spread_mask(erased_now));
             if (lost || too_many) begin
               add_unrecoverable <= 1'b1;
               irq_unrecoverable <= 1'b1;
@@ -434,7 +452,7 @@ module playback_navigator (
               scan_set <= ~erase_mask[3:0];
               uncorrectable_columns <= 6'd0;
               header_bad <= 6'd0;
-              corrected_columns <= 6'd0;
+              corrected_sectors <= 18'd0;
               wrong_number <= 4'd0;
             end
           end
@@ -457,9 +475,9 @@ module playback_navigator (
 
   // Counters
   // They count from the chip reset, so the engine's soft reset leaves them.
-  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [2:0] increment);
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [4:0] increment);
     logic [16:0] sum;
-    sum = {1'b0, count} + {14'd0, increment};
+    sum = {1'b0, count} + {12'd0, increment};
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
@@ -470,8 +488,8 @@ module playback_navigator (
       unrecoverable <= 16'd0;
     end else begin
       corrected <= saturating_add(corrected, add_corrected);
-      erased_columns <= saturating_add(erased_columns, add_erased);
-      unrecoverable <= saturating_add(unrecoverable, {2'b00, add_unrecoverable});
+      erased_columns <= saturating_add(erased_columns, {2'b00, add_erased});
+      unrecoverable <= saturating_add(unrecoverable, {4'd0, add_unrecoverable});
     end
   end
 

@@ -37,7 +37,7 @@ module playback_reconstructor #(
   output logic [11:0]      op_length,
   input  logic             op_done,
   input  logic [5:0]       op_uncorrectable,
-  input  logic [5:0]       op_corrected,
+  input  logic [17:0]      op_corrected,
   input  logic [5:0]       op_header_ok,
   input  logic [127:0]     op_read_header,
   input  logic [3:0][23:0] column_stripe,

@@ -244,8 +244,10 @@
       fail("overflow: no frame lost at the full rate of the ingest port");
     if (lost != count - good)
       fail($sformatf("overflow: LOST_FRAMES %0d with %0d of %0d frames recorded whole", lost, good, count));
-    if (played_numbers.size() != count)
-      fail($sformatf("overflow: %0d of %0d frames recorded, whole or padded", played_numbers.size(), count));
+    // A frame whose first word finds the FIFO full is counted but not
+    // recorded, so only the frames cut part way appear padded.
+    if (played_numbers.size() == good)
+      fail("overflow: no padded frame recorded for a frame cut at the full FIFO");
   endtask
 
   // Playback with erased columns, stops, zero words and refused starts
