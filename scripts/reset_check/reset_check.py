@@ -105,7 +105,7 @@ def main():
         fail(f"simulation timed out after {args.timeout} s")
     lines = log_path.read_text().splitlines()
     for line in lines:
-        if line.startswith(("RESET", "reset held", "first WE#", "note:")):
+        if line.startswith(("RESET", "reset held", "first WE#", "STATUS", "note:")):
             print("  " + line)
     passed = result.returncode == 0 and "RESET PASS" in lines and not any("RESET FAIL" in line for line in lines)
     print(f"ran in {time.time() - run_started:.0f} s ({log_path}), total {time.time() - started:.0f} s")

@@ -12,6 +12,9 @@ module reset_tb;
   logic clk = 1'b0;
   logic in_clk = 1'b0;
   logic rst_n;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
 
   wire  [7:0] fl_io0;
   wire  [7:0] fl_io1;
@@ -65,9 +68,9 @@ module reset_tb;
     .pb_clk    (pb_clk),
     .pb_data   (pb_data),
     .pb_valid  (pb_valid),
-    .spi_sclk  (1'b0),
-    .spi_cs_n  (1'b1),
-    .spi_mosi  (1'b0),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
     .spi_miso  (spi_miso)
   );
 
@@ -163,6 +166,28 @@ module reset_tb;
     end
   end
 
+  // SPI read, mode 0 at 10 MHz, which also takes the SPI port out of reset
+  logic [15:0] status_read;
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    logic [31:0] command = {1'b0, address, 24'd0};
+    spi_cs_n = 1'b0;
+    #50;
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      spi_mosi = command[bit_index];
+      #40;
+      spi_sclk = 1'b1;
+      if (bit_index < 16) begin
+        data[bit_index] = spi_miso;
+      end
+      #50;
+      spi_sclk = 1'b0;
+      #10;
+    end
+    #50;
+    spi_cs_n = 1'b1;
+  endtask
+
   initial begin
     void'($value$plusargs("reset_ns=%d", reset_ns));
     void'($value$plusargs("window_ns=%d", window_ns));
@@ -173,13 +198,23 @@ module reset_tb;
     in_reset_window = 1'b0;
     rst_n = 1'b1;
     in_run_window = 1'b1;
-    #(window_ns);
+    fork
+      begin
+        #(window_ns / 2);
+        spi_read(7'h02, status_read);
+      end
+      #(window_ns);
+    join
     in_run_window = 1'b0;
 
     $display("reset held %0d ns, outputs sampled on %0d clk edges, %0d WE# strobes in %0d ns after the release",
       reset_ns, samples, strobes, window_ns);
     if (strobes != 0) begin
       $display("first WE# strobe %0.1f ns after the release", first_strobe - reset_ns);
+    end
+    $display("STATUS read over SPI %0d ns after the release: %h", window_ns / 2, status_read);
+    if ($isunknown(status_read)) begin
+      $display("RESET FAIL STATUS read over SPI is %b", status_read);
     end
     if (data_unknown != 0) begin
       $display("note: pb_data unknown on %0d samples after the release (data, not judged)", data_unknown);

@@ -88,10 +88,14 @@ module scan_tb;
   // Patterns
   // A xorshift stream of its own for every chain, with a run of 0s and a run
   // of 1s inside the random pattern, then the position codes of the loads
+  int loads = LOADS;
+  int frames = FRAMES;
   bit stream [CHAINS][FRAMES];
   bit observed [CHAINS][FRAMES];
   int errors [CHAINS];
   int pad_errors = 0;
+  int start_unknown = 0;
+  int unknown_out [CHAINS];
   int content_errors [CHAINS];
 
   initial begin
@@ -121,7 +125,7 @@ module scan_tb;
   endfunction
 
   function automatic bit expected_out(int chain, int frame);
-    return stream[chain][frame - LENGTH[chain]];
+    return stream[chain][frame - chain_length(chain)];
   endfunction
 
   // Contents after a load: position 0 is the flop next to the scan input
@@ -130,7 +134,7 @@ module scan_tb;
 
   task automatic check_contents(int frames);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int position = 0; position < LENGTH[chain]; position++) begin
+      for (int position = 0; position < chain_length(chain); position++) begin
         logic expected = stream[chain][frames - 1 - position];
         if (contents[chain][position] !== expected) begin
           content_errors[chain]++;
@@ -149,9 +153,12 @@ module scan_tb;
   // input 7 ns after the pulse rises, once the falling edge has passed.
   task automatic strobe(int slot, int frame);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (SLOT[chain] == slot) begin
+      if (chain_slot(chain) == slot) begin
         logic value = fl_io0[chain];
         observed[chain][frame] = value;
+        if (frame < chain_length(chain) && $isunknown(value)) begin
+          start_unknown++;
+        end
         if (scan_out_enable[chain] !== 1'b1 || scan_in_enable[chain] !== 1'b0) begin
           pad_errors++;
           if (pad_errors <= REPORT_LIMIT) begin
@@ -159,7 +166,10 @@ module scan_tb;
               scan_out_enable[chain], scan_in_enable[chain]);
           end
         end
-        if (frame >= LENGTH[chain] && value !== expected_out(chain, frame)) begin
+        if (frame >= chain_length(chain) && $isunknown(value)) begin
+          unknown_out[chain]++;
+        end
+        if (frame >= chain_length(chain) && value !== expected_out(chain, frame)) begin
           errors[chain]++;
           if (errors[chain] <= REPORT_LIMIT) begin
             $display("SCAN FAIL chain %0d frame %0d scan-out %b, expected %b", chain, frame, value,
@@ -172,7 +182,7 @@ module scan_tb;
 
   task automatic drive(int slot, int frame);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (SLOT[chain] == slot) begin
+      if (chain_slot(chain) == slot) begin
         scan_in[chain] = stream[chain][frame];
       end
     end
@@ -187,10 +197,10 @@ module scan_tb;
     int best_matches = -1;
     int best_total = 1;
     bit best_inverted = 1'b0;
-    for (int frame = LENGTH[chain]; frame < FRAMES; frame++) begin
+    for (int frame = chain_length(chain); frame < frames; frame++) begin
       ones += int'(observed[chain][frame]);
     end
-    if (ones == 0 || ones == FRAMES - LENGTH[chain]) begin
+    if (ones == 0 || ones == frames - chain_length(chain)) begin
       $display("SCAN FAIL chain %0d: output stuck at %0d once the first pattern bit is due", chain, ones != 0);
       return;
     end
@@ -198,7 +208,7 @@ module scan_tb;
       for (int shift = 1; shift <= 2 * MAX_LENGTH; shift++) begin
         int same = 0;
         int total = 0;
-        for (int frame = shift; frame < shift + PATTERN && frame < FRAMES; frame++) begin
+        for (int frame = shift; frame < shift + PATTERN && frame < frames; frame++) begin
           same += int'(observed[chain][frame] == stream[source][frame - shift]);
           total++;
         end
@@ -213,9 +223,9 @@ module scan_tb;
     end
     if (best_matches * 100 >= best_total * 95) begin
       $display("SCAN FAIL chain %0d (map length %0d): output follows chain %0d's pattern%s after %0d shifts",
-        chain, LENGTH[chain], best_source, best_inverted ? ", inverted," : "", best_shift);
+        chain, chain_length(chain), best_source, best_inverted ? ", inverted," : "", best_shift);
     end else begin
-      $display("SCAN FAIL chain %0d (map length %0d): output follows no chain's pattern", chain, LENGTH[chain]);
+      $display("SCAN FAIL chain %0d (map length %0d): output follows no chain's pattern", chain, chain_length(chain));
     end
   endtask
 
@@ -236,7 +246,13 @@ module scan_tb;
       drive(slot, 0);
     end
 
-    edge_count = 4 * FRAMES;
+    // A shorter run with fewer loads or none, for the slower four-state
+    // simulator
+    if ($value$plusargs("loads=%d", loads)) begin
+      loads = loads < 0 ? 0 : (loads > LOADS ? LOADS : loads);
+      frames = (loads == 0 ? PATTERN : load_end(loads - 1)) + MAX_LENGTH + 8;
+    end
+    edge_count = 4 * frames;
     for (int edge_index = 0; edge_index < edge_count; edge_index++) begin
       slot = (edge_index + 1) % 4;
       previous_slot = edge_index % 4;
@@ -252,7 +268,7 @@ module scan_tb;
       #2;
 
       // Pause after each load, then compare every flop with the map
-      for (int load = 0; load < LOADS; load++) begin
+      for (int load = 0; load < loads; load++) begin
         if (edge_index == 4 * load_end(load) - 1) begin
           #(PAUSE_NS);
           check_contents(load_end(load));
@@ -262,36 +278,48 @@ module scan_tb;
 
     // What the chains held at the start, as a record that the starts differ
     begin
-      int ones = 0;
+      int ones;
+      ones = 0;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        for (int frame = 0; frame < LENGTH[chain]; frame++) begin
+        for (int frame = 0; frame < chain_length(chain); frame++) begin
           ones += int'(observed[chain][frame]);
         end
       end
-      $display("start state: %0d of %0d bits shifted out ahead of the pattern were 1", ones, TOTAL_FLOPS);
+      $display("start state: of %0d bits shifted out ahead of the pattern, %0d were 1 and %0d unknown", TOTAL_FLOPS,
+        ones, start_unknown);
     end
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (content_errors[chain] != 0) begin
         $display("SCAN FAIL chain %0d: %0d flop states of %0d (%0d flops, %0d loads) not as the map's order gives",
-          chain, content_errors[chain], LENGTH[chain] * LOADS, LENGTH[chain], LOADS);
+          chain, content_errors[chain], chain_length(chain) * loads, chain_length(chain), loads);
         failed++;
       end
       if (errors[chain] != 0) begin
-        $display("SCAN FAIL chain %0d: %0d of %0d strobes wrong", chain, errors[chain], FRAMES - LENGTH[chain]);
-        diagnose(chain);
+        $display("SCAN FAIL chain %0d: %0d of %0d strobes wrong", chain, errors[chain], frames - chain_length(chain));
+        if (unknown_out[chain] != 0) begin
+          $display("SCAN FAIL chain %0d: scan-out unknown on %0d strobes once the first pattern bit is due", chain,
+            unknown_out[chain]);
+        end
+        if (unknown_out[chain] != frames - chain_length(chain)) begin
+          diagnose(chain);
+        end
         failed++;
       end else begin
         $display("chain %0d: length %0d, %0d strobes after the first pattern bit, all as shifted in",
-          chain, LENGTH[chain], FRAMES - LENGTH[chain]);
+          chain, chain_length(chain), frames - chain_length(chain));
       end
     end
     if (pad_errors != 0) begin
       $display("SCAN FAIL %0d strobes with a scan pad in the wrong direction", pad_errors);
     end
     if (failed == 0 && pad_errors == 0) begin
-      $display("contents: all %0d flops hold the map's bits after each of %0d loads", TOTAL_FLOPS, LOADS);
+      if (loads == 0) begin
+        $display("contents: not loaded in this run");
+      end else begin
+        $display("contents: all %0d flops hold the map's bits after each of %0d loads", TOTAL_FLOPS, loads);
+      end
       $display("SCAN PASS");
     end
     $finish;
