@@ -21,10 +21,12 @@ check-reset:
 	python3 scripts/reset_check/reset_check.py --netlist $(or $(NETLIST),$(RESET_NETLIST)) \
 	  --work $(FUNCTION_BUILD)/reset
 
-# Netlist of the placed database, for the shift simulation before routing
+# Netlist of a database ahead of the final one, for the shift simulation
+# before routing: build/fsc/3_2_detail.v by default
+PLACED_STAGE ?= 3_2_detail
 placed-netlist:
 	mkdir -p $(FUNCTION_BUILD)
-	PLACED_DB=$(FUNCTION_FLOW)/3_2_detail.odb PLACED_NETLIST=$(FUNCTION_BUILD)/placed.v \
+	PLACED_DB=$(FUNCTION_FLOW)/$(PLACED_STAGE).odb PLACED_NETLIST=$(FUNCTION_BUILD)/$(PLACED_STAGE).v \
 	  openroad -no_init -exit -threads $(FUNCTION_THREADS) scripts/scan_shift/placed_netlist.tcl
 
 # Each check on a bad input of its own. The shift simulation must fail on a
