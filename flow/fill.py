@@ -1,6 +1,6 @@
 # Metal, TopMetal and front-end fill, as shapes in the top cell
 #
-# Run in KLayout: klayout -b -r flow/fill.py -rd input=... -rd nofill=...
+# Run in KLayout: klayout -b -r flow/fill.py -rd input=... -rd nofill=... -rd rows=...
 #   -rd closed_cells="..." -rd macro_cells="..." -rd top=lamphun -rd output=...
 #   -rd report=... [-rd threads=2]
 
@@ -56,9 +56,12 @@ DIE_AREA = (189, 4)
 # which keeps fill capacitance off the signal wires, and 0.5 um on Metal1,
 # which carries no signal wires, so that fill fits between the rails of the
 # standard cells' fill cells. Elsewhere it is the kit's fill rules, rounded
-# up. Patterns are (width, height, fill-to-fill space) in microns.
+# up. Patterns are (width, height, fill-to-fill space) in microns. A
+# pattern marked "rows" sits centred on the rows of the standard cells at
+# their pitch: a free grid misses most of the narrow strips between rails.
 metal_fill = {
-    "Metal1": (0.2, [(5.0, 5.0, 0.6), (5.0, 2.0, 0.6), (1.2, 1.2, 0.6)]),
+    "Metal1": (0.2, [(5.0, 5.0, 0.6), (5.0, 2.0, 0.6, "rows"), (2.0, 2.0, 0.6, "rows"),
+                     (1.2, 2.0, 0.6, "rows"), (1.2, 1.2, 0.6)]),
     "Metal2": (0.6, [(5.0, 5.0, 1.2), (1.6, 1.6, 0.8)]),
     "Metal3": (0.6, [(5.0, 5.0, 1.2), (1.6, 1.6, 0.8)]),
     "Metal4": (0.6, [(5.0, 5.0, 1.2), (1.6, 1.6, 0.8)]),
@@ -68,6 +71,11 @@ metal_fill = {
 }
 metal_trans_space_um = 1.0
 top_trans_space_um = 5.0
+
+# Fill is thinned evenly where it would take a metal layer's global density
+# above this share of the die, which leaves margin to the kit's 60% (Mn.k)
+# and keeps fill capacitance down.
+metal_density_cap = 0.50
 
 # Front end: Activ squares crossed by two GatPoly stripes each, so that
 # one pattern serves both densities. The stripes overhang the square by
@@ -133,24 +141,39 @@ def drawn(layer, datatypes=(0,), everywhere=False):
     return region
 
 
+die = layout.find_layer(*DIE_AREA)
+if die is None or top_cell.shapes(die).is_empty():
+    fail("no die area (189/4) in the top cell")
+die_area = pya.Region(top_cell.shapes(die)).area()
+drawn_area = {}
+
 # Fill area
 # Inside the seal ring with the kit's 4.9 um (Seal.b), and out of the
-# obstructions of the database, which hold the keep-out, on every layer.
+# obstructions of the database on their layers. An area obstructed on every
+# metal layer, such as the keep-out, is closed to front-end fill too.
 edge_seal = drawn(EDGE_SEAL, everywhere=True).merged()
 if edge_seal.is_empty():
     fail("no seal ring (39/0) in the top cell")
 inside = min(edge_seal.holes().each(), key=lambda polygon: polygon.area())
 inside = pya.Region(inside).sized(-um(4.9))
 
-blocked = pya.Region()
+layer_numbers = dict(METAL_LAYERS + TOP_LAYERS)
+blocked = {layer: pya.Region() for layer in layer_numbers.values()}
 with open(nofill) as boxes:
     for line in boxes:
         fields = line.split()
-        if fields:
-            x0, y0, x1, y1 = (float(value) for value in fields[1:5])
-            blocked.insert(pya.Box(um(x0), um(y0), um(x1), um(y1)))
-blocked.merge()
-log(f"{blocked.count()} obstruction areas, {inside.area() * dbu * dbu / 1e6:.3f} mm2 inside the seal ring")
+        if not fields:
+            continue
+        if fields[0] not in layer_numbers:
+            fail(f"obstruction on {fields[0]}, which fill does not know")
+        x0, y0, x1, y1 = (float(value) for value in fields[1:5])
+        blocked[layer_numbers[fields[0]]].insert(pya.Box(um(x0), um(y0), um(x1), um(y1)))
+keep_out_everywhere = inside.dup()
+for region in blocked.values():
+    region.merge()
+    keep_out_everywhere &= region
+log(f"{keep_out_everywhere.count()} areas obstructed on every layer, "
+    f"{inside.area() * dbu * dbu / 1e6:.3f} mm2 inside the seal ring")
 
 # Fill of one region
 scratch = pya.Layout()
@@ -158,22 +181,27 @@ scratch.dbu = dbu
 fills = {}
 
 
-def fill(region, pattern_shapes, footprint):
-    """Fill the region with the pattern, keep the shapes and return what is left"""
+def fill(region, pattern_shapes, footprint, pitch=None, origin=None):
+    """Fill the region with the pattern, keep the shapes and return what is left
+
+    Without an origin each polygon of the region gets its own.
+    """
     pattern = scratch.create_cell("pattern")
     for (layer, datatype), box in pattern_shapes:
         pattern.shapes(scratch.layer(layer, datatype)).insert(box)
     target = scratch.create_cell("target")
     remaining = pya.Region()
+    untouched = pya.Region()
+    pitch = pitch or footprint.height()
     region.fill(target, pattern.cell_index(), footprint,
-                pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
-                None, remaining, pya.Vector(0, 0), None)
+                pya.Vector(footprint.width(), 0), pya.Vector(0, pitch),
+                origin, remaining, pya.Vector(0, 0), untouched)
     for (layer, datatype), _ in pattern_shapes:
         shapes = pya.Region(target.begin_shapes_rec(scratch.layer(layer, datatype)))
         fills.setdefault(layer, pya.Region()).insert(shapes)
     target.delete()
     pattern.delete()
-    return remaining
+    return remaining + untouched
 
 
 def rectangle(width_um, height_um, space_um):
@@ -183,6 +211,10 @@ def rectangle(width_um, height_um, space_um):
     return box, box.enlarged(half, half)
 
 
+with open(rows) as grid:
+    row_height_um, row_origin_um = (float(value) for value in grid.read().split())
+
+
 # Metal and TopMetal
 for name, layer in METAL_LAYERS + TOP_LAYERS:
     space_um, patterns = metal_fill[name]
@@ -190,11 +222,34 @@ for name, layer in METAL_LAYERS + TOP_LAYERS:
     keep_out = drawn(layer, (0, 2, 23, 24)).sized(um(space_um))
     keep_out += drawn(TRANS, everywhere=True).sized(um(trans_space_um))
     keep_out += drawn(NO_METAL_FILL, everywhere=True)
-    keep_out += (blocked + closed_outlines(layer)).sized(um(space_um))
+    keep_out += (blocked[layer] + closed_outlines(layer)).sized(um(space_um))
     region = inside - keep_out
     for pattern in patterns:
-        box, footprint = rectangle(*pattern)
-        region = fill(region, [((layer, FILL), box)], footprint)
+        box, footprint = rectangle(*pattern[:3])
+        if pattern[3:] == ("rows",):
+            bottom = um(row_origin_um + (row_height_um - pattern[1]) / 2) - box.bottom + footprint.bottom
+            region = fill(region, [((layer, FILL), box)], footprint, um(row_height_um), pya.Point(0, bottom))
+        else:
+            region = fill(region, [((layer, FILL), box)], footprint)
+
+    # Even thinning: boxes in row order, each kept while the kept area
+    # stays within the share that the cap leaves
+    drawn_area[layer] = drawn(layer, everywhere=True).area()
+    added = fills[layer].area()
+    room = metal_density_cap * die_area - drawn_area[layer]
+    if added > room:
+        share = max(room, 0) / added
+        boxes = sorted(fills[layer].each(), key=lambda box: (box.bbox().bottom, box.bbox().left))
+        kept = pya.Region()
+        seen = 0
+        kept_area = 0
+        for box in boxes:
+            seen += box.area()
+            if kept_area + box.area() <= share * seen:
+                kept.insert(box)
+                kept_area += box.area()
+        log(f"{name}: kept {100 * share:.0f}% of the fill under the {100 * metal_density_cap:.0f}% cap")
+        fills[layer] = kept
     log(f"{name}: {fills[layer].count()} fill boxes")
 
 # Front end
@@ -207,7 +262,7 @@ for layer in [1, 5, 6, 14, 28, 31, 32, TRANS]:
     keep_out += drawn(layer)
 keep_out += drawn(7, (21,)) + drawn(1, (23,)) + drawn(5, (23,))
 keep_out = keep_out.sized(um(feol_space_um)) + drawn(46, (21,)).sized(um(1.5))
-keep_out += (blocked + closed_outlines(1)).sized(um(feol_space_um))
+keep_out += (keep_out_everywhere + closed_outlines(1)).sized(um(feol_space_um))
 region = inside - keep_out
 
 width, height = (um(value) for value in feol_footprint_um)
@@ -233,6 +288,21 @@ layout.read(input)
 top_cell = layout.cell(top)
 for layer, region in fills.items():
     top_cell.shapes(layout.layer(layer, FILL)).insert(region)
+
+# Nothing on an obstructed layer, and no fill, in the obstructions
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.layer in blocked:
+        areas = blocked[info.layer]
+    elif info.datatype == FILL:
+        areas = keep_out_everywhere
+    else:
+        continue
+    for area in areas.each():
+        inside_area = pya.Region(top_cell.begin_shapes_rec_overlapping(index, area.bbox())) & pya.Region(area)
+        if not inside_area.is_empty():
+            fail(f"{info} shape at {inside_area.bbox()} in the obstruction {area.bbox()}")
+
 layout.write(output)
 log(f"wrote {output}")
 
@@ -241,12 +311,10 @@ log(f"wrote {output}")
 # Fill never overlaps drawn shapes of its layer, so the areas add up.
 store = pya.DeepShapeStore()
 store.threads = int(globals().get("threads", 2))
-die = layout.find_layer(*DIE_AREA)
-die_area = pya.Region(top_cell.shapes(die)).area() if die is not None else top_cell.bbox().area()
 with open(report, "w") as table:
     table.write(f"{'layer':10} {'drawn %':>8} {'fill %':>8} {'total %':>8} {'fill shapes':>12}\n")
     for name, layer in [("Activ", 1), ("GatPoly", 5)] + METAL_LAYERS + TOP_LAYERS:
-        own = drawn(layer, everywhere=True).area()
+        own = drawn_area[layer] if layer in drawn_area else drawn(layer, everywhere=True).area()
         added = fills.get(layer, pya.Region())
         total = own + added.area()
         table.write(f"{name:10} {100 * own / die_area:8.2f} {100 * added.area() / die_area:8.2f} "

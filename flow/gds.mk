@@ -74,6 +74,6 @@ $(GDS_SEALED): $(GDS_STREAM) $(GDS_RING)
 $(GDS_FINAL): $(GDS_SEALED)
 	mkdir -p $(GDS_RESULTS)
 	set -o pipefail; klayout -b -r flow/fill.py -rd input=$< -rd nofill=$(GDS_DEF).nofill \
-	  -rd closed_cells="$(GDS_CLOSED_CELLS)" -rd macro_cells="$(GDS_MACRO_CELLS)" \
+	  -rd rows=$(GDS_DEF).rows -rd closed_cells="$(GDS_CLOSED_CELLS)" -rd macro_cells="$(GDS_MACRO_CELLS)" \
 	  -rd top=lamphun -rd threads=$(GDS_THREADS) -rd output=$@ \
 	  -rd report=$(GDS_WORK)/$(GDS_STAGE)_density.txt 2>&1 | tee $(GDS_WORK)/$(GDS_STAGE)_fill.log

@@ -1,5 +1,5 @@
 # DEF of a routed database for streaming, the vias that the GDS must keep,
-# and the obstructions that fill must stay out of
+# and the obstructions and rows that fill follows
 
 read_db $::env(GDS_ODB)
 set block [ord::get_db_block]
@@ -45,4 +45,15 @@ foreach obstruction [$block getObstructions] {
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
+close $out
+
+# Row grid: height and the y of the first row, in microns
+set rows [$block getRows]
+if {[llength $rows] == 0} {
+  error "no rows in the database"
+}
+set first [lindex $rows 0]
+set out [open $::env(GDS_DEF).rows w]
+puts $out [list [ord::dbu_to_microns [[$first getSite] getHeight]] \
+  [ord::dbu_to_microns [lindex [$first getOrigin] 1]]]
 close $out
