@@ -1,0 +1,62 @@
+# Layout checks of our own on a database given by ODB: hold buffer share,
+# clock balance of the core groups, utilization and static IR in scan shift
+
+ODB ?= build/flow/results/ihp-sg13g2/lamphun/base/6_final.odb
+SPEF ?=
+FLOW_PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
+LAYOUT_CHECK_THREADS ?= 2
+LAYOUT_CHECK_WORK ?= build/lsc
+CLOCK_CORNERS ?= slow typ fast
+
+LAYOUT_CHECKS = scripts/layout_checks
+LAYOUT_OPENROAD = FLOW_PLATFORM=$(FLOW_PLATFORM) SPEF=$(SPEF) LAYOUT_CHECK_WORK=$(LAYOUT_CHECK_WORK) \
+  openroad -no_init -exit -threads $(LAYOUT_CHECK_THREADS)
+
+.PHONY: check-hold-share check-clock-spread check-utilization check-shift-ir check-layout-faults
+
+check-hold-share:
+	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/hold_share.tcl
+
+check-clock-spread:
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/clock_spread.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-utilization:
+	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/utilization.tcl
+
+# Shift is judged. Recording follows for comparison, with estimated activity.
+check-shift-ir:
+	status=0; \
+	for case in shift record; do \
+	  IR_CASE=$$case IR_WORK=$(LAYOUT_CHECK_WORK)/ir/$$case ODB=$(ODB) \
+	    $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/power.tcl || exit 1; \
+	  IR_CASE=$$case IR_WORK=$(LAYOUT_CHECK_WORK)/ir/$$case ODB=$(ODB) \
+	    $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/ir.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Each check on a bad copy of ODB: it must fail, and with the expected message
+FAULTS = $(LAYOUT_CHECK_WORK)/faults
+
+define layout_fault
+	FAULT=$(1) FAULT_ODB=$(FAULTS)/$(1).odb ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/faults.tcl
+	! $(2) ODB=$(FAULTS)/$(1).odb $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/$(3) > $(FAULTS)/$(1).log 2>&1
+	grep '$(4)' $(FAULTS)/$(1).log
+	@echo "$(1): rejected"
+endef
+
+check-layout-faults:
+	mkdir -p $(FAULTS)
+	$(call layout_fault,hold_buffers,,hold_share.tcl,^FAIL hold buffers are)
+	$(call layout_fault,clock_delay,CORNER=slow,clock_spread.tcl,^FAIL group means spread)
+	$(call layout_fault,keepout_cell,,utilization.tcl,^FAIL .* lie in the keep-out)
+	$(call layout_fault,core_shrunk,,utilization.tcl,^FAIL utilization .* is outside)
+	FAULT=pad_feed FAULT_ODB=$(FAULTS)/pad_feed.odb ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/faults.tcl
+	IR_CASE=shift IR_WORK=$(FAULTS)/ir ODB=$(FAULTS)/pad_feed.odb $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/power.tcl
+	! IR_CASE=shift IR_WORK=$(FAULTS)/ir ODB=$(FAULTS)/pad_feed.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_CHECKS)/ir.tcl > $(FAULTS)/pad_feed.log 2>&1
+	grep '^FAIL no supply strap on u_pad_vdd_west' $(FAULTS)/pad_feed.log
+	@echo "pad_feed: rejected"
