@@ -1,7 +1,5 @@
-# Netlist of the placed, scan-stitched database, for the shift simulation
-# ahead of a routed run. Usage:
-#   openroad -no_init -exit scripts/scan_shift/placed_netlist.tcl
-# with PLACED_DB and PLACED_NETLIST set in the environment.
+# A stage's database (PLACED_DB) as a netlist (PLACED_NETLIST) for the shift
+# simulation before the routed netlist exists
 
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -14,13 +14,14 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "reset_check"))
 from reset_check import delayed_cells  # noqa: E402
+
 CHAINS = 8
 CHAIN_LINE = re.compile(r"chain (\d+) slot (\d+) length (\d+) in fl_io4\[(\d+)\] out fl_io0\[(\d+)\]$")
 INSTANCE_LINE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 # Starts of every flop and latch in Verilator: zeros, ones, and random. A
 # scan-out that depends on the start state stands for an X. Icarus then runs
-# the first load from X with the kit's own cell models.
+# the random pattern, without the loads, from X with the kit's cell models.
 STARTS = [("zeros start", ["+verilator+rand+reset+0"]),
           ("ones start", ["+verilator+rand+reset+1"]),
           ("random start", ["+verilator+rand+reset+2", "+verilator+seed+7"])]
