@@ -11,14 +11,16 @@ all: test
 
 include model/model.mk
 include flow/flow.mk
+include flow/gds.mk
+include scripts/checks_function.mk
 
 # Reference model tests
 check-model:
 	python3 -m pytest -q tests/model
 
-# RTL, bench and mutants through the sign-off command
+# RTL, bench, coverage and mutants through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 bench-quick:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-quick

@@ -161,35 +161,43 @@ Macro pairs and channels
    faces south in R0 and north in MX. Macros therefore go in pairs, pin row to
    pin row across a shared horizontal channel, with the lower macro in MX and
    the upper in R0. A channel carries both pin rows, the SRAM output flops and
-   the write registers, and opens at its end onto the band of logic that uses
-   it. Each is at least 80 um and sized from its nets, with soft blockages
-   where it must stay free. As an estimate, a page-buffer pair has 2 x 206
-   signal pins. Over two horizontal layers (Metal3, Metal5) at 0.42 um pitch
-   with half the tracks usable, that needs 412 x 0.42 / (2 x 0.5) = 173 um.
-   Decoding the 64-bit write masks inside the channel brings it to about
-   125 um.
+   the write registers, and opens at its ends and through the gaps between
+   pairs. Each is at least 80 um and sized from its nets, with soft blockages
+   where it must stay free. A page buffer and an accumulator have
+   206 + 149 = 355 signal pins. Over two horizontal layers (Metal3, Metal5) at
+   0.42 um pitch with 60% of the tracks usable, that needs 355 x 0.42 /
+   (2 x 0.6) = 124 um.
 
-============================================== ========== ================= =========== ====================================
-pair                                           width (um) macros alone (um) signal pins opens onto
-============================================== ========== ================= =========== ====================================
-``u_page_buf[2]`` (MX), ``u_page_buf[3]`` (R0) 784.5      2 x 191.3 = 382.7 2 x 206     sequencers 2 and 3, west and south
-``u_page_buf[0]``, ``u_page_buf[1]``           784.5      382.7             2 x 206     sequencers 0 and 1, bus engine, west
-``u_parity_acc[0]``, ``u_parity_acc[1]``       685.5      2 x 219.8 = 439.5 2 x 220     sequencers 4 and 5, east
-``u_parity_acc[2]``, ``u_parity_acc[3]``       685.5      439.5             2 x 220     sequencers 4 and 5, east
-``u_bad_map[0]``, ``u_bad_map[1]``             596.5      2 x 118.8 = 237.6 2 x 157     allocator, north
-============================================== ========== ================= =========== ====================================
+An SRAM leaves no vertical track over it: Metal1 to Metal4 are its own, and
+Metal5 runs horizontally. The pairs therefore stand along the south and north
+edges of the core, and the middle of the core is open in both directions for
+the logic. A first floorplan stacked the page buffers up the west side and
+the accumulators up the east side, and its global route overflowed on Metal4
+in the column between the stacks, through which every north-south wire had
+to pass (``runs/floorplan_rows.rst``).
 
-The page-buffer pairs stack just above the south band's west half (columns 2
-and 3, opening west and south) and above them along the west band (columns 0
-and 1 and the bus engine, opening west). The accumulator pairs stand along
-the east band and open east onto the sequencers of columns 4 and 5. The
-bitmap pair sits at the north of the macro area beside the allocator. The
-encoder and reconstructor are in the centre between the page buffers and the
-accumulators, and ingest, playback, SPI and the clock generator are in the
-north band west of the keep-out. With 170 um channels the page-buffer column
-is 1,105 um tall and the accumulator column about 1,080 um, and the two are
-784 + 685 = 1,470 um wide, which leaves 580 um across for the west and east
-bands and the centre.
+============================================== ========== =========== ===================================================
+pair (lower in MX, upper in R0)                channel    signal pins place
+============================================== ========== =========== ===================================================
+``u_page_buf[2]``, ``u_parity_acc[0]``         124.7 um   206 + 149   south edge, west
+``u_page_buf[3]``, ``u_parity_acc[1]``         124.7 um   206 + 149   south edge, east
+``u_parity_acc[2]``, ``u_page_buf[0]``         124.7 um   149 + 206   north edge, west
+``u_parity_acc[3]``, ``u_page_buf[1]``         124.7 um   149 + 206   north edge, against the keep-out
+``u_bad_map[0]``, ``u_bad_map[1]``             109.6 um   2 x 156     middle of the west side
+============================================== ========== =========== ===================================================
+
+The page buffers of columns 2 and 3 lie along the south edge near their
+sequencers and pads, and those of columns 0 and 1 along the north edge, with
+the accumulators between them and the middle. The east north pair ends at
+the keep-out, since a narrow strip of rows there would leave the power grid
+a rail that no strap reaches. West and east bands of 70 um hold the
+sequencers of columns 0, 1, 4 and 5 beside their pads. The gaps between the
+south pairs (378 um) and the north pairs (138 um), and the corner under the
+keep-out, carry the south and north pads' wires into the core. The bitmap
+pair sits in the middle of the west side near the allocator and the west
+sequencers. The placer spreads the logic at a target density of 0.4 over
+the middle of the core, since cells take about a third of the core outside
+the macros and the keep-out.
 
 Each SRAM output flop sits at its pins, and a 64-bit word that crosses to a
 sequencer is registered again next to it. Pad flops sit beside their pads.
@@ -269,7 +277,9 @@ Why the groups are balanced in function
    trees adds to the skew of those paths, so the four trees are balanced
    against each other in ``func``, and the project's clock balance check
    holds their mean insertion delays within 100 ps of each other at every
-   corner. In ``shift`` the 10 ns slots dwarf that skew.
+   corner. Each group's multiplexer stands at the centre of its registers,
+   and buffers right after the multiplexers of the earlier groups bring the
+   four mean arrivals together after the trees are built. In ``shift`` the 10 ns slots dwarf that skew.
 
 The mode is set by ``test_mode`` and ``scan_en`` as case analysis in each
 mode's constraints: ``func`` with ``test_mode`` low, ``shift`` with both high,

@@ -146,9 +146,98 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Group balance
+# Each group's tree is built alone from its own multiplexer, so the four
+# insertion delays differ by the size of their trees. Buffers straight after
+# the earlier groups' multiplexers bring each group's mean arrival at its
+# registers to the latest group's.
+proc group_registers {} {
+  set groups {}
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [clock_source $inst]
+    if {![llength $source] || ![regexp {u_mux_grp\\?\[(\d)\\?\]} [[lindex $source 0] getName] -> group]} {
+      continue
+    }
+    dict lappend groups $group $inst
+  }
+  return $groups
+}
+
+# Mean clock arrival at a sample of the group's registers, in ns
+proc mean_arrival {registers} {
+  set step [expr {max(1, [llength $registers] / 80)}]
+  set total 0.0
+  set count 0
+  for {set i 0} {$i < [llength $registers]} {incr i $step} {
+    set pin [get_pins -quiet "[[lindex $registers $i] getName]/D"]
+    if {$pin eq ""} {
+      continue
+    }
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set total [expr {$total + [$path target_clk_delay] * 1e9}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc group_means {groups} {
+  set means {}
+  foreach group [lsort [dict keys $groups]] {
+    dict set means $group [mean_arrival [dict get $groups $group]]
+  }
+  return $means
+}
+
+estimate_parasitics -placement
+set groups [group_registers]
+set means [group_means $groups]
+puts "group mean arrivals before balance (ns): $means"
+
+# A buffer adds about 0.09 ns here, and a second round takes up what the
+# first estimate left.
+set buffer_ns 0.09
+for {set round 0} {$round < 2} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  foreach group [dict keys $means] {
+    set count [expr {int(round(($latest - [dict get $means $group]) / $buffer_ns))}]
+    set driver [$block findInst "u_core.u_clock_reset.u_mux_grp\\\[$group\\\].u_func.u_cell"]
+    set next $driver
+    while {$next ne ""} {
+      set driver $next
+      set next ""
+      foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match clkbal_* [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set net [[$driver findITerm X] getNet]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+        -buffer_name clkbal_${group}_${round}_$i
+      foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] ne $driver} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    puts "round $round, group $group: $count balance buffers"
+  }
+  estimate_parasitics -placement
+  set means [group_means $groups]
+  puts "group mean arrivals after round $round (ns): $means"
+}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+puts "group mean arrivals after balance (ns): [group_means $groups]"
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min

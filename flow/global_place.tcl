@@ -14,10 +14,11 @@ set_global_routing_layer_adjustment Metal4 0.2
 set_global_routing_layer_adjustment Metal5 0.3
 
 # Scan chains are stitched only after this placement, so it can be
-# timing-driven on this kit. A target density of 0.5 spreads the logic
-# beyond the column between the macro stacks, where the congestion map was
-# worst at 0.6.
-global_placement -density 0.50 -routability_driven -timing_driven -pad_left 1 -pad_right 1
+# timing-driven on this kit. Cells take about a third of the core outside
+# the macros and the keep-out. A target density of 0.4 spreads them over
+# the middle of the core and its bands, where a global route at 0.5 still
+# found Metal4 over capacity in the middle.
+global_placement -density 0.40 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # Scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl

@@ -1,58 +1,8 @@
-# Antenna diodes at the SRAMs, global routing and repair on its parasitics
+# Global routing and repair on its parasitics
 
 source [file dirname [info script]]/setup.tcl
 load_stage 4_3_hold
 set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-
-# SRAM antenna diodes
-# The SRAM abstracts carry no antenna values, so check_antennas cannot see a
-# long wire into a macro input or from a macro output to a gate. A diode
-# beside each such input and each gate that an SRAM drives protects them.
-proc add_diode {iterm name} {
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-  }
-  set diode [odb::dbInst_create $::block $::diode_master $name]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-}
-
-set diodes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      add_diode $iterm antenna_sram_$diodes
-      incr diodes
-    } elseif {[$iterm isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-          add_diode $sink antenna_sram_$diodes
-          incr diodes
-        }
-      }
-    }
-  }
-}
-puts "SRAM antenna diodes: $diodes"
-global_connect
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-optimize_mirroring
 
 # Routing resources
 # Metal2 carries the cells' pin access and the SRAM pin rows, and Metal3 the

@@ -26,13 +26,15 @@ if {[array size macro] != 10} {
 }
 
 # Bands of logic between the core edge and the macros
-# West holds the sequencers of columns 0 and 1 and the bus engine, east those
-# of columns 4 and 5, south those of columns 2 and 3. The placer draws most
-# logic to the column between the two stacks, whose congestion decided the
-# narrow west and east bands.
+# The macros stand in pairs along the south and north edges of the core, so
+# that the middle of the core is open in both directions. A first floorplan
+# stacked them up the west and east sides, and its global route overflowed
+# on Metal2 and Metal4 in the column between the stacks, since an SRAM leaves
+# no vertical track over it. The west and east bands hold the sequencers of
+# columns 0, 1, 4 and 5 beside their pads.
 set west_band_um 70
 set east_band_um 70
-set south_band_um 120
+set south_band_um 20
 
 # A channel carries both pin rows to its open ends on Metal3 and Metal5, two
 # horizontal layers at 0.42 um pitch, of which we plan to use 60%. Pins tied
@@ -87,32 +89,41 @@ proc place_pair {lower upper x y} {
        [expr {$x + max([macro_width $lower], [macro_width $upper])}] $upper_y]]
 }
 
-# Gap between the back-to-back pairs of a stack: no pins face it, and the
-# row cut around each macro leaves it free of cells for routing.
-set stack_gap_um 8
 set macro_halo_um 4
 
-# Page buffers up the west band, columns 2 and 3 lowest, nearest their
-# sequencers in the south band
-set x [expr {$core_x + $west_band_um}]
+# South pairs: the page buffers of columns 2 and 3 along the edge, pins up,
+# below parity accumulators 0 and 1, pins down. The gap between the pairs
+# carries the south pads' wires into the core.
 set y [expr {$core_y + $south_band_um}]
-lassign [place_pair $macro(page_buf,2) $macro(page_buf,3) $x $y] top channel(page_low)
-lassign [place_pair $macro(page_buf,0) $macro(page_buf,1) $x [expr {$top + $stack_gap_um}]] \
-  west_top channel(page_high)
-
-# Accumulators up the east band
-set width [macro_width $macro(parity_acc,0)]
-set x [expr {$core_x + $core_side - $east_band_um - $width}]
-set y [expr {$core_y + $south_band_um}]
-lassign [place_pair $macro(parity_acc,0) $macro(parity_acc,1) $x $y] top channel(parity_low)
-lassign [place_pair $macro(parity_acc,2) $macro(parity_acc,3) $x [expr {$top + $stack_gap_um}]] \
-  east_top channel(parity_high)
-
-# Bad-block bitmap above the page buffers, below the north band
-set bad_map_gap_um 60
 set x [expr {$core_x + $west_band_um}]
-lassign [place_pair $macro(bad_map,0) $macro(bad_map,1) $x [expr {$west_top + $bad_map_gap_um}]] \
-  map_top channel(bad_map)
+lassign [place_pair $macro(page_buf,2) $macro(parity_acc,0) $x $y] south_top channel(south_west)
+set x [expr {$core_x + $core_side - $east_band_um - [macro_width $macro(page_buf,3)]}]
+lassign [place_pair $macro(page_buf,3) $macro(parity_acc,1) $x $y] south_top channel(south_east)
+
+# North pairs: the page buffers of columns 0 and 1 along the edge, pins down,
+# above parity accumulators 2 and 3, pins up. The east pair ends at the
+# keep-out, since a narrow strip of rows there leaves the power grid a rail
+# that no strap reaches, and the gap between the pairs carries the north
+# pads' wires.
+set keepout_um 300
+set page_height [macro_height $macro(page_buf,0)]
+set parity_height [macro_height $macro(parity_acc,2)]
+set channel_north [channel_um $macro(parity_acc,2) $macro(page_buf,0)]
+set top_y [expr {$core_y + floor(($core_side - $page_height) / $row_um) * $row_um}]
+set y [expr {$top_y - $channel_north - $parity_height}]
+set y [expr {$core_y + floor(($y - $core_y) / $row_um) * $row_um}]
+set x [expr {$core_x + $west_band_um}]
+lassign [place_pair $macro(parity_acc,2) $macro(page_buf,0) $x $y] north_top channel(north_west)
+set x [expr {$core_x + $core_side - $keepout_um - [macro_width $macro(page_buf,1)]}]
+set x [expr {$core_x + floor(($x - $core_x) / $site_um) * $site_um}]
+lassign [place_pair $macro(parity_acc,3) $macro(page_buf,1) $x $y] north_top channel(north_east)
+set north_bottom $y
+
+# Bad-block bitmap in the middle of the west side, near the west sequencers
+set map_height [expr {2 * [macro_height $macro(bad_map,0)] + [channel_um $macro(bad_map,0) $macro(bad_map,1)]}]
+set y [expr {($south_top + $north_bottom - $map_height) / 2}]
+set x [expr {$core_x + $west_band_um}]
+lassign [place_pair $macro(bad_map,0) $macro(bad_map,1) $x $y] map_top channel(bad_map)
 
 foreach name [array names macro] {
   $macro($name) setPlacementStatus FIRM
@@ -130,7 +141,6 @@ foreach name [lsort [array names channel]] {
 
 # North-east keep-out for the wafer-sort process monitor: no cells and no
 # metal of ours on any layer.
-set keepout_um 300
 set x1 [expr {$core_x + $core_side}]
 set y1 [expr {$core_y + $core_side}]
 set x0 [expr {$x1 - $keepout_um}]

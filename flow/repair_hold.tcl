@@ -19,7 +19,7 @@ report_tns -min
 # data reaches its pins ahead of the clock. Three delay cells ahead of each
 # data pad hold it back, leaving 4 ns of the setup budget.
 foreach port {pb_data_0 pb_data_1 pb_data_2 pb_data_3 pb_valid} {
-  for {set stage 0} {$stage < 3} {incr stage} {
+  for {set stage 0} {$stage < 4} {incr stage} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_pad_$port/c2p] \
       -buffer_name hold_${port}_$stage
   }

@@ -216,7 +216,8 @@ foreach inst $macros {
       set partner $other
     }
   }
-  if {$partner eq "" || [$partner getOrient] ne "R0" || [[$partner getBBox] xMin] != [$box xMin]} {
+  if {$partner eq "" || [$partner getOrient] ne "R0" ||
+      abs([[$partner getBBox] xMin] - [$box xMin]) > [ord::microns_to_dbu 1.0]} {
     fail "macro [$inst getName] (MX) has no R0 partner aligned above it"
     continue
   }

@@ -1,5 +1,5 @@
 # Lamphun-SSRC, the whole chip as one level
-include = "signoff/lamphun.limits.toml"
+include = ["signoff/lamphun.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]
