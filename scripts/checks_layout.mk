@@ -39,24 +39,24 @@ check-shift-ir:
 	exit $$status
 
 # Each check on a bad copy of ODB: it must fail, and with the expected message
-FAULTS = $(LAYOUT_CHECK_WORK)/faults
+LAYOUT_FAULTS = $(LAYOUT_CHECK_WORK)/faults
 
 define layout_fault
-	FAULT=$(1) FAULT_ODB=$(FAULTS)/$(1).odb ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/faults.tcl
-	! $(2) ODB=$(FAULTS)/$(1).odb $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/$(3) > $(FAULTS)/$(1).log 2>&1
-	grep '$(4)' $(FAULTS)/$(1).log
+	FAULT=$(1) FAULT_ODB=$(LAYOUT_FAULTS)/$(1).odb ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/faults.tcl
+	! $(2) ODB=$(LAYOUT_FAULTS)/$(1).odb $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/$(3) > $(LAYOUT_FAULTS)/$(1).log 2>&1
+	grep '$(4)' $(LAYOUT_FAULTS)/$(1).log
 	@echo "$(1): rejected"
 endef
 
 check-layout-faults:
-	mkdir -p $(FAULTS)
+	mkdir -p $(LAYOUT_FAULTS)
 	$(call layout_fault,hold_buffers,,hold_share.tcl,^FAIL hold buffers are)
 	$(call layout_fault,clock_delay,CORNER=slow,clock_spread.tcl,^FAIL group means spread)
 	$(call layout_fault,keepout_cell,,utilization.tcl,^FAIL .* lie in the keep-out)
 	$(call layout_fault,core_shrunk,,utilization.tcl,^FAIL utilization .* is outside)
-	FAULT=pad_feed FAULT_ODB=$(FAULTS)/pad_feed.odb ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/faults.tcl
-	IR_CASE=shift IR_WORK=$(FAULTS)/ir ODB=$(FAULTS)/pad_feed.odb $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/power.tcl
-	! IR_CASE=shift IR_WORK=$(FAULTS)/ir ODB=$(FAULTS)/pad_feed.odb $(LAYOUT_OPENROAD) \
-	  $(LAYOUT_CHECKS)/ir.tcl > $(FAULTS)/pad_feed.log 2>&1
-	grep '^FAIL no supply strap on u_pad_vdd_west' $(FAULTS)/pad_feed.log
+	FAULT=pad_feed FAULT_ODB=$(LAYOUT_FAULTS)/pad_feed.odb ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/faults.tcl
+	IR_CASE=shift IR_WORK=$(LAYOUT_FAULTS)/ir ODB=$(LAYOUT_FAULTS)/pad_feed.odb $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/power.tcl
+	! IR_CASE=shift IR_WORK=$(LAYOUT_FAULTS)/ir ODB=$(LAYOUT_FAULTS)/pad_feed.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_CHECKS)/ir.tcl > $(LAYOUT_FAULTS)/pad_feed.log 2>&1
+	grep '^FAIL no supply strap on u_pad_vdd_west' $(LAYOUT_FAULTS)/pad_feed.log
 	@echo "pad_feed: rejected"
