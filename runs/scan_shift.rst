@@ -59,7 +59,9 @@ database              RTL      chain map    flops   instances    zeros   ones   
 ===================== ======== ============ ======= ============ ======= ======= ======= ======= ==========
 
 The chains of the 22:49 placement are 936, 937, 945, 945, 936, 937, 945 and
-946 flops long, and those of 19:39 three or four shorter. The database after
+946 flops long, and those of 19:39 three or four shorter. The 22:49 database
+also passed when written with its I/O fillers, corners and bond pads, as
+``6_final.v`` will have them (3 min 35 s). The database after
 hold repair has 1,836 clock tree buffers (``sg13g2_buf_16``) and 532 hold
 cells (``sg13g2_dlygate4sd3_1``). In every run all eight chains returned
 their own pattern after exactly the map's length, and in the Verilator runs

@@ -84,7 +84,8 @@ def main():
 
     # Build
     build = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_tb", "-o", str(work / "reset_tb.vvp"),
-             str(primitives), str(delayed), str(pads)] + [str(path) for path in sram_files] + \
+             str(primitives), str(delayed), str(pads), str(HERE / "bondpad.v")] + \
+            [str(path) for path in sram_files] + \
             [str(args.netlist.resolve()), str(HERE / "reset_tb.sv")]
     build_started = time.time()
     with open(work / "build.log", "w") as log:

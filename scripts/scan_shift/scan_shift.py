@@ -245,7 +245,8 @@ def main():
     delayed = work / "sg13g2_stdcell_delayed.v"
     delayed_cells(kit_cells, delayed)
     icarus_log = work / "run_four-state.log"
-    sources = [kit_primitives, delayed, kit_pads, work / "srams.v", args.netlist.resolve(), HERE / "scan_tb.sv"]
+    sources = [kit_primitives, delayed, kit_pads, HERE.parent / "reset_check" / "bondpad.v", work / "srams.v",
+               args.netlist.resolve(), HERE / "scan_tb.sv"]
     quoted = {name: shlex.quote(str(path)) for name, path in
               [("work", work), ("vvp", work / "scan_tb.vvp"), ("build", work / "build_icarus.log"),
                ("log", icarus_log)]}
