@@ -37,17 +37,33 @@ foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 Top
 }
 
 # Feed points
-# Each supply pad joins its ring by one strap. Where the strap lies on the
-# pad is the feed, on the strap's own layer.
-proc overlap {box inst_box} {
-  set x0 [expr {max([$box xMin], [$inst_box xMin])}]
-  set y0 [expr {max([$box yMin], [$inst_box yMin])}]
-  set x1 [expr {min([$box xMax], [$inst_box xMax])}]
-  set y1 [expr {min([$box yMax], [$inst_box yMax])}]
+# Each supply pad joins its ring by one strap. The feed is where the strap
+# covers the pad's supply pin, on the strap's layer. A VSS strap on
+# TopMetal2 meets its pin on TopMetal1 through vias.
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set box [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+  lassign $box x0 y0 x1 y1
   if {$x0 >= $x1 || $y0 >= $y1} {
     return {}
   }
-  list $x0 $y0 $x1 $y1
+  return $box
+}
+
+proc corners {rect} {
+  list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+}
+
+proc pin_boxes {iterm layer_name} {
+  set boxes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq $layer_name} {
+      lappend boxes [corners $rect]
+    }
+  }
+  return $boxes
 }
 
 set feeds {}
@@ -60,6 +76,7 @@ foreach net_name {VDD VSS} {
       fail "no pad $pad_name"
       continue
     }
+    set pin [$pad findITerm [string tolower $net_name]]
     set found 0
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
@@ -67,14 +84,29 @@ foreach net_name {VDD VSS} {
           continue
         }
         set layer [[$wire getTechLayer] getName]
-        if {$layer ni {TopMetal1 TopMetal2}} {
+        if {$layer ni {TopMetal1 TopMetal2} || ![llength [overlap [corners $wire] [corners [$pad getBBox]]]]} {
           continue
         }
-        set box [overlap $wire [$pad getBBox]]
-        if {![llength $box]} {
+        set other [expr {$layer eq "TopMetal1" ? "TopMetal2" : "TopMetal1"}]
+        set covered {}
+        foreach pin_layer [list $layer $other] {
+          foreach box [pin_boxes $pin $pin_layer] {
+            set part [overlap [corners $wire] $box]
+            if {[llength $part]} {
+              lappend covered $part
+            }
+          }
+          if {[llength $covered]} {
+            break
+          }
+        }
+        if {![llength $covered]} {
           continue
         }
-        lassign $box x0 y0 x1 y1
+        set x0 [tcl::mathfunc::min {*}[lmap box $covered {lindex $box 0}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $covered {lindex $box 1}]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $covered {lindex $box 2}]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $covered {lindex $box 3}]]
         set bterm [odb::dbBTerm_create $net ${net_name}_feed_${side}_[incr found]]
         $bterm setSigType [$net getSigType]
         $bterm setIoType INOUT
