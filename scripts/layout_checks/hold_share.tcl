@@ -40,6 +40,7 @@ if {$cell_area <= 0} {
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
+puts "counted: cells named hold* against every standard cell but fill and decap"
 puts [format "hold buffers %d, %.1f um2 of %.1f um2 standard-cell area" $hold_count $hold_area $cell_area]
 dict for {name count} $hold_masters {
   puts "  $name $count"
