@@ -40,8 +40,9 @@ be running and nothing would have been shown.
 Results
 -------
 
-Scripts at commit 3551726 for the synthesised netlist and bf7a954 for the
-other two, which differ only in the ``placed-netlist`` target. The
+Scripts at commit 1030147 for the synthesised netlist and bf7a954 for the
+other two. The commits between add only the ``placed-netlist`` target and a
+model of the bond pad. The
 synthesised netlist is that of the base variant at 22:39, from the RTL of
 commit 0e2de76. The netlists of two older databases (RTL of commit 57b8eaa),
 written with ``make placed-netlist``, were run as well. Their scan flops
@@ -50,7 +51,7 @@ shift nothing here, since ``scan_en`` is low.
 =============================== =========== ================= ============ ======
 netlist                         result      first WE# strobe  ``STATUS``   time
 =============================== =========== ================= ============ ======
-``1_2_yosys.v``, 22:39          pass        2,198.9 ns        0x0010       35 s
+``1_2_yosys.v``, 22:39          pass        2,198.9 ns        0x0010       21 s
 ``3_2_detail``, 19:39           pass        2,198.9 ns        0x0010       25 s
 ``4_3_hold``, 22:03             pass        2,198.9 ns        0x0010       30 s
 =============================== =========== ================= ============ ======
@@ -61,7 +62,7 @@ column reset and the clearing of the bad-block map had finished. ``pb_data``
 is not judged, and it was never X either.
 
 A bad input is made by ``make check-function-faults`` from the 22:39
-netlist (the target took 4 min 7 s with the scan faults). The reset pin of
+netlist (the target took 3 min 27 s with the scan faults). The reset pin of
 the flop behind ``fl_ce_n[0]`` (``u_core.u_flash_bus.fl_ce_n[0]$_DFFE_PN1P_``)
 is tied high. CE# is held in that flop between operations, so its X lasts
 until the first command. The check failed on ``fl_ce_n[0]``, X 13.6 ns after

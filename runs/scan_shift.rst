@@ -46,14 +46,15 @@ differs between the Verilator starts, fails.
 Results
 -------
 
-Scripts at commits bf7a954 (the two older databases) and 3551726, which
-differ only in the ``placed-netlist`` target. Three netlists of the base
+Scripts at commit 1030147 for the 22:49 database and bf7a954 for the two
+older ones. The commits between add only the ``placed-netlist`` target and
+models of the ring's cells. Three netlists of the base
 variant were run, each with the chain map that its placement wrote:
 
 ===================== ======== ============ ======= ============ ======= ======= ======= ======= ==========
 database              RTL      chain map    flops   instances    zeros   ones    random  from X  time
 ===================== ======== ============ ======= ============ ======= ======= ======= ======= ==========
-3_2_detail, 22:49     0e2de76  22:48        7,527   58,857       pass    pass    pass    pass    3 min 18 s
+3_2_detail, 22:49     0e2de76  22:48        7,527   58,857       pass    pass    pass    pass    3 min 0 s
 3_2_detail, 19:39     57b8eaa  19:38        7,501   58,061       pass    pass    pass    pass    3 min 32 s
 4_3_hold, 22:03       57b8eaa  19:38        7,501   60,874       pass    pass    pass    pass    3 min 39 s
 ===================== ======== ============ ======= ============ ======= ======= ======= ======= ==========
@@ -82,8 +83,8 @@ clocked only from its own slot's multiplexers, chain 6 begins with the
 the 23 synchronisers on the chains has its first stage directly ahead of its
 second, with no chain ending on a first stage.
 
-A bad input is made by ``make check-function-faults`` (4 min 7 s, on the
-22:49 netlist). The middle flop of chain 3 (position 472,
+A bad input is made by ``make check-function-faults`` (3 min 27 s for both
+checks, on the 22:49 netlist). The middle flop of chain 3 (position 472,
 ``u_core.u_column_sequencer[2].u_sequencer.header[68]$_DFFE_PN0P_``) takes
 its own output as scan data, and positions 100 and 101 of chain 5
 (``u_core.u_stripe_manager.next_field[15]$_DFFE_PN0P_`` and
