@@ -214,8 +214,10 @@ foreach net_name {VDD VSS} {
   if {$code} {
     error $message
   }
-  if {![regexp {Source nodes: (\d+)} $report -> sources] || $sources < 4} {
-    fail "$net_name is fed at fewer than four points of its grid"
+  # Every feed gives the grid at least one source node
+  set net_feeds [llength [lsearch -all -index 0 $feeds $net_name]]
+  if {![regexp {Source nodes: (\d+)} $report -> sources] || $sources < $net_feeds} {
+    fail "$net_name has $net_feeds feeds but the analysis found fewer source nodes"
   }
   if {![regexp {Worstcase IR drop: +([-0-9.e+]+) V} $report -> drop]
       || ![regexp {Total power +: +([-0-9.e+]+) W} $report -> grid_power]} {
