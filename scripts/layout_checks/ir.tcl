@@ -214,6 +214,7 @@ foreach net_name {VDD VSS} {
   if {$code} {
     error $message
   }
+
   # Every feed gives the grid at least one source node
   set net_feeds [llength [lsearch -all -index 0 $feeds $net_name]]
   if {![regexp {Source nodes: (\d+)} $report -> sources] || $sources < $net_feeds} {
