@@ -13,6 +13,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/gds.mk
 include scripts/checks_function.mk
+include scripts/checks_layout.mk
 
 # Reference model tests
 check-model:
@@ -28,5 +29,15 @@ bench-quick:
 # What CI runs on every landing
 test: check-model bench ci-flow ci-floorplan ci-early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The chip from this checkout to GDS, the sign-off command and the
+# project's own checks. Every check runs, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/lamphun
+OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir
+
+signoff: flow-final flow-gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -183,7 +183,7 @@ pair (lower in MX, upper in R0)                channel    signal pins place
 ``u_page_buf[3]``, ``u_parity_acc[1]``         124.7 um   206 + 149   south edge, east
 ``u_parity_acc[2]``, ``u_page_buf[0]``         124.7 um   149 + 206   north edge, west
 ``u_parity_acc[3]``, ``u_page_buf[1]``         124.7 um   149 + 206   north edge, against the keep-out
-``u_bad_map[0]``, ``u_bad_map[1]``             109.6 um   2 x 156     middle of the west side
+``u_bad_map[0]``, ``u_bad_map[1]``             109.6 um   2 x 156     on the east south pair
 ============================================== ========== =========== ===================================================
 
 The page buffers of columns 2 and 3 lie along the south edge near their
@@ -194,8 +194,9 @@ a rail that no strap reaches. West and east bands of 70 um hold the
 sequencers of columns 0, 1, 4 and 5 beside their pads. The gaps between the
 south pairs (378 um) and the north pairs (138 um), and the corner under the
 keep-out, carry the south and north pads' wires into the core. The bitmap
-pair sits in the middle of the west side near the allocator and the west
-sequencers. The placer spreads the logic at a target density of 0.4 over
+pair stands back to back on the east south pair. In the middle of the west
+side, where it stood first, it stopped every vertical wire across 600 um of
+the core, and a short global route overflowed most there. The placer spreads the logic at a target density of 0.4 over
 the middle of the core, since cells take about a third of the core outside
 the macros and the keep-out.
 

@@ -81,3 +81,38 @@ reason = "scan flops, chains and the scan-out multiplexers at the fl_io0 pads ar
 [[timing.macro_pin]]
 name = ["u_pad_fl_*/pad", "u_pad_pb_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the board's 10 pF load lies inside the pad's delay tables but above its Liberty limit"
+
+# The flow builds the layout with the flow platform's views of the kit: its
+# technology LEF (track pitches and the generated top vias of the power
+# grid) and pad LEF (sites) differ slightly from the kit's, so the layout
+# checks read the same files. The bond pad comes only with the platform.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# Outline at RTL freeze: the die from the pad rows, the core from 53%
+# utilization of the core less the keep-out (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 2840.0
+max = 2840.0
+
+[[goal]]
+figure = "die_height_um"
+min = 2840.0
+max = 2840.0
+
+[[goal]]
+figure = "core_width_um"
+min = 2086.56
+max = 2086.56
+
+[[goal]]
+figure = "core_height_um"
+min = 2086.56
+max = 2086.56
