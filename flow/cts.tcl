@@ -5,46 +5,25 @@ load_stage 3_2_detail
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
-set sink_count {}
-set sink_x {}
-set sink_y {}
+set core [$block getCoreArea]
 
-# Domain roots at their sinks
-# Each domain's last clock multiplexer roots its tree. Its registers spread
-# over most of the die, so the multiplexer moves to their centre, and the
-# pad clock reaches the four group roots over similar distances.
+# Clock structure at the core centre
+# The clock generator, its stagger gates and every domain's multiplexers
+# stand together at the centre of the core, and each tree starts there. The
+# pad clock, the shift pulses and the capture pulse then reach the four
+# group multiplexers over the same short wires in every mode, and what the
+# group balance below adds after them holds in capture as in func.
+set centre_x [expr {[$core xMin] + [$core dx] / 2}]
+set centre_y [expr {[$core yMin] + [$core dy] / 2}]
+set moved 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set source [clock_source $inst]
-  if {![llength $source]} {
-    continue
-  }
-  set mux [lindex $source 0]
-  lassign [$inst getLocation] x y
-  if {![dict exists $sink_count $mux]} {
-    dict set sink_count $mux 0
-    dict set sink_x $mux 0
-    dict set sink_y $mux 0
-  }
-  dict incr sink_count $mux
-  dict set sink_x $mux [expr {[dict get $sink_x $mux] + $x}]
-  dict set sink_y $mux [expr {[dict get $sink_y $mux] + $y}]
-}
-dict for {mux count} $sink_count {
-  set x [expr {[dict get $sink_x $mux] / $count}]
-  set y [expr {[dict get $sink_y $mux] / $count}]
-  puts [format "%s roots %d registers, moved to %.1f %.1f um" [$mux getName] $count \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  $mux setLocation $x $y
-
-  # The test multiplexer ahead of it goes along
-  set upstream [[[$mux findITerm A1] getNet] getFirstOutput]
-  if {$upstream ne "NULL" && [string match *u_mux_* [[$upstream getInst] getName]]} {
-    [$upstream getInst] setLocation $x $y
+  if {[string match u_core.u_clock_reset.* [$inst getName]]} {
+    $inst setLocation $centre_x $centre_y
+    incr moved
   }
 }
+puts "clock generator: $moved cells moved to the core centre"
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # The instance that roots the tree above a clock net, through buffers

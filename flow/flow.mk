@@ -2,6 +2,7 @@
 # Each stage reads the database of the stage before from $(FLOW_RESULTS).
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_THREADS ?= 6
 FLOW_VARIANT ?= base
 FLOW_WORK = $(CURDIR)/build/flow

@@ -6,13 +6,17 @@ set_propagated_clock [all_clocks]
 
 # Routing resources
 # Metal2 carries the cells' pin access and the SRAM pin rows, and Metal3 the
-# other half of it, so they are derated most.
+# other half of it, so they are derated most. Vertical tracks are short,
+# since no macro lets one through, so the derating stays light.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50 -allow_congestion \
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+# The rip-up iterations stop at 12. The overflow left after them is small
+# and scattered, and the detailed router clears it faster than further
+# global iterations, which took about 1.5 minutes each.
+global_route -congestion_iterations 12 -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair on the routed estimate

@@ -101,8 +101,9 @@ set x [expr {$core_x + $core_side - $east_band_um - [macro_width $macro(page_buf
 lassign [place_pair $macro(page_buf,3) $macro(parity_acc,1) $x $y] south_top channel(south_east)
 
 # North pairs: the page buffers of columns 0 and 1 along the edge, pins down,
-# above parity accumulators 2 and 3, pins up. The east pair ends at the
-# keep-out, since a narrow strip of rows there leaves the power grid a rail
+# above parity accumulators 2 and 3, pins up. The east pair ends one site
+# short of the keep-out, which place_macro's snap of the pins to the tracks
+# (0.42 um east) still leaves clear, since a narrow strip of rows there leaves the power grid a rail
 # that no strap reaches, and the gap between the pairs carries the north
 # pads' wires.
 set keepout_um 300
@@ -114,16 +115,17 @@ set y [expr {$top_y - $channel_north - $parity_height}]
 set y [expr {$core_y + floor(($y - $core_y) / $row_um) * $row_um}]
 set x [expr {$core_x + $west_band_um}]
 lassign [place_pair $macro(parity_acc,2) $macro(page_buf,0) $x $y] north_top channel(north_west)
-set x [expr {$core_x + $core_side - $keepout_um - [macro_width $macro(page_buf,1)]}]
+set x [expr {$core_x + $core_side - $keepout_um - [macro_width $macro(page_buf,1)] - $site_um}]
 set x [expr {$core_x + floor(($x - $core_x) / $site_um) * $site_um}]
 lassign [place_pair $macro(parity_acc,3) $macro(page_buf,1) $x $y] north_top channel(north_east)
 set north_bottom $y
 
-# Bad-block bitmap in the middle of the west side, near the west sequencers
-set map_height [expr {2 * [macro_height $macro(bad_map,0)] + [channel_um $macro(bad_map,0) $macro(bad_map,1)]}]
-set y [expr {($south_top + $north_bottom - $map_height) / 2}]
-set x [expr {$core_x + $west_band_um}]
-lassign [place_pair $macro(bad_map,0) $macro(bad_map,1) $x $y] map_top channel(bad_map)
+# Bad-block bitmap on the east south pair, back to back with its
+# accumulator. In the middle of the west side it stopped every vertical wire
+# across 600 um of the core's width, and a short global route overflowed
+# there most.
+set x [expr {$core_x + $core_side - $east_band_um - [macro_width $macro(page_buf,3)]}]
+lassign [place_pair $macro(bad_map,0) $macro(bad_map,1) $x [expr {$south_top + 8}]] map_top channel(bad_map)
 
 foreach name [array names macro] {
   $macro($name) setPlacementStatus FIRM

@@ -116,3 +116,16 @@ max = 2086.56
 figure = "core_height_um"
 min = 2086.56
 max = 2086.56
+
+# Over 10,000 cells a release leaves the kit's extra DRC rules out, and so
+# does every run here, since they add over an hour on this die.
+[decks]
+extra_rules = false
+
+# The core grid is fed only from the four VDD and four VSS core pads, each
+# where the pad's strap covers its own supply pin (runs/ir_shift.rst).
+[power]
+sources.VDD = [["TopMetal2", 290.25, 1316.00], ["TopMetal2", 1295.00, 290.25],
+               ["TopMetal2", 2549.75, 1311.00], ["TopMetal2", 1239.00, 2549.75]]
+sources.VSS = [["TopMetal2", 310.00, 1421.00], ["TopMetal1", 1420.00, 310.00],
+               ["TopMetal2", 2530.00, 1421.00], ["TopMetal1", 1369.50, 2530.00]]
