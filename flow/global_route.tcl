@@ -13,10 +13,10 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-# The rip-up iterations stop at 12. The overflow left after them is small
-# and scattered, and the detailed router clears it faster than further
-# global iterations, which took about 1.5 minutes each.
-global_route -congestion_iterations 12 -allow_congestion \
+# The rip-up iterations stop at 6. What overflow they leave is mostly at the
+# pads' pins, in tiles that the pad cells fill and that no iteration can
+# clear, and the rest is small and scattered for the detailed router.
+global_route -congestion_iterations 6 -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair on the routed estimate
