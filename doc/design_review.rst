@@ -245,3 +245,128 @@ the same independent review as the plan, which they have not had yet.
        move without a replay waits one stripe.
      - ``make model`` (pipeline model asserts one record a header)
      - specified; awaiting review
+
+Changes made in the first full pass
+-----------------------------------
+
+Taking the chip through the clock tree and routing, and the testbench's new
+runs, changed the design in the places below. The floorplan and clock change
+(F1, F3) was reviewed again by reading only, against the requirements and
+the changed specification, and that review's cases are V1 to V6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The macro stacks up the west and east sides left no vertical track
+       over 70% of the core's width, and a short global route overflowed by
+       81,149 on Metal4 in the column between them.
+     - serious
+     - Macro pairs along the south and north edges, the bitmap pair on the
+       east south pair, placement at density 0.4.
+     - the global route of the flow; ``runs/floorplan_rows.rst``; routing
+       and drc in ``signoff run``
+     - see ``runs/first_signoff.rst``
+   * - F2
+     - Hold repair with the slow and fast corners in one session buffered
+       clk_core to clk_flash paths that have no real miss, since the divided
+       clock took the slow latency at the fast corner, and setup fell to
+       -3.6 ns.
+     - serious
+     - Setup is repaired at the slow corner and hold at the fast one, each
+       in a session of its own.
+     - slack in every mode and corner in ``signoff run``
+     - see ``runs/first_signoff.rst``
+   * - F3
+     - Each group's tree is built alone from its own multiplexer, and the
+       four insertion delays came out up to 0.47 ns apart. With the
+       multiplexers at their registers' centres, the capture pulse reached
+       them over different lengths, so a balance made in func would not hold
+       in capture (V3).
+     - serious
+     - The clock generator and every multiplexer stand together at the core
+       centre, and buffers after the earlier groups' multiplexers bring the
+       four means together.
+     - ``make check-clock-spread`` at every corner; capture-mode hold in
+       ``signoff run``
+     - see ``runs/first_signoff.rst``
+   * - F4
+     - ``+test=secded``: CORRECTED rose by 6 for eight corrected sectors,
+       since the RTL counted column pages.
+     - serious
+     - Each sequencer reports its corrected sectors, three bits a column.
+     - ``+test=secded``
+     - passes at 0e2de76
+   * - F5
+     - ``+test=overflow``: the interface page asked for every frame lost at a
+       full FIFO to be recorded as zeros. Under overload that takes flash
+       time from the frames behind, so the backlog grows without bound.
+     - serious (specification)
+     - A frame whose first word finds the FIFO full is counted and not
+       recorded. A frame cut part way is padded and recorded.
+     - ``+test=overflow`` (LOST_FRAMES equals the frames not recorded whole)
+     - passes at 0e2de76
+   * - F6
+     - The tree builder gave the SRAM clock pins a short tree of their own,
+       about 3 ns ahead of the registers that take their data.
+     - serious
+     - The SRAM clock pins join the tree one level above their nearest leaf
+       buffer.
+     - hold in ``signoff run``
+     - see ``runs/first_signoff.rst``
+   * - F7
+     - ``place_macro`` snapped page buffer 1's pins to the tracks 0.42 um
+       east, 0.10 um into the keep-out.
+     - minor
+     - The east north pair ends one site short of the keep-out.
+     - ``scripts/check_flow.tcl`` in CI
+     - passes in CI
+   * - V1
+     - The north-east pair's channel ends against the keep-out, so its
+       224 nets leave through a 16 um opening or the pocket below the
+       shorter accumulator.
+     - serious
+     - The accumulator stands at the pair's west end, so the channel opens
+       down into the corner under the keep-out through a 99 um pocket.
+     - routing and drc in ``signoff run``
+     - see ``runs/first_signoff.rst``
+   * - V2
+     - The floorplan change had no global route run to completion.
+     - serious
+     - The flow's global route and the detailed route of the first full
+       pass.
+     - ``runs/floorplan_rows.rst``; routing in ``signoff run``
+     - see ``runs/first_signoff.rst``
+   * - V3
+     - Balance buffers after multiplexers placed at each group's centre
+       would hold in func only.
+     - serious
+     - As F3.
+     - as F3
+     - as F3
+   * - V4
+     - The specification's band and gap figures do not add up.
+     - minor
+     - The floorplan section gives the placed figures.
+     - reading
+     - fixed in the specification
+   * - V5
+     - Pad flops cannot all sit beside their pads, since most south and
+       north pads face a macro or the keep-out, up to about 400 um away.
+     - minor
+     - The text says so, and the port budgets are judged on the layout.
+     - port budgets in ``signoff run``
+     - see ``runs/first_signoff.rst``
+   * - V6
+     - The bitmap pair was described as back to back and as pin to pin.
+     - minor
+     - It is a pin-to-pin pair standing on the accumulator's back.
+     - reading
+     - fixed in the specification

@@ -141,19 +141,21 @@ Die and pad rows
    row and more on the others (east 25 pads, south 21, north 20).
 
 Core
-   Inside the pads there is 2,840 - 2 x (140 + 180) = 2,200 um. Our area
-   estimate is 840,000 um2 of standard cells after the clock tree and repair
-   (730,000 after scan) and 1,344,710 um2 of macros. At 53% utilization of
-   the core less the keep-out, the core needs (840,000 + 1,344,710) / 0.53 =
-   4,122,100 um2 plus the 90,000 um2 keep-out, so it is sqrt(4,212,100) =
-   2,052 um square. That leaves 74 um on each side for the core ring and the
-   pad connections. The outline follows from the synthesized area and is
-   fixed at RTL freeze.
+   Inside the pads there is 2,840 - 2 x (140 + 180) = 2,200 um. The core
+   ring, its links to the supply pads and the pads' wires take about 57 um on
+   each side, which leaves room for a core of 2,086.56 um square, 69 steps of
+   30.24 um (the least common multiple of the 0.48 um site and the 3.78 um
+   row). The first estimate was 840,000 um2 of standard cells after the clock
+   tree and repair and 1,344,710 um2 of macros, which at 53% utilization of
+   the core less the keep-out needs a core of 2,052 um. The synthesized
+   netlist is larger than that estimate, so the core is the largest that the
+   pad ring allows, and the utilization that it gives is reported by
+   ``make check-utilization`` and in the README.
 
 Keep-out
    A 300 x 300 um square in the north-east corner of the core (core
-   coordinates 1,752 to 2,052 in x and y) is a hard placement and routing
-   blockage for the wafer-sort process monitor.
+   coordinates 1,786.56 to 2,086.56 in x and y) is a hard placement and
+   routing blockage for the wafer-sort process monitor.
 
 Macro pairs and channels
    Macros stay in R0 or MX, so their Metal4 supply pins run north-south under
@@ -193,15 +195,20 @@ the keep-out, since a narrow strip of rows there would leave the power grid
 a rail that no strap reaches. West and east bands of 70 um hold the
 sequencers of columns 0, 1, 4 and 5 beside their pads. The gaps between the
 south pairs (378 um) and the north pairs (138 um), and the corner under the
-keep-out, carry the south and north pads' wires into the core. The bitmap
-pair stands back to back on the east south pair. In the middle of the west
+keep-out, carry the south and north pads' wires into the core. With 70 um
+bands the gap between the south pairs is 377.6 um, and the gap between the
+north pairs 137 um. The bitmap pair, pin row to pin row across its own
+channel, stands 8 um above the back of the east south pair's accumulator.
+In the middle of the west
 side, where it stood first, it stopped every vertical wire across 600 um of
 the core, and a short global route overflowed most there. The placer spreads the logic at a target density of 0.4 over
 the middle of the core, since cells take about a third of the core outside
 the macros and the keep-out.
 
 Each SRAM output flop sits at its pins, and a 64-bit word that crosses to a
-sequencer is registered again next to it. Pad flops sit beside their pads.
+sequencer is registered again next to it. Most south and north pads face a
+macro pair or the keep-out, so their flops sit up to about 400 um away, at
+the nearest gap, and the port budgets are judged on the routed layout.
 
 Clocks and modes
 ----------------

@@ -1,7 +1,12 @@
 # Final database, netlist and DEF of the routed chip
 
 source [file dirname [info script]]/setup.tcl
-load_stage 5_2_route
+# The routed database, or the last ECO round's when FLOW_FINAL_FROM names it
+set from 5_2_route
+if {[info exists ::env(FLOW_FINAL_FROM)] && $::env(FLOW_FINAL_FROM) ne ""} {
+  set from $::env(FLOW_FINAL_FROM)
+}
+load_stage $from
 
 global_connect
 check_placement -verbose

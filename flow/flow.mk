@@ -38,7 +38,7 @@ endef
 SHELL = /bin/bash
 
 .PHONY: flow-synth flow-floorplan flow-macro flow-scan flow-pdn flow-place flow-detail flow-image \
-  flow-cts flow-setup flow-hold flow-grt flow-route flow-final
+  flow-cts flow-setup flow-hold flow-grt flow-route flow-eco flow-final
 
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -52,6 +52,7 @@ flow-setup: $(FLOW_RESULTS)/4_2_setup.odb
 flow-hold: $(FLOW_RESULTS)/4_3_hold.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-route: $(FLOW_RESULTS)/5_2_route.odb
+flow-eco: $(FLOW_RESULTS)/5_4_eco_hold.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 
 # Content stamps
@@ -82,6 +83,7 @@ $(eval $(call stamp_rule,setup,flow/setup.tcl flow/repair_setup.tcl))
 $(eval $(call stamp_rule,hold,flow/setup.tcl flow/repair_hold.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
+$(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl))
 $(eval $(call stamp_rule,final,flow/setup.tcl flow/final.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha256
@@ -123,7 +125,23 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_3_hold.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
 	$(call openroad_stage,detail_route,5_2_route)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/final.sha256
+# Timing ECO rounds on the routed database, setup at the slow corner and
+# then hold at the fast one; FLOW_ECO=1 puts them ahead of the final stage
+$(FLOW_RESULTS)/5_3_eco_setup.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha256
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	set -o pipefail; ECO_CORNER=slow ECO_FROM=5_2_route ECO_TO=5_3_eco_setup \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco_setup.log
+
+$(FLOW_RESULTS)/5_4_eco_hold.odb: $(FLOW_RESULTS)/5_3_eco_setup.odb $(FLOW_STAMPS)/eco.sha256
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	set -o pipefail; ECO_CORNER=fast ECO_FROM=5_3_eco_setup ECO_TO=5_4_eco_hold \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco_hold.log
+
+FLOW_ECO ?= 0
+FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_2_route)
+export FLOW_FINAL_FROM
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FLOW_FINAL_FROM).odb $(FLOW_STAMPS)/final.sha256
 	$(call openroad_stage,final,6_final)
 
 # Picture of a stage, FLOW_IMAGE_STAGE=3_2_detail by default

@@ -19,20 +19,10 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 6 -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# Repair on the routed estimate
-# Each repair is legalised with the routes kept up to date incrementally.
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 72
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-
+# Repair waits for the routed database
+# repair_design on the global-route parasitics ran for over 20 minutes
+# without finishing its first pass here, so setup and hold are repaired
+# after detailed routing, by the ECO stage, on extracted parasitics.
 repair_antennas -iterations 5 -ratio_margin 20
 global_connect
 check_placement -verbose

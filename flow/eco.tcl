@@ -1,0 +1,86 @@
+# Timing ECO on the routed database, one corner a session: setup at the slow
+# corner (ECO_CORNER=slow), hold at the fast one (ECO_CORNER=fast)
+
+set flow_corners [list $::env(ECO_CORNER)]
+source [file dirname [info script]]/setup.tcl
+load_stage $::env(ECO_FROM)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# Nets whose pins an edit may move, by instance, before the edit
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+remove_fillers
+set before [net_pins]
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+if {$::env(ECO_CORNER) eq "slow"} {
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 72
+} else {
+  repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 5
+}
+detailed_placement
+
+# Wires of every net whose pins changed or moved go, for the router to redo
+set after [net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $locations [$inst getName]] ||
+          [dict get $locations [$inst getName]] ne [$inst getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets rerouted: $rerouted"
+global_route -end_incremental -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
+check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+save_stage $::env(ECO_TO)
