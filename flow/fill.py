@@ -1,8 +1,4 @@
 # Metal, TopMetal and front-end fill, as shapes in the top cell
-#
-# Run in KLayout: klayout -b -r flow/fill.py -rd input=... -rd nofill=... -rd rows=...
-#   -rd closed_cells="..." -rd macro_cells="..." -rd top=lamphun -rd output=...
-#   -rd report=... [-rd threads=2]
 
 import fnmatch
 import sys
@@ -80,13 +76,13 @@ metal_density_cap = 0.50
 # Front end: Activ squares crossed by two GatPoly stripes each, so that
 # one pattern serves both densities. The stripes overhang the square by
 # 0.2 um (end cap GFil.j 0.18) and are 5 um long (GFil.a), 1.4 um wide, and
-# 0.8 um apart (GFil.c) from one footprint to the next. Small Activ squares
-# take the rest.
+# 0.8 um apart (GFil.c) within a footprint, 0.9 um from one to the next.
+# Small Activ squares take the rest.
 activ_um = 4.6
 stripe_um = (5.0, 1.4)
 stripes_y_um = (0.6, 2.8)
-feol_footprint_um = (5.8, 5.2)
-feol_small_um = (1.6, 0.6)
+feol_footprint_um = (5.9, 5.2)
+feol_small_um = (1.6, 1.6, 0.6)
 feol_space_um = 0.9
 
 # Cell outlines
@@ -275,7 +271,7 @@ for y_um in stripes_y_um:
     pattern_shapes.append(((5, FILL), stripe))
 footprint = pya.Box(-overhang - margin_x, -margin_y, um(activ_um) + overhang + margin_x, um(activ_um) + margin_y)
 region = fill(region, pattern_shapes, footprint)
-box, footprint = rectangle(feol_small_um[0], *feol_small_um)
+box, footprint = rectangle(*feol_small_um)
 region = fill(region, [((1, FILL), box)], footprint)
 log(f"Activ: {fills[1].count()} fill squares, GatPoly: {fills[5].count()} fill stripes")
 

@@ -29,7 +29,7 @@ GDS_RING = $(GDS_WORK)/$(GDS_STAGE)_ring.gds
 GDS_SEALED = $(GDS_WORK)/$(GDS_STAGE)_sealed.gds
 GDS_FINAL = $(GDS_RESULTS)/$(GDS_STAGE).gds
 
-.PHONY: flow-gds gds-inputs
+.PHONY: flow-gds gds-force
 flow-gds: $(GDS_FINAL)
 
 # Content stamp of the scripts, rewritten only when they change, so that a
@@ -37,12 +37,12 @@ flow-gds: $(GDS_FINAL)
 GDS_SCRIPTS = flow/gds.mk flow/stream.tcl flow/stream.py flow/seal_ring.py flow/fill.py
 GDS_STAMP = $(GDS_WORK)/scripts.sha256
 
-$(GDS_STAMP): gds-inputs
+$(GDS_STAMP): gds-force
 	@mkdir -p $(GDS_WORK)
 	@cat $(GDS_SCRIPTS) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-gds-inputs:
+gds-force:
 
 # DEF, via count and obstructions of the database
 $(GDS_DEF): $(GDS_ODB) $(GDS_STAMP)

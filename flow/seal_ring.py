@@ -1,7 +1,4 @@
 # Seal ring from the kit's generator, as shapes in the top cell
-#
-# Run in KLayout: klayout -b -r flow/seal_ring.py -rd input=... -rd ring=...
-#   -rd top=lamphun -rd output=...
 
 import sys
 

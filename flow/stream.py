@@ -1,7 +1,4 @@
 # GDS of a routed DEF, with the kit's layouts of cells, pads, bond pads and SRAMs
-#
-# Run in KLayout: klayout -b -r flow/stream.py -rd tech_file=... -rd lef_files="..."
-#   -rd map_file=... -rd def_file=... -rd via_file=... -rd gds_files="..." -rd top=lamphun -rd output=...
 
 import sys
 
