@@ -11,14 +11,14 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+set route_args [list \
   -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas after routing, two rounds at most
+# Antennas after routing, one round
 # The diodes need free sites, so the fill cells make way for them and
 # come back before the router runs again.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -73,7 +73,7 @@ global_route -end_incremental -congestion_report_file $reports/$::env(ECO_TO)_co
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+detailed_route \
   -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
 check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt
 

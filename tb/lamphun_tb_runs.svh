@@ -359,6 +359,12 @@
     read_flip[byte_key(5, row_of(16, 1), DATA_BYTES + 20)] = 8'h04;
     read_flip[byte_key(0, row_of(16, 1), DATA_BYTES + 7)] = 8'h80;
 
+    // A single error in bit 17 of sector 0's check word in column 4, which
+    // is byte 16 of the spare area, bit 1, since the word is stored most
+    // significant byte first. It is a check-word error and must not make
+    // the page an erasure.
+    read_flip[byte_key(4, row_of(16, 0), DATA_BYTES + 16)] = 8'h02;
+
     // Eight data sectors are corrected. A single error in a check word or
     // in the header may count as a corrected sector too.
     counters_mark();
