@@ -12,10 +12,11 @@ it: bench runs as ``+test=NAME``, the Murphi models as ``make model``, and the
 project's own checks by their scripts.
 
 Status is given for commit 28f85d1, where every bench run passes
-(``signoff run --only bench``) and ``make model`` passes. A case marked
-"passes" has its covering runs passing there. A case marked "open" still
-lacks a run: scan simulation, shift-mode timing, routing and DRC belong to
-the first full pass, which has not been made.
+(``signoff run --only bench``) and ``make model`` passes, and updated where
+a later run covers a case. A case marked "passes" has its covering runs
+passing. A case marked "open" still lacks a run: shift-mode timing on the
+routed layout, DRC and the full sign-off run belong to the first full pass,
+which reached detailed routing and no further.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +54,8 @@ the first full pass, which has not been made.
      - Chains visit groups only in falling phase order (3, 2, 1, 0), which
        needs no latch. An unavoidable later-phase step gets an
        ``sg13g2_dlhq_1`` open only during the capturing pulse.
-     - ``tests/scan/shift_sim.sh``; ``flow/check_scan.tcl``
-     - open: chains are stitched in falling phase order, but the shift simulation is not written
+     - ``make check-scan``; ``scripts/check_floorplan.tcl`` in CI
+     - passes: every chain shifts on the placed and hold-repaired netlists, each inside its slot
    * - R3
      - The status byte is sampled as RE# rises. A command driven within the
        8-cycle response fights the flash's status byte, which it may drive
@@ -96,9 +97,9 @@ the first full pass, which has not been made.
      - serious
      - The four stagger gates are ``sg13g2_lgcp_1`` with no test enable, and
        the counter is not scanned.
-     - shift-mode timing in ``signoff run``; ``tests/scan/shift_sim.sh``;
-       ``flow/shift_ir.tcl``
-     - open: gates in place, shift timing and IR not run
+     - shift-mode timing in ``signoff run``; ``make check-scan``;
+       ``make check-shift-ir``
+     - shift simulation and shift IR pass (3.3 mV of 24 mV); shift timing not run on a routed layout
    * - R7
      - All macro signal pins are on one long edge, south in R0 and north in
        MX, so west and east macros face horizontal channels, and the far
@@ -107,8 +108,8 @@ the first full pass, which has not been made.
      - Macros go in pairs pin row to pin row across a shared channel (lower
        MX, upper R0), each channel sized for both pin rows and opening onto
        its band.
-     - ``scripts/check_floorplan.tcl`` in CI; the congestion map at global route
-     - open: ``check_floorplan.tcl`` passes in CI, global route not run
+     - ``scripts/check_floorplan.tcl`` in CI; the global route
+     - superseded by F1: the pairs stand along the south and north edges
    * - R8
      - 27 west pads of 80 um fill a 2,800 um die's pad row exactly, with no
        room for the fillers that supply pads need.
@@ -273,7 +274,7 @@ the changed specification, and that review's cases are V1 to V6.
        east south pair, placement at density 0.4.
      - the global route of the flow; ``runs/floorplan_rows.rst``; routing
        and drc in ``signoff run``
-     - see ``runs/first_signoff.rst``
+     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
    * - F2
      - Hold repair with the slow and fast corners in one session buffered
        clk_core to clk_flash paths that have no real miss, since the divided
@@ -283,7 +284,7 @@ the changed specification, and that review's cases are V1 to V6.
      - Setup is repaired at the slow corner and hold at the fast one, each
        in a session of its own.
      - slack in every mode and corner in ``signoff run``
-     - see ``runs/first_signoff.rst``
+     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
    * - F3
      - Each group's tree is built alone from its own multiplexer, and the
        four insertion delays came out up to 0.47 ns apart. With the
@@ -296,7 +297,7 @@ the changed specification, and that review's cases are V1 to V6.
        four means together.
      - ``make check-clock-spread`` at every corner; capture-mode hold in
        ``signoff run``
-     - see ``runs/first_signoff.rst``
+     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
    * - F4
      - ``+test=secded``: CORRECTED rose by 6 for eight corrected sectors,
        since the RTL counted column pages.
@@ -320,7 +321,7 @@ the changed specification, and that review's cases are V1 to V6.
      - The SRAM clock pins join the tree one level above their nearest leaf
        buffer.
      - hold in ``signoff run``
-     - see ``runs/first_signoff.rst``
+     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
    * - F7
      - ``place_macro`` snapped page buffer 1's pins to the tracks 0.42 um
        east, 0.10 um into the keep-out.
@@ -336,14 +337,14 @@ the changed specification, and that review's cases are V1 to V6.
      - The accumulator stands at the pair's west end, so the channel opens
        down into the corner under the keep-out through a 99 um pocket.
      - routing and drc in ``signoff run``
-     - see ``runs/first_signoff.rst``
+     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
    * - V2
      - The floorplan change had no global route run to completion.
      - serious
      - The flow's global route and the detailed route of the first full
        pass.
      - ``runs/floorplan_rows.rst``; routing in ``signoff run``
-     - see ``runs/first_signoff.rst``
+     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
    * - V3
      - Balance buffers after multiplexers placed at each group's centre
        would hold in func only.
@@ -363,7 +364,7 @@ the changed specification, and that review's cases are V1 to V6.
      - minor
      - The text says so, and the port budgets are judged on the layout.
      - port budgets in ``signoff run``
-     - see ``runs/first_signoff.rst``
+     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
    * - V6
      - The bitmap pair was described as back to back and as pin to pin.
      - minor

@@ -267,41 +267,58 @@ a bad input, and a check that cannot run fails.
      - what it checks
      - bad input it must reject
      - status
-   * - ``scripts/check_floorplan.tcl``
-     - on the placed design in CI: 53% utilization of the core less the
-       keep-out, the 300 x 300 um keep-out as a hard blockage, pin sides as
-       on the interface page, macros in R0 or MX in pin-to-pin pairs,
-       channels of 80 um or more, signals on Metal1 to Metal5
-     - a macro in R90
-     - planned
-   * - ``flow/check_scan.tcl``
-     - eight chains, lengths within 2%, groups visited in falling phase
-       order, a later-phase step only with a latch on the capturing clock, no
-       chain ending on a synchroniser's first stage, hold buffers under 8% of
-       the cell area
-     - a chain from group 0 to group 1 without a latch
-     - planned
-   * - ``flow/check_clock_balance.tcl``
+   * - ``scripts/check_floorplan.tcl`` (``make ci-floorplan``)
+     - on the placed design in CI: die and core square, the 300 x 300 um
+       keep-out as a hard blockage with nothing in it, pin sides as on the
+       interface page, macros in R0 or MX in pin-to-pin pairs, channels of
+       80 um or more, signals on Metal1 to Metal5, eight chains within 2% in
+       falling phase order, none ending on a synchroniser's first stage
+     - a tampered database (``build/flow/bad/tamper.tcl``)
+     - passes in CI
+   * - ``scripts/check_flow.tcl`` (``make ci-flow``)
+     - in each mode on the placed design: no unconstrained endpoint, no
+       constraint that matches nothing, no macro on a blockage, no
+       unconnected supply
+     - the keep-out overlap of page buffer 1 (F7) failed it
+     - passes in CI
+   * - ``make check-hold-share``
+     - hold buffers (cells named ``hold*``) under 8% of the standard-cell
+       area
+     - 5,948 added hold buffers (``make check-layout-faults``)
+     - 1.06% on the hold-repaired database (``runs/ir_shift.rst`` lists the
+       databases)
+   * - ``make check-clock-spread``
      - the four group trees' mean insertion delays within 100 ps of each
        other in ``func`` at every corner
-     - one group tree with an extra buffer
-     - planned
-   * - ``tests/scan/shift_sim.sh``
-     - gate-level shift of a pattern through every chain with the four
-       staggered clocks (Icarus), in and out unchanged
-     - a chain with one flop swapped out of order
-     - planned
-   * - ``tests/reset/four_state.sh``
-     - a short four-state simulation (Icarus) in which no control output
-       (CE#, CLE, ALE, WE#, RE#, WP#, the data enables, ``pb_clk``,
-       ``pb_valid``, ``spi_miso``, ``irq``) is unknown after reset
-     - a control flop without reset
-     - planned
-   * - ``flow/shift_ir.tcl``
-     - static IR of the shift power from the gate-level shift simulation,
-       with the same feed points as sign-off, against 1.6%
-     - a grid with one core pad pair removed
-     - planned
+     - four delay cells after group 2's multiplexer
+     - passes on the hold-repaired database (65, 59 and 81 ps)
+   * - ``make check-scan``
+     - gate-level shift of patterns through every chain on a netlist,
+       against the chain map, with the four staggered clocks (Verilator from
+       three starts, and Icarus from X for the pattern)
+     - a cut chain, and two flops out of the map's order
+       (``make check-function-faults``)
+     - passes on the placed and hold-repaired netlists
+       (``runs/scan_shift.rst``)
+   * - ``make check-reset``
+     - a short four-state simulation (Icarus) of the synthesized netlist in
+       which no control output (CE#, CLE, ALE, WE#, RE#, WP#, the data
+       enables, ``pb_clk``, ``pb_valid``, ``spi_miso``, ``irq``) is unknown
+       after reset
+     - a CE# flop whose reset is tied off
+     - passes (``runs/reset_check.rst``)
+   * - ``make check-utilization``
+     - 53% (within 2 points) of the core less the keep-out, square core,
+       nothing in the keep-out
+     - a cell in the keep-out, a shrunk core
+     - fails: 55.5% after the tree and repair (the core is the largest the
+       pad ring allows)
+   * - ``make check-shift-ir``
+     - static IR at 1.25 times the shift power (vectorless activity), fed at
+       the eight core pads, against 2% per rail, with the recording case
+       beside it as an estimate
+     - the west pad pair's straps removed
+     - passes: 3.3 mV of 24 mV (``runs/ir_shift.rst``)
 
 Flat timing across a hierarchy needs no script of its own, since the chip is
 one level.

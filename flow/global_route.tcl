@@ -4,6 +4,28 @@ source [file dirname [info script]]/setup.tcl
 load_stage 4_3_hold
 set_propagated_clock [all_clocks]
 
+# Pad ring closed to signals
+# The pads' own obstructions cover them, but the I/O fillers and corners
+# between them carry only the ring buses as pins, so the router took the
+# gaps for a road around the core and shorted signals to IOVSS there. Each
+# filler and corner is closed on the signal layers.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set closed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_Filler* [[$inst getMaster] getName]] &&
+      ![string match sg13g2_Corner* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  incr closed
+}
+puts "pad ring cells closed to signals: $closed"
+
 # Routing resources
 # Metal2 carries the cells' pin access and the SRAM pin rows, and Metal3 the
 # other half of it, so they are derated most. Vertical tracks are short,
@@ -23,9 +45,10 @@ global_route -congestion_iterations 6 -allow_congestion \
 # repair_design on the global-route parasitics ran for over 20 minutes
 # without finishing its first pass here, so setup and hold are repaired
 # after detailed routing, by the ECO stage, on extracted parasitics.
-repair_antennas -iterations 5 -ratio_margin 20
-global_connect
-check_placement -verbose
+
+# Antennas wait for the routed database too: here each round of diodes and
+# jumpers rerouted about 19,000 nets one at a time, for over 20 minutes.
+check_antennas -report_file $reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

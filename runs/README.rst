@@ -2,9 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Timing is setup in ``func`` at the
-slow corner (1.08 V, 125 C) with placement parasitics, 5% OCV and 250 ps
-uncertainty. Hold, routing overflow and DRC come with routing and are not
-reached yet. Area is the placed cell area without pads and macros.
+slow corner (1.08 V, 125 C), 5% OCV and 250 ps uncertainty, with placement
+parasitics unless the stage is global route; hold is at the fast corner
+(1.32 V, -40 C). Overflow is the global router's total after its rip-up
+iterations (or the placer's estimate where marked). Area is the placed cell
+area without pads and macros.
 
 =========================== ========= ========= ========== =========== ============ ================ ====================================
 run                         commit    stage     WNS (ns)   TNS (ns)    hold         overflow         area and result
@@ -19,17 +21,29 @@ narrow west and east bands  3596c8e   placement +0.021     0           not reach
 `placement_density`_        ed5558b   placement +0.034     0           not reached  16.9% of tiles   53.0%, 57,958 cells placed
 CI variant                  ed5558b   placement -0.95      -79.6       not reached  not reached      no setup repair, 9 min 15 s
 `bench_mutants`_            7aee72c   RTL bench                                                      11 of 11 runs pass, mutants 25 of 30
+`clock_tree`_               8a7805d   tree      -3.6       -1,187      -4.62        not reached      both corners in one repair session
+`clock_tree`_               8a7805d   tree      -0.556     -5.9        +0.08        not reached      one corner a session, 517 hold buffers
+`floorplan_rows`_           8a7805d+  tree                                          108,967 (3 it.)  stacks west and east, SRAM diodes
+`floorplan_rows`_           43045c9   tree                                          52,886 (3 it.)   pairs south and north, density 0.4
+`floorplan_rows`_           e89703d   tree      -0.008     -0.0        +0.03        9,114 (3 it.)    bitmap pair east, lighter derating
+`first_route`_               d5a2972+  route     -2.668     -330.9      not timed    5,759 (6 it.)    3,300 through the pad ring gaps
+`coverage`_                 5e44dc9   RTL bench                                                      98.2% lines, 95.9% branches
+mutants                     88cbf40   RTL bench                                                      26 of 30 general, 17 of 20 control
 =========================== ========= ========= ========== =========== ============ ================ ====================================
 
-Timing is at placement with ideal clocks. A commit with ``+`` means the
-working tree just after it. Utilization is cells, taps and macros over the
-core less the keep-out.
-
-The overflow is the global placer's routing estimate (``GPL-0042``, share of
-tiles), not a global route. The records follow.
+Timing up to placement is with ideal clocks, and from the tree on with the
+built tree. A commit with ``+`` means the working tree just after it.
+Utilization is cells, taps and macros over the core less the keep-out.
+Where the overflow is a share of tiles it is the global placer's estimate
+(``GPL-0042``), and "3 it." marks a short global route of three rip-up
+iterations on the database after hold repair. The records follow.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _stripe_manager_depth: stripe_manager_depth.rst
 .. _placement_density: placement_density.rst
 .. _bench_mutants: bench_mutants.rst
+.. _clock_tree: clock_tree.rst
+.. _first_route: first_route.rst
+.. _floorplan_rows: floorplan_rows.rst
+.. _coverage: coverage.rst
