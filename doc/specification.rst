@@ -285,9 +285,12 @@ Why the groups are balanced in function
    trees adds to the skew of those paths, so the four trees are balanced
    against each other in ``func``, and the project's clock balance check
    holds their mean insertion delays within 100 ps of each other at every
-   corner. Each group's multiplexer stands at the centre of its registers,
-   and buffers right after the multiplexers of the earlier groups bring the
-   four mean arrivals together after the trees are built. In ``shift`` the 10 ns slots dwarf that skew.
+   corner. The clock generator and every multiplexer stand together at the
+   centre of the core, so the pad clock, the shift pulses and the capture
+   pulse reach the four group multiplexers over the same short wires, and
+   buffers right after the multiplexers of the groups whose trees arrive
+   first bring the four mean arrivals together after the trees are built.
+   The balance therefore holds in capture as in func. In ``shift`` the 10 ns slots dwarf that skew.
 
 The mode is set by ``test_mode`` and ``scan_en`` as case analysis in each
 mode's constraints: ``func`` with ``test_mode`` low, ``shift`` with both high,

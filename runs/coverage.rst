@@ -139,3 +139,14 @@ no.   mutant                                     why no run catches it
                                                   the ingest latency is not specified, so
                                                   both outcomes meet the interface page.
 ===== ========================================== ===========================================
+
+After the RTL change of 0e2de76 (CORRECTED in sectors) the draw moved:
+mutant 2 left it, and the survivors at that commit were 3 (the same
+write-through read as 4 above, now drawn as 3), 12, 22, 24 and 29, which
+inverts bit 17 of ``syndrome - 1`` in column 4's SEC-DED decoder. A single
+error in bit 17 of a check word is then read as uncorrectable. The secded
+run now flips that bit in sector 0's check word of column 4 (spare byte 16,
+bit 1), which must stay a check-word correction and leave the page readable,
+and the mutant run at 88cbf40 (``signoff run --only mutants``) caught it:
+26 of 30 in the general draw, 17 of 20 in the control draw (survivors 95,
+100 and 102).

@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Placed chip](runs/placed.png)
+![Placed chip after the clock tree and hold repair, units in colour](runs/placed.png)
 
 The design is **not signed off**. The first full pass reached detailed
 routing: the full sign-off run, the GDS and the checks that need a routed
