@@ -70,8 +70,13 @@ top_trans_space_um = 5.0
 
 # Fill is thinned evenly where it would take a metal layer's global density
 # above this share of the die, which leaves margin to the kit's 60% (Mn.k)
-# and keeps fill capacitance down.
+# and keeps fill capacitance down. A layer of Metal2 to Metal5 that stays
+# under the floor is filled again with the keep-out distance below, 0.6 um
+# or more from drawn metal (the kit's 0.42 um), where dense routing leaves
+# no room at 1.2 um.
 metal_density_cap = 0.50
+metal_density_floor = 0.40
+dense_space_um = 0.2
 
 # Front end: Activ squares crossed by two GatPoly stripes each, so that
 # one pattern serves both densities. The stripes overhang the square by
@@ -212,14 +217,14 @@ with open(rows) as grid:
 
 
 # Metal and TopMetal
-for name, layer in METAL_LAYERS + TOP_LAYERS:
-    space_um, patterns = metal_fill[name]
-    trans_space_um = top_trans_space_um if layer in dict(TOP_LAYERS).values() else metal_trans_space_um
+def fill_metal(name, layer, space_um, patterns):
+    trans_space_um = top_trans_space_um if (name, layer) in TOP_LAYERS else metal_trans_space_um
     keep_out = drawn(layer, (0, 2, 23, 24)).sized(um(space_um))
     keep_out += drawn(TRANS, everywhere=True).sized(um(trans_space_um))
     keep_out += drawn(NO_METAL_FILL, everywhere=True)
     keep_out += (blocked[layer] + closed_outlines(layer)).sized(um(space_um))
     region = inside - keep_out
+    fills[layer] = pya.Region()
     for pattern in patterns:
         box, footprint = rectangle(*pattern[:3])
         if pattern[3:] == ("rows",):
@@ -228,9 +233,18 @@ for name, layer in METAL_LAYERS + TOP_LAYERS:
         else:
             region = fill(region, [((layer, FILL), box)], footprint)
 
+
+for name, layer in METAL_LAYERS + TOP_LAYERS:
+    space_um, patterns = metal_fill[name]
+    fill_metal(name, layer, space_um, patterns)
+    drawn_area[layer] = drawn(layer, everywhere=True).area()
+    total = drawn_area[layer] + fills[layer].area()
+    if total < metal_density_floor * die_area and (name, layer) in METAL_LAYERS and space_um > dense_space_um:
+        log(f"{name}: {100 * total / die_area:.1f}% under the floor, filled again closer to drawn metal")
+        fill_metal(name, layer, dense_space_um, patterns)
+
     # Even thinning: boxes in row order, each kept while the kept area
     # stays within the share that the cap leaves
-    drawn_area[layer] = drawn(layer, everywhere=True).area()
     added = fills[layer].area()
     room = metal_density_cap * die_area - drawn_area[layer]
     if added > room:
