@@ -1,5 +1,5 @@
 # GDS of the routed chip: stream, seal ring and fill
-# Included from flow/flow.mk, which sets FLOW_RESULTS and FLOW_VARIANT.
+# Included after flow/flow.mk, which sets FLOW_RESULTS and FLOW_VARIANT.
 
 GDS_STAGE ?= 6_final
 GDS_ODB ?= $(FLOW_RESULTS)/$(GDS_STAGE).odb
@@ -44,7 +44,7 @@ $(GDS_STAMP): gds-force
 
 gds-force:
 
-# DEF, via count and obstructions of the database
+# DEF, via count, obstructions and row grid of the database
 $(GDS_DEF): $(GDS_ODB) $(GDS_STAMP)
 	set -o pipefail; GDS_ODB=$< GDS_DEF=$@ openroad -no_init -exit -threads $(GDS_THREADS) \
 	  flow/stream.tcl 2>&1 | tee $(GDS_WORK)/$(GDS_STAGE)_def.log
