@@ -51,5 +51,19 @@ on Metal2 to Metal5 before routing.
 Detailed routing, second attempt
 --------------------------------
 
-See the table in ``runs/README.rst`` for where this run stood when this
-record was written.
+With the pad ring closed (commit c0e7a28), global route ended with 5,911 of
+overflow, now inside the core (Metal3 2,791, Metal2 1,438, Metal4 1,359,
+Metal5 323), most of it at the gaps between the macro pairs and at the
+channel ends of the north and south pairs. Setup on the global-route
+parasitics read -2.79 ns. The detailed router, on ten threads::
+
+   iteration        0        1        2        3
+   violations  48,880   20,433   20,238    7,350
+
+That run was still in its fourth iteration, about two hours after the start
+of the stage, when this record was written, so the routed database, the
+antenna round, the GDS and the sign-off run were not reached in this pass.
+The violations are congestion in the core rather than in the pad ring, and
+the next pass has to bring the global route's core overflow down before
+detailed routing: wider gaps between the macro pairs, where the vertical
+overflow sits, and a lower density in the channel ends.

@@ -40,12 +40,24 @@ The same probe on the new floorplan at the old placement density of 0.5::
 
 The overflow halved, and what remained sat in the middle of the core where
 the placer had packed the logic to its target density of 0.5, while cells
-take about a third of the free core. The flow now places at 0.4.
+take about a third of the free core. At 0.4 the probe gave nearly the same
+(52,886), and its map showed the rest on the west side, under the bitmap
+pair, which stood in the middle of the west side and stopped every vertical
+wire across 600 um. The bitmap pair moved onto the east south pair, and the
+global route's derating came down to 0.35, 0.3, 0.1 and 0.1 (commit
+e89703d), since vertical tracks are what runs short.
 
-================================ ============== ============== ==============
-floorplan                        Metal4 overflow total overflow full route
-================================ ============== ============== ==============
-stacks west and east, 0.5        81,149         108,967        not converged
-rows south and north, 0.5        35,326         52,062         not run to end
-rows south and north, 0.4        see below      see below      see below
-================================ ============== ============== ==============
+================================== =============== ============== =================
+floorplan                          Metal4 overflow total overflow full route
+================================== =============== ============== =================
+stacks west and east, 0.5          81,149          108,967        not converged
+rows south and north, 0.5          35,326          52,062         not run to end
+rows south and north, 0.4          33,630          52,886         not run to end
+bitmap pair east, lighter derating 4,773           9,114          5,759 after 6 it.
+pad ring closed to signals         not probed      not probed     5,911 after 6 it.
+================================== =============== ============== =================
+
+The probes ran three rip-up iterations, the full routes six. The full route
+of e89703d's flow left about 3,300 of its overflow in the gaps between pads,
+which ``runs/first_route.rst`` explains, and the route with the pad ring
+closed has all of its 5,911 inside the core.

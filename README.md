@@ -20,7 +20,7 @@ layout have not been made. RTL is frozen (see below). The open items stand in
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.062 ns after the tree and repair (placement parasitics); -2.668 ns on the global-route estimate | `runs/first_route.rst`, d5a2972+ |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.062 ns after the tree and repair (placement parasitics); -2.79 ns on the global-route estimate | `runs/first_route.rst`, c0e7a28 |
 | hold | met at every corner | +0.03 ns at the fast corner after the tree (placement parasitics) | `runs/clock_tree.rst`, d5a2972+ |
 | standard cells | about 33,000 (ceiling 66,000) | 44,739 logic cells after synthesis (buffers, ties and pads aside), about 62,000 placed after the tree and repair | synthesis ed5558b; flow d5a2972+ |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
@@ -59,9 +59,11 @@ not ours to edit.
 - Detailed routing was not finished in the first pass. The first attempt
   found signal nets routed through the gaps between pads, shorted to the pad
   ring's `IOVSS`; the global route stage now closes the I/O fillers and
-  corners to signals, and that route had not finished when this was written
-  (`runs/first_route.rst`).
-- Setup on the global-route estimate is -2.668 ns. Repair on the
+  corners to signals. The second attempt still had 7,350 violations after
+  four iterations, from 5,911 of global-route overflow in the core at the
+  gaps between the macro pairs and the channel ends (`runs/first_route.rst`).
+  The floorplan needs wider gaps there before the next route.
+- Setup on the global-route estimate is -2.79 ns. Repair on the
   global-route parasitics did not finish, so the ECO stage (`make
   flow-eco`, setup at the slow corner and hold at the fast one, on
   extracted parasitics) is to close it on the routed database. It has not
