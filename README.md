@@ -70,7 +70,12 @@ not ours to edit.
   been run.
 - The full sign-off run, the GDS with seal ring and fill on the routed
   database, LVS, antennas after routing and the hand-off views (`make
-  handoff`) have not been made.
+  handoff`) have not been made. The GDS stage (stream, seal ring, fill) was
+  run on the placed database and passed the kit's density rules; the kit's
+  DRC found 27 TopVia2 markers where the pad links of the power grid
+  (`flow/pdn.tcl`) put their via arrays on the same spot as the grid's own
+  vias at the west and east core ring (`runs/gds.rst`), which the grid
+  script must avoid.
 - Utilization after the tree and repair is 55.5% against 53%. The core is
   the largest that the pad ring allows (2,840 um die), and the netlist is
   larger than the plan (44,739 logic cells against 33,000).
