@@ -21,7 +21,7 @@ checked on the placed ``3_2_detail.odb`` of the base variant (written at
 19:39), with fill cells placed on it in a scratch session
 (``filler_placement`` with ``sg13g2_fill_8`` to ``sg13g2_fill_1``, 188,810
 cells), so that the rows are covered as they will be after routing. The
-scripts are those of commit 86b16ed. The command was::
+scripts are those of commit 1c9b0d1. The command was::
 
    make -f Makefile -f flow/gds.mk flow-gds FLOW_VARIANT=dev GDS_STAGE=3_2_filled \
      GDS_ODB=build/gds/dev/3_2_filled.odb GDS_RESULTS=build/gds/dev/results
@@ -72,7 +72,8 @@ layer      patterns (um)                      space      distance to drawn shape
 Metal1     5 x 5, then 5 x 2, 2 x 2 and       0.6        0.5 um, outside pads, bond pads and
            1.2 x 2 centred on the rows,                  SRAMs
            then 1.2 x 1.2
-Metal2-5   5 x 5, then 1.6 x 1.6              1.2, 0.8   1.2 um (1.0 for the small squares)
+Metal2-5   5 x 5, then 1.6 x 1.6              1.2, 0.8   1.2 um (1.0 for the small squares),
+                                                         0.8 and 0.6 um under 40%
 TopMetal   9 x 9, then 5 x 5                  3.1        3.15 um, 5 um to TRANS
 Activ      4.6 x 4.6, each crossed by two     0.6        1.2 um, outside every cell outline
            GatPoly stripes of 5 x 1.4, then
@@ -87,7 +88,11 @@ the kit's 25% (``M1Fil.h``). The row patterns now sit on the rows' pitch of
 3.78 um. The routing layers keep 1.2 um to drawn metal, to hold
 fill capacitance off the signal wires. Where fill would take a metal layer
 above 50% of the die it is thinned evenly, which keeps margin to the kit's
-60%. The GatPoly stripes over the Activ squares follow the kit's own fill
+60%. A layer of Metal2 to Metal5 that stays under 40% is filled again with
+0.8 um to drawn metal for the large squares and 0.6 um for the small ones.
+Metal2 took this path here, from 39.81% to 41.17%, and on a routed database,
+where the 1.2 um distance leaves little room between wires, the others may
+too. The GatPoly stripes over the Activ squares follow the kit's own fill
 scheme (end cap ``GFil.j`` 0.18 um). The fill stays out of every obstruction
 of the database on its layer, and front-end fill out of the keep-out, which is
 obstructed on every layer. The script stops if any shape on an obstructed
@@ -103,7 +108,7 @@ layer      drawn   fill   total   kit's limits  fill shapes
 Activ      29.71%  8.61%  38.32%  35 to 55%     52,065
 GatPoly    13.47%  5.24%  18.70%  15% or more   120,696
 Metal1     25.73%  18.50% 44.23%  35 to 60%     161,318
-Metal2     15.08%  24.73% 39.81%  35 to 60%     194,093
+Metal2     15.08%  26.09% 41.17%  35 to 60%     205,616
 Metal3     30.96%  19.04% 50.00%  35 to 60%     153,813
 Metal4     31.64%  18.36% 50.00%  35 to 60%     146,985
 Metal5     29.52%  20.48% 50.00%  35 to 60%     188,215
@@ -114,19 +119,19 @@ TopMetal2  26.94%  23.06% 50.00%  25 to 70%     23,622
 Runtimes
 --------
 
-On the shared machine with two threads, ``make flow-gds`` took 5 min 43 s:
-41 s for the DEF, the stream and the seal ring together, 4 min 39 s for the
-fill (Metal1 alone about 3 min) and 23 s for the density table. The DRC run
-below took 69 minutes on one thread. The GDS is 140 MB, with
-about 1.06 million fill boxes.
+On the shared machine with two threads, ``make flow-gds`` took 6 min 17 s:
+45 s for the DEF, the stream and the seal ring together, 5 min 6 s for the
+fill (Metal1 alone 3 min 20 s, the second Metal2 fill 14 s) and 26 s for the
+density table. The GDS is 140 MB, with
+about 1.07 million fill boxes.
 
 DRC
 ---
 
-``signoff run build/gds/dev-main.toml -j 1 --only drc --out
-build/gds/signoff-drc-main``, with a copy of ``signoff/lamphun.toml`` whose
+``signoff run build/gds/dev-run3.toml -j 2 --only drc --out
+build/gds/signoff-drc-run3``, with a copy of ``signoff/lamphun.toml`` whose
 ``[files]`` name the scratch database and this GDS and whose ``[decks]`` add
-``density = true``, ran 69 minutes and failed:
+``density = true``, ran 47 minutes and failed:
 
 ============================ ======= ==============================================
 item                         result  where
@@ -147,7 +152,8 @@ cuts merge. The same 18
 merged cuts are in the current ``4_3_hold.odb`` (00:12), streamed the same
 way. Pad.fR, 1,290 markers where the bond pads meet their I/O cells, is
 noted and not counted by signoff. No marker lies on fill or on the seal
-ring.
+ring. The run before the second Metal2 fill (one thread, 69 minutes) gave
+the same items.
 
 The kit's extra rules, which hold the fill's widths and spaces (AFil.a/b,
 GFil.a/b/c/j, MFil.a1/b, TM1Fil.a/b), are left out by ``[decks]
@@ -161,7 +167,7 @@ Not checked
 
 - The stage has not run on a routed database. Routing adds metal on Metal2
   to Metal5 and takes area from the fill, so the densities above will move.
-  Metal2 (39.8%) is the one nearest its lower limit.
+  Metal2 (41.2% after its second fill) is the one nearest its lower limit.
 - LVS was not run on the filled GDS. Magic reads the fill as its own fill
   types, so the GatPoly stripes over Activ squares should not extract as
   devices, but this has not been seen in a run.
