@@ -28,6 +28,7 @@ CI variant                  ed5558b   placement -0.95      -79.6       not reach
 `floorplan_rows`_           e89703d   tree      -0.008     -0.0        +0.03        9,114 (3 it.)    bitmap pair east, lighter derating
 `first_route`_              d5a2972+  route     -2.668     -330.9      not timed    5,759 (6 it.)    3,300 through the pad ring gaps
 `first_route`_              c0e7a28   route     -2.79      -532.3      not timed    5,911 (6 it.)    detailed route 7,350 at iteration 3, stopped
+`gds`_                      1c9b0d1   GDS                                                            placed database: density passes, 27 TopVia2
 `coverage`_                 5e44dc9   RTL bench                                                      98.2% lines, 95.9% branches
 mutants                     88cbf40   RTL bench                                                      26 of 30 general, 17 of 20 control
 =========================== ========= ========= ========== =========== ============ ================ ====================================
@@ -46,6 +47,7 @@ iterations on the database after hold repair. The records follow.
 .. _bench_mutants: bench_mutants.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
+.. _gds: gds.rst
 .. _floorplan_rows: floorplan_rows.rst
 .. _coverage: coverage.rst
 
