@@ -136,25 +136,26 @@ Die and pad rows
    they meet other pads, since the kit's supply pads break its rules when they
    abut. The west row is therefore at least 27 x 80 + 6 x 2 = 2,172 um. With
    the 180 um corner cells and 140 um of bond pad and seal-ring offset at
-   each end, the die is at least 2,172 + 2 x 180 + 2 x 140 = 2,812 um
-   square. We plan 2,840 um, which leaves 28 um more of fillers on the west
-   row and more on the others (east 25 pads, south 21, north 20).
+   each end, the pad ring needs a die of at least 2,172 + 2 x 180 + 2 x 140 =
+   2,812 um square. The core sets the die instead (below), at 2,900 um, and
+   the pads of each row are spread evenly along it (west 27 pads, east 25,
+   south 21, north 20).
 
 Core
-   Inside the pads there is 2,840 - 2 x (140 + 180) = 2,200 um. The core
-   ring, its links to the supply pads and the pads' wires take about 57 um on
-   each side, which leaves room for a core of 2,086.56 um square, 69 steps of
-   30.24 um (the least common multiple of the 0.48 um site and the 3.78 um
-   row). The first estimate was 840,000 um2 of standard cells after the clock
-   tree and repair and 1,344,710 um2 of macros, which at 53% utilization of
-   the core less the keep-out needs a core of 2,052 um. The synthesized
-   netlist is larger than that estimate, so the core is the largest that the
-   pad ring allows, and the utilization that it gives is reported by
-   ``make check-utilization`` and in the README.
+   The core side is a whole number of 30.24 um steps, the least common
+   multiple of the 0.48 um site and the 3.78 um row. After the clock tree and
+   repair, the cells and macros of the synthesized netlist cover about
+   2,366,000 um2 (1,344,710 um2 of it macros), which at 53% utilization of
+   the core less the keep-out needs a core of 2,134 um. The core is 71 steps,
+   2,147.04 um square, which gives 52.4%. The core ring, its links to the
+   supply pads and the pads' wires take about 56 um between the pads and the
+   core on each side, so the die is 2,147 + 2 x (56 + 180 + 140) = 2,900 um.
+   The planned die of 2,840 um left a core of
+   69 steps at 55.5% (``runs/first_route.rst``).
 
 Keep-out
    A 300 x 300 um square in the north-east corner of the core (core
-   coordinates 1,786.56 to 2,086.56 in x and y) is a hard placement and
+   coordinates 1,847.04 to 2,147.04 in x and y) is a hard placement and
    routing blockage for the wafer-sort process monitor.
 
 Macro pairs and channels
@@ -194,10 +195,8 @@ the accumulators between them and the middle. The east north pair ends at
 the keep-out, since a narrow strip of rows there would leave the power grid
 a rail that no strap reaches. West and east bands of 70 um hold the
 sequencers of columns 0, 1, 4 and 5 beside their pads. The gaps between the
-south pairs (378 um) and the north pairs (138 um), and the corner under the
-keep-out, carry the south and north pads' wires into the core. With 70 um
-bands the gap between the south pairs is 377.6 um, and the gap between the
-north pairs 137 um. The bitmap pair, pin row to pin row across its own
+south pairs (438 um) and the north pairs (207 um), and the corner under the
+keep-out, carry the south and north pads' wires into the core. The bitmap pair, pin row to pin row across its own
 channel, stands 8 um above the back of the east south pair's accumulator.
 In the middle of the west
 side, where it stood first, it stopped every vertical wire across 600 um of

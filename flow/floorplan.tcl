@@ -15,18 +15,16 @@ link_design lamphun
 constrain
 
 # Die and core
-# The die follows from the west pad row: 27 pads of 80 um, the fillers that
-# its supply pads need, two 180 um corners and 140 um of bond pad and seal
-# ring offset on each side.
 # The core side is a whole number of 30.24 um steps, the least common
 # multiple of the site width (0.48) and the row height (3.78), so the core
-# stays square on both grids. The first synthesis of the full RTL placed
-# 1,344,700 um2 of macros and about 980,000 um2 of cells, which at 53% of
-# the core less the keep-out would need 2,115 um. The pad ring and the core
-# ring leave room for 2,087 um at most (69 steps), which we take.
-set die_um 2840
+# stays square on both grids. After the clock tree and repair the cells and
+# macros cover 2,366,000 um2, which at 53% of the core less the keep-out
+# needs 2,134 um. We take 71 steps (2,147.04 um, 52.4%), and the die leaves
+# the same 56 um between the pads and the core for the core ring and the
+# pads' wires as the pad-limited die of 2,840 um did.
+set die_um 2900
 set step_um 30.24
-set core_um [expr {69 * $step_um}]
+set core_um [expr {71 * $step_um}]
 set core_x [expr {round(($die_um - $core_um) / 2 / 0.48) * 0.48}]
 set core_y [expr {round(($die_um - $core_um) / 2 / 3.78) * 3.78}]
 initialize_floorplan -site CoreSite \

@@ -26,6 +26,37 @@ foreach inst [$block getInsts] {
 }
 puts "pad ring cells closed to signals: $closed"
 
+# Seal-ring and bond-pad band closed too
+# With the core crowded, the global router ran about 60 core nets out across
+# the pad rows (tiles of zero capacity) and round the die in the free band
+# outside them. The band between the die edge and the pads' outer edge is
+# closed on the signal layers.
+set die [$block getDieArea]
+set ring_x0 [$die xMax]
+set ring_y0 [$die yMax]
+set ring_x1 [$die xMin]
+set ring_y1 [$die yMin]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_Corner* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set ring_x0 [expr {min($ring_x0, [$box xMin])}]
+    set ring_y0 [expr {min($ring_y0, [$box yMin])}]
+    set ring_x1 [expr {max($ring_x1, [$box xMax])}]
+    set ring_y1 [expr {max($ring_y1, [$box yMax])}]
+  }
+}
+set bands [list \
+  [list [$die xMin] [$die yMin] [$die xMax] $ring_y0] \
+  [list [$die xMin] $ring_y1 [$die xMax] [$die yMax]] \
+  [list [$die xMin] $ring_y0 $ring_x0 $ring_y1] \
+  [list $ring_x1 $ring_y0 [$die xMax] $ring_y1]]
+foreach band $bands {
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$band
+  }
+}
+puts "outer band closed inside [expr {$ring_x0 / 1000.0}] to [expr {$ring_x1 / 1000.0}] um"
+
 # Routing resources
 # Metal2 carries the cells' pin access and the SRAM pin rows, and Metal3 the
 # other half of it, so they are derated most. Vertical tracks are short,
@@ -35,10 +66,10 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-# The rip-up iterations stop at 6. What overflow they leave is mostly at the
-# pads' pins, in tiles that the pad cells fill and that no iteration can
-# clear, and the rest is small and scattered for the detailed router.
-global_route -congestion_iterations 6 -allow_congestion \
+# Twenty rip-up iterations. On the 71-step core, 6 left 1,740 of overflow,
+# 10 left 714 and 20 left the figure in runs/first_route.rst, each iteration
+# taking about a minute.
+global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair waits for the routed database

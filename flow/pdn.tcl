@@ -70,20 +70,55 @@ proc overlap {a b} {
 }
 
 # TopVia2 cuts at the rule's 1.96 um pitch, each inside its 0.95 um enclosure
+# Where a grid stripe of the same net meets the ring under the strap, pdngen
+# has put its own via array there, and cuts of both arrays merged into
+# TopVia2 spacing errors in the GDS. A cut within 2 um of another TopVia2
+# array of the net is left out.
 proc top_via_array {swire box} {
   set via [$::tech findVia TopVia2EWNS]
+  set taken {}
+  foreach other [[$swire getNet] getSWires] {
+    foreach wire [$other getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set cut [$wire getTechVia]
+      if {$cut eq "NULL"} {
+        set cut [$wire getBlockVia]
+      }
+      if {[[$cut getTopLayer] getName] eq "TopMetal2"} {
+        lappend taken [list [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire yMin]] \
+          [ord::dbu_to_microns [$wire xMax]] [ord::dbu_to_microns [$wire yMax]]]
+      }
+    }
+  }
   lassign $box x0 y0 x1 y1
   set pitch 1.96
   set columns [expr {int(($x1 - $x0 - 1.9) / $pitch) + 1}]
   set rows [expr {int(($y1 - $y0 - 1.9) / $pitch) + 1}]
   set left [expr {($x0 + $x1 - ($columns - 1) * $pitch) / 2}]
   set bottom [expr {($y0 + $y1 - ($rows - 1) * $pitch) / 2}]
+  set skipped 0
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
-      odb::dbSBox_create $swire $via \
-        [ord::microns_to_dbu [expr {$left + $i * $pitch}]] \
-        [ord::microns_to_dbu [expr {$bottom + $j * $pitch}]] STRIPE
+      set x [expr {$left + $i * $pitch}]
+      set y [expr {$bottom + $j * $pitch}]
+      set clear 1
+      foreach other $taken {
+        if {[llength [overlap [list [expr {$x - 2.0}] [expr {$y - 2.0}] [expr {$x + 2.0}] [expr {$y + 2.0}]] $other]]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        incr skipped
+        continue
+      }
+      odb::dbSBox_create $swire $via [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] STRIPE
     }
+  }
+  if {$skipped} {
+    puts "pad link vias left out beside the grid's own: $skipped"
   }
 }
 

@@ -25,7 +25,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Targets of the plan
-set die_um 2840.0
+set die_um 2900.0
 set keepout_um 300.0
 set utilization_pct 53.0
 set utilization_tolerance_pct 4.0

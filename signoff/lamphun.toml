@@ -95,27 +95,27 @@ gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
-# Outline at RTL freeze: the die from the pad rows, the core from 53%
-# utilization of the core less the keep-out (specification, Floorplan)
+# Outline at RTL freeze: the core from 53% utilization of the core less the
+# keep-out, and the die from the core (specification, Floorplan)
 [[goal]]
 figure = "die_width_um"
-min = 2840.0
-max = 2840.0
+min = 2900.0
+max = 2900.0
 
 [[goal]]
 figure = "die_height_um"
-min = 2840.0
-max = 2840.0
+min = 2900.0
+max = 2900.0
 
 [[goal]]
 figure = "core_width_um"
-min = 2086.56
-max = 2086.56
+min = 2147.04
+max = 2147.04
 
 [[goal]]
 figure = "core_height_um"
-min = 2086.56
-max = 2086.56
+min = 2147.04
+max = 2147.04
 
 # Over 10,000 cells a release leaves the kit's extra DRC rules out, and so
 # does every run here, since they add over an hour on this die.
@@ -125,7 +125,7 @@ extra_rules = false
 # The core grid is fed only from the four VDD and four VSS core pads, each
 # where the pad's strap covers its own supply pin (runs/ir_shift.rst).
 [power]
-sources.VDD = [["TopMetal2", 290.25, 1316.00], ["TopMetal2", 1295.00, 290.25],
-               ["TopMetal2", 2549.75, 1311.00], ["TopMetal2", 1239.00, 2549.75]]
-sources.VSS = [["TopMetal2", 310.00, 1421.00], ["TopMetal1", 1420.00, 310.00],
-               ["TopMetal2", 2530.00, 1421.00], ["TopMetal1", 1369.50, 2530.00]]
+sources.VDD = [["TopMetal2", 290.25, 1344.00], ["TopMetal2", 1322.00, 290.25],
+               ["TopMetal2", 2609.75, 1339.00], ["TopMetal2", 1266.00, 2609.75]]
+sources.VSS = [["TopMetal2", 310.00, 1425.00], ["TopMetal1", 1426.00, 310.00],
+               ["TopMetal2", 2590.00, 1426.00], ["TopMetal1", 1374.00, 2590.00]]
