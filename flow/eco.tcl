@@ -41,6 +41,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 if {$::env(ECO_CORNER) eq "slow"} {
+  # Detours round the macros make long wires that the placement parasitics
+  # did not show, and their slews come first. Scan paths are repaired too.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 72
 } else {
   repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 5

@@ -2,6 +2,10 @@
 include = ["signoff/lamphun.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
+# The routed chip has 60,000 instances and ten macros in a 2.9 mm die, and
+# the DRC deck alone took up to 69 minutes on the placed database.
+patience = 3
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/lamphun/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lamphun/base/6_final.odb"
