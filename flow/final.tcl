@@ -8,6 +8,24 @@ if {[info exists ::env(FLOW_FINAL_FROM)] && $::env(FLOW_FINAL_FROM) ne ""} {
 }
 load_stage $from
 
+# Routing blockages of the pad ring go
+# The global route stage closed the pad fillers, the corners and the band
+# outside the pads to signals. They are not drawn shapes, and the fill step
+# reads every obstruction outside the keep-out as a place where nothing may
+# be drawn, which the seal ring and the pads are.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax] ||
+      [$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "pad ring routing blockages removed: $removed"
+
 global_connect
 check_placement -verbose
 save_stage 6_final

@@ -29,6 +29,10 @@ CI variant                  ed5558b   placement -0.95      -79.6       not reach
 `first_route`_              d5a2972+  route     -2.668     -330.9      not timed    5,759 (6 it.)    3,300 through the pad ring gaps
 `first_route`_              c0e7a28   route     -2.79      -532.3      not timed    5,911 (6 it.)    detailed route 7,350 at iteration 3, stopped
 `gds`_                      1c9b0d1   GDS                                                            placed database: density passes, 27 TopVia2
+`core_71`_                  d26cd91+  route     not timed  not timed   not timed    4,455 (6 it.)    69-step core, band outside the pads closed
+`core_71`_                  d26cd91+  route     -2.96      -456.6      +0.07        1,740 (6 it.)    71-step core, 52.3%
+`core_71`_                  d26cd91+  route     -3.84      -772.8      +0.07        714 (10 it.)     repair at global route stopped
+`core_71`_                  878db25   route     -4.39      -1,205.9    +0.07        89 (20 it.)      detailed route 2 violations, 1,304 antenna nets
 `coverage`_                 5e44dc9   RTL bench                                                      98.2% lines, 95.9% branches
 mutants                     88cbf40   RTL bench                                                      26 of 30 general, 17 of 20 control
 =========================== ========= ========= ========== =========== ============ ================ ====================================
@@ -48,6 +52,7 @@ iterations on the database after hold repair. The records follow.
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
 .. _gds: gds.rst
+.. _core_71: core_71.rst
 .. _floorplan_rows: floorplan_rows.rst
 .. _coverage: coverage.rst
 

@@ -59,3 +59,31 @@ so repair stays with the ECO stage on the routed database.
 The utilization after the tree and repair is 52.3% (2,363,505 um2 of cells
 and macros over 4,519,781 um2); after detailed placement it was 50.1%
 (``scripts/check_floorplan.tcl``).
+
+Detailed route
+--------------
+
+The 20-iteration global route went to the detailed router on seven
+threads (``flow/detail_route.tcl``: fill cells first, then one antenna
+round). Violations by iteration::
+
+   iteration       0        1        2        3     4   ...   57
+   first route  45,708   13,517   12,867     189     6          2
+   antenna round 47,726    5,904    4,862     456   305
+
+The first route ended with 2 violations after 64 iterations (1 hour 2
+minutes). ``check_antennas`` then found 1,304 nets over the ratio, and
+``repair_antennas`` inserted 2,299 diodes. The router's second run started
+again from its first pass over the whole chip and took 1 hour 52 minutes in
+all, its iterations 8 to 11 about 10 minutes each, before it settled at 4
+violations. The stage ended at 07:48 with::
+
+   [INFO ANT-0002] Found 86 net violations.
+   [INFO ANT-0001] Found 90 pin violations.
+   Design area 2378370 um^2 52% utilization.
+
+The 4 violations are shorts of one net, ``u_core.builder_read_rdata[160]``,
+to the Metal5 straps of the SRAM grid over ``u_parity_acc[0]`` (x = 906.7 to
+993.5 um, y = 925 to 931 um), where the router jogged across two straps on
+Metal5. A second detailed route on eight threads without the antenna round
+was started as a fallback and stopped once this one had ended.

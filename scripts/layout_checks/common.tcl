@@ -71,6 +71,9 @@ proc annotate_parasitics {} {
       extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
       write_spef $spef
       read_spef $spef
+      # Arrivals asked of a pin before the first full timing update crashed
+      # OpenSTA (pinVertices) on the routed database.
+      report_worst_slack -max
       return "extracted from the routing into $spef"
     }
   }

@@ -86,7 +86,9 @@ foreach cell [get_cells *] {
     continue
   }
   set power [lindex [sta::instance_power $cell $scene] 3]
-  if {![string is double -strict $power] || $power < 0 || $power > 1} {
+  # The antenna diode's Liberty gives its input a negative rise energy, so a
+  # diode sums to about -0.06 pW; anything below -1 nW is an error.
+  if {![string is double -strict $power] || $power < -1e-9 || $power > 1} {
     error "no power for [$inst getName] ($power)"
   }
   puts $file [list [$inst getName] $power]
