@@ -14,9 +14,9 @@ project's own checks by their scripts.
 Status is given for commit 28f85d1, where every bench run passes
 (``signoff run --only bench``) and ``make model`` passes, and updated where
 a later run covers a case. A case marked "passes" has its covering runs
-passing. A case marked "open" still lacks a run: shift-mode timing on the
-routed layout, DRC and the full sign-off run belong to the first full pass,
-which reached detailed routing and no further.
+passing, and one marked "fails" has its covering run failing, with the miss
+in ``signoff/pending``. The first full sign-off run is recorded in
+``runs/first_signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +114,9 @@ which reached detailed routing and no further.
      - 27 west pads of 80 um fill a 2,800 um die's pad row exactly, with no
        room for the fillers that supply pads need.
      - minor
-     - The die is derived from the pads and fillers: at least 2,812 um, and
-       2,840 um is planned.
+     - The pad ring needs a die of at least 2,812 um; the die is 2,900 um,
+       set by the core at 53% utilization, with every supply pad between
+       I/O fillers.
      - the kit's DRC in ``signoff run``
      - open: DRC not run
    * - S1
@@ -274,7 +275,8 @@ the changed specification, and that review's cases are V1 to V6.
        east south pair, placement at density 0.4.
      - the global route of the flow; ``runs/floorplan_rows.rst``; routing
        and drc in ``signoff run``
-     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
+     - routed with 89 of global-route overflow and 4 shorts of one net
+       (``runs/core_71.rst``); fails routing in ``signoff run``
    * - F2
      - Hold repair with the slow and fast corners in one session buffered
        clk_core to clk_flash paths that have no real miss, since the divided
@@ -284,7 +286,8 @@ the changed specification, and that review's cases are V1 to V6.
      - Setup is repaired at the slow corner and hold at the fast one, each
        in a session of its own.
      - slack in every mode and corner in ``signoff run``
-     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
+     - fails: setup -6.09 ns and hold -1.03 ns in ``func``
+       (``runs/first_signoff.rst``)
    * - F3
      - Each group's tree is built alone from its own multiplexer, and the
        four insertion delays came out up to 0.47 ns apart. With the
@@ -297,7 +300,8 @@ the changed specification, and that review's cases are V1 to V6.
        four means together.
      - ``make check-clock-spread`` at every corner; capture-mode hold in
        ``signoff run``
-     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
+     - fails: 655 ps at the slow corner on the routed database, the group 3
+       multiplexer legalized 480 um from the centre
    * - F4
      - ``+test=secded``: CORRECTED rose by 6 for eight corrected sectors,
        since the RTL counted column pages.
@@ -321,7 +325,8 @@ the changed specification, and that review's cases are V1 to V6.
      - The SRAM clock pins join the tree one level above their nearest leaf
        buffer.
      - hold in ``signoff run``
-     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
+     - fails: hold -1.03 ns into the bitmap SRAM's address, whose clock
+       hangs on the late group 3 tree
    * - F7
      - ``place_macro`` snapped page buffer 1's pins to the tracks 0.42 um
        east, 0.10 um into the keep-out.
@@ -337,14 +342,17 @@ the changed specification, and that review's cases are V1 to V6.
      - The accumulator stands at the pair's west end, so the channel opens
        down into the corner under the keep-out through a 99 um pocket.
      - routing and drc in ``signoff run``
-     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
+     - routed; the one shorted net lies over ``u_parity_acc[0]`` in the
+       south-west, and the antenna misses were not located
+       (``runs/first_signoff.rst``)
    * - V2
      - The floorplan change had no global route run to completion.
      - serious
      - The flow's global route and the detailed route of the first full
        pass.
      - ``runs/floorplan_rows.rst``; routing in ``signoff run``
-     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
+     - global and detailed route complete on the 71-step core
+       (``runs/core_71.rst``)
    * - V3
      - Balance buffers after multiplexers placed at each group's centre
        would hold in func only.
@@ -364,7 +372,8 @@ the changed specification, and that review's cases are V1 to V6.
      - minor
      - The text says so, and the port budgets are judged on the layout.
      - port budgets in ``signoff run``
-     - open: the full ``signoff run`` is not made yet (``runs/first_route.rst``)
+     - fails: port skew 1.63 ns on ``clk_shift3`` at the playback port in
+       ``shift``; the other port budgets pass
    * - V6
      - The bitmap pair was described as back to back and as pin to pin.
      - minor

@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Timing is setup in ``func`` at the
 slow corner (1.08 V, 125 C), 5% OCV and 250 ps uncertainty, with placement
-parasitics unless the stage is global route; hold is at the fast corner
+parasitics unless the stage is global route (its estimate) or sign-off
+(extracted from the routed layout); hold is at the fast corner
 (1.32 V, -40 C). Overflow is the global router's total after its rip-up
 iterations (or the placer's estimate where marked). Area is the placed cell
 area without pads and macros.
@@ -33,6 +34,7 @@ CI variant                  ed5558b   placement -0.95      -79.6       not reach
 `core_71`_                  d26cd91+  route     -2.96      -456.6      +0.07        1,740 (6 it.)    71-step core, 52.3%
 `core_71`_                  d26cd91+  route     -3.84      -772.8      +0.07        714 (10 it.)     repair at global route stopped
 `core_71`_                  878db25   route     -4.39      -1,205.9    +0.07        89 (20 it.)      detailed route 2 violations, 1,304 antenna nets
+`first_signoff`_            43a530d   sign-off  -6.09      -4,637      -0.85        89 (20 it.)      routed, 52.6%, 1,033,660 um2 of cells
 `coverage`_                 5e44dc9   RTL bench                                                      98.2% lines, 95.9% branches
 mutants                     88cbf40   RTL bench                                                      26 of 30 general, 17 of 20 control
 =========================== ========= ========= ========== =========== ============ ================ ====================================
@@ -53,6 +55,7 @@ iterations on the database after hold repair. The records follow.
 .. _first_route: first_route.rst
 .. _gds: gds.rst
 .. _core_71: core_71.rst
+.. _first_signoff: first_signoff.rst
 .. _floorplan_rows: floorplan_rows.rst
 .. _coverage: coverage.rst
 

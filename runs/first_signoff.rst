@@ -1,0 +1,100 @@
+First sign-off run
+=================
+
+The routed chip of ``runs/core_71.rst`` went through the final stage and
+the GDS stage (stream, seal ring, fill) and then through the full sign-off
+command with every check, in ``func``, ``shift`` and ``capture``, at the
+slow, typical and fast corners::
+
+   signoff run signoff/lamphun.toml --record -j 12 --out build/signoff/lamphun
+
+The database is commit 43a530d's flow (detailed route with one antenna
+round, no ECO round). The run does not pass, and every miss has a row in
+``signoff/pending``. The table gives the checks that had ended when this
+record was written; ``drc``, ``lvs``, ``goals``, ``faults``, ``levels`` and
+``record`` were still running.
+
+Results
+-------
+
+============= ======= ====================================================================
+check         result  figures and worst items
+============= ======= ====================================================================
+lock          pass
+design        pass
+bench         pass    17 of 17 items
+coverage      pass    16 of 16 items
+mutants       pass    survivors as in ``coverage.rst``
+gatesim       pass    24 of 24 items, synthesized and final netlists
+size          pass
+equiv         pass    compared with ``scan_en`` and ``test_mode`` at 0
+rtl           pass
+structure     pass
+crossings     fail    699 crossings in ``func`` with no ``[[crossing]]`` entry
+placement     pass
+macros        pass
+grid          pass
+power         pass
+ir            pass
+parasitics    pass
+corners       pass
+sdc           pass
+constrained   pass
+exceptions    pass
+slack         fail    setup ``func`` slow -6.09 ns (3,718 of 16,178 endpoints), ``shift``
+                      -4.09 ns, ``capture`` -1.55 ns; hold ``func`` -1.03 ns into the
+                      bitmap SRAM's address, ``shift`` -1.59 ns; recovery -0.32 ns
+electrical    fail    slew 1,465 pins over (8.3 ns worst), capacitance 847 pins (1,023 fF),
+                      fanout 9 at one clock buffer, slow corner
+clocks        fail    clock slew 387 ps at the clock generator's ``strobe_neg`` flop
+                      (typical corner), port skew 1.63 ns on ``clk_shift3`` in ``shift``
+routing       fail    one net shorted to the SRAM grid's Metal5 straps; 81 pad nets counted
+                      above Metal5 by their TopMetal2 pad pins
+antenna       fail    86 nets over the ratio (279 worst, 200 allowed)
+============= ======= ====================================================================
+
+Diagnosis
+---------
+
+Setup, slew and capacitance fail together. The worst paths run from the
+stripe encoder in the middle of the core to the SRAM pins in the channels
+of the four corner pairs, and their routes go round the macros to the
+channel ends. Placement parasitics, on which every repair of the flow ran,
+do not see those detours: setup was -0.10 ns after setup repair and -4.39 ns
+on the global-route parasitics of the same database (``core_71.rst``).
+The ECO stage (``make flow-eco``: ``repair_design`` and ``repair_timing`` on
+the extracted routed database, then an incremental route) is meant for
+this and has not been run.
+
+The group clock trees are 655 ps apart at the slow corner on the routed
+database (``make check-clock-spread``). The legalizer put the group 3
+multiplexer 480 um from the core centre, beside the bitmap pair, after
+``flow/cts.tcl`` had moved the clock generator there, so the group 3 tree
+climbs from there to the north pairs. The hold misses into the bitmap
+SRAM's address, whose clock hangs on that tree, are of the same size.
+
+The ``top_layer`` item of the routing check names the pad nets: each joins
+a bond pad and an I/O cell by their TopMetal2 pins, with no routed wire. It
+stands as a ``tool:`` row in the pending list.
+
+Own checks on the same database
+-------------------------------
+
+======================== ======= ==============================================
+check                    result  figure
+======================== ======= ==============================================
+``check-scan``           pass    every chain shifts on the final netlist
+``check-reset``          pass    no control output unknown after reset
+``check-hold-share``     pass    0.23% of cell area (limit 8%)
+``check-utilization``    pass    52.62% (cells 1,033,660 um2, macros
+                                 1,344,710 um2, core less keep-out 4,519,781 um2)
+``check-shift-ir``       pass    VDD 3.63 mV, VSS 3.87 mV (0.32%, limit 2%);
+                                 recording estimate VDD 8.76 mV, VSS 9.24 mV
+``check-clock-spread``   fail    655 ps slow, 550 ps typical, 469 ps fast
+======================== ======= ==============================================
+
+Two of the own checks needed a change on the routed database. The shift
+power check stopped on the antenna diodes, whose Liberty gives a negative
+rise energy (a diode sums to about -0.06 pW), and the clock-spread check
+crashed in OpenSTA (``Graph::pinVertices``) when it asked for arrivals
+before the first full timing update on the extracted parasitics.

@@ -33,9 +33,9 @@ layout have not been made. RTL is frozen (see below). The open items stand in
 | utilization | 53% of the core less the keep-out | 50.1% placed, 52.3% after the tree and repair | `scripts/check_floorplan.tcl`, `runs/core_71.rst` |
 | die and core | square core | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst` |
 | scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level | `make check-scan`, `runs/scan_shift.rst` |
-| group clock balance | group means within 100 ps | 73 ps at the slow corner (placement parasitics) | `runs/clock_tree.rst` |
-| hold buffers | under 8% of cell area | 1.06% | `make check-hold-share` on the hold-repaired database |
-| static IR, shift | 2% per rail at 1.25 times the power | 3.3 mV of 24 mV (0.27%), vectorless activity | `make check-shift-ir`, `runs/ir_shift.rst` |
+| group clock balance | group means within 100 ps | 655 ps at the slow corner on the routed database (73 ps at the tree stage, placement parasitics) | `make check-clock-spread`, `signoff/pending` |
+| hold buffers | under 8% of cell area | 0.23% | `make check-hold-share` on the routed database |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.63 mV, VSS 3.87 mV of 24 mV (0.32%) on the routed database, vectorless activity | `make check-shift-ir`, `runs/ir_shift.rst` |
 | static IR, recording | 1.6% at measured power (sign-off) | estimate 8.3 mV (0.7%) at 1.25 times; sign-off not run | `runs/ir_shift.rst` |
 | sign-off in every mode | SIGNOFF PASS | not run; `signoff run --early` passes its constraint checks in all three modes | CI |
 
@@ -58,26 +58,27 @@ not ours to edit.
 
 ## Open items
 
-- Detailed routing was not finished in the first pass. The first attempt
-  found signal nets routed through the gaps between pads, shorted to the pad
-  ring's `IOVSS`; the global route stage now closes the I/O fillers and
-  corners to signals. The second attempt still had 7,350 violations after
-  four iterations, from 5,911 of global-route overflow in the core at the
-  gaps between the macro pairs and the channel ends (`runs/first_route.rst`).
-  The floorplan needs wider gaps there before the next route.
-- Setup on the global-route estimate is -2.79 ns. Repair on the
-  global-route parasitics did not finish, so the ECO stage (`make
-  flow-eco`, setup at the slow corner and hold at the fast one, on
-  extracted parasitics) is to close it on the routed database. It has not
-  been run.
-- The full sign-off run, the GDS with seal ring and fill on the routed
-  database, LVS, antennas after routing and the hand-off views (`make
-  handoff`) have not been made. The GDS stage (stream, seal ring, fill) was
-  run on the placed database and passed the kit's density rules; the kit's
-  DRC found 27 TopVia2 markers where the pad links of the power grid
-  (`flow/pdn.tcl`) put their via arrays on the same spot as the grid's own
-  vias at the west and east core ring (`runs/gds.rst`), which the grid
-  script must avoid.
+The first full pass has reached a routed chip, its GDS and a full sign-off
+run in every mode, which does not pass (`runs/first_signoff.rst`, and
+`signoff/pending` for every miss with its figure). The main misses are:
+
+- Setup in `func` at the slow corner is -6.09 ns on 3,718 endpoints, worst
+  from the stripe encoder into the accumulators and page buffers at the
+  corners of the core. The routes' detours round the macro pairs make wires
+  that the placement parasitics did not show, and those nets also break the
+  slew and capacitance limits. The ECO stage (`make flow-eco`), which
+  repairs design and timing on the extracted routed database, has not been
+  run.
+- The four group clocks are 655 ps apart at the slow corner on the routed
+  database, against 100 ps, since the legalizer moved the group 3
+  multiplexer 480 um from the core centre (`signoff/pending`). Hold misses
+  into the bitmap SRAM (-1.03 ns) and in `shift` (-1.59 ns) follow from it
+  in part.
+- The detailed route leaves 4 shorts of one net to the SRAM grid's Metal5
+  straps, and 86 nets over the antenna ratio after one round of diodes
+  (`runs/core_71.rst`).
+- The clock-domain crossings have no `[[crossing]]` entries yet, so the
+  sign-off command reports 699 unlisted crossings in `func`.
 - Five mutants of the control draw and four of the general draw survive
   within the bars; `runs/coverage.rst` gives the reason for each.
 - The specification's limits leave out a few clocks and the non-flash pins in
