@@ -8,8 +8,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
+# extract_parasitics alone leaves the timer on ideal wires: a first round
+# read +0.91 ns of setup where sign-off read -6.09 ns. The SPEF is written
+# and read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/$::env(ECO_TO)_before.spef
+read_spef $reports/$::env(ECO_TO)_before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -83,6 +88,8 @@ detailed_route \
 check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/$::env(ECO_TO).spef
+read_spef $reports/$::env(ECO_TO).spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -10,10 +10,15 @@ set_propagated_clock [all_clocks]
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 
+# The timer sees the extracted wires only once the SPEF is read back
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $handoff/lamphun_$::env(HANDOFF_CORNER).spef
+write_spef $spef
+read_spef $spef
 if {$::env(HANDOFF_CORNER) eq "slow"} {
   write_abstract_lef $handoff/lamphun.lef
-  write_spef $handoff/lamphun.spef
+  file copy -force $spef $handoff/lamphun.spef
 }
+file delete $spef
 write_timing_model $handoff/lamphun_$::env(HANDOFF_CORNER).lib

@@ -98,3 +98,22 @@ power check stopped on the antenna diodes, whose Liberty gives a negative
 rise energy (a diode sums to about -0.06 pW), and the clock-spread check
 crashed in OpenSTA (``Graph::pinVertices``) when it asked for arrivals
 before the first full timing update on the extracted parasitics.
+
+ECO round, first attempt
+------------------------
+
+The ECO stage's setup round (``flow/eco.tcl``, ``ECO_CORNER=slow``) was
+started on the routed database beside the sign-off run. Its first attempt
+read +0.91 ns of setup after ``extract_parasitics`` and found nothing to
+repair: the timer does not see extracted parasitics until they are written
+as SPEF and read back, so it timed ideal wires. The hand-off views of
+``flow/handoff.tcl`` had the same fault in their Liberty models. Both
+scripts now read the SPEF back.
+
+The second attempt read -4.89 ns (TNS -2,392 ns) on its own extraction,
+against sign-off's -6.09 ns with its corner RC and OCV. ``repair_design``
+found 396 slew, 768 capacitance and 85 fanout violations and inserted 494
+buffers; ``repair_timing`` then went from -3.44 to -2.59 ns on 2,627
+failing endpoints, resizing 913 cells, and could not repair the rest
+(``RSZ-0062``). Both figures rest on placement estimates for the nets they
+changed. 3,072 nets were then handed to the router.
