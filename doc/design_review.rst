@@ -118,7 +118,8 @@ in ``signoff/pending``. The first full sign-off run is recorded in
        set by the core at 53% utilization, with every supply pad between
        I/O fillers.
      - the kit's DRC in ``signoff run``
-     - open: DRC not run
+     - passes for the pad ring: the DRC markers of the first sign-off run
+       are density windows only (``runs/first_signoff.rst``)
    * - S1
      - WE# and RE# taken from the gated divide-by-three clock are high for
        one core period (4.24 ns), far shorter than the flash's 12 ns pulse.
@@ -275,8 +276,9 @@ the changed specification, and that review's cases are V1 to V6.
        east south pair, placement at density 0.4.
      - the global route of the flow; ``runs/floorplan_rows.rst``; routing
        and drc in ``signoff run``
-     - routed with 89 of global-route overflow and 4 shorts of one net
-       (``runs/core_71.rst``); fails routing in ``signoff run``
+     - fails: routed with 89 of global-route overflow, but one net is
+       shorted to the SRAM grid, which fails routing and LVS in
+       ``signoff run`` (``runs/first_signoff.rst``)
    * - F2
      - Hold repair with the slow and fast corners in one session buffered
        clk_core to clk_flash paths that have no real miss, since the divided

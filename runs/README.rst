@@ -9,38 +9,39 @@ parasitics unless the stage is global route (its estimate) or sign-off
 iterations (or the placer's estimate where marked). Area is the placed cell
 area without pads and macros.
 
-=========================== ========= ========= ========== =========== ============ ================ ====================================
-run                         commit    stage     WNS (ns)   TNS (ns)    hold         overflow         area and result
-=========================== ========= ========= ========== =========== ============ ================ ====================================
-`first_synthesis`_          1bf0394+  synthesis                                                      110,624 cells, 52,720 without buffers
-`first_placement`_          1bf0394+  placement -17.26     -29,097     not reached  not reached      56.8% utilization, no repair
-placement with repair       10d9f80+  placement -2.79      -2,149      not reached  not reached      repair_timing added
-`stripe_manager_depth`_     575b4c0   placement -1.91      -22.9       not reached  17.1% of tiles   larger core, timing-driven, 53.4%
-new stripe manager RTL      a47b8c2+  placement +0.003     0           not reached  not reached      53.3%
-narrow west and east bands  3596c8e   placement +0.021     0           not reached  not reached      53.5%, scan_en buffered
-``RECON_LANES`` 2           8b978cb   placement -0.099     -0.1        not reached  not reached      52.8%
-`placement_density`_        ed5558b   placement +0.034     0           not reached  16.9% of tiles   53.0%, 57,958 cells placed
-CI variant                  ed5558b   placement -0.95      -79.6       not reached  not reached      no setup repair, 9 min 15 s
-`bench_mutants`_            7aee72c   RTL bench                                                      11 of 11 runs pass, mutants 25 of 30
-`clock_tree`_               8a7805d   tree      -3.6       -1,187      -4.62        not reached      both corners in one repair session
-`clock_tree`_               8a7805d   tree      -0.556     -5.9        +0.08        not reached      one corner a session, 517 hold buffers
-`floorplan_rows`_           8a7805d+  tree                                          108,967 (3 it.)  stacks west and east, SRAM diodes
-`floorplan_rows`_           43045c9   tree                                          52,886 (3 it.)   pairs south and north, density 0.4
-`floorplan_rows`_           e89703d   tree      -0.008     -0.0        +0.03        9,114 (3 it.)    bitmap pair east, lighter derating
-`first_route`_              d5a2972+  route     -2.668     -330.9      not timed    5,759 (6 it.)    3,300 through the pad ring gaps
-`first_route`_              c0e7a28   route     -2.79      -532.3      not timed    5,911 (6 it.)    detailed route 7,350 at iteration 3, stopped
-`gds`_                      1c9b0d1   GDS                                                            placed database: density passes, 27 TopVia2
-`core_71`_                  d26cd91+  route     not timed  not timed   not timed    4,455 (6 it.)    69-step core, band outside the pads closed
-`core_71`_                  d26cd91+  route     -2.96      -456.6      +0.07        1,740 (6 it.)    71-step core, 52.3%
-`core_71`_                  d26cd91+  route     -3.84      -772.8      +0.07        714 (10 it.)     repair at global route stopped
-`core_71`_                  878db25   route     -4.39      -1,205.9    +0.07        89 (20 it.)      detailed route 2 violations, 1,304 antenna nets
-`first_signoff`_            43a530d   sign-off  -6.09      -4,637      -0.85        89 (20 it.)      routed, 52.6%, 1,033,660 um2 of cells
-`coverage`_                 5e44dc9   RTL bench                                                      98.2% lines, 95.9% branches
-mutants                     88cbf40   RTL bench                                                      26 of 30 general, 17 of 20 control
-=========================== ========= ========= ========== =========== ============ ================ ====================================
+=========================== ========= ========= ========== =========== ============ ================ ========== ====================================
+run                         commit    stage     WNS (ns)   TNS (ns)    hold         overflow         DRC        area and result
+=========================== ========= ========= ========== =========== ============ ================ ========== ====================================
+`first_synthesis`_          1bf0394+  synthesis                                                                 110,624 cells, 52,720 without buffers
+`first_placement`_          1bf0394+  placement -17.26     -29,097     not reached  not reached                 56.8% utilization, no repair
+placement with repair       10d9f80+  placement -2.79      -2,149      not reached  not reached                 repair_timing added
+`stripe_manager_depth`_     575b4c0   placement -1.91      -22.9       not reached  17.1% of tiles              larger core, timing-driven, 53.4%
+new stripe manager RTL      a47b8c2+  placement +0.003     0           not reached  not reached                 53.3%
+narrow west and east bands  3596c8e   placement +0.021     0           not reached  not reached                 53.5%, scan_en buffered
+``RECON_LANES`` 2           8b978cb   placement -0.099     -0.1        not reached  not reached                 52.8%
+`placement_density`_        ed5558b   placement +0.034     0           not reached  16.9% of tiles              53.0%, 57,958 cells placed
+CI variant                  ed5558b   placement -0.95      -79.6       not reached  not reached                 no setup repair, 9 min 15 s
+`bench_mutants`_            7aee72c   RTL bench                                                                 11 of 11 runs pass, mutants 25 of 30
+`clock_tree`_               8a7805d   tree      -3.6       -1,187      -4.62        not reached                 both corners in one repair session
+`clock_tree`_               8a7805d   tree      -0.556     -5.9        +0.08        not reached                 one corner a session, 517 hold buffers
+`floorplan_rows`_           8a7805d+  tree                                          108,967 (3 it.)             stacks west and east, SRAM diodes
+`floorplan_rows`_           43045c9   tree                                          52,886 (3 it.)              pairs south and north, density 0.4
+`floorplan_rows`_           e89703d   tree      -0.008     -0.0        +0.03        9,114 (3 it.)               bitmap pair east, lighter derating
+`first_route`_              d5a2972+  route     -2.668     -330.9      not timed    5,759 (6 it.)               3,300 through the pad ring gaps
+`first_route`_              c0e7a28   route     -2.79      -532.3      not timed    5,911 (6 it.)               detailed route 7,350 at iteration 3, stopped
+`gds`_                      1c9b0d1   GDS                                                            27         placed database: density passes, 27 TopVia2
+`core_71`_                  d26cd91+  route     not timed  not timed   not timed    4,455 (6 it.)               69-step core, band outside the pads closed
+`core_71`_                  d26cd91+  route     -2.96      -456.6      +0.07        1,740 (6 it.)               71-step core, 52.3%
+`core_71`_                  d26cd91+  route     -3.84      -772.8      +0.07        714 (10 it.)                repair at global route stopped
+`core_71`_                  878db25   route     -4.39      -1,205.9    +0.07        89 (20 it.)                 detailed route 2 violations, 1,304 antenna nets
+`first_signoff`_            43a530d   sign-off  -6.09      -4,637      -0.85        89 (20 it.)      21         SIGNOFF FAIL, 52.6%, 1,033,660 um2
+`coverage`_                 5e44dc9   RTL bench                                                                 98.2% lines, 95.9% branches
+mutants                     88cbf40   RTL bench                                                                 26 of 30 general, 17 of 20 control
+=========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
-Timing up to placement is with ideal clocks, and from the tree on with the
-built tree. A commit with ``+`` means the working tree just after it.
+DRC is the number of markers of the kit's deck that sign-off counts (bond pad
+markers inside the pad cells left out). Timing up to placement is with ideal
+clocks, and from the tree on with the built tree. A commit with ``+`` means the working tree just after it.
 Utilization is cells, taps and macros over the core less the keep-out.
 Where the overflow is a share of tiles it is the global placer's estimate
 (``GPL-0042``), and "3 it." marks a short global route of three rip-up

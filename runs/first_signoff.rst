@@ -10,9 +10,14 @@ slow, typical and fast corners::
 
 The database is commit 43a530d's flow (detailed route with one antenna
 round, no ECO round). The run does not pass, and every miss has a row in
-``signoff/pending``. The table gives the checks that had ended when this
-record was written; ``drc``, ``lvs``, ``goals``, ``faults``, ``levels`` and
-``record`` were still running.
+``signoff/pending``. It took 54 minutes on twelve jobs, most of it in the
+DRC deck (52 minutes), and ended with::
+
+   SIGNOFF FAIL lamphun (not signed off): 21 passed; failed: crossings, routing,
+   antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+``--record`` wrote its 16 main figures to ``runs/signoff.csv``.
 
 Results
 -------
@@ -34,8 +39,9 @@ crossings     fail    699 crossings in ``func`` with no ``[[crossing]]`` entry
 placement     pass
 macros        pass
 grid          pass
-power         pass
-ir            pass
+power         pass    146 mW on the bench workload
+ir            pass    recording at the measured power: VDD 4.74 mV (0.39%), VSS 4.98 mV
+                      (0.41%), limit 1.6%
 parasitics    pass
 corners       pass
 sdc           pass
@@ -43,7 +49,8 @@ constrained   pass
 exceptions    pass
 slack         fail    setup ``func`` slow -6.09 ns (3,718 of 16,178 endpoints), ``shift``
                       -4.09 ns, ``capture`` -1.55 ns; hold ``func`` -1.03 ns into the
-                      bitmap SRAM's address, ``shift`` -1.59 ns; recovery -0.32 ns
+                      bitmap SRAM's address, ``shift`` -1.59 ns, ``capture`` -2.72 ns;
+                      recovery -0.32 ns
 electrical    fail    slew 1,465 pins over (8.3 ns worst), capacitance 847 pins (1,023 fF),
                       fanout 9 at one clock buffer, slow corner
 clocks        fail    clock slew 387 ps at the clock generator's ``strobe_neg`` flop
@@ -51,6 +58,10 @@ clocks        fail    clock slew 387 ps at the clock generator's ``strobe_neg`` 
 routing       fail    one net shorted to the SRAM grid's Metal5 straps; 81 pad nets counted
                       above Metal5 by their TopMetal2 pad pins
 antenna       fail    86 nets over the ratio (279 worst, 200 allowed)
+drc           fail    density only: global Metal2 29.99% against 35% (M2.j), and 800 um
+                      windows under 25% on Metal2 (10), Metal3 (7) and Metal5 (3)
+lvs           fail    VDD, VSS and the shorted net are one net; 26 of 27 items pass
+goals         pass    die 2,900 um and core 2,147.04 um square among them
 ============= ======= ====================================================================
 
 Diagnosis
@@ -72,6 +83,11 @@ multiplexer 480 um from the core centre, beside the bitmap pair, after
 ``flow/cts.tcl`` had moved the clock generator there, so the group 3 tree
 climbs from there to the north pairs. The hold misses into the bitmap
 SRAM's address, whose clock hangs on that tree, are of the same size.
+
+The DRC deck found no marker of the TopVia2 kind that the placed database
+had at the pad links (``gds.rst``), and none outside the density rules; the
+Metal5 short is one net's wire overlapping the straps, which LVS sees as a
+VDD to VSS short.
 
 The ``top_layer`` item of the routing check names the pad nets: each joins
 a bond pad and an I/O cell by their TopMetal2 pins, with no routed wire. It

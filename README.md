@@ -36,8 +36,8 @@ layout have not been made. RTL is frozen (see below). The open items stand in
 | group clock balance | group means within 100 ps | 655 ps at the slow corner on the routed database (73 ps at the tree stage, placement parasitics) | `make check-clock-spread`, `signoff/pending` |
 | hold buffers | under 8% of cell area | 0.23% | `make check-hold-share` on the routed database |
 | static IR, shift | 2% per rail at 1.25 times the power | VDD 3.63 mV, VSS 3.87 mV of 24 mV (0.32%) on the routed database, vectorless activity | `make check-shift-ir`, `runs/ir_shift.rst` |
-| static IR, recording | 1.6% at measured power (sign-off) | estimate 8.3 mV (0.7%) at 1.25 times; sign-off not run | `runs/ir_shift.rst` |
-| sign-off in every mode | SIGNOFF PASS | not run; `signoff run --early` passes its constraint checks in all three modes | CI |
+| static IR, recording | 1.6% at measured power (sign-off) | VDD 4.74 mV (0.39%), VSS 4.98 mV (0.41%) | `signoff run`, `runs/first_signoff.rst` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; crossings, routing, antenna, drc, lvs, slack, clocks and electrical fail | `signoff run`, `runs/first_signoff.rst`, `signoff/pending` |
 
 Figures come from the runs recorded in `runs/`, whose table gives each
 run's commit.
@@ -67,16 +67,20 @@ run in every mode, which does not pass (`runs/first_signoff.rst`, and
   corners of the core. The routes' detours round the macro pairs make wires
   that the placement parasitics did not show, and those nets also break the
   slew and capacitance limits. The ECO stage (`make flow-eco`), which
-  repairs design and timing on the extracted routed database, has not been
-  run.
+  repairs design and timing on the extracted routed database, was started
+  once, and its route had not ended when this was written; its repair
+  reached -2.59 ns on its own estimate (`runs/first_signoff.rst`).
 - The four group clocks are 655 ps apart at the slow corner on the routed
   database, against 100 ps, since the legalizer moved the group 3
   multiplexer 480 um from the core centre (`signoff/pending`). Hold misses
   into the bitmap SRAM (-1.03 ns) and in `shift` (-1.59 ns) follow from it
   in part.
-- The detailed route leaves 4 shorts of one net to the SRAM grid's Metal5
-  straps, and 86 nets over the antenna ratio after one round of diodes
-  (`runs/core_71.rst`).
+- The detailed route leaves one net shorted to the SRAM grid's Metal5
+  straps, which LVS reads as a VDD to VSS short, and 86 nets over the
+  antenna ratio after one round of diodes (`runs/core_71.rst`).
+- The fill step leaves Metal2 at 29.99% of the die against the 35% floor,
+  and 20 windows of 800 um under 25% on Metal2, Metal3 and Metal5; these are
+  the only DRC markers.
 - The clock-domain crossings have no `[[crossing]]` entries yet, so the
   sign-off command reports 699 unlisted crossings in `func`.
 - Five mutants of the control draw and four of the general draw survive
