@@ -285,21 +285,22 @@ a bad input, and a check that cannot run fails.
      - hold buffers (cells named ``hold*``) under 8% of the standard-cell
        area
      - 5,948 added hold buffers (``make check-layout-faults``)
-     - 1.06% on the hold-repaired database (``runs/ir_shift.rst`` lists the
-       databases)
+     - 0.23% on the routed database (``runs/first_signoff.rst``)
    * - ``make check-clock-spread``
      - the four group trees' mean insertion delays within 100 ps of each
        other in ``func`` at every corner
      - four delay cells after group 2's multiplexer
-     - passes on the hold-repaired database (65, 59 and 81 ps)
+     - fails on the routed database: 655, 550 and 469 ps, the group 3 tree
+       late (``signoff/pending``); it passed on the hold-repaired database of
+       the 69-step core (65, 59 and 81 ps)
    * - ``make check-scan``
      - gate-level shift of patterns through every chain on a netlist,
        against the chain map, with the four staggered clocks (Verilator from
        three starts, and Icarus from X for the pattern)
      - a cut chain, and two flops out of the map's order
        (``make check-function-faults``)
-     - passes on the placed and hold-repaired netlists
-       (``runs/scan_shift.rst``)
+     - passes on the placed, hold-repaired and final netlists
+       (``runs/scan_shift.rst``, ``runs/first_signoff.rst``)
    * - ``make check-reset``
      - a short four-state simulation (Icarus) of the synthesized netlist in
        which no control output (CE#, CLE, ALE, WE#, RE#, WP#, the data
@@ -311,14 +312,21 @@ a bad input, and a check that cannot run fails.
      - 53% (within 2 points) of the core less the keep-out, square core,
        nothing in the keep-out
      - a cell in the keep-out, a shrunk core
-     - fails: 55.5% after the tree and repair (the core is the largest the
-       pad ring allows)
+     - passes: 52.62% on the routed database of the 71-step core (55.5% on
+       the 69-step core, ``runs/core_71.rst``)
    * - ``make check-shift-ir``
      - static IR at 1.25 times the shift power (vectorless activity), fed at
        the eight core pads, against 2% per rail, with the recording case
        beside it as an estimate
      - the west pad pair's straps removed
-     - passes: 3.3 mV of 24 mV (``runs/ir_shift.rst``)
+     - passes: 3.87 mV of 24 mV on the routed database
+       (``runs/first_signoff.rst``)
+   * - ``make check-route-layers``
+     - no routed signal or clock wire above Metal5; stands in for the
+       sign-off routing check's ``top_layer`` item, which counts the pad
+       nets by their TopMetal2 pins
+     - one net's wire moved to TopMetal1 (``make check-layout-faults``)
+     - passes on the routed database (61,274 nets)
 
 Flat timing across a hierarchy needs no script of its own, since the chip is
 one level.

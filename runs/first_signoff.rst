@@ -91,7 +91,9 @@ VDD to VSS short.
 
 The ``top_layer`` item of the routing check names the pad nets: each joins
 a bond pad and an I/O cell by their TopMetal2 pins, with no routed wire. It
-stands as a ``tool:`` row in the pending list.
+stands as a ``tool:`` row in the pending list, and ``make
+check-route-layers`` stands in for it. That check fails on a copy of the
+database with one net's wire moved to TopMetal1.
 
 Own checks on the same database
 -------------------------------
@@ -107,7 +109,13 @@ check                    result  figure
 ``check-shift-ir``       pass    VDD 3.63 mV, VSS 3.87 mV (0.32%, limit 2%);
                                  recording estimate VDD 8.76 mV, VSS 9.24 mV
 ``check-clock-spread``   fail    655 ps slow, 550 ps typical, 469 ps fast
+``check-route-layers``   pass    61,274 routed nets, none above Metal5
 ======================== ======= ==============================================
+
+On this database the clock-spread check fails without a fault, so its
+fault case in ``make check-layout-faults`` (four delay cells after one
+group's multiplexer) shows nothing here; it was seen to fail alone on the
+hold-repaired database of the 69-step core.
 
 Two of the own checks needed a change on the routed database. The shift
 power check stopped on the antenna diodes, whose Liberty gives a negative

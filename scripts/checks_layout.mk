@@ -1,5 +1,6 @@
 # Layout checks of our own on a database given by ODB: hold buffer share,
-# clock balance of the core groups, utilization and static IR in scan shift
+# clock balance of the core groups, utilization, routing layers and static IR
+# in scan shift
 
 ODB ?= build/flow/results/ihp-sg13g2/lamphun/base/6_final.odb
 SPEF ?=
@@ -12,7 +13,7 @@ LAYOUT_CHECKS = scripts/layout_checks
 LAYOUT_OPENROAD = FLOW_PLATFORM=$(FLOW_PLATFORM) SPEF=$(SPEF) LAYOUT_CHECK_WORK=$(LAYOUT_CHECK_WORK) \
   openroad -no_init -exit -threads $(LAYOUT_CHECK_THREADS)
 
-.PHONY: check-hold-share check-clock-spread check-utilization check-shift-ir check-layout-faults
+.PHONY: check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers check-layout-faults
 
 check-hold-share:
 	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/hold_share.tcl
@@ -26,6 +27,10 @@ check-clock-spread:
 
 check-utilization:
 	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/utilization.tcl
+
+# Stands in for the sign-off routing check's top_layer item (signoff/pending)
+check-route-layers:
+	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/route_layers.tcl
 
 # Shift is judged. Recording follows for comparison, with estimated activity.
 check-shift-ir:
@@ -54,6 +59,7 @@ check-layout-faults:
 	$(call layout_fault,clock_delay,CORNER=slow,clock_spread.tcl,^FAIL group means spread)
 	$(call layout_fault,keepout_cell,,utilization.tcl,^FAIL .* lie in the keep-out)
 	$(call layout_fault,core_shrunk,,utilization.tcl,^FAIL utilization .* is outside)
+	$(call layout_fault,top_wire,,route_layers.tcl,^FAIL 1 routed nets above Metal5)
 	FAULT=pad_feed FAULT_ODB=$(LAYOUT_FAULTS)/pad_feed.odb ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/faults.tcl
 	IR_CASE=shift IR_WORK=$(LAYOUT_FAULTS)/ir ODB=$(LAYOUT_FAULTS)/pad_feed.odb $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/power.tcl
 	! IR_CASE=shift IR_WORK=$(LAYOUT_FAULTS)/ir ODB=$(LAYOUT_FAULTS)/pad_feed.odb $(LAYOUT_OPENROAD) \

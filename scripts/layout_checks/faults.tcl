@@ -107,6 +107,26 @@ switch $fault {
       }
     }
   }
+  top_wire {
+    # A routed net's first wire path moves to TopMetal1
+    set tech [ord::get_db_tech]
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set box [[lindex [$net getITerms] 0] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        odb::dbWire_destroy [$net getWire]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [$tech findLayer TopMetal1] ROUTED
+        $encoder addPoint $x $y
+        $encoder addPoint [expr {$x + 10000}] $y
+        $encoder end
+        puts "net [$net getName] rerouted on TopMetal1"
+        break
+      }
+    }
+  }
   default {
     error "unknown fault $fault"
   }

@@ -83,6 +83,11 @@ run in every mode, which does not pass (`runs/first_signoff.rst`, and
   the only DRC markers.
 - The clock-domain crossings have no `[[crossing]]` entries yet, so the
   sign-off command reports 699 unlisted crossings in `func`.
+- The routing check's `top_layer` item counts the 81 pad nets above Metal5
+  by the TopMetal2 pins of the kit's bond pads and I/O cells, which join by
+  overlap with no routed wire. It stands as a `tool:` row in
+  `signoff/pending`, and `make check-route-layers` stands in for it: no
+  routed wire of the 61,274 signal and clock nets is above Metal5.
 - Five mutants of the control draw and four of the general draw survive
   within the bars; `runs/coverage.rst` gives the reason for each.
 - The specification's limits leave out a few clocks and the non-flash pins in
@@ -125,7 +130,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the scan chain map, in `build/handoff` |
 | `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks |
-| `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir` | the project's own checks, each on the final database or netlist by default |
+| `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers` | the project's own checks, each on the final database or netlist by default |
 | `make check-function-faults`, `check-layout-faults` | each own check run once on a bad input, which it must reject |
 
 CI runs `.ci/run`, which installs pytest and calls `make test`.
