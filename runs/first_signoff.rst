@@ -140,4 +140,7 @@ found 396 slew, 768 capacitance and 85 fanout violations and inserted 494
 buffers; ``repair_timing`` then went from -3.44 to -2.59 ns on 2,627
 failing endpoints, resizing 913 cells, and could not repair the rest
 (``RSZ-0062``). Both figures rest on placement estimates for the nets they
-changed. 3,072 nets were then handed to the router.
+changed. 3,072 nets were then handed to the router, which started again
+from its first pass over the whole chip, as it had for the antenna round.
+The run was stopped in that first pass after 40 minutes, so the ECO round
+has no routed result yet.

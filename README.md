@@ -68,8 +68,8 @@ run in every mode, which does not pass (`runs/first_signoff.rst`, and
   that the placement parasitics did not show, and those nets also break the
   slew and capacitance limits. The ECO stage (`make flow-eco`), which
   repairs design and timing on the extracted routed database, was started
-  once, and its route had not ended when this was written; its repair
-  reached -2.59 ns on its own estimate (`runs/first_signoff.rst`).
+  once and stopped in its route's first pass; its repair reached -2.59 ns
+  on its own estimate before routing (`runs/first_signoff.rst`).
 - The four group clocks are 655 ps apart at the slow corner on the routed
   database, against 100 ps, since the legalizer moved the group 3
   multiplexer 480 um from the core centre (`signoff/pending`). Hold misses
