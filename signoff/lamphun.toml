@@ -133,3 +133,87 @@ sources.VDD = [["TopMetal2", 290.25, 1344.00], ["TopMetal2", 1322.00, 290.25],
                ["TopMetal2", 2609.75, 1339.00], ["TopMetal2", 1266.00, 2609.75]]
 sources.VSS = [["TopMetal2", 310.00, 1425.00], ["TopMetal1", 1426.00, 310.00],
                ["TopMetal2", 2590.00, 1426.00], ["TopMetal1", 1374.00, 2590.00]]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["fl_rb_n"]
+to = ["u_core.u_flash_bus.u_sync_ready_busy.stage1"]
+reason = "the columns' wired ready/busy has no timing at the pin (Interface, Pads) and is synchronised in the flash bus engine"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ingest_fifo.write_gray", "u_core.u_ingest_fifo.write_bin[4]",
+        "u_core.u_ingest_fifo.read_gray", "u_core.u_ingest_fifo.read_bin[4]",
+        "u_core.u_ingest_fifo.drop_toggle"]
+reason = "the ingest FIFO's Gray pointers and dropped-frame toggle cross bit by bit through sync_cell, and each pointer's top bit is its binary pointer's flop, merged by synthesis since the two are equal"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_port.read_request", "u_core.u_spi_port.write_toggle", "u_core.u_spi_port.read_ack"]
+reason = "the SPI read request and write toggle cross into the core and the read acknowledge back, each a single level through sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_stripe_manager.mode"]
+to = ["u_core.u_ingest_deframer.u_sync_enable.stage1"]
+reason = "the recording enable crosses into the deframer through u_sync_enable, but it is decoded from the stripe manager's three mode bits just ahead of the first stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.u_sync_rst_*"]
+reason = "rst_n asserts every domain's reset at once and each reset_sync releases it on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_register_file.soft_reset_held[0]"]
+reason = "SOFT_RESET bit 0 joins rst_n ahead of the ingest domain's reset_sync, which releases it on in_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ingest_fifo.memory"]
+to = ["u_core.u_ingest_fifo.word", "u_core.u_ingest_fifo.word_first", "u_core.u_ingest_fifo.word_cut"]
+reason = "an entry is read only after the synchronised write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_port.command", "u_core.u_spi_port.write_hold"]
+to = ["u_core.u_spi_port.reg_address", "u_core.u_spi_port.reg_write_data"]
+reason = "the core takes the address and write word in the first cycle after the synchronised request rises or toggle flips, and neither changes again before the next transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_port.read_hold"]
+to = ["u_core.u_spi_port.shift_out"]
+reason = "the MISO register loads the read word only with the synchronised acknowledge high, and the core holds the word from before the acknowledge until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_register_file.record_frame_len"]
+to = ["u_core.u_ingest_deframer.words_left"]
+reason = "the frame length is latched as a recording starts and loaded into the deframer only while the synchronised recording enable is high"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "u_core.u_clock_reset.spi_armed"]
+to = ["u_core.u_spi_port.*"]
+reason = "the SPI shift logic leaves reset on the falling edge of spi_cs_n while spi_sclk is idle low (Specification, Resets), and the SDC times that recovery to 40 ns, inside the 50 ns that the host leaves before the first SCLK rise (Interface, SPI port) and that the bench's SPI master keeps in every run"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.spi_armed", "u_core.u_spi_port.write_toggle"]
+reason = "rst_n releases the SPI arming flop and the write toggle without a synchroniser, because the flop is clocked only by the falling edge of spi_cs_n, 50 ns or more ahead of any SCLK rise, and the toggle cannot flip until that edge has released the shift logic (bench run resets, with rst_n over an SPI write)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_register_file.spi_soft_reset"]
+to = ["u_core.u_clock_reset.spi_armed"]
+reason = "SOFT_RESET bit 3 is a one-cycle pulse that lands within 12 core cycles of spi_cs_n rising, so it has ended long before the next falling edge of spi_cs_n clocks the arming flop (Interface, Where requests meet, and bench run spi)"
+
+[[crossing]]
+scheme = "other"
+from = ["fl_io4"]
+to = ["u_core.u_flash_bus.rx_data", "u_core.u_flash_bus.op_status"]
+reason = "read data is captured one bus cycle after RE# falls and timed by its input delay, against clk_flash_re in func (Interface, Flash port) and the capture clock in capture, and only the scan-in bound on these pins makes them asynchronous to the check"
