@@ -140,6 +140,7 @@ module lamphun_core (
   logic        irq_program_fail;
   logic        irq_erase_fail;
   logic        record_enable;
+  logic        ingest_enable;
   logic        fill_valid;
   logic [1:0]  fill_column;
   logic        fill_slot;
@@ -430,7 +431,7 @@ module lamphun_core (
     .rst_n         (rst_ingest_n),
     .in_data       (in_data),
     .in_valid      (in_valid),
-    .record_enable (record_enable),
+    .record_enable (ingest_enable),
     .frame_words   (record_frame_len),
     .word_valid    (deframer_valid),
     .word          (deframer_word),
@@ -526,6 +527,7 @@ module lamphun_core (
     .irq_erase_fail        (irq_erase_fail),
     .playing               (playing),
     .record_enable         (record_enable),
+    .ingest_enable         (ingest_enable),
     .fill_valid            (fill_valid),
     .fill_ready            (fill_ready),
     .fill_column           (fill_column),

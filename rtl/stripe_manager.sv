@@ -37,6 +37,7 @@ module stripe_manager (
 
   // Stripe encoder
   output logic              record_enable,
+  output logic              ingest_enable,
   output logic              fill_valid,
   input  logic              fill_ready,
   output logic [1:0]        fill_column,
@@ -273,6 +274,18 @@ module stripe_manager (
   assign status_erasing = mode == MODE_ERASE;
   assign manager_idle = mode == MODE_IDLE;
   assign record_enable = mode == MODE_RECORD;
+
+  // Ingest enable
+  // The deframer takes the enable through a synchroniser in clk_ingest, so
+  // it comes from a flop. Decoded from mode, it could pulse between
+  // MODE_IDLE and MODE_START.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingest_enable <= 1'b0;
+    end else begin
+      ingest_enable <= record_enable;
+    end
+  end
   assign allocator_start = start_record;
   assign allocator_start_block = rec_block;
   assign response_busy = response_1 || response_2;
