@@ -15,6 +15,21 @@ set core [$block getCoreArea]
 # group balance below adds after them holds in capture as in func.
 set centre_x [expr {[$core xMin] + [$core dx] / 2}]
 set centre_y [expr {[$core yMin] + [$core dy] / 2}]
+
+# The square that flow/macro_place.tcl kept free for them at the centre
+# opens now, so that the legalizer puts them there and nothing else.
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] < $centre_x && [$box xMax] > $centre_x &&
+      [$box yMin] < $centre_y && [$box yMax] > $centre_y} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+if {$opened != 1} {
+  error "found $opened placement blockages over the core centre, not one"
+}
 set moved 0
 foreach inst [$block getInsts] {
   if {[string match u_core.u_clock_reset.* [$inst getName]]} {
@@ -25,6 +40,13 @@ foreach inst [$block getInsts] {
 puts "clock generator: $moved cells moved to the core centre"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_clock_reset.u_mux_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts [format "%s at %.1f um from the centre" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]]
+  }
+}
 
 # The instance that roots the tree above a clock net, through buffers
 proc tree_root {net} {

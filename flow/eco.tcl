@@ -39,8 +39,10 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 set locations {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
@@ -55,7 +57,30 @@ if {$::env(ECO_CORNER) eq "slow"} {
 } else {
   repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 5
 }
+
+# Antennas of the routed wires, whose diodes then route with this round's
+# nets instead of costing a route of their own
+if {[check_antennas]} {
+  repair_antennas -ratio_margin 10
+}
+# Only new and resized cells move
+# A first round legalized the whole core after repair and so moved cells
+# that repair had not touched, which sent 3,072 nets back to the router.
+# Every unchanged cell is locked for the legalization and freed after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "cells held in place: [llength $locked]"
 
 # Wires of every net whose pins changed or moved go, for the router to redo
 set after [net_pins]

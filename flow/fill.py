@@ -70,13 +70,19 @@ top_trans_space_um = 5.0
 
 # Fill is thinned evenly where it would take a metal layer's global density
 # above this share of the die, which leaves margin to the kit's 60% (Mn.k)
-# and keeps fill capacitance down. A layer of Metal2 to Metal5 that stays
-# under the floor is filled again with the keep-out distance below, 0.6 um
-# or more from drawn metal (the kit's 0.42 um), where dense routing leaves
-# no room at 1.2 um.
+# and keeps fill capacitance down.
 metal_density_cap = 0.50
-metal_density_floor = 0.40
+
+# Second pass on Metal2 to Metal5
+# The first chip's 800 um windows over the logic fell to 22 to 25% on
+# Metal2, Metal3 and Metal5 (MnFil.h asks 25%) and Metal2 to 30% of the die
+# (Mn.j asks 35%), since dense routing leaves no room 1.2 um from its wires.
+# Each of these layers is filled again 0.45 um from drawn metal (MFil.c
+# 0.42 um) and 0.5 um between fill shapes (MnFil.b 0.42 um), with squares
+# and bars down to the minimum fill width of 1 um.
 dense_space_um = 0.2
+dense_patterns = [(5.0, 5.0, 0.5), (2.4, 2.4, 0.5), (1.6, 1.6, 0.5), (1.0, 3.0, 0.5),
+                  (3.0, 1.0, 0.5), (1.0, 1.0, 0.5), (1.0, 1.0, 0.5)]
 
 # Front end: Activ squares crossed by two GatPoly stripes each, so that
 # one pattern serves both densities. The stripes overhang the square by
@@ -238,10 +244,11 @@ for name, layer in METAL_LAYERS + TOP_LAYERS:
     space_um, patterns = metal_fill[name]
     fill_metal(name, layer, space_um, patterns)
     drawn_area[layer] = drawn(layer, everywhere=True).area()
-    total = drawn_area[layer] + fills[layer].area()
-    if total < metal_density_floor * die_area and (name, layer) in METAL_LAYERS and space_um > dense_space_um:
-        log(f"{name}: {100 * total / die_area:.1f}% under the floor, filled again closer to drawn metal")
-        fill_metal(name, layer, dense_space_um, patterns)
+    if (name, layer) in METAL_LAYERS and name != "Metal1":
+        first = fills[layer].area()
+        fill_metal(name, layer, dense_space_um, dense_patterns)
+        log(f"{name}: second pass, fill from {100 * first / die_area:.1f}% to "
+            f"{100 * fills[layer].area() / die_area:.1f}% of the die")
 
     # Even thinning: boxes in row order, each kept while the kept area
     # stays within the share that the cap leaves

@@ -141,6 +141,19 @@ foreach name [lsort [array names channel]] {
   }
 }
 
+# Clock structure site
+# The clock generator, its stagger gates and the domains' clock multiplexers
+# go to the core centre at the clock tree stage (flow/cts.tcl). Placed into
+# a full centre, the legalizer scattered them up to 480 um away, and the
+# group trees rooted there came out 655 ps apart. A square at the centre
+# stays free of cells until then, and flow/cts.tcl removes this blockage
+# before it moves them in.
+set clock_site_um 80
+set centre_x [expr {$core_x + $core_side / 2}]
+set centre_y [expr {$core_y + $core_side / 2}]
+create_blockage -region [list [expr {$centre_x - $clock_site_um / 2}] [expr {$centre_y - $clock_site_um / 2}] \
+  [expr {$centre_x + $clock_site_um / 2}] [expr {$centre_y + $clock_site_um / 2}]]
+
 # North-east keep-out for the wafer-sort process monitor: no cells and no
 # metal of ours on any layer.
 set x1 [expr {$core_x + $core_side}]
