@@ -155,9 +155,9 @@ reason = "the SPI read request and write toggle cross into the core and the read
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_stripe_manager.mode"]
+from = ["u_core.u_stripe_manager.ingest_enable"]
 to = ["u_core.u_ingest_deframer.u_sync_enable.stage1"]
-reason = "the recording enable crosses into the deframer through u_sync_enable, but it is decoded from the stripe manager's three mode bits just ahead of the first stage"
+reason = "the recording enable crosses into the deframer from the stripe manager's ingest_enable flop through u_sync_enable"
 
 [[crossing]]
 scheme = "reset"

@@ -48,7 +48,12 @@ The RTL is frozen from commit 88cbf40 on. The last changes came from
 failing testbench runs: CORRECTED now counts corrected sectors, as the
 interface page gives it, and a frame whose first word finds the ingest FIFO
 full is counted and not recorded (design review cases F4 and F5). From here
-an RTL change needs a reason from a report, a review or a failing test. The
+an RTL change needs a reason from a report, a review or a failing test.
+One has been made since. The crossings check of the first sign-off run
+found the ingest deframer's recording enable decoded from the stripe
+manager's three mode bits ahead of its synchroniser, which could pulse
+between MODE_IDLE and MODE_START, so the enable now comes from a flop
+(`ingest_enable`, commit 6f799cb, `runs/crossings.rst`). The
 outline declared at freeze was a die of 2,840 um, which left 55.5%
 utilization after the tree and repair. The outline now is a die of 2,900 um
 and a core of 2,147.04 um square (4,609,781 um2 of core, 90,000 um2 of it
