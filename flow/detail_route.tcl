@@ -15,9 +15,16 @@ set route_args [list \
   -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas are repaired in the ECO stage, whose route takes the diodes
-# along with the timing changes. A round of its own here rerouted the whole
-# first chip from the router's first pass, for 50 minutes.
+# Antennas after routing, one round
+# The diodes need free sites, so the fill cells make way for them and
+# come back before the router runs again.
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 if {![design_is_routed]} {
