@@ -125,9 +125,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_3_hold.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
 	$(call openroad_stage,detail_route,5_2_route)
 
-# Timing ECO rounds on the routed database, setup at the slow corner and
-# then hold at the fast one, ahead of the final stage. FLOW_ECO=0 takes the
-# final stage straight from the route, for trials.
+# Timing ECO rounds on the routed database, setup and hold at the slow
+# corner and then hold at the fast one, ahead of the final stage.
+# FLOW_ECO=1 takes both rounds, FLOW_ECO=slow the first alone, and
+# FLOW_ECO=0 (the default) takes the final stage straight from the route.
 $(FLOW_RESULTS)/5_3_eco_setup.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha256
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	set -o pipefail; ECO_CORNER=slow ECO_FROM=5_2_route ECO_TO=5_3_eco_setup \
@@ -138,8 +139,8 @@ $(FLOW_RESULTS)/5_4_eco_hold.odb: $(FLOW_RESULTS)/5_3_eco_setup.odb $(FLOW_STAMP
 	set -o pipefail; ECO_CORNER=fast ECO_FROM=5_3_eco_setup ECO_TO=5_4_eco_hold \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco_hold.log
 
-FLOW_ECO ?= 1
-FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_2_route)
+FLOW_ECO ?= 0
+FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,$(if $(filter slow,$(FLOW_ECO)),5_3_eco_setup,5_2_route))
 export FLOW_FINAL_FROM
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FLOW_FINAL_FROM).odb $(FLOW_STAMPS)/final.sha256

@@ -6,10 +6,14 @@ design = "design.json"
 # the DRC deck alone took up to 69 minutes on the placed database.
 patience = 3
 
+# The flow variant judged: base unless a trial is named (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/lamphun/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lamphun/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lamphun/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/lamphun/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/lamphun/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/lamphun/$variant/6_final.gds"
 
 # Corners with the pad library beside the kit's cells
 [[corner]]
