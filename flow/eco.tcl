@@ -43,6 +43,7 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set orients [$inst getName] [$inst getOrient]
 }
 
 # The reroute of changed nets runs the global router's rip-up iterations
@@ -59,6 +60,11 @@ if {$::env(ECO_CORNER) eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 72
+  # Hold at the slow corner too: the routed chip missed it there by 1.52 ns
+  # on this round's extraction, from clk_core into the flash bus's d_data
+  # registers on clk_flash, whose tree arrives late against the core clock.
+  # The fast corner's repair does not see it.
+  repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 5
 } else {
   repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 5
 }
@@ -81,34 +87,65 @@ foreach inst $locked {
 }
 puts "cells held in place: [llength $locked]"
 
-# Wires of every net whose pins changed or moved go, for the router to redo
+# Nets whose pins changed or moved, counted for the record
+# A resized cell keeps its place but not its pin shapes, and the legalizer
+# may flip it (333 cells in a first round), so its nets count too.
 set after [net_pins]
-set rerouted 0
+set changed_nets 0
 foreach net [$block getNets] {
   set name [$net getName]
   set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![dict exists $locations [$inst getName]] ||
-          [dict get $locations [$inst getName]] ne [$inst getLocation]} {
+      set inst_name [$inst getName]
+      if {![dict exists $locations $inst_name] || [dict get $locations $inst_name] ne [$inst getLocation] ||
+          [dict get $masters $inst_name] ne [[$inst getMaster] getName] ||
+          [dict get $orients $inst_name] ne [$inst getOrient]} {
         set changed 1
         break
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
+  incr changed_nets $changed
+}
+puts "nets changed: $changed_nets"
+
+# Every wire goes, and the detailed router lays the whole chip again from
+# the guides: the unchanged nets keep the global route's, and the changed
+# nets get new ones from the incremental route below. Two rounds that kept
+# the unchanged nets' wires failed. In the first the router stopped on
+# DRT-1010 ("unsupported non-orthogonal wire") on 74 nets, every one with a
+# wire extension, which it misreads by joining the segments either side of
+# a turn, though no segment of the database is diagonal. The second also
+# removed the wires of the 2,952 nets with an extension and of the 2,213
+# changed nets, and its first pass had 793,317 violations at 60% after
+# 22 minutes, against 43,253 at the end of the route stage's first pass.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr destroyed
   }
 }
-puts "nets rerouted: $rerouted"
+puts "wires removed: $destroyed"
+
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route \
-  -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
+set route_args [list -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# One antenna round, as in the route stage: the rerouted nets are long, and
+# the route stage's round left 90 nets over the ratio on the second chip.
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
