@@ -98,6 +98,26 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
+# The tree builder moves a clock cell that drives a tree to the middle of
+# its sinks. It took the flash and playback multiplexers 400 and 460 um
+# from the centre, so that their stagger gates (sg13g2_slgcp_1) drove 308 fF
+# of wire, and the flash tree came about 1 ns after the core groups' (hold
+# -1.76 ns into the flash bus at the slow corner, second sign-off run). The
+# clock generator's cells stay where the legalizer put them, but for the SPI
+# and ingest multiplexers: those two clocks come from their own pads at the
+# chip's edge, and held at the centre, their trees came about 2 ns after
+# their pads' data, with hold and removal misses of up to 1.09 ns there.
+proc held_clock_cell {name} {
+  return [expr {[string match u_core.u_clock_reset.* $name] &&
+                ![string match u_core.u_clock_reset.u_mux_spi* $name] &&
+                ![string match u_core.u_clock_reset.u_mux_ingest* $name]}]
+}
+foreach inst [$block getInsts] {
+  if {[held_clock_cell [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Trees
 # Liberty's fanout limit of 8 binds the clock nets too, so leaves get
 # clusters of eight at most. Each group multiplexer roots a tree of its own,
@@ -111,9 +131,27 @@ clock_tree_synthesis \
   -distance_between_buffers 200 \
   -apply_ndr none \
   -repair_clock_nets
+foreach inst [$block getInsts] {
+  if {[held_clock_cell [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_clock_reset.u_mux_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts [format "after the trees: %s at %.1f um from the centre" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]]
+  }
+}
 
-# Each SRAM clock pin joins the input net of the nearest leaf buffer of its
-# own tree, one buffer ahead of the registers, for the read path.
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the input
+# net of the nearest leaf buffer of its own tree, so that it stands level
+# with the registers' leaves. Hung on that net directly, as before, the
+# pin's branch made the net 535 fF, the clock slew at bitmap SRAM 1 was
+# 1.04 ns at the fast corner, and its address hold time grew to 1.06 ns
+# (hold -0.97 ns in the second sign-off run).
+set sram_clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_clock_index 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   puts "attaching [[$iterm getInst] getName] root [expr {$root eq "" ? "none" : [$root getName]}]" 
@@ -137,9 +175,17 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no leaf buffer under [$root getName] for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
+  set buffer [odb::dbInst_create $block $sram_clock_buffer sramclk_$sram_clock_index]
+  set pin_net [odb::dbNet_create $block sramclk_net_$sram_clock_index]
+  incr sram_clock_index
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $pin_net
+  $iterm connect $pin_net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s through %s, %.0f um from the leaf" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Timing from here on reads the built tree
