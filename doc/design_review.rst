@@ -276,9 +276,10 @@ the changed specification, and that review's cases are V1 to V6.
        east south pair, placement at density 0.4.
      - the global route of the flow; ``runs/floorplan_rows.rst``; routing
        and drc in ``signoff run``
-     - fails: routed with 89 of global-route overflow, but one net is
-       shorted to the SRAM grid, which fails routing and LVS in
-       ``signoff run`` (``runs/first_signoff.rst``)
+     - passes: routed with 1 of global-route overflow; DRC and LVS clean
+       and no short in the second sign-off run, whose routing check has
+       only its ``top_layer`` item open, a ``tool:`` row
+       (``runs/second_signoff.rst``)
    * - F2
      - Hold repair with the slow and fast corners in one session buffered
        clk_core to clk_flash paths that have no real miss, since the divided
@@ -288,8 +289,10 @@ the changed specification, and that review's cases are V1 to V6.
      - Setup is repaired at the slow corner and hold at the fast one, each
        in a session of its own.
      - slack in every mode and corner in ``signoff run``
-     - fails: setup -6.09 ns and hold -1.03 ns in ``func``
-       (``runs/first_signoff.rst``)
+     - fails: setup -5.01 ns in ``func``, hold -1.76 ns at the slow corner
+       and -0.97 ns at the fast one in the second sign-off run
+       (``runs/second_signoff.rst``); no ECO round has finished on the
+       routed parasitics
    * - F3
      - Each group's tree is built alone from its own multiplexer, and the
        four insertion delays came out up to 0.47 ns apart. With the
@@ -302,8 +305,9 @@ the changed specification, and that review's cases are V1 to V6.
        four means together.
      - ``make check-clock-spread`` at every corner; capture-mode hold in
        ``signoff run``
-     - fails: 655 ps at the slow corner on the routed database, the group 3
-       multiplexer legalized 480 um from the centre
+     - fails: 280.7 ps at the slow corner on the routed database of the
+       second sign-off run, with every group multiplexer at the centre
+       (``runs/second_signoff.rst``)
    * - F4
      - ``+test=secded``: CORRECTED rose by 6 for eight corrected sectors,
        since the RTL counted column pages.
@@ -327,8 +331,9 @@ the changed specification, and that review's cases are V1 to V6.
      - The SRAM clock pins join the tree one level above their nearest leaf
        buffer.
      - hold in ``signoff run``
-     - fails: hold -1.03 ns into the bitmap SRAM's address, whose clock
-       hangs on the late group 3 tree
+     - fails: hold -0.97 ns into bitmap SRAM 1's address in the second
+       sign-off run, whose clock pin hangs on a 535 fF leaf-input net
+       (clock slew 1.04 ns)
    * - F7
      - ``place_macro`` snapped page buffer 1's pins to the tracks 0.42 um
        east, 0.10 um into the keep-out.
@@ -336,6 +341,29 @@ the changed specification, and that review's cases are V1 to V6.
      - The east north pair ends one site short of the keep-out.
      - ``scripts/check_flow.tcl`` in CI
      - passes in CI
+   * - F8
+     - The crossings check of the first sign-off run found the ingest
+       deframer's recording enable decoded from the stripe manager's three
+       mode bits just ahead of its synchroniser. Going from MODE_IDLE (001)
+       to MODE_START (010) the decode can pulse through MODE_RECORD (011),
+       and ``in_clk`` can take the pulse.
+     - serious
+     - The enable crosses from a flop, ``ingest_enable`` in the stripe
+       manager (commit 6f799cb).
+     - crossings in ``signoff run``; ``+test`` runs of the bench
+     - passes: crossings in the second sign-off run, once the ingest
+       FIFO entry named the Gray pointers (``runs/second_signoff.rst``)
+   * - F9
+     - The legalizer put the group 3 clock multiplexer 480 um from the core
+       centre, where ``flow/cts.tcl`` had moved the clock generator, since
+       the centre was full of cells.
+     - serious
+     - Macro placement keeps an 80 um square at the centre free of cells,
+       and the tree stage opens it before it moves the clock generator in.
+     - ``make check-clock-spread``; hold and clocks in ``signoff run``
+     - fails in part: the multiplexers stood 25 to 31 um from the centre
+       after legalization, but the tree builder then moved the flash and
+       playback ones 400 and 460 um (``runs/second_signoff.rst``)
    * - V1
      - The north-east pair's channel ends against the keep-out, so its
        224 nets leave through a 16 um opening or the pocket below the
@@ -344,9 +372,8 @@ the changed specification, and that review's cases are V1 to V6.
      - The accumulator stands at the pair's west end, so the channel opens
        down into the corner under the keep-out through a 99 um pocket.
      - routing and drc in ``signoff run``
-     - routed; the one shorted net lies over ``u_parity_acc[0]`` in the
-       south-west, and the antenna misses were not located
-       (``runs/first_signoff.rst``)
+     - routed with DRC and LVS clean in the second sign-off run; its 90
+       antenna misses were not located (``runs/second_signoff.rst``)
    * - V2
      - The floorplan change had no global route run to completion.
      - serious
@@ -374,8 +401,9 @@ the changed specification, and that review's cases are V1 to V6.
      - minor
      - The text says so, and the port budgets are judged on the layout.
      - port budgets in ``signoff run``
-     - fails: port skew 1.63 ns on ``clk_shift3`` at the playback port in
-       ``shift``; the other port budgets pass
+     - fails in part: the port skew item passes in the second sign-off
+       run, but ``pb_clk`` misses its output setup by 0.76 ns in
+       ``capture`` (``runs/second_signoff.rst``)
    * - V6
      - The bitmap pair was described as back to back and as pin to pin.
      - minor

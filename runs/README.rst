@@ -37,6 +37,11 @@ CI variant                  ed5558b   placement -0.95      -79.6       not reach
 `first_signoff`_            43a530d   sign-off  -6.09      -4,637      -0.85        89 (20 it.)      21         SIGNOFF FAIL, 52.6%, 1,033,660 um2
 `coverage`_                 5e44dc9   RTL bench                                                                 98.2% lines, 95.9% branches
 mutants                     88cbf40   RTL bench                                                                 26 of 30 general, 17 of 20 control
+`route_trials`_ va          88cbf40+  route     -10.57     -2,946      not timed    655 (20 it.)                centre clock site, 500 um wire limit, 7,381 more buffers
+`route_trials`_ vb          88cbf40+  route     -10.10     -4,158      not timed    81,216 (20 it.)             north-east pair under the keep-out
+`second_signoff`_           d8c4c16   route     -4.86      -1,500      +0.05        1 (20 it.)                  centre clock site only, 51%, 2,373,790 um2 at the tree
+`second_signoff`_           d8c4c16   sign-off  -5.01      -5,458      -1.97        1 (20 it.)       0          DRC and LVS clean, 52.76%, 1,040,100 um2
+`second_signoff`_ ECO       d8c4c16+  ECO       -2.23 est. not timed   not timed    not reached                 two rounds stopped in detailed route
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -59,4 +64,6 @@ iterations on the database after hold repair. The records follow.
 .. _first_signoff: first_signoff.rst
 .. _floorplan_rows: floorplan_rows.rst
 .. _coverage: coverage.rst
+.. _route_trials: route_trials.rst
+.. _second_signoff: second_signoff.rst
 

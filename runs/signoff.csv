@@ -2,16 +2,16 @@ name,figure,value
 lamphun,bench_fail_response_cycles,3
 lamphun,bench_fail_response_cycles_parity,3
 lamphun,bench_record_mbps,40.16
-lamphun,cell_area_um2,1.03366e+06
+lamphun,cell_area_um2,1.0401e+06
 lamphun,core_area_um2,4.60978e+06
 lamphun,die_area_um2,8.41e+06
-lamphun,excepted_endpoints,46244
+lamphun,excepted_endpoints,45692
 lamphun,exceptions,41
-lamphun,hold_slack_ns,-2.71979
+lamphun,hold_slack_ns,-1.96922
 lamphun,max_delays_ns,113
 lamphun,period_ns,8.474
-lamphun,power_mw,146.021
-lamphun,setup_slack_ns,-6.08892
-lamphun,synth_cells,97956
-lamphun,timed_endpoints,52980
-lamphun,wire_length_um,9.15098e+06
+lamphun,power_mw,146.678
+lamphun,setup_slack_ns,-5.01241
+lamphun,synth_cells,98594
+lamphun,timed_endpoints,53004
+lamphun,wire_length_um,9.11384e+06

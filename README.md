@@ -9,35 +9,39 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Placed chip after the clock tree and hold repair, units in colour](runs/placed.png)
+![Routed chip of the second sign-off run, units in colour](runs/routed.png)
 
-The design is **not signed off**. The first full pass reached detailed
-routing: the full sign-off run, the GDS and the checks that need a routed
-layout have not been made. RTL is frozen (see below). The open items stand in
-`signoff/pending` and in the list below.
+The design is **not signed off**. The chip has been built from synthesis to
+a GDS and taken through the full sign-off run in every mode twice; in the
+second run (`runs/second_signoff.rst`) DRC and LVS are clean and every
+clock-domain crossing is listed, while setup and hold, slew and
+capacitance, one clock slew item, 90 antenna nets and the clock balance
+between the core groups still miss. RTL is frozen (see below). The open
+items stand in `signoff/pending` and in the list below.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.062 ns after the tree and repair (placement parasitics); -2.79 ns on the global-route estimate | `runs/first_route.rst`, c0e7a28 |
-| hold | met at every corner | +0.03 ns at the fast corner after the tree (placement parasitics) | `runs/clock_tree.rst`, d5a2972+ |
-| standard cells | about 33,000 (ceiling 66,000) | 44,739 logic cells after synthesis (buffers, ties and pads aside), about 62,000 placed after the tree and repair | synthesis ed5558b; flow d5a2972+ |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup -5.01 ns in `func` on the routed chip (sign-off, extracted parasitics); 0.00 ns after the tree and repair on placement parasitics | `runs/second_signoff.rst`, d8c4c16 |
+| hold | met at every corner | -1.76 ns slow and -0.97 ns fast in `func`, -1.07 ns in `shift`, -1.97 ns in `capture` on the routed chip | `runs/second_signoff.rst`, d8c4c16 |
+| standard cells | about 33,000 (ceiling 66,000) | 44,739 logic cells after synthesis (buffers, ties and pads aside); 64,563 instances in the routed netlist without fill cells | synthesis ed5558b; `runs/second_signoff.rst` |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst` |
-| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload`, 88cbf40 |
-| program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity`, 88cbf40 |
-| testbench | every run passes, under 40 s in all | 12 of 12 runs pass, 23 to 27 s | `signoff run --only bench`, 88cbf40 |
+| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload`, in the second sign-off run |
+| program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity`, in the second sign-off run |
+| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | `signoff run`, `runs/second_signoff.rst` |
 | coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | `signoff run --only coverage`, 0e2de76 and in CI |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | `signoff run --only mutants`, 88cbf40 |
-| utilization | 53% of the core less the keep-out | 50.1% placed, 52.3% after the tree and repair | `scripts/check_floorplan.tcl`, `runs/core_71.rst` |
+| utilization | 53% of the core less the keep-out | 52.76% on the routed chip | `make check-utilization`, `runs/second_signoff.rst` |
 | die and core | square core | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst` |
-| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level | `make check-scan`, `runs/scan_shift.rst` |
-| group clock balance | group means within 100 ps | 655 ps at the slow corner on the routed database (73 ps at the tree stage, placement parasitics) | `make check-clock-spread`, `signoff/pending` |
-| hold buffers | under 8% of cell area | 0.23% | `make check-hold-share` on the routed database |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.63 mV, VSS 3.87 mV of 24 mV (0.32%) on the routed database, vectorless activity | `make check-shift-ir`, `runs/ir_shift.rst` |
-| static IR, recording | 1.6% at measured power (sign-off) | VDD 4.74 mV (0.39%), VSS 4.98 mV (0.41%) | `signoff run`, `runs/first_signoff.rst` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; crossings, routing, antenna, drc, lvs, slack, clocks and electrical fail | `signoff run`, `runs/first_signoff.rst`, `signoff/pending` |
+| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan`, `runs/second_signoff.rst` |
+| group clock balance | group means within 100 ps | 280.7 ps at the slow corner on the routed chip (82 ps at the tree stage, placement parasitics) | `make check-clock-spread`, `signoff/pending` |
+| hold buffers | under 8% of cell area | 0.29% | `make check-hold-share` on the routed chip |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.58 mV, VSS 3.81 mV of 24 mV (0.32%) on the routed chip, vectorless activity | `make check-shift-ir`, `runs/second_signoff.rst` |
+| static IR, recording | 1.6% at measured power (sign-off) | VDD 4.62 mV (0.39%), VSS 5.02 mV (0.42%) | `signoff run`, `runs/second_signoff.rst` |
+| DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | `signoff run`, `runs/second_signoff.rst` |
+| sign-off in every mode | SIGNOFF PASS | not passed: 21 checks pass; slack, electrical, clocks and antenna are open, and routing's `top_layer` item is a `tool:` row | `signoff run`, `runs/second_signoff.rst`, `signoff/pending` |
 
 Figures come from the runs recorded in `runs/`, whose table gives each
 run's commit.
@@ -63,36 +67,38 @@ not ours to edit.
 
 ## Open items
 
-The first full pass has reached a routed chip, its GDS and a full sign-off
-run in every mode, which does not pass (`runs/first_signoff.rst`, and
+The second full pass reached a routed chip, its GDS and a full sign-off run
+in every mode, which does not pass (`runs/second_signoff.rst`, and
 `signoff/pending` for every miss with its figure). The main misses are:
 
-- Setup in `func` at the slow corner is -6.09 ns on 3,718 endpoints, worst
-  from the stripe encoder into the accumulators and page buffers at the
-  corners of the core. The routes' detours round the macro pairs make wires
-  that the placement parasitics did not show, and those nets also break the
-  slew and capacitance limits. The ECO stage (`make flow-eco`), which
-  repairs design and timing on the extracted routed database, was started
-  once and stopped in its route's first pass; its repair reached -2.59 ns
-  on its own estimate before routing (`runs/first_signoff.rst`).
-- The four group clocks are 655 ps apart at the slow corner on the routed
-  database, against 100 ps, since the legalizer moved the group 3
-  multiplexer 480 um from the core centre (`signoff/pending`). Hold misses
-  into the bitmap SRAM (-1.03 ns) and in `shift` (-1.59 ns) follow from it
-  in part.
-- The detailed route leaves one net shorted to the SRAM grid's Metal5
-  straps, which LVS reads as a VDD to VSS short, and 86 nets over the
-  antenna ratio after one round of diodes (`runs/core_71.rst`).
-- The fill step leaves Metal2 at 29.99% of the die against the 35% floor,
-  and 20 windows of 800 um under 25% on Metal2, Metal3 and Metal5; these are
-  the only DRC markers.
-- The clock-domain crossings have no `[[crossing]]` entries yet, so the
-  sign-off command reports 699 unlisted crossings in `func`.
+- Setup in `func` at the slow corner is -5.01 ns on 3,473 endpoints. Long
+  routed nets round the macro pairs, which the placement parasitics of the
+  flow's repairs do not show, make those paths and also break the slew
+  (1,555 pins) and capacitance (768 pins) limits. The ECO stage
+  (`make flow-eco`, or `FLOW_ECO=slow` for its slow-corner round alone)
+  repairs them on the extracted routed database; no round of it has been
+  finished, and `make signoff` takes the final stage straight from the route
+  (`FLOW_ECO=0`, the default). Two rounds stopped in their detailed route
+  (`runs/second_signoff.rst`); the round now lays every wire again.
+- Hold misses by 1.76 ns at the slow corner from the core clock into the
+  flash bus, since the tree builder moved the flash and playback clock
+  multiplexers 400 and 460 um from the centre, and by 0.97 ns at the fast
+  corner into bitmap SRAM 1's address, whose clock pin hangs on a 535 fF
+  net. `flow/cts.tcl` now holds the clock generator's cells during the tree
+  builder and gives each SRAM clock pin a buffer of its own; no routed chip
+  has been built with it yet.
+- The four group clocks are 280.7 ps apart at the slow corner on the routed
+  chip, against 100 ps.
+- 90 nets are over the antenna ratio after one round of diodes.
+- In the test modes, hold misses at the flash and SPI inputs (-1.97 ns in
+  `capture`, -1.07 ns in `shift`) against the locked input budget of 0 ns,
+  and `pb_clk` misses its output setup by 0.76 ns in `capture`.
 - The routing check's `top_layer` item counts the 81 pad nets above Metal5
   by the TopMetal2 pins of the kit's bond pads and I/O cells, which join by
-  overlap with no routed wire. It stands as a `tool:` row in
-  `signoff/pending`, and `make check-route-layers` stands in for it: no
-  routed wire of the 61,274 signal and clock nets is above Metal5.
+  overlap with no routed wire; tried again with signoff 1.6d, it counts them
+  still. It stands as a `tool:` row in `signoff/pending`, and
+  `make check-route-layers` stands in for it: no routed wire of the 61,793
+  signal and clock nets is above Metal5.
 - Five mutants of the control draw and four of the general draw survive
   within the bars; `runs/coverage.rst` gives the reason for each.
 - The specification's limits leave out a few clocks and the non-flash pins in
@@ -134,7 +140,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the scan chain map, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks |
+| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks; `FLOW_ECO=slow` or `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers` | the project's own checks, each on the final database or netlist by default |
 | `make check-function-faults`, `check-layout-faults` | each own check run once on a bad input, which it must reject |
 
