@@ -1,7 +1,11 @@
-# Timing ECO on the routed database, one corner a session: setup at the slow
-# corner (ECO_CORNER=slow), hold at the fast one (ECO_CORNER=fast)
+# Timing ECO on the routed database, one corner a session: the clock
+# balance, design rules, setup and hold at the slow corner (ECO_CORNER=slow),
+# then hold at the fast one (ECO_CORNER=fast). A round with ECO_ROUTE=0
+# removes only the changed nets' wires and saves the edits unrouted for the
+# next round, which routes the chip (ECO_ROUTE=1).
 
 set flow_corners [list $::env(ECO_CORNER)]
+set eco_route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
 source [file dirname [info script]]/setup.tcl
 load_stage $::env(ECO_FROM)
 set_propagated_clock [all_clocks]
@@ -54,6 +58,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
 set_placement_padding -global -left 1 -right 1
 if {$::env(ECO_CORNER) eq "slow"} {
+  # The group trees were balanced at the tree stage on placement
+  # parasitics, and came 280 ps apart at the slow corner on the routed
+  # second chip (make check-clock-spread). Balance buffers after the
+  # earlier groups' multiplexers bring them together on the extracted
+  # parasitics, ahead of the repairs.
+  source [file dirname [info script]]/clock_groups.tcl
+  balance_groups [group_registers] 0.09 2 ecobal {}
   # Detours round the macros make long wires that the placement parasitics
   # did not show, and their slews come first. Scan paths are repaired too.
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -108,8 +119,19 @@ foreach net [$block getNets] {
     }
   }
   incr changed_nets $changed
+  if {$changed && !$eco_route && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 puts "nets changed: $changed_nets"
+if {!$eco_route} {
+  # Unrouted: the changed nets keep their new guides for the next round
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt
+  report_design_area
+  save_stage $::env(ECO_TO)
+  exit
+}
 
 # Every wire goes, and the detailed router lays the whole chip again from
 # the guides: the unchanged nets keep the global route's, and the changed

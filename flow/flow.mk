@@ -83,7 +83,7 @@ $(eval $(call stamp_rule,setup,flow/setup.tcl flow/repair_setup.tcl))
 $(eval $(call stamp_rule,hold,flow/setup.tcl flow/repair_hold.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
-$(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl))
+$(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/clock_groups.tcl))
 $(eval $(call stamp_rule,final,flow/setup.tcl flow/final.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha256
@@ -125,22 +125,23 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_3_hold.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
 	$(call openroad_stage,detail_route,5_2_route)
 
-# Timing ECO rounds on the routed database, setup and hold at the slow
-# corner and then hold at the fast one, ahead of the final stage.
-# FLOW_ECO=1 takes both rounds, FLOW_ECO=slow the first alone, and
-# FLOW_ECO=0 (the default) takes the final stage straight from the route.
+# Timing ECO rounds on the routed database, ahead of the final stage: the
+# clock balance, design rules, setup and hold at the slow corner, saved
+# unrouted, then hold at the fast corner and one route of the whole chip.
+# FLOW_ECO=1 takes both rounds; FLOW_ECO=0 (the default) takes the final
+# stage straight from the route.
 $(FLOW_RESULTS)/5_3_eco_setup.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha256
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	set -o pipefail; ECO_CORNER=slow ECO_FROM=5_2_route ECO_TO=5_3_eco_setup \
+	set -o pipefail; ECO_CORNER=slow ECO_ROUTE=0 ECO_FROM=5_2_route ECO_TO=5_3_eco_setup \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco_setup.log
 
 $(FLOW_RESULTS)/5_4_eco_hold.odb: $(FLOW_RESULTS)/5_3_eco_setup.odb $(FLOW_STAMPS)/eco.sha256
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	set -o pipefail; ECO_CORNER=fast ECO_FROM=5_3_eco_setup ECO_TO=5_4_eco_hold \
+	set -o pipefail; ECO_CORNER=fast ECO_ROUTE=1 ECO_FROM=5_3_eco_setup ECO_TO=5_4_eco_hold \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco_hold.log
 
 FLOW_ECO ?= 0
-FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,$(if $(filter slow,$(FLOW_ECO)),5_3_eco_setup,5_2_route))
+FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_2_route)
 export FLOW_FINAL_FROM
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FLOW_FINAL_FROM).odb $(FLOW_STAMPS)/final.sha256

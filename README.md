@@ -75,7 +75,8 @@ in every mode, which does not pass (`runs/second_signoff.rst`, and
   routed nets round the macro pairs, which the placement parasitics of the
   flow's repairs do not show, make those paths and also break the slew
   (1,555 pins) and capacitance (768 pins) limits. The ECO stage
-  (`make flow-eco`, or `FLOW_ECO=slow` for its slow-corner round alone)
+  (`make flow-eco`: a round at the slow corner, then one at the fast corner
+  that routes the chip again)
   repairs them on the extracted routed database; no round of it has been
   finished, and `make signoff` takes the final stage straight from the route
   (`FLOW_ECO=0`, the default). Two rounds stopped in their detailed route
@@ -140,7 +141,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the scan chain map, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks; `FLOW_ECO=slow` or `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
+| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks; `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers` | the project's own checks, each on the final database or netlist by default |
 | `make check-function-faults`, `check-layout-faults` | each own check run once on a bad input, which it must reject |
 
