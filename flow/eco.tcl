@@ -50,12 +50,6 @@ foreach inst [$block getInsts] {
   dict set orients [$inst getName] [$inst getOrient]
 }
 
-# The reroute of changed nets runs the global router's rip-up iterations
-# again, 50 by default. In a test round that also rerouted 406 antenna
-# diodes, its maze routing ran for 18 minutes and then stopped on GRT-0232.
-# Five iterations are allowed, and the detailed router resolves what they
-# leave.
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
 set_placement_padding -global -left 1 -right 1
 if {$::env(ECO_CORNER) eq "slow"} {
   # The group trees were balanced at the tree stage on placement
@@ -125,24 +119,27 @@ foreach net [$block getNets] {
 }
 puts "nets changed: $changed_nets"
 if {!$eco_route} {
-  # Unrouted: the changed nets keep their new guides for the next round
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-    -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt
+  # Saved unrouted, for the next round to route
   report_design_area
   save_stage $::env(ECO_TO)
   exit
 }
 
-# Every wire goes, and the detailed router lays the whole chip again from
-# the guides: the unchanged nets keep the global route's, and the changed
-# nets get new ones from the incremental route below. Two rounds that kept
-# the unchanged nets' wires failed. In the first the router stopped on
-# DRT-1010 ("unsupported non-orthogonal wire") on 74 nets, every one with a
-# wire extension, which it misreads by joining the segments either side of
-# a turn, though no segment of the database is diagonal. The second also
+# Every wire goes, and the chip is routed again, global route first, with
+# the route stage's layers and adjustments (flow/global_route.tcl; its pad
+# ring blockages are still in the database). Three rounds that kept what
+# they could failed. In the first the detailed router stopped on DRT-1010
+# ("unsupported non-orthogonal wire") on 74 nets, every one with a wire
+# extension, which it misreads by joining the segments either side of a
+# turn, though no segment of the database is diagonal. The second also
 # removed the wires of the 2,952 nets with an extension and of the 2,213
 # changed nets, and its first pass had 793,317 violations at 60% after
 # 22 minutes, against 43,253 at the end of the route stage's first pass.
+# The third removed every wire but kept the unchanged nets' guides and
+# routed the changed ones incrementally with five rip-up iterations, which
+# left congestion: the detailed router stood at 1,370 violations (992
+# Metal4 shorts) after eight passes, where the route stage reaches 0 after
+# six.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -152,7 +149,13 @@ foreach net [$block getNets] {
 }
 puts "wires removed: $destroyed"
 
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt -verbose
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
