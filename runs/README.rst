@@ -41,7 +41,7 @@ mutants                     88cbf40   RTL bench                                 
 `route_trials`_ vb          88cbf40+  route     -10.10     -4,158      not timed    81,216 (20 it.)             north-east pair under the keep-out
 `second_signoff`_           d8c4c16   route     -4.86      -1,500      +0.05        1 (20 it.)                  centre clock site only, 51%, 2,373,790 um2 at the tree
 `second_signoff`_           d8c4c16   sign-off  -5.01      -5,458      -1.97        1 (20 it.)       0          DRC and LVS clean, 52.76%, 1,040,100 um2
-`second_signoff`_ ECO       d8c4c16+  ECO       -2.23 est. not timed   not timed    not reached                 two rounds stopped in detailed route
+`second_signoff`_ ECO       d8c4c16+  ECO       -2.23 est. not timed   not timed    not reached                 three rounds stopped in detailed route
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad

@@ -175,7 +175,7 @@ database repairs.
 ECO rounds on this database
 ---------------------------
 
-Two ECO rounds at the slow corner were started on the routed database of
+Three ECO rounds at the slow corner were started on the routed database of
 this run (``flow/eco.tcl``) and did not finish. Each read -3.91 ns of setup
 and -1.52 ns of hold at the slow corner on its own extraction, inserted
 411 buffers in ``repair_design`` (432 slew, 664 capacitance and 59 fanout
@@ -193,6 +193,18 @@ and inserted 434 hold buffers, with 63,510 unchanged cells held in place.
   first pass had 793,317 violations at 60% after 22 minutes, against 43,253
   at the end of the route stage's first pass, and it was stopped.
 
-The ECO round now removes every wire and lets the router lay the whole
-chip again from the guides, the unchanged nets' from the global route and
-the changed nets' from the incremental one.
+- The third removed every wire, kept the unchanged nets' guides and gave
+  the changed nets new ones from an incremental global route with five
+  rip-up iterations, which ended with congestion (``GRT-0115``). The
+  detailed router's passes went 47,252, 15,958, 13,740, 1,736, 1,525,
+  1,435, 1,387 and 1,370 violations (992 of them Metal4 shorts) in
+  50 minutes on six threads, where the route stage reaches 0 after six, and
+  it was stopped.
+
+The ECO rounds now repair at the slow corner in one session, saved
+unrouted, and then at the fast corner in a second session that routes the
+whole chip again, a full global route with the route stage's settings
+first (commit ea0e6fe). A test of the first session on this run's routed
+database balanced the group trees from 245 to 63 ps apart with nine
+buffers, then inserted 411 buffers in ``repair_design`` and 374 hold
+buffers, and saved its database.

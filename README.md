@@ -79,8 +79,8 @@ in every mode, which does not pass (`runs/second_signoff.rst`, and
   that routes the chip again)
   repairs them on the extracted routed database; no round of it has been
   finished, and `make signoff` takes the final stage straight from the route
-  (`FLOW_ECO=0`, the default). Two rounds stopped in their detailed route
-  (`runs/second_signoff.rst`); the round now lays every wire again.
+  (`FLOW_ECO=0`, the default). Three rounds stopped in their detailed route
+  (`runs/second_signoff.rst`); the rounds now route the whole chip again.
 - Hold misses by 1.76 ns at the slow corner from the core clock into the
   flash bus, since the tree builder moved the flash and playback clock
   multiplexers 400 and 460 um from the centre, and by 0.97 ns at the fast
