@@ -162,23 +162,9 @@ global_connect
 set route_args [list -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# One antenna round, as in the route stage: the rerouted nets are long, and
-# the route stage's round left 90 nets over the ratio on the second chip.
-for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas -ratio_margin 10
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/$::env(ECO_TO)_antennas.rpt
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/$::env(ECO_TO).spef
-read_spef $reports/$::env(ECO_TO).spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-report_design_area
+# The antenna round follows in a session of its own (flow/eco_antenna.tcl),
+# as in the route stage. In this session the global router's routes are
+# still loaded, so repair_antennas reroutes the diodes' nets globally, marks
+# their guides congested, and the detailed router then refuses them
+# (DRT-0352, "input route guides are congested").
 save_stage $::env(ECO_TO)

@@ -83,7 +83,7 @@ $(eval $(call stamp_rule,setup,flow/setup.tcl flow/repair_setup.tcl))
 $(eval $(call stamp_rule,hold,flow/setup.tcl flow/repair_hold.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
-$(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/clock_groups.tcl))
+$(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_groups.tcl))
 $(eval $(call stamp_rule,final,flow/setup.tcl flow/final.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha256
@@ -137,8 +137,10 @@ $(FLOW_RESULTS)/5_3_eco_setup.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/
 
 $(FLOW_RESULTS)/5_4_eco_hold.odb: $(FLOW_RESULTS)/5_3_eco_setup.odb $(FLOW_STAMPS)/eco.sha256
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	set -o pipefail; ECO_CORNER=fast ECO_ROUTE=1 ECO_FROM=5_3_eco_setup ECO_TO=5_4_eco_hold \
+	set -o pipefail; ECO_CORNER=fast ECO_ROUTE=1 ECO_FROM=5_3_eco_setup ECO_TO=5_4_eco_route \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco_hold.log
+	set -o pipefail; ECO_FROM=5_4_eco_route ECO_TO=5_4_eco_hold \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco_antenna.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco_antenna.log
 
 FLOW_ECO ?= 0
 FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_2_route)
