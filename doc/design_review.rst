@@ -277,9 +277,9 @@ the changed specification, and that review's cases are V1 to V6.
      - the global route of the flow; ``runs/floorplan_rows.rst``; routing
        and drc in ``signoff run``
      - passes: routed with 1 of global-route overflow; DRC and LVS clean
-       and no short in the second sign-off run, whose routing check has
-       only its ``top_layer`` item open, a ``tool:`` row
-       (``runs/second_signoff.rst``)
+       and no short in the second and third sign-off runs, whose routing
+       check has only its ``top_layer`` item open, a ``tool:`` row
+       (``runs/third_signoff.rst``)
    * - F2
      - Hold repair with the slow and fast corners in one session buffered
        clk_core to clk_flash paths that have no real miss, since the divided
@@ -289,9 +289,9 @@ the changed specification, and that review's cases are V1 to V6.
      - Setup is repaired at the slow corner and hold at the fast one, each
        in a session of its own.
      - slack in every mode and corner in ``signoff run``
-     - fails: setup -5.01 ns in ``func``, hold -1.76 ns at the slow corner
-       and -0.97 ns at the fast one in the second sign-off run
-       (``runs/second_signoff.rst``); no ECO round has finished on the
+     - fails: setup -6.28 ns in ``func``, hold -0.15 ns at the slow corner
+       and -0.37 ns at the fast one in the third sign-off run
+       (``runs/third_signoff.rst``); no ECO round has finished on the
        routed parasitics
    * - F3
      - Each group's tree is built alone from its own multiplexer, and the
@@ -305,9 +305,9 @@ the changed specification, and that review's cases are V1 to V6.
        four means together.
      - ``make check-clock-spread`` at every corner; capture-mode hold in
        ``signoff run``
-     - fails: 280.7 ps at the slow corner on the routed database of the
-       second sign-off run, with every group multiplexer at the centre
-       (``runs/second_signoff.rst``)
+     - passes: 51.5 ps at the slow corner, 54.0 ps typical and 49.4 ps
+       fast on the routed chip of the third sign-off run
+       (``runs/third_signoff.rst``); 280.7 ps in the second
    * - F4
      - ``+test=secded``: CORRECTED rose by 6 for eight corrected sectors,
        since the RTL counted column pages.
@@ -331,9 +331,8 @@ the changed specification, and that review's cases are V1 to V6.
      - The SRAM clock pins join the tree one level above their nearest leaf
        buffer.
      - hold in ``signoff run``
-     - fails: hold -0.97 ns into bitmap SRAM 1's address in the second
-       sign-off run, whose clock pin hangs on a 535 fF leaf-input net
-       (clock slew 1.04 ns)
+     - fails: hold -0.37 ns at the fast corner into bitmap SRAM 0's
+       address in the third sign-off run (see F11)
    * - F7
      - ``place_macro`` snapped page buffer 1's pins to the tracks 0.42 um
        east, 0.10 um into the keep-out.
@@ -352,7 +351,8 @@ the changed specification, and that review's cases are V1 to V6.
        manager (commit 6f799cb).
      - crossings in ``signoff run``; ``+test`` runs of the bench
      - passes: crossings in the second sign-off run, once the ingest
-       FIFO entry named the Gray pointers (``runs/second_signoff.rst``)
+       FIFO entry named the Gray pointers, and in the third
+       (``runs/third_signoff.rst``)
    * - F9
      - The legalizer put the group 3 clock multiplexer 480 um from the core
        centre, where ``flow/cts.tcl`` had moved the clock generator, since
@@ -361,9 +361,47 @@ the changed specification, and that review's cases are V1 to V6.
      - Macro placement keeps an 80 um square at the centre free of cells,
        and the tree stage opens it before it moves the clock generator in.
      - ``make check-clock-spread``; hold and clocks in ``signoff run``
-     - fails in part: the multiplexers stood 25 to 31 um from the centre
-       after legalization, but the tree builder then moved the flash and
-       playback ones 400 and 460 um (``runs/second_signoff.rst``)
+     - passes: the group multiplexers stand 26 to 29 um from the centre
+       after the trees in the third sign-off run, with F10's hold
+       (``runs/third_signoff.rst``)
+   * - F10
+     - The tree builder moved the flash and playback clock multiplexers 400
+       and 460 um from the core centre, towards their registers, and left
+       their stagger gates (``sg13g2_slgcp_1``) at the centre driving
+       308 fF of wire; the flash tree came about 1 ns after the core
+       groups' (second sign-off run).
+     - serious
+     - The clock generator's cells are held while the tree builder runs,
+       but for the SPI and ingest multiplexers, whose clocks come from
+       their own pads: held at the centre, those two trees came about 2 ns
+       after their pads' data (hold -1.09 ns at the hold stage).
+     - hold in ``signoff run``; the tree stage's report of each
+       multiplexer's place after the trees
+     - passes in part: the flash and playback multiplexers stay 25 and
+       30 um from the centre, and hold in ``func`` went from -1.76 to
+       -0.15 ns at the slow corner, whose worst path now ends at bitmap
+       SRAM 0 (third sign-off run)
+   * - F11
+     - Bitmap SRAM 1's clock pin hung on the input net of the nearest leaf
+       buffer, which came to 535 fF; its clock slew was 1.04 ns and its
+       address hold time 1.06 ns at the fast corner (second sign-off run).
+     - serious
+     - Each SRAM clock pin gets a buffer of its own beside it, fed from
+       that net.
+     - clocks and hold in ``signoff run``
+     - fails in part: the SRAM clock slew is 48 ps and the address hold
+       time 0.29 ns, but the buffer hangs at the end of a 512 fF net and
+       the SRAM's clock comes 0.67 ns after the launching flop's: hold
+       -0.37 ns at the fast corner (third sign-off run)
+   * - F12
+     - The group trees, balanced within 82 ps on placement parasitics,
+       were 280 ps apart on the routed chip (second sign-off run).
+     - serious
+     - The ECO's slow-corner round balances the four groups again on the
+       extracted parasitics.
+     - ``make check-clock-spread`` at every corner
+     - open: the third chip's trees came within 51.5 ps without it, and
+       the ECO round with the balance has not finished on a routed chip
    * - V1
      - The north-east pair's channel ends against the keep-out, so its
        224 nets leave through a 16 um opening or the pocket below the
@@ -372,8 +410,9 @@ the changed specification, and that review's cases are V1 to V6.
      - The accumulator stands at the pair's west end, so the channel opens
        down into the corner under the keep-out through a 99 um pocket.
      - routing and drc in ``signoff run``
-     - routed with DRC and LVS clean in the second sign-off run; its 90
-       antenna misses were not located (``runs/second_signoff.rst``)
+     - routed with DRC and LVS clean in the second and third sign-off
+       runs; the third run's 81 antenna misses were not located
+       (``runs/third_signoff.rst``)
    * - V2
      - The floorplan change had no global route run to completion.
      - serious
@@ -401,9 +440,9 @@ the changed specification, and that review's cases are V1 to V6.
      - minor
      - The text says so, and the port budgets are judged on the layout.
      - port budgets in ``signoff run``
-     - fails in part: the port skew item passes in the second sign-off
-       run, but ``pb_clk`` misses its output setup by 0.76 ns in
-       ``capture`` (``runs/second_signoff.rst``)
+     - fails in part: the port skew item passes in the second and third
+       sign-off runs, but ``pb_clk`` misses its output setup by 1.04 ns in
+       ``capture`` in the third (``runs/third_signoff.rst``)
    * - V6
      - The bitmap pair was described as back to back and as pin to pin.
      - minor

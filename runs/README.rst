@@ -42,6 +42,9 @@ mutants                     88cbf40   RTL bench                                 
 `second_signoff`_           d8c4c16   route     -4.86      -1,500      +0.05        1 (20 it.)                  centre clock site only, 51%, 2,373,790 um2 at the tree
 `second_signoff`_           d8c4c16   sign-off  -5.01      -5,458      -1.97        1 (20 it.)       0          DRC and LVS clean, 52.76%, 1,040,100 um2
 `second_signoff`_ ECO       d8c4c16+  ECO       -2.23 est. not timed   not timed    not reached                 three rounds stopped in detailed route
+tree trial, all held        3706526-  hold                             -0.63        not reached                 SPI and ingest trees at the centre, stopped
+`third_signoff`_            3706526   route     -4.64      -1,212      +0.05        1 (20 it.)                  generator held during the tree, SRAM clock buffers
+`third_signoff`_            3706526   sign-off  -6.28      -3,036      -1.98        1 (20 it.)       0          DRC and LVS clean, 52.79%, clock groups 51.5 ps
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -66,4 +69,5 @@ iterations on the database after hold repair. The records follow.
 .. _coverage: coverage.rst
 .. _route_trials: route_trials.rst
 .. _second_signoff: second_signoff.rst
+.. _third_signoff: third_signoff.rst
 

@@ -61,9 +61,10 @@ GDS                       fill 547 s; density Activ 38.60%, GatPoly 19.00%, Meta
 The run repeats the trial of the same commits made before the build folder
 was lost (the same area, overflow, violation counts and antenna figures).
 
-``runs/routed.png`` is this run's ``6_final.odb`` with the units in colour
-(``make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_VIEW=units``, scaled
-to 1,000 pixels).
+This run's ``6_final.odb`` with the units in colour was ``runs/routed.png``
+at commit e37a831 (``make flow-image FLOW_IMAGE_STAGE=6_final
+FLOW_IMAGE_VIEW=units``, scaled to 1,000 pixels); the picture now shows the
+third run's chip.
 
 Results
 -------
@@ -107,7 +108,7 @@ clocks        open    clock slew 626 ps at 10 playback reconstructor flops (typi
                       the port skew item of the first run passes
 routing       fail    only the stale short rows; ``top_layer`` still counts the 81 pad
                       nets by their TopMetal2 pad pins (``tool:`` row)
-antenna       open    90 nets over the ratio (544 worst, 200 allowed)
+antenna       open    90 nets over the ratio (cumulative area ratio up to 840, 200 allowed)
 drc           fail    only the four stale density rows: no marker of the kit's deck
                       outside the pad cells
 lvs           fail    only the stale short row: 27 of 28 items pass, layout and netlist

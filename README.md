@@ -9,39 +9,39 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of the second sign-off run, units in colour](runs/routed.png)
+![Routed chip of the third sign-off run, units in colour](runs/routed.png)
 
 The design is **not signed off**. The chip has been built from synthesis to
-a GDS and taken through the full sign-off run in every mode twice; in the
-second run (`runs/second_signoff.rst`) DRC and LVS are clean and every
-clock-domain crossing is listed, while setup and hold, slew and
-capacitance, one clock slew item, 90 antenna nets and the clock balance
-between the core groups still miss. RTL is frozen (see below). The open
+a GDS and taken through the full sign-off run in every mode three times;
+in the third run (`runs/third_signoff.rst`) DRC and LVS are clean, every
+clock-domain crossing is listed and the core groups' clocks are balanced
+within 52 ps, while setup and hold, slew and capacitance, one clock slew
+item and 81 antenna nets still miss. RTL is frozen (see below). The open
 items stand in `signoff/pending` and in the list below.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup -5.01 ns in `func` on the routed chip (sign-off, extracted parasitics); 0.00 ns after the tree and repair on placement parasitics | `runs/second_signoff.rst`, d8c4c16 |
-| hold | met at every corner | -1.76 ns slow and -0.97 ns fast in `func`, -1.07 ns in `shift`, -1.97 ns in `capture` on the routed chip | `runs/second_signoff.rst`, d8c4c16 |
-| standard cells | about 33,000 (ceiling 66,000) | 44,739 logic cells after synthesis (buffers, ties and pads aside); 64,563 instances in the routed netlist without fill cells | synthesis ed5558b; `runs/second_signoff.rst` |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup -6.28 ns in `func` on the routed chip (sign-off, extracted parasitics; TNS -3,036 ns on 2,628 endpoints); 0.00 ns after the tree and repair on placement parasitics | `runs/third_signoff.rst`, 3706526 |
+| hold | met at every corner | -0.15 ns slow and -0.37 ns fast in `func`, -1.09 ns in `shift`, -1.98 ns in `capture` on the routed chip | `runs/third_signoff.rst`, 3706526 |
+| standard cells | about 33,000 (ceiling 66,000) | 44,739 logic cells after synthesis (buffers, ties and pads aside); 64,609 instances in the routed netlist without fill cells | synthesis ed5558b; `runs/third_signoff.rst` |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst` |
-| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload`, in the second sign-off run |
-| program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity`, in the second sign-off run |
-| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | `signoff run`, `runs/second_signoff.rst` |
+| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload`, in the third sign-off run |
+| program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity`, in the third sign-off run |
+| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | `signoff run`, `runs/third_signoff.rst` |
 | coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | `signoff run --only coverage`, 0e2de76 and in CI |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | `signoff run --only mutants`, 88cbf40 |
-| utilization | 53% of the core less the keep-out | 52.76% on the routed chip | `make check-utilization`, `runs/second_signoff.rst` |
+| utilization | 53% of the core less the keep-out | 52.79% on the routed chip | `make check-utilization`, `runs/third_signoff.rst` |
 | die and core | square core | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst` |
-| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan`, `runs/second_signoff.rst` |
-| group clock balance | group means within 100 ps | 280.7 ps at the slow corner on the routed chip (82 ps at the tree stage, placement parasitics) | `make check-clock-spread`, `signoff/pending` |
-| hold buffers | under 8% of cell area | 0.29% | `make check-hold-share` on the routed chip |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.58 mV, VSS 3.81 mV of 24 mV (0.32%) on the routed chip, vectorless activity | `make check-shift-ir`, `runs/second_signoff.rst` |
-| static IR, recording | 1.6% at measured power (sign-off) | VDD 4.62 mV (0.39%), VSS 5.02 mV (0.42%) | `signoff run`, `runs/second_signoff.rst` |
-| DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | `signoff run`, `runs/second_signoff.rst` |
-| sign-off in every mode | SIGNOFF PASS | not passed: 21 checks pass; slack, electrical, clocks and antenna are open, and routing's `top_layer` item is a `tool:` row | `signoff run`, `runs/second_signoff.rst`, `signoff/pending` |
+| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan`, `runs/third_signoff.rst` |
+| group clock balance | group means within 100 ps | 51.5 ps at the slow corner, 54.0 ps typical, 49.4 ps fast on the routed chip | `make check-clock-spread`, `runs/third_signoff.rst` |
+| hold buffers | under 8% of cell area | 0.44% | `make check-hold-share` on the routed chip, `runs/third_signoff.rst` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.49 mV, VSS 3.79 mV of 24 mV (0.32%) on the routed chip, vectorless activity | `make check-shift-ir`, `runs/third_signoff.rst` |
+| static IR, recording | 1.6% at measured power (sign-off) | VDD 4.63 mV (0.39%), VSS 5.01 mV (0.42%) | `signoff run`, `runs/third_signoff.rst` |
+| DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | `signoff run`, `runs/third_signoff.rst` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, electrical, clocks and antenna are open, and routing's `top_layer` item is a `tool:` row | `signoff run`, `runs/third_signoff.rst`, `signoff/pending` |
 
 Figures come from the runs recorded in `runs/`, whose table gives each
 run's commit.
@@ -67,38 +67,35 @@ not ours to edit.
 
 ## Open items
 
-The second full pass reached a routed chip, its GDS and a full sign-off run
-in every mode, which does not pass (`runs/second_signoff.rst`, and
+The third full pass reached a routed chip, its GDS and a full sign-off run
+in every mode, which does not pass (`runs/third_signoff.rst`, and
 `signoff/pending` for every miss with its figure). The main misses are:
 
-- Setup in `func` at the slow corner is -5.01 ns on 3,473 endpoints. Long
+- Setup in `func` at the slow corner is -6.28 ns on 2,628 endpoints. Long
   routed nets round the macro pairs, which the placement parasitics of the
   flow's repairs do not show, make those paths and also break the slew
-  (1,555 pins) and capacitance (768 pins) limits. The ECO stage
+  (1,523 pins) and capacitance (763 pins) limits. The ECO stage
   (`make flow-eco`: a round at the slow corner, then one at the fast corner
-  that routes the chip again)
-  repairs them on the extracted routed database; no round of it has been
-  finished, and `make signoff` takes the final stage straight from the route
-  (`FLOW_ECO=0`, the default). Three rounds stopped in their detailed route
-  (`runs/second_signoff.rst`); the rounds now route the whole chip again.
-- Hold misses by 1.76 ns at the slow corner from the core clock into the
-  flash bus, since the tree builder moved the flash and playback clock
-  multiplexers 400 and 460 um from the centre, and by 0.97 ns at the fast
-  corner into bitmap SRAM 1's address, whose clock pin hangs on a 535 fF
-  net. `flow/cts.tcl` now holds the clock generator's cells during the tree
-  builder and gives each SRAM clock pin a buffer of its own; no routed chip
-  has been built with it yet.
-- The four group clocks are 280.7 ps apart at the slow corner on the routed
-  chip, against 100 ps.
-- 90 nets are over the antenna ratio after one round of diodes.
-- In the test modes, hold misses at the flash and SPI inputs (-1.97 ns in
-  `capture`, -1.07 ns in `shift`) against the locked input budget of 0 ns,
-  and `pb_clk` misses its output setup by 0.76 ns in `capture`.
+  that routes the chip again, and an antenna round) repairs them on the
+  extracted routed database; no round of it has been finished on a routed
+  chip, and `make signoff` takes the final stage straight from the route
+  (`FLOW_ECO=0`, the default). Earlier rounds stopped in their routes
+  (`runs/second_signoff.rst`, `runs/third_signoff.rst`).
+- Hold misses by 0.37 ns at the fast corner into the bitmap SRAMs'
+  addresses: each SRAM clock pin has its own buffer, but it hangs at the
+  end of a 512 fF net and comes 0.67 ns after the launching flops' clock.
+- 81 nets are over the antenna ratio after one round of diodes.
+- One clock slew item: 422 ps against 150 ps at the clock generator's
+  `strobe_neg` flop and 11 more pins (typical corner).
+- In the test modes, hold misses at the flash and SPI inputs (-1.98 ns in
+  `capture`, -1.09 ns in `shift`) against the locked input budget of 0 ns,
+  one capture setup path from `fl_io4[5]` misses by 0.76 ns, and `pb_clk`
+  misses its output setup by 1.04 ns in `capture`.
 - The routing check's `top_layer` item counts the 81 pad nets above Metal5
   by the TopMetal2 pins of the kit's bond pads and I/O cells, which join by
   overlap with no routed wire; tried again with signoff 1.6d, it counts them
   still. It stands as a `tool:` row in `signoff/pending`, and
-  `make check-route-layers` stands in for it: no routed wire of the 61,793
+  `make check-route-layers` stands in for it: no routed wire of the 61,895
   signal and clock nets is above Metal5.
 - Five mutants of the control draw and four of the general draw survive
   within the bars; `runs/coverage.rst` gives the reason for each.
