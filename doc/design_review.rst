@@ -400,8 +400,9 @@ the changed specification, and that review's cases are V1 to V6.
      - The ECO's slow-corner round balances the four groups again on the
        extracted parasitics.
      - ``make check-clock-spread`` at every corner
-     - open: the third chip's trees came within 51.5 ps without it, and
-       the ECO round with the balance has not finished on a routed chip
+     - open: the third chip's trees came within 51.5 ps without it; the
+       ECO rounds, which route the clock nets again, left them 176 ps
+       apart in their one finished run (``runs/third_signoff.rst``)
    * - V1
      - The north-east pair's channel ends against the keep-out, so its
        224 nets leave through a 16 um opening or the pocket below the

@@ -45,10 +45,12 @@ mutants                     88cbf40   RTL bench                                 
 tree trial, all held        3706526-  hold                             -0.63        not reached                 SPI and ingest trees at the centre, stopped
 `third_signoff`_            3706526   route     -4.64      -1,212      +0.05        1 (20 it.)                  generator held during the tree, SRAM clock buffers
 `third_signoff`_            3706526   sign-off  -6.28      -3,036      -1.98        1 (20 it.)       0          DRC and LVS clean, 52.79%, clock groups 51.5 ps
+`third_signoff`_ ECO        2f5a1e9   sign-off  -5.16      -1,767      -2.44        1 (20 it.)       19,123 rt. part of sign-off; clock groups 176 ps
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
-markers inside the pad cells left out). Timing up to placement is with ideal
+markers inside the pad cells left out). "rt." marks the markers of the router's checker in
+the routing check instead, where the DRC deck was not run. Timing up to placement is with ideal
 clocks, and from the tree on with the built tree. A commit with ``+`` means the working tree just after it.
 Utilization is cells, taps and macros over the core less the keep-out.
 Where the overflow is a share of tiles it is the global placer's estimate

@@ -195,3 +195,40 @@ The antenna round now runs in a session of its own, as in the route stage
 (``flow/eco_antenna.tcl``, commit 2f5a1e9). The final stage and the sign-off
 run above were made without the ECO (``FLOW_ECO=0``), from the route stage's
 database.
+
+With that commit the two rounds were run again in a variant of their own
+(``vde``, six threads; the same repairs as above), and the antenna session
+took the chip from 631 nets over the ratio to 25, with the router at 0
+violations after its fifth pass. On its own extraction the result read
+-4.23 ns of setup (TNS -746 ns) and -0.13 ns of hold at the slow corner.
+Its final stage, the GDS, a part of the sign-off command and three own
+checks were run on it::
+
+   make flow-final flow-gds FLOW_VARIANT=vde FLOW_ECO=1
+   signoff run signoff/lamphun.toml -D variant=vde --only slack,electrical,clocks,antenna,routing --out build/signoff/vde
+
+============= ======= ====================================================================
+check         result  figures against this run's
+============= ======= ====================================================================
+slack         open    setup ``func`` slow -5.16 ns (1,894 endpoints, TNS -1,767 ns),
+                      against -6.28 ns (2,628, -3,036 ns); hold ``func`` -0.22 ns slow
+                      and -0.14 ns fast (41 endpoints), against -0.15 and -0.37 ns
+                      (138); ``capture`` hold -2.44 ns and setup -1.97 ns, against
+                      -1.98 and -0.76 ns
+electrical    open    slew 1,869 pins, capacitance 810 pins, against 1,523 and 763
+clocks        open    clock slew 428 ps at 11 playback reconstructor flops
+antenna       open    25 nets over the ratio (cumulative area ratio up to 584), against
+                      81 (993)
+routing       fail    17,506 Metal2 and 1,608 Metal3 minimum-area markers and 9 Metal2
+                      spacing markers of the router's checker, where this run has none
+============= ======= ====================================================================
+
+``make check-clock-spread`` read 176.0 ps at the slow corner (135.2 typical,
+110.1 fast) on it, against 51.5 ps here, ``check-hold-share`` 0.81% and
+``check-utilization`` 53.18%. The round removes the clock nets' wires with
+the rest, and the clock trees routed again came out less balanced; the
+minimum-area markers, which the route stage does not leave, were not
+traced to their cause. The ECO round therefore stays out of the default
+flow (``FLOW_ECO=0``): it should keep the clock nets' wires, and its route
+should leave the router's checker clean, before a full sign-off run of an
+ECO'd chip.

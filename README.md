@@ -77,9 +77,13 @@ in every mode, which does not pass (`runs/third_signoff.rst`, and
   (1,523 pins) and capacitance (763 pins) limits. The ECO stage
   (`make flow-eco`: a round at the slow corner, then one at the fast corner
   that routes the chip again, and an antenna round) repairs them on the
-  extracted routed database; no round of it has been finished on a routed
-  chip, and `make signoff` takes the final stage straight from the route
-  (`FLOW_ECO=0`, the default). Earlier rounds stopped in their routes
+  extracted routed database. Run once to the end on the third chip
+  (`runs/third_signoff.rst`), it took setup to -5.16 ns (TNS -1,767 ns)
+  and the antenna misses to 25 nets, but its route left 19,123
+  minimum-area and spacing markers of the router's checker and the group
+  clocks 176 ps apart, since it routes the clock nets again. It stays out
+  of the default flow: `make signoff` takes the final stage straight from
+  the route (`FLOW_ECO=0`). Earlier rounds stopped in their routes
   (`runs/second_signoff.rst`, `runs/third_signoff.rst`).
 - Hold misses by 0.37 ns at the fast corner into the bitmap SRAMs'
   addresses: each SRAM clock pin has its own buffer, but it hangs at the
