@@ -15,7 +15,7 @@ The design is **not signed off**. The chip has been built from synthesis to
 a GDS and taken through the full sign-off run in every mode three times;
 in the third run (`runs/third_signoff.rst`) DRC and LVS are clean, every
 clock-domain crossing is listed and the core groups' clocks are balanced
-within 52 ps, while setup and hold, slew and capacitance, one clock slew
+within 54 ps at every corner, while setup and hold, slew and capacitance, one clock slew
 item and 81 antenna nets still miss. RTL is frozen (see below). The open
 items stand in `signoff/pending` and in the list below.
 
