@@ -4,7 +4,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 33,000 cells; this is the ceiling, twice that.
+# Planned size was about 33,000 cells, and is about 45,000 logic cells after the
+# first synthesis with the fewest reconstructor lanes; this ceiling stays.
 cells = 66000
 
 [limits]
@@ -94,3 +95,10 @@ min = 40.0
 [[goal]]
 figure = "bench_fail_response_cycles"
 max = 8
+
+# Outline at RTL freeze: a 2,900 um square die, from the core that 53%
+# utilization of the core less the keep-out gives
+[[goal]]
+figure = "die_area_um2"
+min = 8410000.0
+max = 8410000.0
