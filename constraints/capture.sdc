@@ -18,6 +18,11 @@ create_generated_clock -name clk_test_strobe -source [get_ports clk] -edges {1 4
 create_generated_clock -name clk_test_toggle -source [get_ports clk] -edges {1 3 5} \
   [get_pins $clock_reset.u_gate_pb.u_cell/CLK]
 
+# pb_clk at its pin, the toggle through its gate. It runs from clk_test
+# between capture pulses, so the tester does not strobe it.
+create_generated_clock -name clk_test_playback_out -source [get_pins $clock_reset.u_gate_pb.u_cell/CLK] \
+  -master_clock clk_test_toggle -divide_by 1 [get_ports pb_clk]
+
 # SPI select keeps clocking the arming flop, which is not scanned and whose
 # output test_mode deselects.
 create_clock -name clk_spi_cs -period 100.0 -waveform {0 50} [get_ports spi_cs_n]
@@ -51,24 +56,22 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_test] [get_pins 
 source constraints/chip.sdc
 
 # Scan paths
-# scan_en is held low, so no scan flop selects its scan data input, and the
-# chain steps are timed in the shift mode. Here they keep a bound of one
-# core period.
-set_max_delay 8.0 -ignore_clock_latency -to [get_pins */SCD]
-# Scan data inputs have no hold check. Proof: sg13g2_sdfrbpq_1 takes SCD
-# only while SCE is 1, every SCE pin is driven from the scan_en port through
-# buffers alone, and the case analysis above holds scan_en at 0, so no value
-# on SCD reaches Q in this mode.
-set_false_path -hold -to [get_pins */SCD]
+# Scan data inputs have no timing check, and the chain steps are timed in
+# the shift mode. Proof: sg13g2_sdfrbpq_1 takes SCD only while SCE is 1,
+# every SCE pin is driven from the scan_en port through buffers alone, and
+# the case analysis above holds scan_en at 0, so no value on SCD reaches Q
+# in this mode.
+set_false_path -to [get_pins */SCD]
 
 # Pins
-# The tester applies the inputs after one capture pulse and strobes the
-# outputs before the next, 40 ns apart, at the flash pads' budget.
-set_input_delay -clock clk_capture -max 4.2 [get_ports {fl_io* fl_rb_n in_clk in_data* in_valid
-  spi_sclk spi_mosi spi_cs_n}]
-set_input_delay -clock clk_capture -min 0.0 [get_ports {fl_io* fl_rb_n in_clk in_data* in_valid
-  spi_sclk spi_mosi spi_cs_n}]
-set tester_outputs [get_ports {fl_io* fl_ce_n* fl_cle fl_ale fl_we_n fl_re_n fl_wp_n pb_clk
+# The tester applies the inputs after the fall of one capture pulse and
+# strobes the outputs before the rise of the next, 40 ns apart, at the flash
+# pads' budget. The inputs therefore count from the falling edge, as the
+# scan inputs do in the shift mode.
+set tester_inputs [get_ports {fl_io* fl_rb_n in_clk in_data* in_valid spi_sclk spi_mosi spi_cs_n}]
+set_input_delay -clock clk_capture -clock_fall -max 4.2 $tester_inputs
+set_input_delay -clock clk_capture -clock_fall -min 0.0 $tester_inputs
+set tester_outputs [get_ports {fl_io* fl_ce_n* fl_cle fl_ale fl_we_n fl_re_n fl_wp_n
   pb_data* pb_valid spi_miso irq}]
 set_output_delay -clock clk_capture -max 3.8 $tester_outputs
 set_output_delay -clock clk_capture -min 0.0 $tester_outputs

@@ -28,6 +28,10 @@ create_generated_clock -name clk_test_strobe -source [get_ports clk] -edges {1 4
 create_generated_clock -name clk_test_toggle -source [get_ports clk] -edges {1 3 5} \
   [get_pins $clock_reset.u_gate_pb.u_cell/CLK]
 
+# pb_clk at its pin, the toggle through its gate, which is not strobed
+create_generated_clock -name clk_test_playback_out -source [get_pins $clock_reset.u_gate_pb.u_cell/CLK] \
+  -master_clock clk_test_toggle -divide_by 1 [get_ports pb_clk]
+
 # SPI select keeps clocking the arming flop, which is not scanned and whose
 # output test_mode deselects.
 create_clock -name clk_spi_cs -period 100.0 -waveform {0 50} [get_ports spi_cs_n]
@@ -61,17 +65,14 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_test] [get_pins 
 source constraints/chip.sdc
 
 # Scan paths
-# scan_en is held high, so no scan flop selects its data input, and the
-# functional paths, which cross from one shift slot to another, are timed in
-# the capture mode. Here they keep a bound of one slot.
+# Data inputs of scan flops have no timing check, and the functional paths
+# are timed in the capture mode. Proof: sg13g2_sdfrbpq_1 takes D only while
+# SCE is 0, every SCE pin is driven from the scan_en port through buffers
+# alone, and the case analysis above holds scan_en at 1, so no value on D
+# reaches Q in this mode.
 set scan_data [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_sdfrbpq_1" *] \
   -filter "lib_pin_name == D"]
-set_max_delay 10.0 -ignore_clock_latency -to $scan_data
-# Data inputs of scan flops have no hold check. Proof: sg13g2_sdfrbpq_1
-# takes D only while SCE is 0, every SCE pin is driven from the scan_en port
-# through buffers alone, and the case analysis above holds scan_en at 1, so
-# no value on D reaches Q in this mode.
-set_false_path -hold -to $scan_data
+set_false_path -to $scan_data
 
 # Scan chains
 # Chains 2g and 2g+1 shift on slot g. The tester drives each scan input and
@@ -95,11 +96,9 @@ set other_inputs [get_ports {fl_io0* fl_io1* fl_io2* fl_io3* fl_io5* fl_rb_n in_
 set_input_delay -clock clk_shift3 -max 4.2 $other_inputs
 set_input_delay -clock clk_shift3 -min 0.0 $other_inputs
 set other_outputs [get_ports {fl_io1* fl_io2* fl_io3* fl_io4* fl_io5* fl_ce_n* fl_cle fl_ale
-  fl_we_n fl_re_n fl_wp_n pb_clk pb_data* pb_valid spi_miso irq}]
+  fl_we_n fl_re_n fl_wp_n pb_data* pb_valid spi_miso irq}]
 set_output_delay -clock clk_shift3 -max 3.8 $other_outputs
 set_output_delay -clock clk_shift3 -min 0.0 $other_outputs
-# Their flops shift in any slot, so the masked outputs are bounded by three
-# slots rather than timed to one pulse.
-set_max_delay 30.0 -ignore_clock_latency -to $other_outputs
-# Masked outputs have no hold check
-set_false_path -hold -to $other_outputs
+# The masked outputs have no timing check. During a shift they follow the
+# chains' contents, which no pattern compares at these pins.
+set_false_path -to $other_outputs
