@@ -12,6 +12,7 @@ all: test
 include model/model.mk
 include flow/flow.mk
 include flow/gds.mk
+include flow/handoff.mk
 include scripts/checks_function.mk
 include scripts/checks_layout.mk
 

@@ -149,23 +149,6 @@ export FLOW_FINAL_FROM
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FLOW_FINAL_FROM).odb $(FLOW_STAMPS)/final.sha256
 	$(call openroad_stage,final,6_final)
 
-# Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners,
-# netlist, SPEF, the three modes' SDC and the scan chain map
-HANDOFF_DIR ?= $(CURDIR)/build/handoff
-.PHONY: handoff
-handoff: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -exit -threads $(FLOW_THREADS) \
-	    flow/handoff.tcl > $(FLOW_LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/lamphun.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/lamphun.v
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/chip.sdc $(HANDOFF_DIR)/
-	{ echo "# Scan chain map of the final database, written by flow/scan_stitch.tcl at placement"; \
-	  echo "# and copied by make handoff: chain, shift slot, length, scan-in and scan-out pad, then"; \
-	  echo "# the flops from scan-in to scan-out"; cat $(FLOW_REPORTS)/scan_chains.txt; } > $(HANDOFF_DIR)/scan_chains.txt
-
 # Picture of a stage, FLOW_IMAGE_STAGE=3_2_detail by default
 FLOW_IMAGE_STAGE ?= 3_2_detail
 FLOW_IMAGE_VIEW ?= placement
