@@ -33,7 +33,8 @@ test: check-model bench ci-flow ci-floorplan ci-early
 # The chip from this checkout to GDS, the sign-off command and the
 # project's own checks. Every check runs, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/lamphun
-OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers
+OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers \
+  check-detour
 
 signoff: flow-final flow-gds
 	status=0; \

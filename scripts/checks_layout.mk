@@ -1,6 +1,6 @@
 # Layout checks of our own on a database given by ODB: hold buffer share,
-# clock balance of the core groups, utilization, routing layers and static IR
-# in scan shift
+# clock balance of the core groups, utilization, routing layers, static IR
+# in scan shift and signal net detours
 
 ODB ?= build/flow/results/ihp-sg13g2/lamphun/base/6_final.odb
 SPEF ?=
@@ -13,7 +13,7 @@ LAYOUT_CHECKS = scripts/layout_checks
 LAYOUT_OPENROAD = FLOW_PLATFORM=$(FLOW_PLATFORM) SPEF=$(SPEF) LAYOUT_CHECK_WORK=$(LAYOUT_CHECK_WORK) \
   openroad -no_init -exit -threads $(LAYOUT_CHECK_THREADS)
 
-.PHONY: check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers check-layout-faults
+.PHONY: check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers check-detour check-layout-faults
 
 check-hold-share:
 	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/hold_share.tcl
@@ -32,6 +32,10 @@ check-utilization:
 check-route-layers:
 	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/route_layers.tcl
 
+# Global-route guides, or the routed wire where there is any
+check-detour:
+	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/detour.tcl
+
 # Shift is judged. Recording follows for comparison, with estimated activity.
 check-shift-ir:
 	status=0; \
@@ -43,7 +47,9 @@ check-shift-ir:
 	done; \
 	exit $$status
 
-# Each check on a bad copy of ODB: it must fail, and with the expected message
+# Each check on a bad copy of ODB: it must fail, and with the expected message.
+# The detour case takes the good copy's own count as its limit, so the ten
+# loops it adds must pass it.
 LAYOUT_FAULTS = $(LAYOUT_CHECK_WORK)/faults
 
 define layout_fault
@@ -66,3 +72,10 @@ check-layout-faults:
 	  $(LAYOUT_CHECKS)/ir.tcl > $(LAYOUT_FAULTS)/pad_feed.log 2>&1
 	grep '^FAIL no supply strap on u_pad_vdd_west' $(LAYOUT_FAULTS)/pad_feed.log
 	@echo "pad_feed: rejected"
+	$(call layout_fault,detour_bare,,detour.tcl,^FAIL no wire and no global-route guides)
+	FAULT=detour FAULT_ODB=$(LAYOUT_FAULTS)/detour.odb ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/faults.tcl
+	count=$$(ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/detour.tcl | sed -n 's/^detour: \([0-9]*\) nets over.*/\1/p'); \
+	test -n "$$count" && ! DETOUR_MAX_NETS=$$count ODB=$(LAYOUT_FAULTS)/detour.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_CHECKS)/detour.tcl > $(LAYOUT_FAULTS)/detour.log 2>&1
+	grep '^FAIL [0-9]* nets routed over 2 x box' $(LAYOUT_FAULTS)/detour.log
+	@echo "detour: rejected"

@@ -127,6 +127,62 @@ switch $fault {
       }
     }
   }
+  detour {
+    # Ten short two-pin nets take a 4 mm loop each, as wire where the
+    # database is routed and as a guide strip where it is not
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer Metal3]
+    set side [ord::microns_to_dbu 1000]
+    set count 0
+    foreach net [$block getNets] {
+      set iterms [$net getITerms]
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength $iterms] != 2
+          || [llength [$net getBTerms]]} {
+        continue
+      }
+      set box [[lindex $iterms 0] getBBox]
+      set other [[lindex $iterms 1] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      if {abs($x - [$other xMin]) + abs($y - [$other yMin]) > [ord::microns_to_dbu 20]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        $encoder addPoint [expr {$x + $side}] $y
+        $encoder addPoint [expr {$x + $side}] [expr {$y + $side}]
+        $encoder addPoint $x [expr {$y + $side}]
+        $encoder addPoint $x $y
+        $encoder end
+      } elseif {[llength [$net getGuides]]} {
+        set gcell [[[lindex [$net getGuides] 0] getBox] minDXDY]
+        odb::dbGuide_create $net $layer $layer \
+          [odb::new_Rect $x $y [expr {$x + 4 * $side}] [expr {$y + $gcell}]] 0
+      } else {
+        continue
+      }
+      puts "net [$net getName] given a 4 mm loop"
+      if {[incr count] == 10} {
+        break
+      }
+    }
+  }
+  detour_bare {
+    # Every signal net loses its wire and its global-route guides
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL"} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+      }
+    }
+    puts "signal wires and guides removed"
+  }
   default {
     error "unknown fault $fault"
   }
