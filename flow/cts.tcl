@@ -30,14 +30,43 @@ foreach blockage [$block getBlockages] {
 if {$opened != 1} {
   error "found $opened placement blockages over the core centre, not one"
 }
-set moved 0
+set clock_site_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_core.u_clock_reset.* [$inst getName]]} {
-    $inst setLocation $centre_x $centre_y
-    incr moved
+    dict set clock_site_cells [$inst getName] 1
   }
 }
-puts "clock generator: $moved cells moved to the core centre"
+
+# Synthesis names the inverters ahead of the generator's falling-edge flops
+# outside its hierarchy. Left where the placer put them, one sg13g2_inv_1
+# drove 530 um of wire to strobe_neg's clock pin (clock slew 422 ps, third
+# sign-off run), so every inverter or buffer that drives a clock pin of the
+# generator joins it.
+set joined 1
+while {$joined} {
+  set joined 0
+  foreach name [dict keys $clock_site_cells] {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {[regexp {^sg13g2_(inv|buf)_} [[$cell getMaster] getName]] &&
+        ![dict exists $clock_site_cells [$cell getName]]} {
+      dict set clock_site_cells [$cell getName] 1
+      incr joined
+    }
+  }
+}
+foreach name [dict keys $clock_site_cells] {
+  [$block findInst $name] setLocation $centre_x $centre_y
+}
+puts "clock generator: [dict size $clock_site_cells] cells moved to the core centre"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -108,7 +137,7 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 # chip's edge, and held at the centre, their trees came about 2 ns after
 # their pads' data, with hold and removal misses of up to 1.09 ns there.
 proc held_clock_cell {name} {
-  return [expr {[string match u_core.u_clock_reset.* $name] &&
+  return [expr {[dict exists $::clock_site_cells $name] &&
                 ![string match u_core.u_clock_reset.u_mux_spi* $name] &&
                 ![string match u_core.u_clock_reset.u_mux_ingest* $name]}]
 }
@@ -144,12 +173,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the input
-# net of the nearest leaf buffer of its own tree, so that it stands level
-# with the registers' leaves. Hung on that net directly, as before, the
-# pin's branch made the net 535 fF, the clock slew at bitmap SRAM 1 was
-# 1.04 ns at the fast corner, and its address hold time grew to 1.06 ns
-# (hold -0.97 ns in the second sign-off run).
+# Each SRAM clock pin gets a buffer of its own, fed from the input net of
+# the nearest leaf buffer of its own tree, so that it stands level with the
+# registers' leaves. Hung on that net directly, the pin's branch made the
+# net 535 fF and the address hold time at bitmap SRAM 1 grew to 1.06 ns
+# (second sign-off run). With the buffer at the SRAM pin, its input wire ran
+# back to the leaf net, which then drove 512 fF, and bitmap SRAM 0 was
+# clocked 0.67 ns after its address flops (third sign-off run). The buffer
+# therefore stands beside the leaf buffer and drives the wire to the pin.
 set sram_clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set sram_clock_index 0
 foreach entry $sram_clocks {
@@ -169,6 +200,7 @@ foreach entry $sram_clocks {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $input
+      set best_leaf $inst
       set best_distance $distance
     }
   }
@@ -182,10 +214,59 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $pin_net
   $iterm connect $pin_net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  lassign [$best_leaf getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x [expr {$leaf_y + [[$best_leaf getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
   puts [format "%s/%s on %s through %s, %.0f um from the leaf" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Clock nets over the fanout limit
+# The builder gave the SPI tree's root buffer 16 leaf buffers against
+# Liberty's limit of 8 (third sign-off run). The loads of such a net are
+# split, west to east, into groups of eight behind a buffer each, so that
+# every load gains the same one stage.
+set clock_fanout_limit 8
+set split_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $clock_fanout_limit} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set count [expr {int(ceil([llength $loads] / double($clock_fanout_limit)))}]
+  set size [expr {int(ceil([llength $loads] / double($count)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set buffer [odb::dbInst_create $block $split_buffer clksplit_$split_index]
+    set split_net [odb::dbNet_create $block clksplit_net_$split_index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_index
+  }
+  puts "[$net getName]: [llength $loads] loads split behind $count buffers"
 }
 
 # Timing from here on reads the built tree

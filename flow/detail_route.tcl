@@ -15,12 +15,14 @@ set route_args [list \
   -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas after routing, one round
+# Antennas after routing, in rounds
 # The diodes need free sites, so the fill cells make way for them and
-# come back before the router runs again.
-for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
+# come back before the router runs again. One round left 81 nets over the
+# ratio (third sign-off run), so rounds go on while any net is over, with a
+# wider margin.
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 20
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_args

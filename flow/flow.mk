@@ -38,7 +38,7 @@ endef
 SHELL = /bin/bash
 
 .PHONY: flow-synth flow-floorplan flow-macro flow-scan flow-pdn flow-place flow-detail flow-image \
-  flow-cts flow-setup flow-hold flow-grt flow-route flow-eco flow-final
+  flow-cts flow-setup flow-hold flow-test-hold flow-grt flow-route flow-eco flow-final
 
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -50,6 +50,7 @@ flow-detail: $(FLOW_RESULTS)/3_2_detail.odb
 flow-cts: $(FLOW_RESULTS)/4_1_cts.odb
 flow-setup: $(FLOW_RESULTS)/4_2_setup.odb
 flow-hold: $(FLOW_RESULTS)/4_3_hold.odb
+flow-test-hold: $(FLOW_RESULTS)/4_4_test_hold.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-route: $(FLOW_RESULTS)/5_2_route.odb
 flow-eco: $(FLOW_RESULTS)/5_4_eco_hold.odb
@@ -81,6 +82,7 @@ $(eval $(call stamp_rule,detail,flow/setup.tcl flow/detail_place.tcl flow/report
 $(eval $(call stamp_rule,cts,flow/setup.tcl flow/cts.tcl))
 $(eval $(call stamp_rule,setup,flow/setup.tcl flow/repair_setup.tcl))
 $(eval $(call stamp_rule,hold,flow/setup.tcl flow/repair_hold.tcl flow/report_timing.tcl))
+$(eval $(call stamp_rule,test_hold,flow/setup.tcl flow/repair_test_hold.tcl constraints/shift.sdc constraints/chip.sdc))
 $(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
 $(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_groups.tcl))
@@ -118,7 +120,16 @@ $(FLOW_RESULTS)/4_3_hold.odb: $(FLOW_RESULTS)/4_2_setup.odb $(FLOW_STAMPS)/hold.
 	$(call openroad_stage,repair_hold,4_3_hold)
 	$(call stage_report,4_3_hold)
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_3_hold.odb $(FLOW_STAMPS)/grt.sha256
+# Hold of the shift mode's own paths, the chain steps and the scan inputs,
+# at the slow corner and then the fast one
+$(FLOW_RESULTS)/4_4_test_hold.odb: $(FLOW_RESULTS)/4_3_hold.odb $(FLOW_STAMPS)/test_hold.sha256
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	set -o pipefail; FLOW_TEST_MODE=shift FLOW_TEST_CORNER=slow FLOW_TEST_FROM=4_3_hold FLOW_TEST_TO=4_4_shift_slow \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/repair_test_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_shift_slow.log
+	set -o pipefail; FLOW_TEST_MODE=shift FLOW_TEST_CORNER=fast FLOW_TEST_FROM=4_4_shift_slow FLOW_TEST_TO=4_4_test_hold \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/repair_test_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_test_hold.log
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_4_test_hold.odb $(FLOW_STAMPS)/grt.sha256
 	$(call openroad_stage,global_route,5_1_grt)
 	$(call stage_report,5_1_grt)
 

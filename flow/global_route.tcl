@@ -1,7 +1,7 @@
 # Global routing and repair on its parasitics
 
 source [file dirname [info script]]/setup.tcl
-load_stage 4_3_hold
+load_stage 4_4_test_hold
 set_propagated_clock [all_clocks]
 
 # Pad ring closed to signals
@@ -72,16 +72,51 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# Repair waits for the routed database
-# repair_design on the global-route parasitics ran for over 20 minutes
-# without finishing its first pass here, so setup and hold are repaired
-# after detailed routing, by the ECO stage, on extracted parasitics.
+estimate_parasitics -global_routing
+puts "before repair on global-route parasitics:"
+report_worst_slack -max
+report_tns -max
+save_stage 5_1_grt_plain
 
-# Antennas wait for the routed database too: here each round of diodes and
+# Repair on global-route parasitics
+# Placement parasitics miss the routed detours round the macros, so design
+# rules and setup are repaired again here, at the slow corner. Each repair
+# is legalized, and the nets that it changed are routed again
+# incrementally.
+proc reroute_changes {} {
+  global_route -start_incremental
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_incremental.rpt
+  estimate_parasitics -global_routing
+}
+
+set_placement_padding -global -left 1 -right 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+reroute_changes
+puts "after design repair:"
+report_worst_slack -max
+report_tns -max
+
+repair_timing -setup -skip_last_gasp -max_utilization 72 -repair_tns 100
+reroute_changes
+puts "after setup repair:"
+report_worst_slack -max
+report_tns -max
+
+repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 20
+reroute_changes
+puts "after hold repair at the slow corner:"
+report_worst_slack -min
+report_tns -min
+check_placement -verbose
+
+# Antennas wait for the routed database: here each round of diodes and
 # jumpers rerouted about 19,000 nets one at a time, for over 20 minutes.
 check_antennas -report_file $reports/5_1_antennas.rpt
 
-estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_design_area

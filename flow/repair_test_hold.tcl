@@ -1,0 +1,39 @@
+# Hold repair of the paths that only a test mode has, one mode and one
+# corner a session
+
+set test_mode $::env(FLOW_TEST_MODE)
+set flow_corners [list $::env(FLOW_TEST_CORNER)]
+set ::env(FLOW_SDC) [file normalize [file dirname [info script]]/../constraints/$test_mode.sdc]
+source [file dirname [info script]]/setup.tcl
+load_stage $::env(FLOW_TEST_FROM)
+set_propagated_clock [all_clocks]
+
+# Paths that this mode alone has
+# In shift these are the chain steps into the scan data pins and the paths
+# from the pins. Paths into the functional data pins and the SRAMs are
+# repaired in func, so they are cut for this session, and the buffers added
+# here go on the scan data branches.
+set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set_false_path -hold -to [concat $functional_data $sram_inputs]
+
+set_placement_padding -global -left 1 -right 1
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -from [all_inputs] -group_path_count 20 -format end
+
+repair_timing -hold -hold_margin 0.08 -max_utilization 72 -max_buffer_percent 5
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_checks -path_delay min -from [all_inputs] -group_path_count 20 -format end
+report_design_area
+save_stage $::env(FLOW_TEST_TO)
