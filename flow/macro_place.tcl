@@ -25,31 +25,23 @@ if {[array size macro] != 10} {
   error "found [array size macro] macros, not ten"
 }
 
-# Floorplan from the data flow
-# The sequencers lie in bands against their flash pads (columns 0 and 1
-# west, 2 and 3 south, 4 and 5 east), ingest, playback, SPI and the clock
-# pad's logic in a band along the north edge. The macros stand mid-core in
-# two tiers, turned by 90 degrees: a turned macro blocks the vertical tracks
-# over its width (119 to 220 um) instead of its length (596 to 784 um), and
-# Metal5 crosses it. Its signal pins then lie along one long edge on the east
-# (R90) or west (R270), so the macros stand in pairs pin row to pin row across
-# a vertical channel that opens at both ends, into the south band or the
-# north band and into the hub between the tiers. The south tier holds the
-# page buffers (the flash bus and the sequencers read them) and the bitmap
-# (the allocator), the north tier the parity accumulators (the encoder and
-# the parity sequencers). The hub between the tiers holds the buffer
-# arbiter, the encoder and the clock structure site at the core centre.
-set west_band_um 200
-set east_band_um 200
-set south_band_um 200
-set north_band_um 230
+# Bands of logic between the core edge and the macros
+# The macros stand in pairs along the south and north edges of the core, so
+# that the middle of the core is open in both directions. A first floorplan
+# stacked them up the west and east sides, and its global route overflowed
+# on Metal2 and Metal4 in the column between the stacks, since an SRAM leaves
+# no vertical track over it. The west and east bands hold the sequencers of
+# columns 0, 1, 4 and 5 beside their pads.
+set west_band_um 70
+set east_band_um 70
+set south_band_um 20
 
-# A vertical channel carries both pin rows to its open ends on Metal2 and
-# Metal4, two vertical layers at 0.48 um pitch, of which we plan to use 60%.
-# Pins tied to a constant need no track. The channel is never under 80 um.
-proc channel_um {left right} {
+# A channel carries both pin rows to its open ends on Metal3 and Metal5, two
+# horizontal layers at 0.42 um pitch, of which we plan to use 60%. Pins tied
+# to a constant need no track. The channel is never under 80 um.
+proc channel_um {lower upper} {
   set pins 0
-  foreach inst [list $left $right] {
+  foreach inst [list $lower $upper] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -66,111 +58,86 @@ proc channel_um {left right} {
       }
     }
   }
-  set tracks_per_um [expr {2 / 0.48 * 0.6}]
-  set width [expr {max(80.0, $pins / $tracks_per_um)}]
-  set width [expr {ceil($width / $::site_um) * $::site_um}]
+  set tracks_per_um [expr {2 / 0.42 * 0.6}]
+  set height [expr {max(80.0, $pins / $tracks_per_um)}]
+  set height [expr {ceil($height / $::row_um) * $::row_um}]
   puts [format "channel of %s and %s: %d signal pins, %.2f um" \
-    [$left getName] [$right getName] $pins $width]
-  return $width
+    [$lower getName] [$upper getName] $pins $height]
+  return $height
 }
 
-# Turned, a macro's width is its master's height
-proc turned_width {inst} {
+proc macro_height {inst} {
   return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
 }
 
-proc turned_height {inst} {
+proc macro_width {inst} {
   return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
 }
 
-proc pair_width {left right} {
-  return [expr {[turned_width $left] + [channel_um $left $right] + [turned_width $right]}]
-}
-
-# Place a macro turned, its lower-left corner at x y. place_macro neither
-# turns the box nor snaps the pins of a turned macro, so odb places it.
-proc place_turned {inst orient x y} {
-  $inst setOrient $orient
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  set box [$inst getBBox]
-  $inst setLocation [expr {2 * [ord::microns_to_dbu $x] - [$box xMin]}] \
-    [expr {2 * [ord::microns_to_dbu $y] - [$box yMin]}]
-  set box [$inst getBBox]
-  if {[$box xMin] != [ord::microns_to_dbu $x] || [$box yMin] != [ord::microns_to_dbu $y]} {
-    error "[$inst getName] did not land at $x $y"
-  }
-  $inst setPlacementStatus FIRM
-  puts [format "%s %s at %.2f %.2f" [$inst getName] $orient $x $y]
-}
-
-# Place a pair pin to pin across its channel, its lower-left corner at x y:
-# the left macro in R90, pins east, the right one in R270, pins west. Returns
-# the channel's box.
-proc place_pair {left right x y} {
-  set x [expr {$::core_x + round(($x - $::core_x) / $::site_um) * $::site_um}]
-  set y [expr {$::core_y + round(($y - $::core_y) / $::row_um) * $::row_um}]
-  set channel [channel_um $left $right]
-  set right_x [expr {$x + [turned_width $left] + $channel}]
-  set right_x [expr {$::core_x + ceil(($right_x - $::core_x) / $::site_um) * $::site_um}]
-  place_turned $left R90 $x $y
-  place_turned $right R270 $right_x $y
-  set top [expr {$y + min([turned_height $left], [turned_height $right])}]
-  return [list [expr {$x + [turned_width $left]}] $y $right_x $top]
-}
-
-# Spread pairs along a tier from x0 to x1 with equal gaps between them, and
-# with ends 1 at both ends too
-proc place_tier {pairs x0 x1 y ends} {
-  set widths 0.0
-  foreach pair $pairs {
-    set widths [expr {$widths + [pair_width {*}$pair]}]
-  }
-  set gaps [expr {[llength $pairs] - 1 + ($ends ? 2 : 0)}]
-  set gap [expr {($x1 - $x0 - $widths) / $gaps}]
-  if {$gap < 40} {
-    error [format "tier at y %.2f leaves gaps of %.2f um between its pairs" $y $gap]
-  }
-  puts [format "tier at y %.2f: gaps of %.2f um" $y $gap]
-  set channels {}
-  set x [expr {$x0 + ($ends ? $gap : 0)}]
-  foreach pair $pairs {
-    lappend channels [place_pair {*}$pair $x $y]
-    set x [expr {$x + [pair_width {*}$pair] + $gap}]
-  }
-  return $channels
+# Place a pair pin to pin across its channel, the lower one mirrored so that
+# its pins face north, and return the pair's top edge and channel
+proc place_pair {lower upper x y} {
+  set x [expr {round($x / $::site_um) * $::site_um}]
+  set y [expr {$::core_y + ceil(($y - $::core_y) / $::row_um) * $::row_um}]
+  set channel [channel_um $lower $upper]
+  set upper_y [expr {$y + [macro_height $lower] + $channel}]
+  set upper_y [expr {$::core_y + ceil(($upper_y - $::core_y) / $::row_um) * $::row_um}]
+  place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX
+  place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0
+  return [list [expr {$upper_y + [macro_height $upper]}] \
+    [list $x [expr {$y + [macro_height $lower]}] \
+       [expr {$x + max([macro_width $lower], [macro_width $upper])}] $upper_y]]
 }
 
 set macro_halo_um 4
+
+# South pairs: the page buffers of columns 2 and 3 along the edge, pins up,
+# below parity accumulators 0 and 1, pins down. The gap between the pairs
+# carries the south pads' wires into the core.
+set y [expr {$core_y + $south_band_um}]
+set x [expr {$core_x + $west_band_um}]
+lassign [place_pair $macro(page_buf,2) $macro(parity_acc,0) $x $y] south_top channel(south_west)
+set x [expr {$core_x + $core_side - $east_band_um - [macro_width $macro(page_buf,3)]}]
+lassign [place_pair $macro(page_buf,3) $macro(parity_acc,1) $x $y] south_top channel(south_east)
+
+# North pairs: the page buffers of columns 0 and 1 along the edge, pins down,
+# above parity accumulators 2 and 3, pins up. The east pair ends one site
+# short of the keep-out, which place_macro's snap of the pins to the tracks
+# (0.42 um east) still leaves clear, since a narrow strip of rows there leaves the power grid a rail
+# that no strap reaches, and the gap between the pairs carries the north
+# pads' wires.
 set keepout_um 300
+set page_height [macro_height $macro(page_buf,0)]
+set parity_height [macro_height $macro(parity_acc,2)]
+set channel_north [channel_um $macro(parity_acc,2) $macro(page_buf,0)]
+set top_y [expr {$core_y + floor(($core_side - $page_height) / $row_um) * $row_um}]
+set y [expr {$top_y - $channel_north - $parity_height}]
+set y [expr {$core_y + floor(($y - $core_y) / $row_um) * $row_um}]
+set x [expr {$core_x + $west_band_um}]
+lassign [place_pair $macro(parity_acc,2) $macro(page_buf,0) $x $y] north_top channel(north_west)
+set x [expr {$core_x + $core_side - $keepout_um - [macro_width $macro(page_buf,1)] - $site_um}]
+set x [expr {$core_x + floor(($x - $core_x) / $site_um) * $site_um}]
+lassign [place_pair $macro(parity_acc,3) $macro(page_buf,1) $x $y] north_top channel(north_east)
+set north_bottom $y
 
-# South tier: page buffers 0 and 1, then 2 and 3, then the bitmap, west to
-# east, on the south band
-set south_y [expr {$core_y + $south_band_um}]
-set south_channels [place_tier [list \
-  [list $macro(page_buf,0) $macro(page_buf,1)] \
-  [list $macro(page_buf,2) $macro(page_buf,3)] \
-  [list $macro(bad_map,0) $macro(bad_map,1)]] \
-  [expr {$core_x + $west_band_um}] [expr {$core_x + $core_side - $east_band_um}] $south_y 0]
+# Bad-block bitmap on the east south pair, back to back with its
+# accumulator. In the middle of the west side it stopped every vertical wire
+# across 600 um of the core's width, and a short global route overflowed
+# there most.
+set x [expr {$core_x + $core_side - $east_band_um - [macro_width $macro(page_buf,3)]}]
+lassign [place_pair $macro(bad_map,0) $macro(bad_map,1) $x [expr {$south_top + 8}]] map_top channel(bad_map)
 
-# North tier: the accumulators under the north band. The tier reaches above
-# the keep-out's lower edge, so it ends 20 um short of the keep-out.
-set parity_height [turned_height $macro(parity_acc,0)]
-set north_y [expr {$core_y + $core_side - $north_band_um - $parity_height}]
-set north_y [expr {$core_y + floor(($north_y - $core_y) / $row_um) * $row_um}]
-set north_channels [place_tier [list \
-  [list $macro(parity_acc,0) $macro(parity_acc,1)] \
-  [list $macro(parity_acc,2) $macro(parity_acc,3)]] \
-  [expr {$core_x + $west_band_um}] [expr {$core_x + $core_side - $keepout_um - 20}] $north_y 1]
-set hub [expr {$north_y - ($south_y + [turned_height $macro(page_buf,0)])}]
-puts [format "hub between the tiers: %.2f um" $hub]
+foreach name [array names macro] {
+  $macro($name) setPlacementStatus FIRM
+}
 
 # Channels keep cells off their middle. A strip along each pin row stays open
 # for the SRAM output flops and write registers.
 set strip_um 30
-foreach box [concat $south_channels $north_channels] {
-  lassign $box x0 y0 x1 y1
-  if {$x1 - $x0 > 2 * $strip_um} {
-    create_blockage -region [list [expr {$x0 + $strip_um}] $y0 [expr {$x1 - $strip_um}] $y1] -soft
+foreach name [lsort [array names channel]] {
+  lassign $channel($name) x0 y0 x1 y1
+  if {$y1 - $y0 > 2 * $strip_um} {
+    create_blockage -region [list $x0 [expr {$y0 + $strip_um}] $x1 [expr {$y1 - $strip_um}]] -soft
   }
 }
 

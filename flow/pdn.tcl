@@ -1,5 +1,5 @@
-# Power grid: Metal1 rails, TopMetal1 and TopMetal2 mesh with TopMetal1 straps
-# over the SRAMs, core ring fed by the four VDD and four VSS core pads
+# Power grid: Metal1 rails, Metal5 over the SRAMs, TopMetal1 and TopMetal2
+# mesh, core ring fed by the four VDD and four VSS core pads
 
 source [file dirname [info script]]/setup.tcl
 load_stage 2_3_scan
@@ -20,16 +20,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
-# The macros stand turned by 90 degrees, so their Metal4 supply pins run
-# east-west. TopMetal1 straps of the macro grid cross them north-south
-# through stacked vias, which keeps Metal5 over the macros free for
-# signals. The pins near the signal edge are 38.8 um long, so the straps'
-# pitch stays under that.
+# The SRAMs' supply pins run north-south on Metal4. Metal5 straps cross
+# them and join the TopMetal1 straps above.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_*} -voltage_domains CORE \
   -grid_over_boundary
-add_pdn_stripe -grid sram -layer TopMetal1 -width 3.2 -spacing 4.0 -pitch 25.2 -offset 4.0
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
-add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 

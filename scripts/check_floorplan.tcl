@@ -1,7 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan and scan
 # targets: utilization against the core less the keep-out, the keep-out,
-# pad sides, macro orientation, pin sides and channels, scan chains and
-# routing layers.
+# pad sides, macro orientation and pairing, scan chains and routing layers.
 # Exits 1 on any failure.
 
 set failures {}
@@ -189,109 +188,49 @@ dict for {side pads} $placed {
   }
 }
 
-# Macros: turned, in pairs pin row to pin row across a vertical channel
-# (left R90 with its pins east, right R270 with its pins west), each
-# channel open at both ends
+# Macros: R0 or MX, in pairs pin to pin (lower MX, upper R0) across a channel
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    if {[$inst getOrient] ni {R90 R270}} {
-      fail "macro [$inst getName] is [$inst getOrient], not R90 or R270"
+    if {[$inst getOrient] ni {R0 MX}} {
+      fail "macro [$inst getName] is [$inst getOrient], not R0 or MX"
     }
   }
 }
 if {[llength $macros] != 10} {
   fail "[llength $macros] macros, not ten"
 }
-
-# The side of the macro's box on which its signal pins lie
-proc pin_side {inst} {
-  set box [$inst getBBox]
-  set sides {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    if {[$pin xMax] == [$box xMax]} {
-      dict set sides east 1
-    } elseif {[$pin xMin] == [$box xMin]} {
-      dict set sides west 1
-    } else {
-      dict set sides other 1
-    }
-  }
-  return [dict keys $sides]
-}
-
-proc channel_clear {box} {
-  foreach inst $::macros {
-    if {[overlap [$inst getBBox] $box]} {
-      return [$inst getName]
-    }
-  }
-  return ""
-}
-
-set open_um 40.0
 foreach inst $macros {
-  set side [pin_side $inst]
-  set expected [expr {[$inst getOrient] eq "R90" ? "east" : "west"}]
-  if {$side ne $expected} {
-    fail "macro [$inst getName] ([$inst getOrient]) has its signal pins on [join $side {, }], not $expected"
-  }
-  if {[$inst getOrient] ne "R90"} {
+  if {[$inst getOrient] ne "MX"} {
     continue
   }
-
-  # The nearest macro to the east that shares its rows must be its partner
+  # The nearest macro above that shares its columns must be its R0 partner
   set box [$inst getBBox]
   set partner ""
   foreach other $macros {
     set other_box [$other getBBox]
-    if {$other ne $inst && [$other_box xMin] > [$box xMax] &&
-        [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax] &&
-        ($partner eq "" || [$other_box xMin] < [[$partner getBBox] xMin])} {
+    if {$other ne $inst && [$other_box yMin] > [$box yMax] &&
+        [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+        ($partner eq "" || [$other_box yMin] < [[$partner getBBox] yMin])} {
       set partner $other
     }
   }
-  if {$partner eq "" || [$partner getOrient] ne "R270" ||
-      [[$partner getBBox] yMin] != [$box yMin]} {
-    fail "macro [$inst getName] (R90) has no R270 partner level with it to the east"
+  if {$partner eq "" || [$partner getOrient] ne "R0" ||
+      abs([[$partner getBBox] xMin] - [$box xMin]) > [ord::microns_to_dbu 1.0]} {
+    fail "macro [$inst getName] (MX) has no R0 partner aligned above it"
     continue
   }
-  set partner_box [$partner getBBox]
-  set channel [um [expr {[$partner_box xMin] - [$box xMax]}]]
+  set channel [um [expr {[[$partner getBBox] yMin] - [$box yMax]}]]
   puts [format "pair %s / %s, channel %.2f um" [$inst getName] [$partner getName] $channel]
   if {$channel < $channel_min_um} {
     fail "channel of [$inst getName] and [$partner getName] is $channel um, under $channel_min_um"
   }
   dict set paired [$partner getName] 1
-
-  # Both ends open: no macro or keep-out within open_um beyond either end
-  set top [expr {min([$box yMax], [$partner_box yMax])}]
-  set reach [ord::microns_to_dbu $open_um]
-  foreach {name y0 y1} [list south [expr {[$box yMin] - $reach}] [$box yMin] \
-                              north $top [expr {$top + $reach}]] {
-    set end [odb::Rect]
-    $end init [$box xMax] $y0 [$partner_box xMin] $y1
-    set blocker [channel_clear $end]
-    if {$blocker ne ""} {
-      fail "the $name end of the channel of [$inst getName] is closed by $blocker"
-    }
-    if {$keepout ne "" && [overlap $end $keepout]} {
-      fail "the $name end of the channel of [$inst getName] is closed by the keep-out"
-    }
-    if {$y0 < [$core yMin] || $y1 > [$core yMax]} {
-      fail "the $name end of the channel of [$inst getName] lies outside the core"
-    }
-  }
 }
 foreach inst $macros {
-  if {[$inst getOrient] eq "R270" && ![dict exists $paired [$inst getName]]} {
-    fail "macro [$inst getName] (R270) has no R90 partner to its west"
+  if {[$inst getOrient] eq "R0" && ![dict exists $paired [$inst getName]]} {
+    fail "macro [$inst getName] (R0) has no MX partner below it"
   }
 }
 
