@@ -450,3 +450,200 @@ the changed specification, and that review's cases are V1 to V6.
      - It is a pin-to-pin pair standing on the accumulator's back.
      - reading
      - fixed in the specification
+
+Closure of the routed chip
+--------------------------
+
+Reading the third sign-off run's reports and layout gave the cases G1 to
+G10. A trial floorplan with the macros turned by 90 degrees (G1) was
+reviewed before its run by reading only, against the requirements and the
+proposal, and that review's cases are T1 to T12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - A macro leaves no vertical track. The north pairs cover the core's
+       width but for the 70 um west band and a 208 um gap, and 649 nets of
+       the third chip's global route run more than twice their pin box plus
+       300 um (1,011 mm of excess wire).
+     - serious
+     - Tried: the macros turned in two mid-core tiers. It lost at global
+       route on every figure (overflow 124,145 against 1, 1,689 detoured
+       nets), since a turned macro closes Metal3 and about half of Metal5
+       (``runs/floorplan_turned.rst``). The rows stay, and the flow repairs
+       on global-route parasitics (G2).
+     - ``make check-detour`` at global route and on the routed chip
+     - open: 649 nets on the rows floorplan against a limit of 40
+   * - G2
+     - Nothing repaired on routed parasitics: setup read 0.00 ns after the
+       tree, -4.64 ns at global route and -6.28 ns extracted (third
+       sign-off run).
+     - serious
+     - ``flow/global_route.tcl`` repairs design rules, setup and slow-corner
+       hold on global-route parasitics, with incremental global routes.
+     - slack in ``signoff run``
+     - open
+   * - G3
+     - Test-mode input hold: -1.98 ns in capture (``fl_io0[1]`` to the
+       flash bus's ``rx_data``), -1.09 ns in shift (``fl_io4[6]`` to the
+       SPI port's scan data pin).
+     - serious
+     - Capture: the tester applies the inputs after the fall of a capture
+       pulse, so they count from that edge. Shift: a hold stage with
+       ``shift.sdc`` loaded repairs the chain steps and scan inputs
+       (``flow/repair_test_hold.tcl``).
+     - hold in ``shift`` and ``capture`` in ``signoff run``
+     - capture input hold +3.69 ns on the third chip with the new
+       constraints; shift open until the next sign-off run
+   * - G4
+     - Bounds that fail without a requirement: 8 ns to the scan data pins
+       in capture (-0.76 ns), 10 ns to the data pins in shift (-4.46 ns),
+       ``pb_clk`` strobed in capture (-1.04 ns), 30 ns on masked shift
+       outputs.
+     - serious
+     - Full false paths with the case-analysis proof (scan_en held) on the
+       pins that the mode does not select; ``pb_clk`` a forwarded clock in
+       the test modes as in func; masked outputs false paths.
+     - sdc, constrained and exceptions in ``signoff run``
+     - passes: those three checks on the third chip with the new
+       constraints (``signoff run --only timing``)
+   * - G5
+     - Each SRAM clock buffer stood at its pin, so its input wire ran back
+       to the leaf net, which drove 512 fF; bitmap SRAM 0 was clocked
+       0.67 ns after its address flops (hold -0.37 ns fast).
+     - serious
+     - The buffer stands beside the leaf buffer whose input net feeds it
+       and drives the wire to the pin.
+     - hold in ``signoff run``
+     - open
+   * - G6
+     - 1,523 slew and 763 capacitance pins at the slow corner; fanout 16
+       at the SPI clock's root buffer.
+     - serious
+     - Repair at global route (G2); clock nets over a fanout of 8 are
+       split behind one buffer per eight loads at the tree stage.
+     - electrical in ``signoff run``
+     - open
+   * - G7
+     - Clock slew 422 ps at the clock generator's ``strobe_neg`` flop: an
+       inverter outside the generator's hierarchy drove 530 um of wire.
+     - serious
+     - Inverters and buffers that drive the generator's clock pins move
+       to the core centre with it.
+     - clocks in ``signoff run``
+     - open
+   * - G8
+     - 81 nets over the antenna ratio after one round of diodes.
+     - serious
+     - Rounds while any net is over, up to four, with a 20% margin.
+     - antenna in ``signoff run``
+     - open
+   * - G9
+     - The layout picture had no legend.
+     - minor
+     - The README gives the colour of each unit beside the picture.
+     - reading
+     - fixed
+   * - G10
+     - The specification planned about 33,000 cells; the chip has 45,492
+       logic cells at two reconstructor lanes.
+     - minor
+     - The specification gives the measured size with a table by unit.
+     - reading
+     - fixed in the specification
+   * - T1
+     - Turned, every buffer read still passes the arbiter, which the
+       placer puts near the hub, so a column 2 read runs up its channel and
+       back (about 1.3 mm on average against 0.5 mm straight out).
+     - serious
+     - None in the floorplan: the arbiter's structure is the RTL's. The
+       turned floorplan was dropped (G1).
+     - the trial's global route
+     - closed with the trial
+   * - T2
+     - The hub's east-west cut (244 um, about 830 usable Metal3 and Metal5
+       tracks) carries about 866 nets.
+     - serious
+     - None; the trial's global route showed the overflow.
+     - the trial's global route
+     - closed with the trial: overflow 124,145
+   * - T3
+     - The macro grid's TopMetal1 straps at 25.2 um are not in phase with
+       the core grid's, so straps of different nets could overlap.
+     - serious
+     - None needed: pdngen took the core grid's TopMetal1 off the macros,
+       and no two straps of different nets stand closer than 1.64 um.
+     - reading the grid database
+     - no fault
+   * - T4
+     - Via stacks on the turned macros' supply bars close 56 to 61% of the
+       Metal5 tracks across a macro.
+     - minor
+     - None; this is the cause of the trial's loss (G1).
+     - the trial's global route
+     - closed with the trial
+   * - T5
+     - The channel widths leave out the core grid's via stacks (about 96
+       of 684 tracks in a page channel).
+     - minor
+     - None; the trial was dropped.
+     - the trial's global route
+     - closed with the trial
+   * - T6
+     - Nothing held the sequencers in their bands; the placer would draw
+       them toward the macros.
+     - serious
+     - None; the trial showed it (sequencers 4 and 5 in the north band).
+     - the trial's placement
+     - closed with the trial
+   * - T7
+     - The reconstructor had no place of its own.
+     - minor
+     - None; the trial was dropped.
+     - the trial's placement
+     - closed with the trial
+   * - T8
+     - The pin counts leave out the tied BIST pins, which still need pin
+       access.
+     - minor
+     - Tie cells go beside the pins that they hold (macro placement).
+     - routing in ``signoff run``
+     - as F1
+   * - T9
+     - The track pitches of the platform swap Metal2/Metal4 and
+       Metal3/Metal5.
+     - minor
+     - None needed: the floorplan stage makes its own tracks (0.48 um in x,
+       0.42 um in y on Metal1 to Metal5).
+     - reading ``flow/floorplan.tcl`` and the router's log
+     - no fault
+   * - T10
+     - The ingest and SPI clock multiplexers at the core centre would make
+       the ingest capture clock late.
+     - minor
+     - None needed: those two multiplexers are not held at the centre; in
+       the trial they stood 1,048 and 1,615 um from it, by their pads.
+     - the tree stage's report
+     - no fault
+   * - T11
+     - Scan group 3 has no flash pads on its side.
+     - minor
+     - None needed: chains take their pads from the flash data pads by
+       number, not by side.
+     - ``make check-scan``
+     - no fault
+   * - T12
+     - Figures of the proposal that did not add up (north band 233 um, not
+       230; four pads unnamed).
+     - minor
+     - None; the trial was dropped.
+     - reading
+     - closed with the trial

@@ -16,44 +16,47 @@ the value while ``rst_n`` is low and until the logic behind the pad drives it
 otherwise. The flash pins are timed against the strobes, as given under
 `Flash port`_.
 
-================ = ==== ===== ================== ==================== ===================================== ==========
-pads             n side dir   cell               clock                timing at the pin                     reset
-================ = ==== ===== ================== ==================== ===================================== ==========
-``fl_io0[7:0]``  8 W    inout ``IOPadInOut30mA`` WE#, RE#             `Flash port`_; scan out in test mode  not driven
-``fl_io1[7:0]``  8 W    inout ``IOPadInOut30mA`` WE#, RE#             `Flash port`_                         not driven
-``fl_ce_n[1:0]`` 2 W    out   ``IOPadOut30mA``   WE#                  `Flash port`_                         high
-``fl_cle``       1 W    out   ``IOPadOut30mA``   WE#                  `Flash port`_                         low
-``fl_ale``       1 W    out   ``IOPadOut30mA``   WE#                  `Flash port`_                         low
-``fl_we_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash_we``     forwarded strobe, 25.42 ns cycle      high
-``fl_re_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash_re``     forwarded strobe, 25.42 ns cycle      high
-``fl_wp_n``      1 W    out   ``IOPadOut30mA``   ``clk_core``         static during an operation            low
-``fl_rb_n``      1 W    in    ``IOPadIn``        none                 open drain, pulled up on the board
-``fl_io2[7:0]``  8 S    inout ``IOPadInOut30mA`` WE#, RE#             `Flash port`_                         not driven
-``fl_io3[7:0]``  8 S    inout ``IOPadInOut30mA`` WE#, RE#             `Flash port`_                         not driven
-``fl_ce_n[3:2]`` 2 S    out   ``IOPadOut30mA``   WE#                  `Flash port`_                         high
-``fl_io4[7:0]``  8 E    inout ``IOPadInOut30mA`` WE#, RE#             `Flash port`_; scan in in test mode   not driven
-``fl_io5[7:0]``  8 E    inout ``IOPadInOut30mA`` WE#, RE#             `Flash port`_                         not driven
-``fl_ce_n[5:4]`` 2 E    out   ``IOPadOut30mA``   WE#                  `Flash port`_                         high
-``rst_n``        1 E    in    ``IOPadIn``        none                 asynchronous, low for 100 ns or more
-``test_mode``    1 E    in    ``IOPadIn``        none                 static, low in function
-``scan_en``      1 E    in    ``IOPadIn``        none                 changes only while ``clk`` is stopped
-                                                                      low; low in function
-``irq``          1 E    out   ``IOPadOut16mA``   ``clk_core``         level, asynchronous to the host       low
-``clk``          1 N    in    ``IOPadIn``        own                  118 MHz in function, 100 MHz in
-                                                                      test, duty 45 to 55%
-``in_clk``       1 N    in    ``IOPadIn``        own                  100 MHz, duty 40 to 60%
-``in_data[3:0]`` 4 N    in    ``IOPadIn``        ``in_clk`` rise      changes 0 to 4.5 ns after a rise
-``in_valid``     1 N    in    ``IOPadIn``        ``in_clk`` rise      as ``in_data``
-``pb_clk``       1 N    out   ``IOPadOut30mA``   ``clk_playback_out`` forwarded, 16.948 ns, 50% duty        low
-``pb_data[3:0]`` 4 N    out   ``IOPadOut30mA``   ``pb_clk`` rise      valid 7.5 ns before the next rise,    low
-                                                                      changes no earlier than a rise
-``pb_valid``     1 N    out   ``IOPadOut30mA``   ``pb_clk`` rise      as ``pb_data``                        low
-``spi_sclk``     1 N    in    ``IOPadIn``        own                  10 MHz at most, high and low 50 ns
-                                                                      or more
-``spi_cs_n``     1 N    in    ``IOPadIn``        ``spi_sclk``         `SPI port`_
-``spi_mosi``     1 N    in    ``IOPadIn``        ``spi_sclk`` fall    changes 0 to 40 ns after a fall
-``spi_miso``     1 N    out   ``IOPadOut16mA``   ``spi_sclk`` fall    valid 40 ns before the next rise      low
-================ = ==== ===== ================== ==================== ===================================== ==========
+================ = ==== ===== ================== ==================== =========================== ===================================== ==========
+pads             n side dir   cell               clock                function                    timing at the pin                     reset
+================ = ==== ===== ================== ==================== =========================== ===================================== ==========
+``fl_io0[7:0]``  8 W    inout ``IOPadInOut30mA`` WE#, RE#             data bus of column 0; scan  `Flash port`_                         not driven
+                                                                      outputs in test mode
+``fl_io1[7:0]``  8 W    inout ``IOPadInOut30mA`` WE#, RE#             data bus of column 1        `Flash port`_                         not driven
+``fl_ce_n[1:0]`` 2 W    out   ``IOPadOut30mA``   WE#                  CE# of columns 0 and 1      `Flash port`_                         high
+``fl_cle``       1 W    out   ``IOPadOut30mA``   WE#                  command latch, all columns  `Flash port`_                         low
+``fl_ale``       1 W    out   ``IOPadOut30mA``   WE#                  address latch, all columns  `Flash port`_                         low
+``fl_we_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash_we``     write strobe, all columns   forwarded strobe, 25.42 ns cycle      high
+``fl_re_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash_re``     read strobe, all columns    forwarded strobe, 25.42 ns cycle      high
+``fl_wp_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash``        write protect, all columns  changes only between operations       low
+``fl_rb_n``      1 W    in    ``IOPadIn``        none                 wired ready/busy of all     open drain, pulled up on the board
+                                                                      six columns
+``fl_io2[7:0]``  8 S    inout ``IOPadInOut30mA`` WE#, RE#             data bus of column 2        `Flash port`_                         not driven
+``fl_io3[7:0]``  8 S    inout ``IOPadInOut30mA`` WE#, RE#             data bus of column 3        `Flash port`_                         not driven
+``fl_ce_n[3:2]`` 2 S    out   ``IOPadOut30mA``   WE#                  CE# of columns 2 and 3      `Flash port`_                         high
+``fl_io4[7:0]``  8 E    inout ``IOPadInOut30mA`` WE#, RE#             data bus of column 4; scan  `Flash port`_                         not driven
+                                                                      inputs in test mode
+``fl_io5[7:0]``  8 E    inout ``IOPadInOut30mA`` WE#, RE#             data bus of column 5        `Flash port`_                         not driven
+``fl_ce_n[5:4]`` 2 E    out   ``IOPadOut30mA``   WE#                  CE# of columns 4 and 5      `Flash port`_                         high
+``rst_n``        1 E    in    ``IOPadIn``        none                 chip reset, active low      asynchronous, low for 100 ns or more
+``test_mode``    1 E    in    ``IOPadIn``        none                 selects shift and capture   static, low in function
+``scan_en``      1 E    in    ``IOPadIn``        none                 shift (high) or capture     changes only while ``clk`` is stopped
+                                                                      (low) in test mode          low; low in function
+``irq``          1 E    out   ``IOPadOut16mA``   ``clk_core``         interrupt, active high      level, asynchronous to the host       low
+``clk``          1 N    in    ``IOPadIn``        own                  core clock, test clock      118 MHz in function, 100 MHz in
+                                                                                                  test, duty 45 to 55%
+``in_clk``       1 N    in    ``IOPadIn``        own                  ingest clock                100 MHz, duty 40 to 60%
+``in_data[3:0]`` 4 N    in    ``IOPadIn``        ``in_clk`` rise      ingest nibbles              changes 0 to 4.5 ns after a rise
+``in_valid``     1 N    in    ``IOPadIn``        ``in_clk`` rise      ingest nibble qualifier     as ``in_data``
+``pb_clk``       1 N    out   ``IOPadOut30mA``   ``clk_playback_out`` forwarded playback clock    16.948 ns, 50% duty                   low
+``pb_data[3:0]`` 4 N    out   ``IOPadOut30mA``   ``pb_clk`` rise      playback nibbles            valid 7.5 ns before the next rise,    low
+                                                                                                  changes no earlier than a rise
+``pb_valid``     1 N    out   ``IOPadOut30mA``   ``pb_clk`` rise      playback nibble qualifier   as ``pb_data``                        low
+``spi_sclk``     1 N    in    ``IOPadIn``        own                  SPI clock                   10 MHz at most, high and low 50 ns
+                                                                                                  or more
+``spi_cs_n``     1 N    in    ``IOPadIn``        ``spi_sclk``         SPI select, active low      `SPI port`_
+``spi_mosi``     1 N    in    ``IOPadIn``        ``spi_sclk`` fall    SPI data in                 changes 0 to 40 ns after a fall
+``spi_miso``     1 N    out   ``IOPadOut16mA``   ``spi_sclk`` fall    SPI data out                valid 40 ns before the next rise      low
+================ = ==== ===== ================== ==================== =========================== ===================================== ==========
 
 That is 24 signal pads on the west side, 18 on the south, 22 on the east and
 17 on the north. The supply pads are a VDD and a VSS core pad near the middle
@@ -260,79 +263,101 @@ last SCLK fall to ``spi_cs_n`` rise      50 ns or more
 Registers
 ---------
 
-All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
-Type: RW read and write, RO read only, W1 write 1 to act (reads 0), W1C
-write 1 to clear.
+All registers are 16 bits on a 7-bit address. Unlisted addresses and bits
+read 0 and ignore writes. Access: RW read and write, RO read only, W1 write 1
+to act (reads 0), W1C write 1 to clear. The reset value is the one after
+``rst_n``. No soft reset changes a register or a counter.
 
-======= ================== ==== ==========================================
-address name               type contents
-======= ================== ==== ==========================================
-0x00    ``ID``             RO   0x55C1
-0x01    ``COMMAND``        W1   bit 0 start recording, 1 stop recording,
-                                2 start playback, 3 stop playback,
-                                4 start erase
-0x02    ``STATUS``         RO   bit 0 recording, 1 stopping (waiting for
-                                the last program statuses), 2 playing,
-                                3 erasing, 4 idle, 5 bad-block map clear
-                                in progress
-0x03    ``SOFT_RESET``     RW   bit 0 ingest, 1 playback, 2 flash engine;
-                                a set bit holds that domain in reset.
-                                Bit 3 SPI clears itself and reads 0
-0x04    ``FRAME_LEN``      RW   frame length in bytes after the sync
-                                marker, bits 1:0 read 0; 16 to 4,092,
-                                default 1,020
-0x05    ``CONFIG``         RW   bit 0 write enable (``fl_wp_n`` high),
-                                default 0
-0x06    ``REC_BLOCK``      RW   first block of a recording (12 bits);
-                                each column starts at its first good block
-                                at or above it, page 0
-0x07    ``ERASE_FIRST``    RW   first block to erase (12 bits)
-0x08    ``ERASE_LAST``     RW   last block to erase (12 bits)
-0x09    ``IRQ_ENABLE``     RW   enables of ``IRQ_STATUS`` bits
-0x0A    ``IRQ_STATUS``     W1C  bit 0 recording ended, 1 playback ended,
-                                2 erase ended, 3 program failure, 4 frame
-                                lost, 5 stripe unrecoverable in playback,
-                                6 erase failure
-0x0B    ``PROGRAM_FAILS``  RO   program failures since reset (saturating)
-0x0C    ``LOST_PAGES``     RO   pages left as erasures in recording
-0x0D    ``LOST_FRAMES``    RO   frames lost or padded at ingest
-0x0E    ``CORRECTED``      RO   sectors corrected in playback
-0x0F    ``ERASED_COLUMNS`` RO   column pages erased in playback
-0x10    ``UNRECOVERABLE``  RO   stripes with more than two erasures
-0x11    ``STRIPES_LO``     RO   stripes written by the last recording,
-0x12    ``STRIPES_HI``     RO   bits 15:0 and 23:16
-0x18    ``REC_FIRST0``     RO   first block of column 0 in the last
-...                             recording; 0x18 + c for column c
-0x1D    ``REC_FIRST5``
-0x20    ``PB_BLOCK0``      RW   first block of column 0 for playback;
-...                             0x20 + c for column c
-0x25    ``PB_BLOCK5``
-0x26    ``PB_STRIPES``     RW   stripes to play back, 0 for all up to the
-                                one marked last
-0x27    ``PB_ERASE_MASK``  RW   bits 5:0, columns treated as erased in
-                                playback
-0x30    ``BADMAP_ADDR``    RW   bits 11:0 block, bits 14:12 column
-0x31    ``BADMAP_DATA``    RW   bit 0: the block at ``BADMAP_ADDR`` is
-                                bad; a write sets or clears it
-======= ================== ==== ==========================================
+======= ================== ===== ====== ======== =====================================
+address name               bits  access reset    function
+======= ================== ===== ====== ======== =====================================
+0x00    ``ID``             15:0  RO     0x55C1   chip identity
+0x01    ``COMMAND``        0     W1     0        start recording
+\                          1     W1     0        stop recording
+\                          2     W1     0        start playback
+\                          3     W1     0        stop playback
+\                          4     W1     0        start erase
+0x02    ``STATUS``         0     RO     0        recording, including the block
+                                                 search of the start
+\                          1     RO     0        stopping, waiting for the last
+                                                 program statuses
+\                          2     RO     0        playing
+\                          3     RO     0        erasing
+\                          4     RO     0        idle
+\                          5     RO     1        bad-block map clear in progress
+0x03    ``SOFT_RESET``     0     RW     0        holds the ingest domain in reset
+\                          1     RW     0        holds the playback port in reset
+\                          2     RW     0        holds the flash engine in reset
+\                          3     W1     0        resets the SPI shift logic once
+0x04    ``FRAME_LEN``      11:2  RW     0x03FC   frame length in bytes after the sync
+                                                 marker, 16 to 4,092; bits 1:0 read 0
+0x05    ``CONFIG``         0     RW     0        write enable, ``fl_wp_n`` high
+0x06    ``REC_BLOCK``      11:0  RW     0        first block of a recording
+0x07    ``ERASE_FIRST``    11:0  RW     0        first block to erase
+0x08    ``ERASE_LAST``     11:0  RW     0        last block to erase
+0x09    ``IRQ_ENABLE``     6:0   RW     0        enables of the ``IRQ_STATUS`` bits
+0x0A    ``IRQ_STATUS``     0     W1C    0        recording ended
+\                          1     W1C    0        playback ended
+\                          2     W1C    0        erase ended
+\                          3     W1C    0        program failure
+\                          4     W1C    0        frame lost or padded at ingest
+\                          5     W1C    0        stripe unrecoverable in playback
+\                          6     W1C    0        erase failure
+0x0B    ``PROGRAM_FAILS``  15:0  RO     0        failed program statuses, one per
+                                                 column and page
+0x0C    ``LOST_PAGES``     15:0  RO     0        pages left as erasures in recording
+0x0D    ``LOST_FRAMES``    15:0  RO     0        frames lost or padded at ingest
+0x0E    ``CORRECTED``      15:0  RO     0        sectors corrected in playback
+0x0F    ``ERASED_COLUMNS`` 15:0  RO     0        column pages erased in playback
+0x10    ``UNRECOVERABLE``  15:0  RO     0        stripes with more than two erasures
+0x11    ``STRIPES_LO``     15:0  RO     0        stripes written by the last
+                                                 recording, bits 15:0
+0x12    ``STRIPES_HI``     7:0   RO     0        bits 23:16, as held by the last read
+                                                 of ``STRIPES_LO``
+0x18 +c ``REC_FIRSTc``     11:0  RO     0        first block of column ``c`` (0 to 5)
+                                                 in the last recording
+0x20 +c ``PB_BLOCKc``      11:0  RW     0        first block of column ``c`` (0 to 5)
+                                                 for playback
+0x26    ``PB_STRIPES``     15:0  RW     0        stripes to play back, 0 for all up
+                                                 to the one marked last
+0x27    ``PB_ERASE_MASK``  5:0   RW     0        columns treated as erased in
+                                                 playback
+0x30    ``BADMAP_ADDR``    11:0  RW     0        block
+\                          14:12 RW     0        column
+0x31    ``BADMAP_DATA``    0     RW     0        the block at ``BADMAP_ADDR`` is bad;
+                                                 a write sets or clears it
+======= ================== ===== ====== ======== =====================================
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+After ``rst_n``, ``STATUS`` reads 0x0020 while the map is cleared (256 core
+cycles), 0 while the columns are reset, and 0x0010 from then on. ``irq`` is
+high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, one core cycle after
+the bit changes.
 
-Every register resets to 0 on ``rst_n``, except ``ID`` and ``FRAME_LEN``
-(1,020). Bits beyond a field's width read 0. The counters (0x0B to 0x10)
-count from ``rst_n`` and stop at 0xFFFF. ``STRIPES_LO``, ``STRIPES_HI`` and
-``REC_FIRST0`` to ``REC_FIRST5`` are cleared and set when a recording starts,
-and the stripe count then counts the stripes whose statuses have all
-returned. A read of ``STRIPES_LO`` holds the upper bits, so that the next read
-of ``STRIPES_HI`` matches it.
+The counters (0x0B to 0x10) count from ``rst_n``, stop at 0xFFFF and are
+cleared by ``rst_n`` alone. The stripe count is cleared when a recording
+starts and then counts the stripes whose statuses have all returned.
+``REC_FIRST0`` to ``REC_FIRST5`` are loaded when every column has found its
+first block, and a column that found none shows ``REC_BLOCK``. A read of
+``STRIPES_LO`` copies bits 23:16 of the count into ``STRIPES_HI``, so the
+pair is read low first, and ``STRIPES_HI`` changes at no other time.
 
 ``STATUS`` bit 4 (idle) is set when the flash engine is out of reset, has
 finished its column reset, and no recording, stop, playback, erase or map
 clear is in progress. The start bits of ``COMMAND`` act only while it is set.
+The soft resets of the ingest domain and the playback port do not clear it.
 
-A ``FRAME_LEN`` write outside 16 to 4,092 is ignored. A ``BADMAP_ADDR``
-column of 6 or 7 makes ``BADMAP_DATA`` read 0 and ignore writes. A
-``COMMAND`` write with more than one bit set is ignored.
+A ``FRAME_LEN`` write outside 16 to 4,092 is ignored, and a legal one drops
+bits 1:0 (a write of 1,022 stores 1,020). A recording uses the value at its
+start, and so does a playback. A ``BADMAP_ADDR`` column of 6 or 7 makes
+``BADMAP_DATA`` read 0 and ignore writes. A ``COMMAND`` write with more than
+one bit set is ignored.
+
+``BADMAP_DATA`` reads a copy that the allocator fetches from the map after
+every change of ``BADMAP_ADDR`` and after every write to the map. The fetch
+waits behind the allocator's block searches and erase queries, so the copy
+is current within a few core cycles while ``STATUS`` shows idle. During a
+recording or erase it may still show the bit before the last address change
+or map write (see `Where requests meet`_).
 
 Operations
 ----------
@@ -340,11 +365,20 @@ Operations
 Start recording
    Needs ``CONFIG`` bit 0 set. Each column starts at its first good block at
    or above ``REC_BLOCK``, page 0, and ``REC_FIRSTc`` reports it. The blocks
-   used must have been erased. The recording runs until stop recording, or
-   until a column has no good block left, which ends it as a stop does.
+   used must have been erased. ``STATUS`` shows recording from the command
+   on, but frames are taken only once every column has found its first and
+   its next good block. The search reads one map word for every 16 blocks
+   it passes, so it is short on a clean map and longest where a column has
+   long runs of bad blocks. If a column has no good
+   block at or above ``REC_BLOCK``, nothing is recorded, and the recording
+   ends at once with ``IRQ_STATUS`` bit 0. Otherwise the recording runs until
+   stop recording, or until a column has no good block left, which ends it
+   as a stop does.
 
 Stop recording
-   Takes effect at once at the ingest port, where the frame in progress is
+   Acts only once frames are being taken, so a stop written during the
+   block search of the start is ignored. It takes effect at once at the
+   ingest port, where the frame in progress is
    padded and counted. The current stripe is padded with zero words and
    marked last, and ``STATUS`` shows stopping until every program status has
    returned and any closing stripe is written. Then ``IRQ_STATUS`` bit 0 is
@@ -363,9 +397,11 @@ Start and stop playback
 Start erase
    Needs ``CONFIG`` bit 0 set. Erases blocks ``ERASE_FIRST`` to
    ``ERASE_LAST`` on all six columns, skipping blocks marked bad. A failed
-   erase marks the block bad and sets ``IRQ_STATUS`` bit 6. With
-   ``ERASE_FIRST`` above ``ERASE_LAST`` nothing is erased. The end sets
-   ``IRQ_STATUS`` bit 2.
+   erase marks the block bad and sets ``IRQ_STATUS`` bit 6. ``ERASE_FIRST``
+   is read at the start, but ``ERASE_LAST`` is compared before every block,
+   so a write during an erase moves its end: the erase stops at the first
+   block that is above ``ERASE_LAST`` when its turn comes. With ``ERASE_FIRST`` above ``ERASE_LAST`` nothing is erased.
+   The end sets ``IRQ_STATUS`` bit 2.
 
 Program failure
    Every failed program status counts in ``PROGRAM_FAILS`` and sets
@@ -375,6 +411,13 @@ Program failure
 Where requests meet
 -------------------
 
+The tables give the outcome wherever two requests can meet on one register,
+operation or resource. A register write lands in one core cycle, and the
+other side is then either before or after it, as the rows say.
+
+Registers and commands
+~~~~~~~~~~~~~~~~~~~~~~
+
 ============================================== ============================================
 requests that meet                             outcome
 ============================================== ============================================
@@ -382,45 +425,86 @@ an event sets an ``IRQ_STATUS`` bit in the     the bit stays set, and ``irq`` fo
 cycle a W1C write clears it
 events that set several ``IRQ_STATUS`` bits    all are taken; their order is free
 or counters in one cycle
+failed program statuses of several columns in  each counts once in ``PROGRAM_FAILS``, and
+one cycle                                      ``IRQ_STATUS`` bit 3 is set once
 a counter increments in the cycle it is        the read returns the value before or after;
 read                                           no increment is lost
-an SPI write to a register in the same cycle   only ``IRQ_STATUS`` and ``BADMAP_DATA`` are
-as a hardware update of it                     written by both, as in the rows above and
-                                               below; the other RW registers have no
-                                               hardware update
+a recording starts between reads of            ``STRIPES_HI`` keeps the bits copied by the
+``STRIPES_LO`` and ``STRIPES_HI``              ``STRIPES_LO`` read, so the pair belongs to
+                                               one instant
+an SPI write to a register in the same cycle   only ``IRQ_STATUS`` and the bad-block map
+as a hardware update of it                     (``BADMAP_DATA``) are written by both, as in
+                                               the rows above and below; the other RW
+                                               registers have no hardware update
+two SPI transfers                              cannot meet in the core: a write lands within
+                                               12 core cycles (102 ns) of ``spi_cs_n``
+                                               rising, and the next read is fetched after
+                                               200 ns of ``spi_cs_n`` high and 8 SCLK
+                                               periods
 start recording while recording, stopping,     ignored, with no interrupt
 erasing or playing
 start playback or start erase while            ignored, with no interrupt
 recording, stopping, erasing or playing
+stop recording during the block search of the  ignored, and the recording goes on; the
+start (``STATUS`` bit 0 already set)           host repeats the stop to end it
+stop recording in the cycle that a column      one stop, one ``IRQ_STATUS`` bit 0
+runs out of good blocks
 stop recording when not recording, or a        ignored
 second stop while stopping
-stop playback when not playing                 ignored
+stop playback when not playing, or in the      ignored; a playback ends once and sets
+cycle that playback ends by itself             ``IRQ_STATUS`` bit 1 once
 any start while ``SOFT_RESET`` bit 2 is set,   ignored, since idle is clear
 or before the column reset that follows a
 reset has finished
+start recording while ``SOFT_RESET`` bit 0 is  the recording starts and takes frames from
+set                                            the first marker after the ingest domain
+                                               leaves reset
+start playback while ``SOFT_RESET`` bit 1 is   the playback starts and waits, with no word
+set                                            lost, until the port leaves reset
 start recording or erase with ``CONFIG``       ignored
 bit 0 clear
 ``CONFIG`` bit 0 cleared while recording,      ``fl_wp_n`` stays high until the operation
 stopping or erasing                            ends, then follows the register
-``BADMAP_DATA`` written while the allocator    both take effect, in the allocator's order;
-marks a block bad                              if both hit one block in the same cycle, it
-                                               ends marked bad
-``BADMAP_DATA`` read while a mark is queued    the read returns the map with every mark
-                                               captured before the read reached the
-                                               allocator
+``CONFIG`` bit 0 written while a bus           ``fl_wp_n`` changes after the operation, and
+operation runs in playback or idle             the next operation waits three bus cycles
+``BADMAP_DATA`` written while the allocator    both take effect; the host write goes ahead
+marks a block bad                              of a mark still queued, so a clear of the
+                                               block being marked leaves it bad, and a
+                                               clear after the mark is written leaves it
+                                               good; which of the two happens is free
+``BADMAP_DATA`` read after a change of         while idle, the read returns the new bit; in
+``BADMAP_ADDR`` or a map write                 recording or erase it may return the bit
+                                               from before, since the fetch waits behind
+                                               the block searches and erase queries
 ``BADMAP_DATA`` access while the map clear     a read returns 0, the map's value after the
-runs                                           clear; a write cannot meet it, since the
-                                               clear runs only after ``rst_n`` and takes
-                                               256 core cycles (2.2 us), less than one SPI
-                                               transfer (3.2 us)
-``BADMAP_DATA`` written while recording or     later allocations use the new map; a block
+runs                                           clear; a write waits until the clear ends,
+                                               but cannot meet it, since the clear runs
+                                               only after ``rst_n`` and takes 256 core
+                                               cycles (2.2 us), less than one SPI transfer
+                                               (3.2 us)
+``BADMAP_DATA`` access while ``SOFT_RESET``    a write is lost and a read returns 0, since
+bit 2 is set                                   the allocator is held in reset; the map
+                                               keeps its contents
+``BADMAP_DATA`` written while recording or     later searches use the new map; a block
 erasing                                        already in use or prefetched stays in use
 ``PB_ERASE_MASK`` changed while playing        applies from the next stripe whose read
                                                starts after the write
 ``FRAME_LEN``, ``REC_BLOCK``, ``ERASE_FIRST``, stored at once, used at the next start of
-``ERASE_LAST``, ``PB_BLOCKc`` or               the operation that reads them
-``PB_STRIPES`` changed while an operation
-runs
+``PB_BLOCKc`` or ``PB_STRIPES`` changed while  the operation that reads them
+an operation runs
+``ERASE_LAST`` changed during an erase         the erase ends at the first block above the
+                                               new value, as under `Operations`_
+============================================== ============================================
+
+Resets in mid-transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The soft resets act on their own domain only. Registers and counters keep
+their values through every one of them.
+
+============================================== ============================================
+reset                                          outcome
+============================================== ============================================
 ``SOFT_RESET`` bit 0 set during a frame        the frame in progress is padded and counted
                                                as under `Ingest port`_; ``in_data`` is
                                                ignored until the domain leaves reset, and
@@ -428,16 +512,23 @@ runs
                                                that edge is found
 ``SOFT_RESET`` bit 1 set during output         ``pb_valid`` falls at once and ``pb_clk``
                                                stops low, so the frame is cut at the pins;
-                                               after the reset, output resumes with a
-                                               marker at the next whole frame, and the
-                                               frames between are lost
-``SOFT_RESET`` bit 2 set during a flash        the operation is cut, the strobes go idle
-operation                                      and CE# high; the recording, playback or
-                                               erase ends with no interrupt and its last
-                                               stripe is not marked; after the reset the
-                                               engine resets the columns (FFh) before idle
-                                               is set; the bad-block map keeps its
-                                               contents, but a mark still queued is lost
+                                               the playback waits while the port is held,
+                                               the rest of the cut frame is lost, and
+                                               output resumes with a marker at the next
+                                               frame
+``SOFT_RESET`` bit 2 set during a flash        the operation is cut at the start of a bus
+operation                                      cycle, the strobes go idle and CE# high; the
+                                               recording, playback or erase ends with no
+                                               interrupt and its last stripe is not
+                                               marked; after the reset the engine resets
+                                               the columns (FFh) before idle is set; the
+                                               bad-block map keeps its contents, but a mark
+                                               or host write still queued is lost
+``SOFT_RESET`` bit 2 set while playing         the words already in the playback port (up
+                                               to eight) are still sent, and the frame at
+                                               the pins ends after them
+``SOFT_RESET`` bit 2 set while recording       the frame in progress at ingest is
+                                               discarded and not counted
 ``SOFT_RESET`` bit 3 and an SPI transfer       cannot meet: the write lands within 12 core
                                                cycles (102 ns) of ``spi_cs_n`` rising,
                                                before the next transfer may start (200 ns);
@@ -447,4 +538,40 @@ operation                                      and CE# high; the recording, play
 ``rst_n`` during an SPI transfer               the transfer is ignored, and the port serves
                                                the first transfer that starts after
                                                ``rst_n`` rises
+============================================== ============================================
+
+Shared resources inside the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These meetings are not seen at the pins except as the timing of the
+operations. They are listed because a testbench that drives the units
+directly meets them.
+
+============================================== ============================================
+requests that meet                             outcome
+============================================== ============================================
+the encoder and a column sequencer on one      the encoder is served and the sequencer
+page buffer or accumulator port                waits a cycle; the encoder is never refused
+two column sequencers                          cannot meet: data column ``k`` has its own
+                                               page buffer, column 4 the P and column 5 the
+                                               Q accumulators
+the parity builder and any other requester     the builder's read waits until no other
+                                               requester uses any page buffer, and its
+                                               write until the accumulator port it needs
+                                               is free
+the reconstructor and any other requester      the reconstructor is served last, only when
+                                               no page buffer is taken, the builder is not
+                                               asking and its accumulator ports are free
+the allocator and any other requester          cannot meet: the allocator alone uses the
+                                               two bad-block maps and is served in every
+                                               cycle that it asks
+map writes in one cycle                        the clear sweep first, then a host write,
+                                               then the queued marks, lowest column first
+allocator searches                             the current blocks of a recording first,
+                                               then the next blocks, then an erase query,
+                                               and the ``BADMAP_DATA`` fetch last
+the stripe manager and the reconstructor on    cannot meet: the reconstructor owns the
+the flash engine                               port while playing and the stripe manager
+                                               at every other time, and the two operations
+                                               exclude each other
 ============================================== ============================================

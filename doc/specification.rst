@@ -8,8 +8,8 @@ asynchronous SLC NAND, and it plays recordings back to the ground equipment.
 Every stripe of a recording holds four 2 KB data pages and two Reed-Solomon
 parity pages (P and Q over GF(2^8)), so any two lost columns of a stripe can
 be rebuilt at playback. The core runs at 118 MHz at the slow corner (1.08 V,
-125 C, period 8.474 ns). The chip is about 33,000 standard cells and ten SRAM
-macros inside a ring of 93 pads.
+125 C, period 8.474 ns). The chip holds 45,492 logic cells after synthesis,
+ten SRAM macros and a ring of 93 pads (see `Size`_).
 
 The pins and registers are specified on the interface page, and the unit
 interfaces, formats and recording rules on the microarchitecture page. This
@@ -88,12 +88,51 @@ clocks, resets, test ``clock_reset``                  all              dividers,
                                                                        multiplexers, reset synchronisers
 ==================== ================================ ================ ================================================
 
-``RECON_LANES`` (2 to 4, planned 4) is the one sizing parameter. Our first
-split of the cell count is sequencers 12,000, reconstructor 9,000 at four
-lanes, allocator and stripe manager 4,000, ingest 2,500, encoder 1,500,
-playback port 1,500, SPI and registers 1,500, and clocks and test 300. Note
-that the reconstructor's rate is far above what playback needs (see
-`Playback`_), so two lanes lose nothing but area.
+``RECON_LANES`` (2 to 4, planned 4) is the one sizing parameter. The
+reconstructor's rate is far above what playback needs (see `Playback`_), so
+two lanes lose nothing but area, and the chip is built with two.
+
+Size
+~~~~
+
+The requirements plan about 33,000 cells. The synthesized chip holds 45,492
+logic cells at two lanes, the lowest setting, which is under the locked
+ceiling of 66,000. The table counts the flat netlist of the first synthesis
+step of the frozen RTL (commit 6f799cb), with cell areas from the kit's
+slow-corner Liberty. Only flip-flops keep their hierarchical names in that
+netlist, so a gate is counted with the unit of the flip-flop or SRAM input
+that it drives, and the gates that drive SRAM inputs count as the buffer
+arbiter's.
+
+=================================== ======= ========== ===========
+unit                                cells   flip-flops area (um2)
+=================================== ======= ========== ===========
+ingest deframer and FIFO              3,109        706      54,930
+stripe encoder                        1,778        359      30,238
+column sequencers (six)              17,383      2,543     254,926
+flash bus engine                      1,707        335      28,618
+block allocator                       2,611        418      39,853
+stripe manager with parity builder    7,151      1,113     110,151
+buffer arbiter                        1,699         28      15,206
+SRAM output registers                   549        480      24,032
+playback reconstructor, two lanes     6,519        897      93,917
+playback port                         1,381        312      24,288
+SPI port and register file            1,490        322      25,751
+clocks, resets and core glue            115         23       2,246
+logic cells                          45,492      7,536     704,155
+buffers and delay cells              53,019                472,214
+tie cells                                 2                     15
+SRAM macros                              10              1,344,710
+pads                                     93              1,339,200
+=================================== ======= ========== ===========
+
+The floorplan stage removes all but one of the buffers (RSZ-0026 reports
+53,018), so the logic cells are what gets placed. Most of the growth over the
+plan is in two places. The column sequencers were planned at 12,000 cells
+and hold 128 header bits and 120 check-word bits per column. The allocator
+and stripe manager were planned at 4,000 together, and the failure
+bookkeeping took them to 9,762. Every cell serves the function, so the count
+stands as measured.
 
 Memories
 --------
@@ -177,7 +216,12 @@ edges of the core, and the middle of the core is open in both directions for
 the logic. A first floorplan stacked the page buffers up the west side and
 the accumulators up the east side, and its global route overflowed on Metal4
 in the column between the stacks, through which every north-south wire had
-to pass (``runs/floorplan_rows.rst``).
+to pass (``runs/floorplan_rows.rst``). A later trial turned every macro by
+90 degrees, so that each blocked vertical tracks over its width alone, and
+stood them in two tiers mid-core. Metal3 is closed over a turned macro too,
+and the via stacks on its east-west supply bars close about half of Metal5,
+so the tiers walled off east-west routing instead: the global route
+overflowed by 124,145 with 65% more wire (``runs/floorplan_turned.rst``).
 
 ============================================== ========== =========== ===================================================
 pair (lower in MX, upper in R0)                channel    signal pins place
