@@ -86,6 +86,7 @@ $(eval $(call stamp_rule,test_hold,flow/setup.tcl flow/repair_test_hold.tcl cons
 $(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
 $(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_groups.tcl))
+$(eval $(call stamp_rule,eco_incremental,flow/setup.tcl flow/eco_incremental.tcl))
 $(eval $(call stamp_rule,final,flow/setup.tcl flow/final.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha256
@@ -152,6 +153,18 @@ $(FLOW_RESULTS)/5_4_eco_hold.odb: $(FLOW_RESULTS)/5_3_eco_setup.odb $(FLOW_STAMP
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco_hold.log
 	set -o pipefail; ECO_FROM=5_4_eco_route ECO_TO=5_4_eco_hold \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco_antenna.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco_antenna.log
+
+# The incremental round, which keeps every wire that no edit touched: tried
+# on the third chip, its detailed route stood at 299,282 violations at 30%
+# of the first pass (runs/fourth_signoff.rst), so it is not part of the flow.
+$(FLOW_RESULTS)/5_3_eco_incremental.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco_incremental.sha256
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	set -o pipefail; ECO_CORNER=slow ECO_FROM=5_2_route ECO_TO=5_3_eco_incremental \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco_incremental.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/5_3_eco_incremental.log
+
+.PHONY: flow-eco-incremental
+flow-eco-incremental: $(FLOW_RESULTS)/5_3_eco_incremental.odb
 
 FLOW_ECO ?= 0
 FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_2_route)

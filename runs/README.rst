@@ -46,6 +46,11 @@ tree trial, all held        3706526-  hold                             -0.63    
 `third_signoff`_            3706526   route     -4.64      -1,212      +0.05        1 (20 it.)                  generator held during the tree, SRAM clock buffers
 `third_signoff`_            3706526   sign-off  -6.28      -3,036      -1.98        1 (20 it.)       0          DRC and LVS clean, 52.79%, clock groups 51.5 ps
 `third_signoff`_ ECO        2f5a1e9   sign-off  -5.16      -1,767      -2.44        1 (20 it.)       19,123 rt. part of sign-off; clock groups 176 ps
+`floorplan_turned`_ t1      d923337   route     -17.02     -13,823     -0.06 tree   124,145 (20 it.)            macros turned in two tiers, 1,689 detoured nets, stopped
+`fourth_signoff`_           eda005c   route     -2.62      -579        +0.08 tree   0 (20 it.)                  rows, before repair at global route, 632 detoured nets
+`fourth_signoff`_           eda005c   route     -0.45      -2.3        +0.01 slow   0 (20 it.)                  after repair at global route, 768 buffers
+`fourth_signoff`_           eda005c   sign-off  -2.46      -877        -0.28        0 (20 it.)       0          SIGNOFF FAIL (antenna row, record), 53.24%, clock groups 167 ps
+`fourth_signoff`_ ECO       eda005c+  ECO       -6.28      -3,036      -0.15 slow   not reached                 incremental ECO on the third chip, 299,282 router violations at 30%, stopped
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -58,6 +63,8 @@ Where the overflow is a share of tiles it is the global placer's estimate
 iterations on the database after hold repair. The records follow.
 
 .. _first_synthesis: first_synthesis.rst
+.. _floorplan_turned: floorplan_turned.rst
+.. _fourth_signoff: fourth_signoff.rst
 .. _first_placement: first_placement.rst
 .. _stripe_manager_depth: stripe_manager_depth.rst
 .. _placement_density: placement_density.rst

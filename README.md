@@ -9,7 +9,15 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of the third sign-off run, units in colour](runs/routed.png)
+![Routed chip, units in colour](runs/routed.png)
+
+Units in the picture, by the colour of their flip-flops (the flat netlist
+names its gates by number, so they stay grey): green, column sequencers 0
+and 1; yellow, sequencers 2 and 3; cyan, sequencers 4 and 5; magenta, the
+flash bus; red, the stripe manager and block allocator; dark green, the
+stripe encoder and buffer arbiter; purple, the playback reconstructor; blue,
+ingest, playback port, SPI port, register file and clock generator. The ten
+SRAMs are the dark rectangles, the north-east square is the keep-out.
 
 The design is **not signed off**. The chip has been built from synthesis to
 a GDS and taken through the full sign-off run in every mode three times;
