@@ -121,7 +121,7 @@ check                           figure                                  result
 ``check-scan``                  8 chains, 936 to 946 flops, every start pass
 ``check-reset``                 no control output unknown after reset   pass
 ``check-hold-share``            0.66% of cell area (426 buffers)        pass
-``check-clock-spread``          167.3 ps slow, 126.5 typical, 102.3 fast fail
+``check-clock-spread``          167.3 ps slow, 126.5 typ., 102.3 fast   fail
 ``check-utilization``           53.24%                                  pass
 ``check-shift-ir``              VDD 3.67 mV, VSS 3.77 mV (0.31%)        pass
 ``check-route-layers``          no routed wire above Metal5             pass
