@@ -40,6 +40,13 @@ Global route and its repair
    after hold repair at the slow corner:
    worst slack min 0.01
 
+Held to the acceptance for a floorplan at global route: the overflow is 0
+(met); the detour check (``make check-detour``, seen to fail on its fault
+cases) counts 632 nets, 983 mm of excess wire, which is not far under the
+first chip's 378 routed nets (missed); setup before repair read -2.62 ns
+against 0.00 ns after the tree stage's repair, 2.6 ns apart where about 1 ns
+was the aim (missed).
+
 The repair ran to the end at 10 threads in about 16 minutes. The detailed
 route reached 0 violations, and the antenna rounds took the nets over the
 ratio from 63 to 1 and then to 0.
