@@ -47,12 +47,16 @@ foreach line [split [read $lef] "\n"] {
 close $lef
 
 # Parasitics
-# The kit's extraction rules hold one model, so every corner gets the same
-# R and C. The timer sees the extracted wires only once the SPEF is read back.
+# The kit's extraction rules hold one nominal model. Sign-off takes the
+# capacitance 12% up at the slow corner and 12% down at the fast one, and
+# each corner's SPEF says so through its capacitance unit. The timer sees
+# the extracted wires only once the SPEF is read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $handoff/lamphun_$corner.spef
 write_spef $spef
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef
 read_spef $spef
 report_tns
 report_wns

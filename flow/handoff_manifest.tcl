@@ -14,7 +14,7 @@ set sources [list \
   lamphun.v "$::env(HANDOFF_NETLIST): $flow, scan-inserted netlist without filler cells" \
   lamphun.lef "flow/handoff.tcl on $database: $flow, abstract" \
   lamphun_*.lib "flow/handoff.tcl on $database: $flow, timing model in func, one session per corner" \
-  lamphun_*.spef "flow/handoff.tcl on $database: $flow, extracted with the kit's rules (one model for every corner)" \
+  lamphun_*.spef "flow/handoff.tcl on $database: $flow, extracted with the kit's rules, capacitance scaled 1.12 slow and 0.88 fast as sign-off does" \
   constraints/*.sdc "the modes' files of $::env(SIGNOFF_CONFIG), equal to those the sign-off run read, and the file they source" \
   scan_chains.txt "$::env(HANDOFF_CHAINS): $flow, written at placement by flow/scan_stitch.tcl" \
   ir/record/* "sign-off run $::env(SIGNOFF_OUT) on $database (checks power and ir)" \

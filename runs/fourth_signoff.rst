@@ -172,3 +172,29 @@ buffers and 1,555 resized cells, left 3,297 touched nets and 2,951
 extended ones to route, and its detailed route stood at 299,282 violations
 at 30% of the first pass after 10 minutes. It was stopped. The ECO stays out
 of the flow (``make flow-eco-incremental`` runs it alone).
+
+Trial: scaled capacitance and a setup margin at global route
+------------------------------------------------------------
+
+From the same tree-stage database, a trial (variant ``b2``) repaired at
+global route on the layers' capacitance scaled by 1.12 and to a setup
+margin of 0.3 ns. Before repair the scaled estimate read -3.62 ns
+(-2.62 ns unscaled), and after repair -0.54 ns. ``signoff run --only
+slack,electrical,clocks`` on its routed chip:
+
+=============================== ================= =================
+figure                          fourth run        trial ``b2``
+=============================== ================= =================
+setup, func, slow               -2.46 ns          -1.91 ns
+setup TNS, endpoints            -877 ns, 1,638    -823 ns, 1,243
+hold, fast, func/shift/capture  -0.12/-0.28/-0.23 -0.23/-0.24/-0.24
+slew / capacitance pins, slow   472 / 396         349 / 303
+clock slew, typical             620 ps            585 ps
+=============================== ================= =================
+
+It gained 0.55 ns of setup and a quarter of the electrical misses, and lost
+0.1 ns of fast-corner hold in func. Its worst setup path runs from the
+register file's write enable to sequencer 4's position counter. Its
+capacitance item names the flash pads' outside pins first (10.39 pF against
+the end of their tables at 10 pF); the fourth run's report holds the same
+load on them, behind worse items.
