@@ -221,6 +221,54 @@ foreach entry $sram_clocks {
     [[$iterm getMTerm] getName] [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# Registers on a branch net
+# The builder hung a few registers straight on nets that feed leaf
+# buffers, so they took the branch's long wire and three buffer inputs:
+# 620 ps of clock slew at a page buffer's output register (typical corner,
+# fourth sign-off run). Such registers move behind a buffer of their own at
+# their centre, which also gives them the leaves' one more stage.
+set straggler_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set straggler_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr buffers
+    } elseif {[string match sg13g2_*df* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers || ![llength $registers]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $straggler_buffer clkleaf_$straggler_index]
+  set leaf_net [odb::dbNet_create $block clkleaf_net_$straggler_index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  incr straggler_index
+  puts "[$net getName]: [llength $registers] registers beside $buffers buffers moved behind [$buffer getName]"
+}
+
 # Clock nets over the fanout limit
 # The builder gave the SPI tree's root buffer 16 leaf buffers against
 # Liberty's limit of 8 (third sign-off run). The loads of such a net are

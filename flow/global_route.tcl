@@ -83,11 +83,45 @@ save_stage 5_1_grt_plain
 # rules and setup are repaired again here, at the slow corner. Each repair
 # is legalized, and the nets that it changed are routed again
 # incrementally.
+
+# Sign-off takes the extracted capacitance 12% over the kit's nominal
+# rules at the slow corner, and the third chip lost 1.6 ns from this
+# stage's estimate to sign-off. The repairs read the layers' capacitance
+# scaled to match, and setup is repaired to a margin.
+foreach {layer resistance capacitance} {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.12 * $capacitance}]
+}
+estimate_parasitics -global_routing
+puts "on capacitance scaled for the slow corner:"
+report_worst_slack -max
+report_tns -max
+
 proc reroute_changes {} {
   global_route -start_incremental
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $::reports/5_1_congestion_incremental.rpt
+  estimate_parasitics -global_routing
+}
+
+# Group balance on the routed clock nets
+# The tree stage balances the four groups on placement parasitics, and the
+# routed fourth chip came out 167 ps apart at the slow corner. Balance
+# buffers after the earlier groups' multiplexers bring them together again
+# on global-route parasitics.
+set ::block [ord::get_db_block]
+source [file dirname [info script]]/clock_groups.tcl
+# insert_buffer legalizes each new buffer, and the legalizer needs its
+# grid, which a first detailed_placement builds (without one the session
+# stopped on a division by zero in dpl::Opendp::pointOffMacro).
+reroute_changes
+balance_groups [group_registers] 0.09 2 grtbal {
+  reroute_changes
   estimate_parasitics -global_routing
 }
 
@@ -100,7 +134,7 @@ puts "after design repair:"
 report_worst_slack -max
 report_tns -max
 
-repair_timing -setup -skip_last_gasp -max_utilization 72 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp -max_utilization 72 -repair_tns 100
 reroute_changes
 puts "after setup repair:"
 report_worst_slack -max

@@ -28,7 +28,9 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
 
-repair_timing -hold -hold_margin 0.08 -max_utilization 72 -max_buffer_percent 20
+# The routed chip lost up to 0.12 ns of fast-corner hold from this stage's
+# estimate (fourth sign-off run), so hold is repaired to a margin of 0.2 ns.
+repair_timing -hold -hold_margin 0.2 -max_utilization 72 -max_buffer_percent 20
 global_connect
 detailed_placement
 optimize_mirroring

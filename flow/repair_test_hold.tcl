@@ -24,7 +24,9 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -from [all_inputs] -group_path_count 20 -format end
 
-repair_timing -hold -hold_margin 0.08 -max_utilization 72 -max_buffer_percent 5
+# Shift hold lost up to 0.28 ns from this estimate to the routed chip
+# (fourth sign-off run), hence the margin.
+repair_timing -hold -hold_margin 0.2 -max_utilization 72 -max_buffer_percent 5
 global_connect
 detailed_placement
 optimize_mirroring
