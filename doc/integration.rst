@@ -422,38 +422,35 @@ Sign-off covers the modes func, shift and capture at three corners, slow
 What is open
 ------------
 
-The chip is not signed off. The third sign-off run ended SIGNOFF OPEN with
-24 checks passing and DRC and LVS clean. Its worst slacks are:
+The chip is not signed off. The fourth sign-off run (runs record *Fourth
+sign-off run: repair at global route*, flow of commit eda005c) ended
+SIGNOFF FAIL with 24 checks passing, DRC and LVS clean and no net over the
+antenna ratio. Its two failed checks are bookkeeping (a pending row with
+nothing left under it, and figures that moved from the recorded ones); the
+open ones are below. Its worst slacks are:
 
 ======= ======== ======== ======== ======== ======== ========
 mode    setup,   setup,   setup,   hold,    hold,    hold,
         slow     typical  fast     slow     typical  fast
         (ns)     (ns)     (ns)     (ns)     (ns)     (ns)
 ======= ======== ======== ======== ======== ======== ========
-func    -6.28    +0.10    +2.83    -0.15    -0.31    -0.37
-shift   -4.46    +1.29    +2.62    -1.09    -0.71    -0.47
-capture -1.04    +0.63    +1.48    -1.98    -1.26    -0.86
+func    -2.46    +1.75    +2.75    +0.03    -0.08    -0.12
+shift   -0.0002  +4.09    +4.83    -0.03    -0.14    -0.28
+capture +1.86    +3.46    +4.07    -0.01    -0.16    -0.23
 ======= ======== ======== ======== ======== ======== ========
 
-- Setup in func misses at the slow corner on 2,628 endpoints (TNS
-  -3,036 ns), on long routed nets round the SRAM pairs, and is met at the
-  typical corner. The same nets break the slew limit on 1,523 pins and the
-  capacitance limit on 763. An ECO round on the routed chip took setup to
-  -5.16 ns but left the router's checker unclean, so it is not yet in the
-  flow.
-- Hold in func misses by 0.37 ns at the fast corner, into the address of a
-  bad-block bitmap SRAM.
-- In the test modes hold misses at the flash and SPI inputs. In shift the
-  worst is chain 6's scan input (``fl_io4[6]`` into the SPI port's first
-  falling-edge flop, -1.09 ns), so until it is repaired that input must
-  change at least 1.1 ns after the start of its window. In capture the worst
-  was ``fl_io0[1]`` into the flash bus's read register (-1.98 ns), and
-  ``pb_clk`` missed its output setup by 1.04 ns. Since that run the capture
-  constraints take the inputs from the pulse's falling edge and no longer
-  strobe ``pb_clk``, so both figures will change with the next run.
-- One clock slew item is over its limit (422 ps against 150 ps at the clock
-  generator's ``strobe_neg`` flop and 11 more pins, typical corner).
-- 81 nets are over the antenna ratio after one round of diodes.
+- Setup in func misses at the slow corner on 1,638 endpoints (TNS
+  -877 ns), on long routed nets round the SRAM pairs, and is met at the
+  typical corner. The same nets break the slew limit on 472 pins and the
+  capacitance limit on 396.
+- Hold misses at the fast corner by up to 0.12 ns in func, 0.28 ns in
+  shift (chain steps into the bitmap SRAMs' output registers) and 0.23 ns in
+  capture. The test-mode inputs meet hold in both modes, so the shift
+  windows in the chain table hold as given.
+- Five clock pins are over the clock slew limit (620 ps against 150 ps,
+  typical corner), at page buffer 0's output registers.
+- The four group clocks are 167 ps apart at the slow corner, against the
+  specification's 100 ps.
 - The routing check counts the 81 pad nets as above Metal5 because of the
   pads' own TopMetal2 pins, which is a fault of the check. No routed wire is
   above Metal5.
@@ -463,6 +460,5 @@ capture -1.04    +0.63    +1.48    -1.98    -1.26    -0.86
   IOVDD is not known, nor the power at the slow and fast corners. The IR
   analysis leaves out the pads, bond wires and package, and current density
   is not checked.
-- The placement of the SRAM macros inside the core is being changed. It
-  moves no pad, supply pad or the keep-out, but every view and figure on
-  this page will come from a new run, which the release's manifest names.
+- The hand-off Liberty models time 16 of the 81 signal pins; the flash and
+  test pins have no arcs.
