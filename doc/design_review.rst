@@ -481,8 +481,8 @@ proposal, and that review's cases are T1 to T12.
        (``runs/floorplan_turned.rst``). The rows stay, and the flow repairs
        on global-route parasitics (G2).
      - ``make check-detour`` at global route and on the routed chip
-     - open: 246 routed nets in the fourth sign-off run (632 at its
-       global route) against a limit of 40
+     - open: 190 routed nets in the fifth sign-off run (246 in the
+       fourth) against a limit of 40
    * - G2
      - Nothing repaired on routed parasitics: setup read 0.00 ns after the
        tree, -4.64 ns at global route and -6.28 ns extracted (third
@@ -491,9 +491,10 @@ proposal, and that review's cases are T1 to T12.
      - ``flow/global_route.tcl`` repairs design rules, setup and slow-corner
        hold on global-route parasitics, with incremental global routes.
      - slack in ``signoff run``
-     - fails in part: setup -2.46 ns in the fourth sign-off run (from
-       -6.28), after the global-route estimate read -0.45 ns
-       (``runs/fourth_signoff.rst``)
+     - fails in part: setup -1.54 ns in the fifth sign-off run (-6.28
+       in the third, -2.46 in the fourth), with sign-off's capacitance
+       scaling and a 0.3 ns margin at global route
+       (``runs/fifth_signoff.rst``)
    * - G3
      - Test-mode input hold: -1.98 ns in capture (``fl_io0[1]`` to the
        flash bus's ``rx_data``), -1.09 ns in shift (``fl_io4[6]`` to the
@@ -504,9 +505,9 @@ proposal, and that review's cases are T1 to T12.
        ``shift.sdc`` loaded repairs the chain steps and scan inputs
        (``flow/repair_test_hold.tcl``).
      - hold in ``shift`` and ``capture`` in ``signoff run``
-     - passes for the inputs in the fourth sign-off run; the test
-       modes' worst hold paths now start at registers (-0.28 ns in
-       shift, -0.23 ns in capture, fast corner)
+     - passes for the inputs in the fourth and fifth sign-off runs;
+       capture now misses hold by 0.30 ns on SPI-port registers into
+       core-clocked ones, which the flow does not repair in capture
    * - G4
      - Bounds that fail without a requirement: 8 ns to the scan data pins
        in capture (-0.76 ns), 10 ns to the data pins in shift (-4.46 ns),
@@ -527,8 +528,8 @@ proposal, and that review's cases are T1 to T12.
      - The buffer stands beside the leaf buffer whose input net feeds it
        and drives the wire to the pin.
      - hold in ``signoff run``
-     - fails in part: the bitmap SRAMs' worst hold is -0.10 ns at the
-       fast corner in the fourth sign-off run (from -0.37)
+     - fails in part: the bitmap SRAMs' worst hold is -0.16 ns at the
+       fast corner in the fifth sign-off run (-0.37 in the third)
    * - G6
      - 1,523 slew and 763 capacitance pins at the slow corner; fanout 16
        at the SPI clock's root buffer.
@@ -536,8 +537,8 @@ proposal, and that review's cases are T1 to T12.
      - Repair at global route (G2); clock nets over a fanout of 8 are
        split behind one buffer per eight loads at the tree stage.
      - electrical in ``signoff run``
-     - fails in part: no fanout item, 472 slew and 396 capacitance pins
-       at the slow corner in the fourth sign-off run
+     - fails in part: no fanout item, 220 slew and 250 capacitance pins
+       at the slow corner in the fifth sign-off run
    * - G7
      - Clock slew 422 ps at the clock generator's ``strobe_neg`` flop: an
        inverter outside the generator's hierarchy drove 530 um of wire.
@@ -545,14 +546,16 @@ proposal, and that review's cases are T1 to T12.
      - Inverters and buffers that drive the generator's clock pins move
        to the core centre with it.
      - clocks in ``signoff run``
-     - passes for the generator; five output registers of page buffer 0
-       on a branch net read 620 ps in the fourth sign-off run
+     - passes: the worst clock pin reads 109 ps in the fifth sign-off
+       run, after the registers on branch nets moved behind buffers of
+       their own (620 ps in the fourth)
    * - G8
      - 81 nets over the antenna ratio after one round of diodes.
      - serious
      - Rounds while any net is over, up to four, with a 20% margin.
      - antenna in ``signoff run``
-     - passes: no net over the ratio in the fourth sign-off run
+     - fails in part: none in the fourth sign-off run, one net after
+       four rounds in the fifth
    * - G9
      - The layout picture had no legend.
      - minor

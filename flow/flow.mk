@@ -176,8 +176,9 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FLOW_FINAL_FROM).odb $(FLOW_STAMP
 # Picture of a stage, FLOW_IMAGE_STAGE=3_2_detail by default
 FLOW_IMAGE_STAGE ?= 3_2_detail
 FLOW_IMAGE_VIEW ?= placement
+FLOW_IMAGE_WIDTH ?= 1600
 flow-image:
-	FLOW_IMAGE_STAGE=$(FLOW_IMAGE_STAGE) FLOW_IMAGE_VIEW=$(FLOW_IMAGE_VIEW) QT_QPA_PLATFORM=offscreen \
+	FLOW_IMAGE_STAGE=$(FLOW_IMAGE_STAGE) FLOW_IMAGE_VIEW=$(FLOW_IMAGE_VIEW) FLOW_IMAGE_WIDTH=$(FLOW_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/image.tcl
 
 # Checks

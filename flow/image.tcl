@@ -51,6 +51,7 @@ proc draw_layout {} {
       }
     }
   }
-  save_image -width 1600 $::env(FLOW_REPORTS)/$::env(FLOW_IMAGE_STAGE)_$view.png
+  set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
+  save_image -width $width $::env(FLOW_REPORTS)/$::env(FLOW_IMAGE_STAGE)_$view.png
 }
 gui::show draw_layout false

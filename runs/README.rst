@@ -51,6 +51,8 @@ tree trial, all held        3706526-  hold                             -0.63    
 `fourth_signoff`_           eda005c   route     -0.45      -2.3        +0.01 slow   0 (20 it.)                  after repair at global route, 768 buffers
 `fourth_signoff`_           eda005c   sign-off  -2.46      -877        -0.28        0 (20 it.)       0          SIGNOFF FAIL (antenna row, record), 53.24%, clock groups 167 ps
 `fourth_signoff`_ b2        eda005c+  sign-off  -1.91      -823        -0.24        0 (20 it.)                  capacitance 1.12 and 0.3 ns margin at global route; timing checks only
+`fifth_signoff`_            9e3ee97   route     -0.61      -2.3        +0.06 slow   0 (20 it.)                  scaled capacitance, 0.3 ns margin, groups balanced at global route
+`fifth_signoff`_            9e3ee97   sign-off  -1.54      -544        -0.30        0 (20 it.)       0          clocks fails on a stale row only, 54.16%, groups 226 ps, 1 antenna net
 `handoff`_                  0ff30e3+  hand-off                                                                  12 reads of the views, none failed
 `fourth_signoff`_ ECO       eda005c+  ECO       -6.28      -3,036      -0.15 slow   not reached                 incremental ECO on the third chip, 299,282 router violations at 30%, stopped
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
@@ -68,6 +70,7 @@ iterations on the database after hold repair. The records follow.
 .. _floorplan_turned: floorplan_turned.rst
 .. _fourth_signoff: fourth_signoff.rst
 .. _handoff: handoff.rst
+.. _fifth_signoff: fifth_signoff.rst
 .. _first_placement: first_placement.rst
 .. _stripe_manager_depth: stripe_manager_depth.rst
 .. _placement_density: placement_density.rst

@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip, units in colour](runs/routed.png)
+![Routed chip of the fifth sign-off run, units in colour](runs/routed.png)
 
 Units in the picture, by the colour of their flip-flops (the flat netlist
 names its gates by number, so they stay grey): green, column sequencers 0
@@ -20,40 +20,40 @@ ingest, playback port, SPI port, register file and clock generator. The ten
 SRAMs are the dark rectangles, the north-east square is the keep-out.
 
 The design is **not signed off**. The chip has been built from synthesis to
-a GDS and taken through the full sign-off run in every mode four times. In
-the fourth run (`runs/fourth_signoff.rst`, flow of eda005c) DRC and LVS are
-clean, no net is over the antenna ratio, every clock-domain crossing is
-listed and the test-mode constraints pass the command's constraint checks,
-while setup (-2.46 ns in `func`), hold at the fast corner (up to -0.28 ns),
-slew and capacitance, five clock-slew pins, the group clock balance
-(167 ps) and the detour figure still miss. RTL is frozen (see below). The
+a GDS and taken through the full sign-off run in every mode five times. In
+the fifth run (`runs/fifth_signoff.rst`, flow of 9e3ee97) DRC and LVS are
+clean, clock slew is met, every clock-domain crossing is listed and the
+test-mode constraints pass the command's constraint checks, while setup
+(-1.54 ns in `func`), hold at the fast corner and in `capture` (up to
+-0.30 ns), slew and capacitance, one antenna net, the group clock balance
+(226 ps) and the detour figure still miss. RTL is frozen (see below). The
 open items stand in `signoff/pending` and in the list below.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup -2.46 ns in `func` on the routed chip (sign-off, extracted parasitics; TNS -877 ns on 1,638 endpoints); -0.45 ns after repair on global-route parasitics | `runs/fourth_signoff.rst`, eda005c |
-| hold | met at every corner | +0.03 ns slow and -0.12 ns fast in `func`, -0.28 ns fast in `shift`, -0.23 ns fast in `capture` on the routed chip | `runs/fourth_signoff.rst`, eda005c |
-| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 65,064 placed cells in the routed netlist without fill | sign-off's size and placement figures, `runs/fourth_signoff.rst` |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup -1.54 ns in `func` on the routed chip (sign-off, extracted parasitics; TNS -544 ns on 1,030 endpoints); -0.61 ns after repair on global-route parasitics with sign-off's capacitance scaling | `runs/fifth_signoff.rst`, 9e3ee97 |
+| hold | met at every corner | +0.08 ns slow and -0.16 ns fast in `func`, -0.17 ns fast in `shift`, -0.30 ns slow in `capture` on the routed chip | `runs/fifth_signoff.rst`, 9e3ee97 |
+| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 67,322 placed cells in the routed netlist without fill | sign-off's size and placement figures, `runs/fifth_signoff.rst` |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst`; the turned trial in `runs/floorplan_turned.rst` |
-| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload`, in the fourth sign-off run |
-| program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity`, in the fourth sign-off run |
-| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | `signoff run`, `runs/fourth_signoff.rst` |
-| coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | `signoff run`, fourth sign-off run, and in CI |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | `signoff run`, fourth sign-off run |
-| utilization | 53% of the core less the keep-out | 53.24% on the routed chip | `make check-utilization`, `runs/fourth_signoff.rst` |
-| die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass in the fourth sign-off run |
-| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan`, `runs/fourth_signoff.rst` |
-| group clock balance | group means within 100 ps | 167.3 ps at the slow corner, 126.5 ps typical, 102.3 ps fast on the routed chip (misses) | `make check-clock-spread`, `runs/fourth_signoff.rst` |
-| hold buffers | under 8% of cell area | 0.66% | `make check-hold-share`, `runs/fourth_signoff.rst` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.67 mV, VSS 3.77 mV of 1.2 V (0.31%), vectorless activity | `make check-shift-ir`, `runs/fourth_signoff.rst` |
-| static IR, recording | 1.6% at measured power (sign-off) | 4.98 mV (0.42%) | `signoff run`, `runs/fourth_signoff.rst` |
-| DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | `signoff run`, `runs/fourth_signoff.rst` |
-| antennas | no net over the ratio | none after two rounds of diodes | `signoff run`, `runs/fourth_signoff.rst` |
-| detours | (the floorplan's routes) | 246 routed nets over twice their pin box plus 300 um, against the own limit of 40 (misses) | `make check-detour`, `runs/fourth_signoff.rst` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; antenna fails only on its stale pending row and record on the moved figures; slack, electrical and clocks are open, and routing's `top_layer` item is a `tool:` row | `make signoff`, `runs/fourth_signoff.rst`, `signoff/pending` |
+| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload`, in the fifth sign-off run |
+| program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity`, in the fifth sign-off run |
+| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | `signoff run`, `runs/fifth_signoff.rst` |
+| coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | `signoff run`, fifth sign-off run, and in CI |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | `signoff run`, fifth sign-off run |
+| utilization | 53% of the core less the keep-out | 54.16% on the routed chip (within the plan's 2 points) | `make check-utilization`, `runs/fifth_signoff.rst` |
+| die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass in the fifth sign-off run |
+| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan`, `runs/fifth_signoff.rst` |
+| group clock balance | group means within 100 ps | 226.0 ps at the slow corner, 106.4 ps typical, 55.1 ps fast on the routed chip (misses) | `make check-clock-spread`, `runs/fifth_signoff.rst` |
+| hold buffers | under 8% of cell area | 3.10% | `make check-hold-share`, `runs/fifth_signoff.rst` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.64 mV, VSS 3.87 mV of 1.2 V (0.32%), vectorless activity | `make check-shift-ir`, `runs/fifth_signoff.rst` |
+| static IR, recording | 1.6% at measured power (sign-off) | 5.07 mV (0.42%) | `signoff run`, `runs/fifth_signoff.rst` |
+| DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | `signoff run`, `runs/fifth_signoff.rst` |
+| antennas | no net over the ratio | one net (ratio 307 against 200) after four rounds of diodes; none in the fourth run | `signoff run`, `runs/fifth_signoff.rst` |
+| detours | (the floorplan's routes) | 190 routed nets over twice their pin box plus 300 um, against the own limit of 40 (misses) | `make check-detour`, `runs/fifth_signoff.rst` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, clocks fails only on its stale pending row (now removed), and slack, electrical and antenna are open, with routing's `top_layer` item a `tool:` row | `signoff run --record`, `runs/fifth_signoff.rst`, `signoff/pending` |
 
 Figures come from the runs recorded in `runs/`, whose table gives each
 run's commit.
@@ -79,25 +79,28 @@ not ours to edit.
 
 ## Open items
 
-The fourth full pass reached a routed chip, its GDS and a full sign-off run
-in every mode, which does not pass (`runs/fourth_signoff.rst`, and
+The fifth full pass reached a routed chip, its GDS and a full sign-off run
+in every mode, which does not pass (`runs/fifth_signoff.rst`, and
 `signoff/pending` for every miss with its figure). The main misses are:
 
-- Setup in `func` at the slow corner is -2.46 ns on 1,638 endpoints, from
-  -6.28 ns in the third run. The flow now repairs on global-route
-  parasitics, but that estimate read -0.45 ns after repair, 2 ns short of
-  sign-off, whose capacitance is 12% over the extraction rules' nominal at
-  the slow corner. The worst paths fan the parity builder's read index out
-  to the P and Q write data over long wires. Slew (472 pins) and
-  capacitance (396 pins) miss on the same long nets.
-- Hold misses at the fast corner by up to 0.12 ns in `func`, 0.28 ns in
-  `shift` and 0.23 ns in `capture`, after hold repairs at placement with a
-  margin of 0.08 ns.
-- Five clock pins see 620 ps of slew (typical corner): page buffer 0's
-  output registers hang on a branch net of the tree.
-- The group clocks, balanced within 43 ps at the tree stage, are 167 ps
-  apart on the routed chip.
-- 246 routed nets run more than twice their pin box plus 300 um. The macro
+- Setup in `func` at the slow corner is -1.54 ns on 1,030 endpoints, from
+  -6.28 ns in the third run and -2.46 ns in the fourth. The flow repairs on
+  global-route parasitics with sign-off's capacitance scaling and a
+  0.3 ns margin, and that estimate still read 0.9 ns better than sign-off.
+  The worst path fans the register file's write enable out to every
+  sequencer. Slew (220 pins) and capacitance (250 pins) miss on the same
+  long nets; the flash pads' outside pins carry 10.39 pF against the end of
+  their tables at 10 pF.
+- Hold misses at the fast corner by up to 0.16 ns in `func` and 0.17 ns in
+  `shift`, and in `capture` by 0.30 ns on SPI-port registers into
+  core-clocked ones, which only capture clocks from one pulse; the flow
+  repairs no capture-mode hold yet.
+- The group clocks are 226 ps apart at the slow corner. Balanced within
+  43 ps on placement parasitics and again on the global route's estimate,
+  they drift on the routed clock wires, so the balance needs extracted
+  parasitics.
+- One net is over the antenna ratio after four rounds of diodes.
+- 190 routed nets run more than twice their pin box plus 300 um. The macro
   pairs along the north and south edges leave no vertical track. A trial
   with the macros turned in two mid-core tiers lost at global route on every
   figure (`runs/floorplan_turned.rst`).
@@ -114,7 +117,7 @@ in every mode, which does not pass (`runs/fourth_signoff.rst`, and
 - The routing check's `top_layer` item counts the 81 pad nets above Metal5
   by the TopMetal2 pins of the kit's bond pads and I/O cells, which join by
   overlap with no routed wire; tried again with signoff 1.6d, it counts them
-  still in the fourth run. It stands as a `tool:` row in `signoff/pending`,
+  still in the fifth run. It stands as a `tool:` row in `signoff/pending`,
   and `make check-route-layers` stands in for it: no routed wire of the
   signal and clock nets is above Metal5.
 - Five mutants of the control draw and four of the general draw survive
