@@ -104,6 +104,10 @@ in every mode, which does not pass (`runs/fifth_signoff.rst`, and
   pairs along the north and south edges leave no vertical track. A trial
   with the macros turned in two mid-core tiers lost at global route on every
   figure (`runs/floorplan_turned.rst`).
+- The fifth run's chip was built from the fourth run's detailed placement
+  (the stages up to it are the same in both flows), and its own checks ran
+  one by one. One `make signoff` of one commit from an empty build folder,
+  which the release needs, has not been run on this flow.
 - No ECO stage on the routed database has left the chip cleaner than it
   found it. The full-reroute rounds (`make flow-eco`) left 19,123 router
   markers on the third chip, and the incremental round
