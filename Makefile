@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/lamphun.toml
 THREADS ?= 8
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 12
 export FLOW_THREADS
 
 .PHONY: all test check-model bench bench-quick signoff

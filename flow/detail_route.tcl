@@ -19,8 +19,9 @@ detailed_route {*}$route_args
 # The diodes need free sites, so the fill cells make way for them and
 # come back before the router runs again. One round left 81 nets over the
 # ratio (third sign-off run), so rounds go on while any net is over, with a
-# wider margin.
-for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+# wider margin. Four rounds left one net of 1,178 (fifth sign-off run), so
+# up to six are taken.
+for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 20
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

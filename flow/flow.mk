@@ -82,7 +82,7 @@ $(eval $(call stamp_rule,detail,flow/setup.tcl flow/detail_place.tcl flow/report
 $(eval $(call stamp_rule,cts,flow/setup.tcl flow/cts.tcl))
 $(eval $(call stamp_rule,setup,flow/setup.tcl flow/repair_setup.tcl))
 $(eval $(call stamp_rule,hold,flow/setup.tcl flow/repair_hold.tcl flow/report_timing.tcl))
-$(eval $(call stamp_rule,test_hold,flow/setup.tcl flow/repair_test_hold.tcl constraints/shift.sdc constraints/chip.sdc))
+$(eval $(call stamp_rule,test_hold,flow/setup.tcl flow/repair_test_hold.tcl constraints/shift.sdc constraints/capture.sdc constraints/chip.sdc))
 $(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
 $(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_groups.tcl))
@@ -122,12 +122,16 @@ $(FLOW_RESULTS)/4_3_hold.odb: $(FLOW_RESULTS)/4_2_setup.odb $(FLOW_STAMPS)/hold.
 	$(call stage_report,4_3_hold)
 
 # Hold of the shift mode's own paths, the chain steps and the scan inputs,
-# at the slow corner and then the fast one
+# then of the capture mode's, each at the slow corner and then the fast one
 $(FLOW_RESULTS)/4_4_test_hold.odb: $(FLOW_RESULTS)/4_3_hold.odb $(FLOW_STAMPS)/test_hold.sha256
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	set -o pipefail; FLOW_TEST_MODE=shift FLOW_TEST_CORNER=slow FLOW_TEST_FROM=4_3_hold FLOW_TEST_TO=4_4_shift_slow \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/repair_test_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_shift_slow.log
-	set -o pipefail; FLOW_TEST_MODE=shift FLOW_TEST_CORNER=fast FLOW_TEST_FROM=4_4_shift_slow FLOW_TEST_TO=4_4_test_hold \
+	set -o pipefail; FLOW_TEST_MODE=shift FLOW_TEST_CORNER=fast FLOW_TEST_FROM=4_4_shift_slow FLOW_TEST_TO=4_4_shift_fast \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/repair_test_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_shift_fast.log
+	set -o pipefail; FLOW_TEST_MODE=capture FLOW_TEST_CORNER=slow FLOW_TEST_FROM=4_4_shift_fast FLOW_TEST_TO=4_4_capture_slow \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/repair_test_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_capture_slow.log
+	set -o pipefail; FLOW_TEST_MODE=capture FLOW_TEST_CORNER=fast FLOW_TEST_FROM=4_4_capture_slow FLOW_TEST_TO=4_4_test_hold \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/repair_test_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_test_hold.log
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_4_test_hold.odb $(FLOW_STAMPS)/grt.sha256

@@ -84,23 +84,9 @@ save_stage 5_1_grt_plain
 # is legalized, and the nets that it changed are routed again
 # incrementally.
 
-# Sign-off takes the extracted capacitance 12% over the kit's nominal
-# rules at the slow corner, and the third chip lost 1.6 ns from this
-# stage's estimate to sign-off. The repairs read the layers' capacitance
-# scaled to match, and setup is repaired to a margin.
-foreach {layer resistance capacitance} {
-  Metal2 2.53519E-03 1.69121E-04
-  Metal3 1.54329E-03 1.82832E-04
-  Metal4 6.31424E-04 1.66454E-04
-  Metal5 6.84051E-04 8.57431E-05
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.12 * $capacitance}]
-}
-estimate_parasitics -global_routing
-puts "on capacitance scaled for the slow corner:"
-report_worst_slack -max
-report_tns -max
-
+# The estimate reads the wire parasitics fitted to sign-off's extraction,
+# scaled for the slow corner (calibrated_rc in flow/setup.tcl), and setup
+# is repaired to a margin.
 proc reroute_changes {} {
   global_route -start_incremental
   global_connect
@@ -109,22 +95,16 @@ proc reroute_changes {} {
   estimate_parasitics -global_routing
 }
 
-# Group balance on the routed clock nets
-# The tree stage balances the four groups on placement parasitics, and the
-# routed fourth chip came out 167 ps apart at the slow corner. Balance
-# buffers after the earlier groups' multiplexers bring them together again
-# on global-route parasitics.
-set ::block [ord::get_db_block]
-source [file dirname [info script]]/clock_groups.tcl
-# insert_buffer legalizes each new buffer, and the legalizer needs its
+# Design rules, setup and hold
+# The group clocks are balanced at the tree stage only. A second balance
+# here, on this stage's estimate, read every group 0.3 to 0.6 ns later
+# before its first round than after it, the group that took no buffer too,
+# and the routed chip came out 226 ps apart against 167 ps without it
+# (fifth and fourth sign-off runs).
+# repair_design legalizes each new buffer, and the legalizer needs its
 # grid, which a first detailed_placement builds (without one the session
 # stopped on a division by zero in dpl::Opendp::pointOffMacro).
 reroute_changes
-balance_groups [group_registers] 0.09 2 grtbal {
-  reroute_changes
-  estimate_parasitics -global_routing
-}
-
 set_placement_padding -global -left 1 -right 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72

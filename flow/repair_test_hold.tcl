@@ -13,10 +13,21 @@ set_propagated_clock [all_clocks]
 # from the pins. Paths into the functional data pins and the SRAMs are
 # repaired in func, so they are cut for this session, and the buffers added
 # here go on the scan data branches.
-set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
-set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
-set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
-set_false_path -hold -to [concat $functional_data $sram_inputs]
+# In capture every domain takes the same capture pulse, so the paths from
+# the SPI port's and the ingest port's registers into core-clocked
+# registers and synchronisers, which cross between unrelated clocks in
+# func, are timed on one clock: capture missed hold on 23 of them by up to
+# 0.30 ns at the slow corner (fifth sign-off run). The session repairs
+# every capture-mode hold path; the scan data pins are already cut by the
+# mode's constraints, and the paths that func also times were repaired
+# there to a margin of 0.2 ns. A buffer on a crossing costs func nothing
+# but some of its 8 ns bound.
+if {$test_mode eq "shift"} {
+  set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+  set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+  set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+  set_false_path -hold -to [concat $functional_data $sram_inputs]
+}
 
 set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
@@ -25,7 +36,7 @@ report_tns -min
 report_checks -path_delay min -from [all_inputs] -group_path_count 20 -format end
 
 # Shift hold lost up to 0.28 ns from this estimate to the routed chip
-# (fourth sign-off run), hence the margin.
+# (fourth sign-off run), hence the margin, in capture as well.
 repair_timing -hold -hold_margin 0.2 -max_utilization 72 -max_buffer_percent 5
 global_connect
 detailed_placement

@@ -37,8 +37,44 @@ foreach corner $flow_corners {
 proc constrain {} {
   read_sdc $::env(FLOW_SDC)
   source $::platform/setRC.tcl
+  calibrated_rc
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+}
+
+# Wire parasitics of the estimates, fitted to sign-off's extraction
+# The platform's values come from other designs' correlation. Fitted by
+# least squares over the 65,123 nets of the fifth sign-off run's routed
+# chip (runs/wire_rc.rst, flow/fit_wire_rc.py), its slow-corner extraction
+# gives every routing layer 0.44 ohm/um and each via 20 ohm, where the
+# platform has 0.63 to 2.5 ohm/um and 2 ohm; and the capacitance of
+# Metal5 is 0.187 fF/um at the nominal rules, where the platform has
+# 0.086, so that a 940 um Metal5 net estimated at 100 fF at global route
+# was extracted at 236 fF. For placement, the wire's figures are those of
+# all signal nets and all clock nets (clock nets' capacitance is 0.182
+# fF/um, where the platform has 0.145), and the resistance that of nets
+# over 100 um, vias included. Sign-off scales the capacitance by 1.12 at
+# the slow corner and 0.88 at the fast one, and the estimates follow.
+proc calibrated_rc {} {
+  set scales {slow 1.12 typ 1.0 fast 0.88}
+  foreach corner $::flow_corners {
+    set scale [dict get $scales $corner]
+    set corner_arg [expr {[llength $::flow_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {layer capacitance} {
+      Metal2 1.767E-04
+      Metal3 1.825E-04
+      Metal4 1.948E-04
+      Metal5 1.870E-04
+    } {
+      set_layer_rc {*}$corner_arg -layer $layer -resistance 4.4E-04 \
+        -capacitance [expr {$scale * $capacitance}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc {*}$corner_arg -via $via -resistance 2.0E-02
+    }
+    set_wire_rc {*}$corner_arg -signal -resistance 1.24E-03 -capacitance [expr {$scale * 1.864E-04}]
+    set_wire_rc {*}$corner_arg -clock -resistance 1.24E-03 -capacitance [expr {$scale * 1.818E-04}]
+  }
 }
 
 proc load_stage {name} {
