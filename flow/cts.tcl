@@ -317,6 +317,32 @@ foreach net [$block getNets] {
   puts "[$net getName]: [llength $loads] loads split behind $count buffers"
 }
 
+# Playback clock pad driver
+# pb_clk leaves through its clock gate at the centre, an sg13g2_slgcp_1
+# that would drive the 1.6 mm to its north pad alone: 2.36 ns of slew and
+# 6.5 ns through the pad at the slow corner on the fitted wire estimate,
+# so that the playback data missed hold at their pins by 1.38 ns. The tree
+# builder leaves the net alone, since the pad is no clock sink, and
+# repair_design does not buffer clock nets. A buffer beside the gate drives
+# the wire.
+set pb_gate [$block findInst u_core.u_clock_reset.u_gate_pb.u_cell]
+set pb_net [[$pb_gate findITerm GCLK] getNet]
+set pb_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkpad_pb_clk]
+set pb_pad_net [odb::dbNet_create $block clkpad_net_pb_clk]
+$pb_pad_net setSigType CLOCK
+foreach iterm [$pb_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    $iterm disconnect
+    $iterm connect $pb_pad_net
+  }
+}
+[$pb_buffer findITerm A] connect $pb_net
+[$pb_buffer findITerm X] connect $pb_pad_net
+lassign [$pb_gate getLocation] pb_x pb_y
+$pb_buffer setLocation $pb_x [expr {$pb_y + [[$pb_gate getMaster] getHeight]}]
+$pb_buffer setPlacementStatus PLACED
+puts "pb_clk pad driven through [$pb_buffer getName] from [$pb_net getName]"
+
 # Timing from here on reads the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

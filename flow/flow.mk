@@ -87,6 +87,7 @@ $(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_ti
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
 $(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_groups.tcl))
 $(eval $(call stamp_rule,eco_incremental,flow/setup.tcl flow/eco_incremental.tcl))
+$(eval $(call stamp_rule,clock_balance,flow/setup.tcl flow/eco_clock_balance.tcl))
 $(eval $(call stamp_rule,final,flow/setup.tcl flow/final.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha256
@@ -170,8 +171,19 @@ $(FLOW_RESULTS)/5_3_eco_incremental.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ST
 .PHONY: flow-eco-incremental
 flow-eco-incremental: $(FLOW_RESULTS)/5_3_eco_incremental.odb
 
+# Group clock balance on the extracted parasitics of the route, and the
+# chip routed again on its guides
+$(FLOW_RESULTS)/5_3_clock_balance.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/clock_balance.sha256
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	set -o pipefail; ECO_FROM=5_2_route ECO_TO=5_3_clock_balance \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco_clock_balance.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/5_3_clock_balance.log
+
+.PHONY: flow-clock-balance
+flow-clock-balance: $(FLOW_RESULTS)/5_3_clock_balance.odb
+
 FLOW_ECO ?= 0
-FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_2_route)
+FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_3_clock_balance)
 export FLOW_FINAL_FROM
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FLOW_FINAL_FROM).odb $(FLOW_STAMPS)/final.sha256

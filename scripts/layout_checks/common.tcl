@@ -26,6 +26,7 @@ proc finish {check} {
 
 # Liberty views of one corner; the SRAMs' fast view is at -55 C
 proc read_corner {corner} {
+  set ::check_corner $corner
   switch $corner {
     slow { lassign {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} cells pads sram }
     typ { lassign {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C} cells pads sram }
@@ -60,21 +61,35 @@ proc read_mode {mode} {
 proc annotate_parasitics {} {
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
+    report_worst_slack -max
     return "SPEF $::env(SPEF)"
   }
   source $::platform/setRC.tcl
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
+      # The kit's rules hold one nominal model, and sign-off scales the
+      # capacitance by 1.12 at the slow corner and 0.88 at the fast one
+      # (the C_UNIT of its SPEF), so the extraction read back here is
+      # scaled the same for the corner that read_corner loaded.
+      set scale 1.0
+      if {[info exists ::check_corner]} {
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $::check_corner]
+      }
       set spef [file join $::env(LAYOUT_CHECK_WORK) extracted.spef]
       file mkdir $::env(LAYOUT_CHECK_WORK)
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
       write_spef $spef
+      if {$scale != 1.0} {
+        set spef_scaled [file join $::env(LAYOUT_CHECK_WORK) extracted_$::check_corner.spef]
+        exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef_scaled
+        set spef $spef_scaled
+      }
       read_spef $spef
       # Arrivals asked of a pin before the first full timing update crashed
       # OpenSTA (pinVertices) on the routed database.
       report_worst_slack -max
-      return "extracted from the routing into $spef"
+      return "extracted from the routing into $spef, capacitance scaled by $scale"
     }
   }
   if {[grt::have_routes]} {
