@@ -132,7 +132,9 @@ puts "after the second design repair:"
 report_worst_slack -max
 report_tns -max
 
-repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 20
+# A margin of 0.05 ns left 0.05 ns of hold missed at the slow corner into
+# a page buffer's data pins (first chip on the fitted wire estimate)
+repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 20
 reroute_changes
 puts "after hold repair at the slow corner:"
 report_worst_slack -min
@@ -147,4 +149,4 @@ report_worst_slack -max
 report_tns -max
 report_design_area
 
-save_stage 5_1_grt
+save_stage 5_1_grt_slow
