@@ -55,6 +55,10 @@ tree trial, all held        3706526-  hold                             -0.63    
 `fifth_signoff`_            9e3ee97   sign-off  -1.54      -544        -0.30        0 (20 it.)       0          clocks fails on a stale row only, 54.16%, groups 226 ps, 1 antenna net
 `handoff`_                  0ff30e3+  hand-off                                                                  12 reads of the views, none failed
 `fourth_signoff`_ ECO       eda005c+  ECO       -6.28      -3,036      -0.15 slow   not reached                 incremental ECO on the third chip, 299,282 router violations at 30%, stopped
+`wire_rc`_                  58ea4cd   fit                                                                       fifth chip's wires against sign-off's extraction
+`sixth_signoff`_            58ea4cd   route     -0.63      -21.7       -1.65 slow   5 (20 it.)                  fitted wire estimate, before the fast hold stage
+`sixth_signoff`_            58ea4cd   sign-off  -0.57      -2.6        -0.41        5 (20 it.)       0          SIGNOFF FAIL (antenna row, clocks 204 ps, record), 53.71%, groups 188 ps
+`sixth_signoff`_ balance    c893b17-  ECO                              not timed    not reached      0 rt.      balance on the fifth chip's extraction, rerouted: groups 158 ps
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -71,6 +75,8 @@ iterations on the database after hold repair. The records follow.
 .. _fourth_signoff: fourth_signoff.rst
 .. _handoff: handoff.rst
 .. _fifth_signoff: fifth_signoff.rst
+.. _sixth_signoff: sixth_signoff.rst
+.. _wire_rc: wire_rc.rst
 .. _first_placement: first_placement.rst
 .. _stripe_manager_depth: stripe_manager_depth.rst
 .. _placement_density: placement_density.rst
