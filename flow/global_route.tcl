@@ -120,21 +120,7 @@ puts "after setup repair:"
 report_worst_slack -max
 report_tns -max
 
-# Design rules once more
-# The first chip on the fitted wire estimate still had 93 slew misses
-# here after both repairs (a mux2_1 driving 0.62 pF over 700 um), so
-# design rules are repaired again after the setup repair's routes.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-reroute_changes
-puts "after the second design repair:"
-report_worst_slack -max
-report_tns -max
-
-# A margin of 0.05 ns left 0.05 ns of hold missed at the slow corner into
-# a page buffer's data pins (first chip on the fitted wire estimate)
-repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 20
 reroute_changes
 puts "after hold repair at the slow corner:"
 report_worst_slack -min
@@ -149,4 +135,4 @@ report_worst_slack -max
 report_tns -max
 report_design_area
 
-save_stage 5_1_grt_slow
+save_stage 5_1_grt
