@@ -455,7 +455,7 @@ Closure of the routed chip
 --------------------------
 
 Reading the third sign-off run's reports and layout gave the cases G1 to
-G10. A trial floorplan with the macros turned by 90 degrees (G1) was
+G10, and the fifth and sixth runs' reports gave G11 to G17. A trial floorplan with the macros turned by 90 degrees (G1) was
 reviewed before its run by reading only, against the requirements and the
 proposal, and that review's cases are T1 to T12.
 
@@ -481,8 +481,8 @@ proposal, and that review's cases are T1 to T12.
        (``runs/floorplan_turned.rst``). The rows stay, and the flow repairs
        on global-route parasitics (G2).
      - ``make check-detour`` at global route and on the routed chip
-     - open: 190 routed nets in the fifth sign-off run (246 in the
-       fourth) against a limit of 40
+     - open: 172 routed nets in the sixth sign-off run (190 in the
+       fifth, 246 in the fourth) against a limit of 40
    * - G2
      - Nothing repaired on routed parasitics: setup read 0.00 ns after the
        tree, -4.64 ns at global route and -6.28 ns extracted (third
@@ -491,10 +491,10 @@ proposal, and that review's cases are T1 to T12.
      - ``flow/global_route.tcl`` repairs design rules, setup and slow-corner
        hold on global-route parasitics, with incremental global routes.
      - slack in ``signoff run``
-     - fails in part: setup -1.54 ns in the fifth sign-off run (-6.28
-       in the third, -2.46 in the fourth), with sign-off's capacitance
-       scaling and a 0.3 ns margin at global route
-       (``runs/fifth_signoff.rst``)
+     - fails in part: setup -0.57 ns on 12 endpoints in the sixth
+       sign-off run (-6.28 in the third, -2.46 in the fourth, -1.54 in
+       the fifth), on the fitted wire estimate (G11) with a 0.3 ns margin
+       at global route (``runs/sixth_signoff.rst``)
    * - G3
      - Test-mode input hold: -1.98 ns in capture (``fl_io0[1]`` to the
        flash bus's ``rx_data``), -1.09 ns in shift (``fl_io4[6]`` to the
@@ -505,9 +505,11 @@ proposal, and that review's cases are T1 to T12.
        ``shift.sdc`` loaded repairs the chain steps and scan inputs
        (``flow/repair_test_hold.tcl``).
      - hold in ``shift`` and ``capture`` in ``signoff run``
-     - passes for the inputs in the fourth and fifth sign-off runs;
-       capture now misses hold by 0.30 ns on SPI-port registers into
-       core-clocked ones, which the flow does not repair in capture
+     - passes for the inputs in the fourth to sixth sign-off runs; the
+       test-hold stage repairs capture as well, and the SPI-port paths
+       that missed by 0.30 ns in the fifth pass in the sixth (see G12);
+       capture misses 0.05 ns at the slow corner into page buffer 2's
+       data pins, as func does
    * - G4
      - Bounds that fail without a requirement: 8 ns to the scan data pins
        in capture (-0.76 ns), 10 ns to the data pins in shift (-4.46 ns),
@@ -529,7 +531,9 @@ proposal, and that review's cases are T1 to T12.
        and drives the wire to the pin.
      - hold in ``signoff run``
      - fails in part: the bitmap SRAMs' worst hold is -0.16 ns at the
-       fast corner in the fifth sign-off run (-0.37 in the third)
+       fast corner in the fifth sign-off run (-0.37 in the third); in the
+       sixth the fast-corner misses are on group 1's registers (G15),
+       and the SRAMs' clocks come late (G16)
    * - G6
      - 1,523 slew and 763 capacitance pins at the slow corner; fanout 16
        at the SPI clock's root buffer.
@@ -537,8 +541,11 @@ proposal, and that review's cases are T1 to T12.
      - Repair at global route (G2); clock nets over a fanout of 8 are
        split behind one buffer per eight loads at the tree stage.
      - electrical in ``signoff run``
-     - fails in part: no fanout item, 220 slew and 250 capacitance pins
-       at the slow corner in the fifth sign-off run
+     - fails in part: no fanout item; 54 slew pins at the slow corner
+       in the sixth sign-off run (220 in the fifth), and capacitance over
+       only at the bidirectional pads' outside pins, whose tables end at
+       10 pF under the specification's 10 pF board load and the pad's own
+       0.37 pF
    * - G7
      - Clock slew 422 ps at the clock generator's ``strobe_neg`` flop: an
        inverter outside the generator's hierarchy drove 530 um of wire.
@@ -546,16 +553,17 @@ proposal, and that review's cases are T1 to T12.
      - Inverters and buffers that drive the generator's clock pins move
        to the core centre with it.
      - clocks in ``signoff run``
-     - passes: the worst clock pin reads 109 ps in the fifth sign-off
-       run, after the registers on branch nets moved behind buffers of
-       their own (620 ps in the fourth)
+     - fails in part: the worst clock pin read 109 ps in the fifth
+       sign-off run, after the registers on branch nets moved behind
+       buffers of their own (620 ps in the fourth), and 204 ps at 3 pins
+       in the sixth (G17)
    * - G8
      - 81 nets over the antenna ratio after one round of diodes.
      - serious
      - Rounds while any net is over, up to four, with a 20% margin.
      - antenna in ``signoff run``
-     - fails in part: none in the fourth sign-off run, one net after
-       four rounds in the fifth
+     - passes: no net over the ratio in the sixth sign-off run, with up
+       to six rounds (one net after four rounds in the fifth)
    * - G9
      - The layout picture had no legend.
      - minor
@@ -569,6 +577,88 @@ proposal, and that review's cases are T1 to T12.
      - The specification gives the measured size with a table by unit.
      - reading
      - fixed in the specification
+   * - G11
+     - The estimates used the platform's wire figures, which give Metal5
+       0.086 fF/um and the clock wire 0.145 fF/um. A 940 um Metal5 net was
+       estimated at 0.10 pF and extracted at 0.236 pF, and setup read
+       -0.61 ns at global route and -1.54 ns at sign-off (fifth run).
+     - serious
+     - Resistance and capacitance fitted to the fifth chip's extraction
+       (``flow/fit_wire_rc.py``, ``runs/wire_rc.rst``) are set at every
+       stage, scaled per corner as sign-off scales them.
+     - slack and electrical in ``signoff run``
+     - passes in part: setup -0.57 ns on 12 endpoints and 54 slew
+       pins in the sixth sign-off run, against -1.54 ns on 1,030 and 220
+       in the fifth (``runs/wire_rc.rst``, ``runs/sixth_signoff.rst``)
+   * - G12
+     - The second group balance, at global route, read every group 0.3 to
+       0.6 ns later before its first round than after it, the group that
+       took no buffer too; the routed groups came 226 ps apart (167 ps
+       without it), and its buffers after the test-hold stage cost capture
+       0.30 ns of hold.
+     - serious
+     - It goes. The groups are balanced again on the route's extraction,
+       and the chip is routed again on its guides
+       (``flow/eco_clock_balance.tcl``).
+     - ``make check-clock-spread``; hold in ``capture`` in ``signoff run``
+     - fails in part: capture hold went from -0.30 to -0.05 ns in
+       the sixth sign-off run, and the groups stay 188 ps apart. The
+       balance on the route's extraction, tried on the fifth chip, left
+       158 ps, since the full route moved the means by itself; it is not
+       in the release flow (``runs/sixth_signoff.rst``)
+   * - G13
+     - An ECO route that keeps the untouched wires does not finish: the
+       router routes every net again over the kept wires (1,882,743
+       violations after its first pass on the fifth chip) and stops on
+       kept wires to SRAM pins whose ends carry a point extension of 0
+       (DRT-1010).
+     - serious
+     - The balance stage destroys every signal and clock wire and routes
+       again on the kept guides.
+     - routing and drc in ``signoff run``
+     - open: tried on the fifth chip, where the route on the kept
+       guides finished clean; not in the release flow
+   * - G14
+     - On the fitted wire the ``pb_clk`` clock gate at the centre drove the
+       1.6 mm to its pad alone, and the playback data missed hold at their
+       pins by 1.32 ns at the slow corner (sixth run).
+     - serious
+     - A buffer beside the gate drives the wire (``flow/cts.tcl``).
+     - output hold in ``signoff run``
+     - open: the fix (commit 98374e5) brought ``pb_clk`` 2.6 ns
+       earlier at the tree stage; its full run stopped in global route
+       (``runs/seventh_run.rst``), and the release flow does not have it
+   * - G15
+     - Group 1's routed clock nets ran round the macros (347 fF on a net of
+       one load), so its registers came up to 0.8 ns apart: hold -0.32 ns
+       in func and -0.41 ns in shift at the fast corner (sixth run), which
+       the flow repaired at placement only.
+     - serious
+     - Fast-corner hold is repaired again on the global route's estimate,
+       in func and in shift (``flow/grt_hold_fast.tcl``).
+     - hold in every mode in ``signoff run``
+     - open: on the sixth chip's global-route database the stage
+       took shift hold from -0.40 to +0.10 ns and func to the playback
+       pins alone, setup unchanged; not in the release flow
+   * - G16
+     - Parity accumulator 2's SRAM was clocked 0.67 ns after its read
+       register, over a 466 fF branch net, and its read path missed setup
+       by 0.57 ns (sixth run).
+     - serious
+     - SRAM clock buffers hang one level up the tree, beside the buffer
+       that drives the leaf's input net.
+     - setup in ``signoff run``
+     - open: at the tree stage the SRAM clock then came 0.15 ns
+       ahead of the read register instead of 0.03 ns behind; not in the
+       release flow
+   * - G17
+     - One clock buffer at the centre of two registers on a branch net
+       drove 400 um to registers 400 um apart: clock slew 204 ps at the
+       typical corner (sixth run).
+     - serious
+     - Each such register gets a buffer of its own beside it.
+     - clocks in ``signoff run``
+     - open: tried at the tree stage; not in the release flow
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
        placer puts near the hub, so a column 2 read runs up its channel and
