@@ -9,9 +9,9 @@ over SPI. These notes are for the board and chip-integration teams. What is
 seen at each pin and register is specified on the interface page, and the
 notes do not repeat it.
 
-The timing and power figures quoted here come from the third sign-off run
-(runs record *Third sign-off run*, commit 3706526). The release will bring
-them up to date with the run that makes its views.
+The timing and power figures quoted here come from the release run of
+release 1.0 (runs record *Release 1.0*, commit 0ab6340), which also made
+the hand-off views.
 
 Pads
 ----
@@ -22,7 +22,7 @@ and the pads of each side are spread evenly along it, so the pitch differs
 from side to side. The tables give the pads of each side in order, with the
 die coordinate of each bond pad centre along that side. A bus occupies
 consecutive pads in the bit order shown. The coordinates are read from the
-routed layout of the third sign-off run. The floorplan places the pads by
+routed layout of the release run. The floorplan places the pads by
 rule, and changes inside the core do not move them.
 
 West side, bond pads at x = 105 um, from south to north (24 signal and 3
@@ -241,7 +241,7 @@ masks them. In the table the frame starts with the slot-0 pulse.
 
 ===== ==== ============================== ======== ============= ============= ============= =============
 chain slot group and domains              length   scan in       scan out      drive scan-in strobe
-                                          (third                               (ns)          scan-out (ns)
+                                          (release                             (ns)          scan-out (ns)
                                           run)
 ===== ==== ============================== ======== ============= ============= ============= =============
 0     0    group 0, flash domain          936      ``fl_io4[0]`` ``fl_io0[0]`` 5.0 to 9.2    36.2 to 40.0
@@ -260,11 +260,11 @@ before the rising edge of the chain's next pulse. The scan input changes
 after the falling edge because a chain may begin with falling-edge flops
 (chain 6 begins with the 16 flops of the SPI port's MISO register). Note
 that the constraints place these windows against the pulse as it leaves the
-stagger generator's gate. In the third run's slow-corner shift report that
-is about 2.6 to 2.8 ns after the ``clk`` pin (the ``clk`` pad, two buffers
-and the gate), so a tester that times its edges from the ``clk`` pin moves
-both windows later by that delay. A load takes as many frames as the longest
-chain, 946 frames or 37.84 us in the third run. The chain lengths and their
+stagger generator's gate. In the release run's slow-corner shift report
+that is about 1.2 to 1.3 ns after the ``clk`` pin (the ``clk`` pad, two
+buffers and the gate), so a tester that times its edges from the ``clk``
+pin moves both windows later by that delay. A load takes as many frames as
+the longest chain, 946 frames or 37.84 us in the release run. The chain lengths and their
 flops change with every placement, so a tester program is made from the
 chain map of the hand-off and not from this table. The project's shift
 simulation, which has no cell delays, drives each scan input 7 ns after its
@@ -335,12 +335,12 @@ Power
 ========== ================================== ======================================== ========================
 case       power                              conditions                               source
 ========== ================================== ======================================== ========================
-recording  146.6 mW: clock network 53.1,      the testbench's sustained workload       sign-off power check,
-           sequential 33.7, combinational     (40.16 MB/s), typical corner (1.2 V,     third sign-off run
-           1.7, SRAMs 3.2 and pad cells       25 C), routed chip, 10 pF on every
-           54.9 mW                            output
-scan shift 56.6 mW in cells and SRAMs, pads   vectorless, every scan flop and scan     ``make check-shift-ir``
-           left out                           input changing 0.5 times a 40 ns frame,  on the third run's
+recording  148.0 mW: clock network 54.2,      the testbench's sustained workload       sign-off power check,
+           sequential 33.6, combinational     (40.16 MB/s), typical corner (1.2 V,     release run
+           2.2, SRAMs 3.2 and pad cells       25 C), routed chip, 10 pF on every
+           54.8 mW                            output
+scan shift 58.9 mW in cells and SRAMs, pads   vectorless, every scan flop and scan     ``make check-shift-ir``
+           left out                           input changing 0.5 times a 40 ns frame,  on the release run's
                                               typical corner                           routed chip
 ========== ================================== ======================================== ========================
 
@@ -351,10 +351,10 @@ the core grid in both cases is given below.
 ============================= ====== ======= ======== ============== ================================================
 case                          supply drop    of 1.2 V limit          source
 ============================= ====== ======= ======== ============== ================================================
-recording at its power        VDD    4.63 mV 0.39%    1.6% (19.2 mV) sign-off IR check, third sign-off run
-recording at its power        VSS    5.01 mV 0.42%    1.6% (19.2 mV) sign-off IR check, third sign-off run
-shift at 1.25 times its power VDD    3.49 mV 0.29%    2% (24 mV)     ``make check-shift-ir``, third run's routed chip
-shift at 1.25 times its power VSS    3.79 mV 0.32%    2% (24 mV)     ``make check-shift-ir``, third run's routed chip
+recording at its power        VDD    4.79 mV 0.40%    1.6% (19.2 mV) sign-off IR check, release run
+recording at its power        VSS    4.97 mV 0.41%    1.6% (19.2 mV) sign-off IR check, release run
+shift at 1.25 times its power VDD    3.75 mV 0.31%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
+shift at 1.25 times its power VSS    3.90 mV 0.33%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
 ============================= ====== ======= ======== ============== ================================================
 
 The two limits are the specification's 2% at 1.25 times the power. For a
@@ -422,35 +422,37 @@ Sign-off covers the modes func, shift and capture at three corners, slow
 What is open
 ------------
 
-The chip is not signed off. The fourth sign-off run (runs record *Fourth
-sign-off run: repair at global route*, flow of commit eda005c) ended
-SIGNOFF FAIL with 24 checks passing, DRC and LVS clean and no net over the
-antenna ratio. Its two failed checks are bookkeeping (a pending row with
-nothing left under it, and figures that moved from the recorded ones); the
-open ones are below. Its worst slacks are:
+The chip is not signed off. The release run (runs record *Release 1.0*)
+ended SIGNOFF OPEN, with DRC and LVS clean and no net over the antenna
+ratio. Its worst slacks are:
 
 ======= ======== ======== ======== ======== ======== ========
 mode    setup,   setup,   setup,   hold,    hold,    hold,
         slow     typical  fast     slow     typical  fast
         (ns)     (ns)     (ns)     (ns)     (ns)     (ns)
 ======= ======== ======== ======== ======== ======== ========
-func    -2.46    +1.75    +2.75    +0.03    -0.08    -0.12
-shift   -0.0002  +4.09    +4.83    -0.03    -0.14    -0.28
-capture +1.86    +3.46    +4.07    -0.01    -0.16    -0.23
+func    -0.57    +2.05    +2.77    -1.32    -0.83    -0.40
+shift   +2.01    +4.60    +4.83    -0.14    -0.34    -0.41
+capture +2.43    +3.53    +4.12    -0.05    -0.22    -0.32
 ======= ======== ======== ======== ======== ======== ========
 
-- Setup in func misses at the slow corner on 1,638 endpoints (TNS
-  -877 ns), on long routed nets round the SRAM pairs, and is met at the
-  typical corner. The same nets break the slew limit on 472 pins and the
-  capacitance limit on 396.
-- Hold misses at the fast corner by up to 0.12 ns in func, 0.28 ns in
-  shift (chain steps into the bitmap SRAMs' output registers) and 0.23 ns in
-  capture. The test-mode inputs meet hold in both modes, so the shift
-  windows in the chain table hold as given.
-- Five clock pins are over the clock slew limit (620 ps against 150 ps,
-  typical corner), at page buffer 0's output registers.
-- The four group clocks are 167 ps apart at the slow corner, against the
+- Setup in func misses at the slow corner on 12 endpoints (TNS -2.6 ns),
+  the worst a parity accumulator's SRAM read, and is met at the typical
+  corner. Long routed nets break the slew limit on 54 pins.
+- In func the playback data pins miss output hold against ``pb_clk`` by up
+  to 1.32 ns at the slow corner, since the ``pb_clk`` clock gate drives the
+  long wire to its pad alone. A board that samples ``pb_data`` on
+  ``pb_clk`` must allow for it.
+- Hold misses at the fast corner by up to 0.32 ns in func and capture and
+  0.41 ns in shift (chain steps into sequencer 2), where some of group 1's
+  clock nets run round the macros. The test-mode inputs meet hold in both
+  modes, so the shift windows in the chain table hold as given.
+- Three clock pins are over the clock slew limit (204 ps against 150 ps,
+  typical corner).
+- The four group clocks are 188 ps apart at the slow corner, against the
   specification's 100 ps.
+- The bidirectional pads' outside pins carry the 10 pF board load and the
+  pad's own 0.37 pF, beyond the end of the kit's tables at 10 pF.
 - The routing check counts the 81 pad nets as above Metal5 because of the
   pads' own TopMetal2 pins, which is a fault of the check. No routed wire is
   above Metal5.

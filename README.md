@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of the fifth sign-off run, units in colour](runs/routed.png)
+![Routed chip of release 1.0, units in colour](runs/routed.png)
 
 Units in the picture, by the colour of their flip-flops (the flat netlist
 names its gates by number, so they stay grey): green, column sequencers 0
@@ -19,44 +19,57 @@ stripe encoder and buffer arbiter; purple, the playback reconstructor; blue,
 ingest, playback port, SPI port, register file and clock generator. The ten
 SRAMs are the dark rectangles, the north-east square is the keep-out.
 
-The design is **not signed off**. The chip has been built from synthesis to
-a GDS and taken through the full sign-off run in every mode five times. In
-the fifth run (`runs/fifth_signoff.rst`, flow of 9e3ee97) DRC and LVS are
-clean, clock slew is met, every clock-domain crossing is listed and the
-test-mode constraints pass the command's constraint checks, while setup
-(-1.54 ns in `func`), hold at the fast corner and in `capture` (up to
--0.30 ns), slew and capacitance, one antenna net, the group clock balance
-(226 ps) and the detour figure still miss. RTL is frozen (see below). The
-open items stand in `signoff/pending` and in the list below.
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Its chip was built and judged by one
+`make signoff` in a clean clone of commit 0ab6340 with an empty build
+folder (`runs/release_1_0.rst`). The commits after it up to the tag change
+only records, documents, the recorded figures (`runs/signoff.csv`) and the
+pending list. The hand-off folder (`make handoff`) was built from that
+run's database. To rebuild the release, run `make signoff` and then
+`make handoff` in a clean checkout of the tag.
+
+The release is **not signed off**. Its sign-off run ended SIGNOFF OPEN with
+25 checks passing: DRC and LVS are clean, every clock-domain crossing is
+listed, no net is over the antenna ratio, and the test-mode constraints
+pass the command's constraint checks. Open are setup in `func` at the
+slow corner (-0.57 ns on 12 endpoints), hold at the fast corner (up to
+-0.41 ns) and at the playback pins (-1.32 ns at the slow corner), slew on
+54 pins, the bidirectional pads' load, clock slew at 3 pins, and the
+recorded figures, which were those of the fifth run. Of the project's own
+checks, the group clock balance (188 ps) and the detour figure fail, so
+`make signoff` exits with an error. Each miss stands in `signoff/pending`
+and in the list below.
 
 ## Targets and results
 
-| target | specification | measured | run and commit |
+Figures are those of the release run (`runs/release_1_0.rst`, commit
+0ab6340) unless the row says otherwise.
+
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup -1.54 ns in `func` on the routed chip (sign-off, extracted parasitics; TNS -544 ns on 1,030 endpoints); -0.61 ns after repair on global-route parasitics with sign-off's capacitance scaling | `runs/fifth_signoff.rst`, 9e3ee97 |
-| hold | met at every corner | +0.08 ns slow and -0.16 ns fast in `func`, -0.17 ns fast in `shift`, -0.30 ns slow in `capture` on the routed chip | `runs/fifth_signoff.rst`, 9e3ee97 |
-| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 67,322 placed cells in the routed netlist without fill | sign-off's size and placement figures, `runs/fifth_signoff.rst` |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup -0.57 ns in `func` (TNS -2.6 ns on 12 of 16,173 endpoints), extracted parasitics; met at the typical corner (+2.05 ns) | sign-off slack |
+| hold | met at every corner | -0.05 ns slow, -0.32 ns fast in `func`; -0.41 ns fast in `shift`; -0.32 ns fast in `capture`; playback pins' output hold -1.32 ns slow | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 68,479 placed cells without fill | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst`; the turned trial in `runs/floorplan_turned.rst` |
-| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload`, in the fifth sign-off run |
-| program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity`, in the fifth sign-off run |
-| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | `signoff run`, `runs/fifth_signoff.rst` |
-| coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | `signoff run`, fifth sign-off run, and in CI |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | `signoff run`, fifth sign-off run |
-| utilization | 53% of the core less the keep-out | 54.16% on the routed chip (within the plan's 2 points) | `make check-utilization`, `runs/fifth_signoff.rst` |
-| die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass in the fifth sign-off run |
-| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan`, `runs/fifth_signoff.rst` |
-| group clock balance | group means within 100 ps | 226.0 ps at the slow corner, 106.4 ps typical, 55.1 ps fast on the routed chip (misses) | `make check-clock-spread`, `runs/fifth_signoff.rst` |
-| hold buffers | under 8% of cell area | 3.10% | `make check-hold-share`, `runs/fifth_signoff.rst` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.64 mV, VSS 3.87 mV of 1.2 V (0.32%), vectorless activity | `make check-shift-ir`, `runs/fifth_signoff.rst` |
-| static IR, recording | 1.6% at measured power (sign-off) | 5.07 mV (0.42%) | `signoff run`, `runs/fifth_signoff.rst` |
-| DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | `signoff run`, `runs/fifth_signoff.rst` |
-| antennas | no net over the ratio | one net (ratio 307 against 200) after four rounds of diodes; none in the fourth run | `signoff run`, `runs/fifth_signoff.rst` |
-| detours | (the floorplan's routes) | 190 routed nets over twice their pin box plus 300 um, against the own limit of 40 (misses) | `make check-detour`, `runs/fifth_signoff.rst` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, clocks fails only on its stale pending row (now removed), and slack, electrical and antenna are open, with routing's `top_layer` item a `tool:` row | `signoff run --record`, `runs/fifth_signoff.rst`, `signoff/pending` |
-
-Figures come from the runs recorded in `runs/`, whose table gives each
-run's commit.
+| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload` in sign-off |
+| program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity` in sign-off |
+| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | sign-off bench |
+| coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | sign-off coverage, and in CI |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
+| utilization | 53% of the core less the keep-out | 54.78% of the core less the keep-out; sign-off's placement figure reads 53.71% | `make check-utilization` |
+| die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
+| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan` |
+| group clock balance | group means within 100 ps | 188 ps at the slow corner, with sign-off's capacitance scaling (misses) | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 3.20% | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.75 mV, VSS 3.90 mV of 1.2 V (0.33%), vectorless activity | `make check-shift-ir` |
+| static IR, recording | 1.6% at measured power (sign-off) | VDD 4.79 mV (0.40%), VSS 4.97 mV (0.41%) at 148 mW | sign-off IR |
+| DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
+| antennas | no net over the ratio | none | sign-off antenna |
+| clock slew | 150 ps | 204 ps at 3 registers, typical corner (misses) | sign-off clocks |
+| detours | (the floorplan's routes) | 172 routed nets over twice their pin box plus 300 um, against the own limit of 40 (misses) | `make check-detour` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical, clocks and record are open on their pending rows, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
 
 ## RTL freeze
 
@@ -79,51 +92,53 @@ not ours to edit.
 
 ## Open items
 
-The fifth full pass reached a routed chip, its GDS and a full sign-off run
-in every mode, which does not pass (`runs/fifth_signoff.rst`, and
-`signoff/pending` for every miss with its figure). The main misses are:
+The misses of release 1.0, with their causes from the release run's and
+the sixth run's reports (`runs/sixth_signoff.rst`); `signoff/pending`
+holds each with its figure.
 
-- Setup in `func` at the slow corner is -1.54 ns on 1,030 endpoints, from
-  -6.28 ns in the third run and -2.46 ns in the fourth. The flow repairs on
-  global-route parasitics with sign-off's capacitance scaling and a
-  0.3 ns margin, and that estimate still read 0.9 ns better than sign-off.
-  The worst path fans the register file's write enable out to every
-  sequencer. Slew (220 pins) and capacitance (250 pins) miss on the same
-  long nets; the flash pads' outside pins carry 10.39 pF against the end of
-  their tables at 10 pF.
-- Hold misses at the fast corner by up to 0.16 ns in `func` and 0.17 ns in
-  `shift`, and in `capture` by 0.30 ns on SPI-port registers into
-  core-clocked ones, which only capture clocks from one pulse; the flow
-  repairs no capture-mode hold yet.
-- The group clocks are 226 ps apart at the slow corner. Balanced within
-  43 ps on placement parasitics and again on the global route's estimate,
-  they drift on the routed clock wires, so the balance needs extracted
-  parasitics.
-- One net is over the antenna ratio after four rounds of diodes.
-- 190 routed nets run more than twice their pin box plus 300 um. The macro
-  pairs along the north and south edges leave no vertical track. A trial
-  with the macros turned in two mid-core tiers lost at global route on every
-  figure (`runs/floorplan_turned.rst`).
-- The fifth run's chip was built from the fourth run's detailed placement
-  (the stages up to it are the same in both flows), and its own checks ran
-  one by one. One `make signoff` of one commit from an empty build folder,
-  which the release needs, has not been run on this flow.
-- No ECO stage on the routed database has left the chip cleaner than it
-  found it. The full-reroute rounds (`make flow-eco`) left 19,123 router
-  markers on the third chip, and the incremental round
-  (`make flow-eco-incremental`), which keeps every untouched wire, stood at
-  299,282 violations at 30% of its first detailed-route pass
-  (`runs/fourth_signoff.rst`). `make signoff` takes the final stage
-  straight from the route (`FLOW_ECO=0`).
-- The hand-off Liberty models (`make handoff`) hold arcs for 16 of the 81
-  signal pins: OpenROAD's model writer gives the flash pins, which are timed
-  against the forwarded strobes, no arc.
+- Setup in `func` at the slow corner misses on 12 endpoints by up to
+  0.57 ns. The worst is parity accumulator 2's read: its SRAM is clocked
+  0.67 ns after its read register, over a 466 fF branch net of the tree.
+  The flow's estimates now use wire parasitics fitted to sign-off's
+  extraction (`runs/wire_rc.rst`), which took setup from -1.54 ns on 1,030
+  endpoints (fifth run) to this.
+- Hold misses at the fast corner by up to 0.32 ns in `func` and `capture`
+  and 0.41 ns in `shift`. Some of group 1's routed clock nets run round the
+  macros (347 fF on a net of one load), so its registers come up to 0.8 ns
+  apart, and the flow repairs fast-corner hold at placement only.
+- The playback data pins miss output hold by 1.32 ns at the slow corner,
+  since the `pb_clk` clock gate at the centre drives the 1.6 mm to its pad
+  alone.
+- Slew misses on 54 pins at the slow corner, on long routed nets. The
+  bidirectional pads' outside pins carry 10.39 pF against the end of their
+  tables at 10 pF: the kit characterises them to 10 pF, and the
+  specification's 10 pF board load comes on top of the pad's own 0.37 pF.
+- Clock slew is 204 ps at 3 registers at the typical corner, where one
+  buffer serves two registers 400 um apart.
+- The four group clocks are 188 ps apart at the slow corner.
+- 172 routed nets run more than twice their pin box plus 300 um. The macro
+  pairs along the north and south edges leave no vertical track, and the
+  trial with the macros turned in two mid-core tiers lost at global route
+  (`runs/floorplan_turned.rst`).
+- Fixes for the playback clock, the SRAM clocks, the fast-corner hold on
+  routed parasitics, the shared clock buffers and the group balance on the
+  route's extraction were written and tried on saved databases (commits
+  c893b17 and 98374e5, `runs/sixth_signoff.rst`). Their full run stopped
+  in the global route stage's first incremental route
+  (`runs/seventh_run.rst`), so the release flow does not have them.
+- No ECO stage on the routed database leaves the chip cleaner than it
+  found it. The detailed router does not take kept wires as routed, so an
+  ECO routes the whole chip again on its guides (`runs/sixth_signoff.rst`).
+  `make signoff` takes the final stage straight from the route
+  (`FLOW_ECO=0`).
 - The routing check's `top_layer` item counts the 81 pad nets above Metal5
   by the TopMetal2 pins of the kit's bond pads and I/O cells, which join by
-  overlap with no routed wire; tried again with signoff 1.6d, it counts them
-  still in the fifth run. It stands as a `tool:` row in `signoff/pending`,
-  and `make check-route-layers` stands in for it: no routed wire of the
-  signal and clock nets is above Metal5.
+  overlap with no routed wire. It stands as a `tool:` row in
+  `signoff/pending`, and `make check-route-layers` stands in for it: no
+  routed wire of the signal and clock nets is above Metal5.
+- The hand-off Liberty models hold arcs for 16 of the 81 signal pins:
+  OpenROAD's model writer gives the flash pins, which are timed against the
+  forwarded strobes, no arc.
 - Five mutants of the control draw and four of the general draw survive
   within the bars; `runs/coverage.rst` gives the reason for each.
 - The specification's limits leave out a few clocks and the non-flash pins in
