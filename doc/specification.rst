@@ -334,6 +334,9 @@ Why the groups are balanced in function
    buffers right after the multiplexers of the groups whose trees arrive
    first bring the four mean arrivals together after the trees are built.
    The balance therefore holds in capture as in func. In ``shift`` the 10 ns slots dwarf that skew.
+   The buffers are set on placement parasitics. On the routed chip of
+   release 1.0 the group means came 188 ps apart at the slow corner, since
+   some routed clock nets run round the macros (runs record *Release 1.0*).
 
 The mode is set by ``test_mode`` and ``scan_en`` as case analysis in each
 mode's constraints: ``func`` with ``test_mode`` low, ``shift`` with both high,

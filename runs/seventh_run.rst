@@ -41,3 +41,11 @@ left for the release, and the release was built from the sixth run's flow
 instead. The cause of the long incremental route was not found. The step is
 called as ``global_route -end_incremental`` without
 ``-congestion_iterations`` or ``-allow_congestion``.
+
+Afterwards the run's saved database before repair (``5_1_grt_plain``) was
+loaded in a session of its own, with a ``detailed_placement`` ahead of
+``global_route -start_incremental``; the incremental route after the
+second ``detailed_placement`` then took 17 ms. This points at the
+session's first legalization, which the stage runs inside its first
+incremental route. A flow with that legalization ahead of the global route
+was not run.
