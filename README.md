@@ -38,8 +38,10 @@ slow corner (-0.57 ns on 12 endpoints), hold at the fast corner (up to
 54 pins, the bidirectional pads' load, clock slew at 3 pins, and the
 recorded figures, which were those of the fifth run. Of the project's own
 checks, the group clock balance (188 ps) and the detour figure fail, so
-`make signoff` exits with an error. Each miss stands in `signoff/pending`
-and in the list below.
+`make signoff` exits with an error. `signoff run --release`, run once on
+the release database after its figures were recorded, fails on the four
+open checks alone. Each miss stands in `signoff/pending` and in the list
+below.
 
 ## Targets and results
 
