@@ -207,6 +207,18 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no leaf buffer under [$root getName] for [[$iterm getInst] getName]"
   }
+  # One level up
+  # Fed from the leaf's own input net, parity accumulator 2's clock came
+  # 0.67 ns after its read register's, over that branch net's 466 fF, and
+  # its read path missed setup by 0.57 ns (first chip on the fitted wire
+  # estimate). The SRAMs' read paths bind and their inputs have slack
+  # to spare, so the buffer hangs one level up, on the input net of the
+  # buffer that drives the leaf's, and stands beside that buffer.
+  set branch_driver [[$best getFirstOutput] getInst]
+  if {[string match clkbuf_* [$branch_driver getName]]} {
+    set best [[$branch_driver findITerm A] getNet]
+    set best_leaf $branch_driver
+  }
   set buffer [odb::dbInst_create $block $sram_clock_buffer sramclk_$sram_clock_index]
   set pin_net [odb::dbNet_create $block sramclk_net_$sram_clock_index]
   incr sram_clock_index
@@ -217,16 +229,19 @@ foreach entry $sram_clocks {
   lassign [$best_leaf getLocation] leaf_x leaf_y
   $buffer setLocation $leaf_x [expr {$leaf_y + [[$best_leaf getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s through %s, %.0f um from the leaf" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "%s/%s on %s through %s, %.0f um from the leaf, beside %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance] \
+    [$best_leaf getName]]
 }
 
 # Registers on a branch net
 # The builder hung a few registers straight on nets that feed leaf
 # buffers, so they took the branch's long wire and three buffer inputs:
 # 620 ps of clock slew at a page buffer's output register (typical corner,
-# fourth sign-off run). Such registers move behind a buffer of their own at
-# their centre, which also gives them the leaves' one more stage.
+# fourth sign-off run). One buffer at such registers' centre drove 400 um
+# to two registers 400 um apart (204 ps at a sequencer's register, first
+# chip on the fitted wire estimate), so each register now gets a buffer of
+# its own beside it, which also gives it the leaves' one more stage.
 set straggler_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set straggler_index 0
 foreach net [$block getNets] {
@@ -249,24 +264,21 @@ foreach net [$block getNets] {
   if {!$buffers || ![llength $registers]} {
     continue
   }
-  set buffer [odb::dbInst_create $block $straggler_buffer clkleaf_$straggler_index]
-  set leaf_net [odb::dbNet_create $block clkleaf_net_$straggler_index]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $leaf_net
-  set sum_x 0
-  set sum_y 0
   foreach iterm $registers {
-    lassign [$iterm getAvgXY] found x y
+    set register [$iterm getInst]
+    set buffer [odb::dbInst_create $block $straggler_buffer clkleaf_$straggler_index]
+    set leaf_net [odb::dbNet_create $block clkleaf_net_$straggler_index]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
     $iterm disconnect
     $iterm connect $leaf_net
-    incr sum_x $x
-    incr sum_y $y
+    lassign [$register getLocation] x y
+    $buffer setLocation $x [expr {$y + [[$register getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    incr straggler_index
   }
-  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-  $buffer setPlacementStatus PLACED
-  incr straggler_index
-  puts "[$net getName]: [llength $registers] registers beside $buffers buffers moved behind [$buffer getName]"
+  puts "[$net getName]: [llength $registers] registers beside $buffers buffers moved behind buffers of their own"
 }
 
 # Clock nets over the fanout limit
@@ -316,6 +328,32 @@ foreach net [$block getNets] {
   }
   puts "[$net getName]: [llength $loads] loads split behind $count buffers"
 }
+
+# Playback clock pad driver
+# pb_clk leaves through its clock gate at the centre, an sg13g2_slgcp_1
+# that would drive the 1.6 mm to its north pad alone: 2.36 ns of slew and
+# 6.5 ns through the pad at the slow corner on the fitted wire estimate,
+# so that the playback data missed hold at their pins by 1.38 ns. The tree
+# builder leaves the net alone, since the pad is no clock sink, and
+# repair_design does not buffer clock nets. A buffer beside the gate drives
+# the wire.
+set pb_gate [$block findInst u_core.u_clock_reset.u_gate_pb.u_cell]
+set pb_net [[$pb_gate findITerm GCLK] getNet]
+set pb_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkpad_pb_clk]
+set pb_pad_net [odb::dbNet_create $block clkpad_net_pb_clk]
+$pb_pad_net setSigType CLOCK
+foreach iterm [$pb_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    $iterm disconnect
+    $iterm connect $pb_pad_net
+  }
+}
+[$pb_buffer findITerm A] connect $pb_net
+[$pb_buffer findITerm X] connect $pb_pad_net
+lassign [$pb_gate getLocation] pb_x pb_y
+$pb_buffer setLocation $pb_x [expr {$pb_y + [[$pb_gate getMaster] getHeight]}]
+$pb_buffer setPlacementStatus PLACED
+puts "pb_clk pad driven through [$pb_buffer getName] from [$pb_net getName]"
 
 # Timing from here on reads the built tree
 set ::clock_tree_built 1

@@ -83,10 +83,11 @@ $(eval $(call stamp_rule,cts,flow/setup.tcl flow/cts.tcl))
 $(eval $(call stamp_rule,setup,flow/setup.tcl flow/repair_setup.tcl))
 $(eval $(call stamp_rule,hold,flow/setup.tcl flow/repair_hold.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,test_hold,flow/setup.tcl flow/repair_test_hold.tcl constraints/shift.sdc constraints/capture.sdc constraints/chip.sdc))
-$(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl))
+$(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/grt_hold_fast.tcl flow/report_timing.tcl constraints/shift.sdc))
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
 $(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_groups.tcl))
 $(eval $(call stamp_rule,eco_incremental,flow/setup.tcl flow/eco_incremental.tcl))
+$(eval $(call stamp_rule,clock_balance,flow/setup.tcl flow/eco_clock_balance.tcl))
 $(eval $(call stamp_rule,final,flow/setup.tcl flow/final.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha256
@@ -134,8 +135,14 @@ $(FLOW_RESULTS)/4_4_test_hold.odb: $(FLOW_RESULTS)/4_3_hold.odb $(FLOW_STAMPS)/t
 	set -o pipefail; FLOW_TEST_MODE=capture FLOW_TEST_CORNER=fast FLOW_TEST_FROM=4_4_capture_slow FLOW_TEST_TO=4_4_test_hold \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/repair_test_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_test_hold.log
 
+# Global route with its repairs at the slow corner, then hold at the fast
+# corner on its routes, in func and in shift
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_4_test_hold.odb $(FLOW_STAMPS)/grt.sha256
-	$(call openroad_stage,global_route,5_1_grt)
+	$(call openroad_stage,global_route,5_1_grt_slow)
+	set -o pipefail; FLOW_HOLD_MODE=func FLOW_HOLD_FROM=5_1_grt_slow FLOW_HOLD_TO=5_1_grt_func_fast \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/grt_hold_fast.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_func_fast.log
+	set -o pipefail; FLOW_HOLD_MODE=shift FLOW_HOLD_FROM=5_1_grt_func_fast FLOW_HOLD_TO=5_1_grt \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/grt_hold_fast.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_shift_fast.log
 	$(call stage_report,5_1_grt)
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha256
@@ -170,8 +177,19 @@ $(FLOW_RESULTS)/5_3_eco_incremental.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ST
 .PHONY: flow-eco-incremental
 flow-eco-incremental: $(FLOW_RESULTS)/5_3_eco_incremental.odb
 
+# Group clock balance on the extracted parasitics of the route, and the
+# chip routed again on its guides
+$(FLOW_RESULTS)/5_3_clock_balance.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/clock_balance.sha256
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	set -o pipefail; ECO_FROM=5_2_route ECO_TO=5_3_clock_balance \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/eco_clock_balance.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/5_3_clock_balance.log
+
+.PHONY: flow-clock-balance
+flow-clock-balance: $(FLOW_RESULTS)/5_3_clock_balance.odb
+
 FLOW_ECO ?= 0
-FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_2_route)
+FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_3_clock_balance)
 export FLOW_FINAL_FROM
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FLOW_FINAL_FROM).odb $(FLOW_STAMPS)/final.sha256

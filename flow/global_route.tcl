@@ -66,6 +66,18 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
+# Legalized before the route
+# repair_design legalizes each new buffer, and the legalizer needs its
+# grid, which a detailed_placement builds (without one the session stopped
+# on a division by zero in dpl::Opendp::pointOffMacro). Run after the
+# route, as a first incremental round, it moved the tree stage's new clock
+# buffers off the registers that they stand on, and the incremental route
+# of those moves had not ended after 56 minutes (seventh run,
+# runs/seventh_run.rst). Run here, the route sees the legal placement, and
+# on the seventh run's database the incremental route after it took 17 ms.
+detailed_placement
+check_placement -verbose
+
 # Twenty rip-up iterations. On the 71-step core, 6 left 1,740 of overflow,
 # 10 left 714 and 20 left the figure in runs/first_route.rst, each iteration
 # taking about a minute.
@@ -101,10 +113,7 @@ proc reroute_changes {} {
 # before its first round than after it, the group that took no buffer too,
 # and the routed chip came out 226 ps apart against 167 ps without it
 # (fifth and fourth sign-off runs).
-# repair_design legalizes each new buffer, and the legalizer needs its
-# grid, which a first detailed_placement builds (without one the session
-# stopped on a division by zero in dpl::Opendp::pointOffMacro).
-reroute_changes
+# The legalizer's grid was built before the route (above).
 set_placement_padding -global -left 1 -right 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72
@@ -120,7 +129,21 @@ puts "after setup repair:"
 report_worst_slack -max
 report_tns -max
 
-repair_timing -hold -hold_margin 0.05 -max_utilization 72 -max_buffer_percent 20
+# Design rules once more
+# The first chip on the fitted wire estimate still had 93 slew misses
+# here after both repairs (a mux2_1 driving 0.62 pF over 700 um), so
+# design rules are repaired again after the setup repair's routes.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+reroute_changes
+puts "after the second design repair:"
+report_worst_slack -max
+report_tns -max
+
+# A margin of 0.05 ns left 0.05 ns of hold missed at the slow corner into
+# a page buffer's data pins (first chip on the fitted wire estimate)
+repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 20
 reroute_changes
 puts "after hold repair at the slow corner:"
 report_worst_slack -min
@@ -135,4 +158,4 @@ report_worst_slack -max
 report_tns -max
 report_design_area
 
-save_stage 5_1_grt
+save_stage 5_1_grt_slow

@@ -1,0 +1,43 @@
+# Hold at the fast corner on global-route parasitics, one mode a session
+#
+# Hold at the fast corner is repaired at placement, to 0.2 ns. On the first
+# chip built on the fitted wire estimate, clock nets of the group trees ran
+# round the macros once routed (347 fF on a net of one load), so registers
+# of one group came up to 0.8 ns apart and sign-off missed hold by 0.32 ns
+# in func and 0.41 ns in shift. This stage's estimate read the same paths
+# at -0.27 ns, so hold is repaired here on the routes, in func and then in
+# shift (FLOW_HOLD_MODE), with only the fast corner loaded.
+
+set hold_mode $::env(FLOW_HOLD_MODE)
+set flow_corners {fast}
+set ::env(FLOW_SDC) [file normalize [file dirname [info script]]/../constraints/$hold_mode.sdc]
+source [file dirname [info script]]/setup.tcl
+load_stage $::env(FLOW_HOLD_FROM)
+set_propagated_clock [all_clocks]
+
+# In shift only the chain steps and the scan inputs are repaired here, as
+# in the test-hold stage (flow/repair_test_hold.tcl)
+if {$hold_mode eq "shift"} {
+  set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+  set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+  set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+  set_false_path -hold -to [concat $functional_data $sram_inputs]
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_tns -min
+
+set_placement_padding -global -left 1 -right 1
+repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 5
+global_route -start_incremental
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/$::env(FLOW_HOLD_TO)_congestion.rpt
+estimate_parasitics -global_routing
+puts "after hold repair at the fast corner in $hold_mode:"
+report_worst_slack -min
+report_tns -min
+check_placement -verbose
+report_design_area
+save_stage $::env(FLOW_HOLD_TO)
