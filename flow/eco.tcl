@@ -149,11 +149,7 @@ foreach net [$block getNets] {
 }
 puts "wires removed: $destroyed"
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_routing_resources
 global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt -verbose
 

@@ -13,7 +13,7 @@ set flow_corners {slow}
 source [file dirname [info script]]/setup.tcl
 load_stage $::env(ECO_FROM)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_resources
 set block [ord::get_db_block]
 set buffer_cell sg13g2_buf_16
 

@@ -57,15 +57,9 @@ foreach band $bands {
 }
 puts "outer band closed inside [expr {$ring_x0 / 1000.0}] to [expr {$ring_x1 / 1000.0}] um"
 
-# Routing resources
-# Metal2 carries the cells' pin access and the SRAM pin rows, and Metal3 the
-# other half of it, so they are derated most. Vertical tracks are short,
-# since no macro lets one through, so the derating stays light.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+# Routing resources (set_routing_resources in flow/setup.tcl)
+set_routing_resources
+
 # Legalized before the route
 # repair_design legalizes each new buffer, and the legalizer needs its
 # grid, which a detailed_placement builds (without one the session stopped

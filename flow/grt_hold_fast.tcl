@@ -28,6 +28,7 @@ estimate_parasitics -global_routing
 report_worst_slack -min
 report_tns -min
 
+set_routing_resources
 set_placement_padding -global -left 1 -right 1
 repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 5
 global_route -start_incremental

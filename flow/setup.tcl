@@ -77,6 +77,25 @@ proc calibrated_rc {} {
   }
 }
 
+# Routing resources of every global route, incremental ones too
+# No macro lets a vertical track through, so every net whose pins stand
+# on both sides of a macro goes round it on Metal2 or Metal4, and the
+# columns beside the macros carry them all. With Metal2 derated by 0.35 and
+# Metal4 by 0.1, the route's rip-up pushed such nets round whole macro
+# stacks: on the tree stage of c99d96e, 695 nets ran over twice their pin
+# box plus 300 um before repair, with 11.49 m of wire. On the same
+# placement, with Metal4 free of derating the count was 237 (10.18 m), and
+# with Metal2 at 0.2 as well 84 (9.54 m, no overflow); Metal3 and Metal5 at
+# 0.2 and 0 gave 73 (runs/grt_layers.rst). Metal2 keeps 0.2 for the cells'
+# pin access and the SRAM pin rows, Metal3 0.3 for the other half of it.
+proc set_routing_resources {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.2
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment Metal5 0.1
+}
+
 proc load_stage {name} {
   read_db $::results/$name.odb
   constrain
