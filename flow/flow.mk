@@ -178,7 +178,11 @@ $(FLOW_RESULTS)/5_3_eco_incremental.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ST
 flow-eco-incremental: $(FLOW_RESULTS)/5_3_eco_incremental.odb
 
 # Group clock balance on the extracted parasitics of the route, and the
-# chip routed again on its guides
+# chip routed again on its guides. Not part of make signoff: on the eighth
+# run's route the group means stood 86.6 ps apart at the slow corner
+# without it (runs/eighth_signoff.rst), and a route of the whole chip moves
+# them by tens of picoseconds of its own. FLOW_FINAL_FROM=5_3_clock_balance
+# takes it.
 $(FLOW_RESULTS)/5_3_clock_balance.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/clock_balance.sha256
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	set -o pipefail; ECO_FROM=5_2_route ECO_TO=5_3_clock_balance \
@@ -189,7 +193,7 @@ $(FLOW_RESULTS)/5_3_clock_balance.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAM
 flow-clock-balance: $(FLOW_RESULTS)/5_3_clock_balance.odb
 
 FLOW_ECO ?= 0
-FLOW_FINAL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_3_clock_balance)
+FLOW_FINAL_FROM ?= $(if $(filter 1,$(FLOW_ECO)),5_4_eco_hold,5_2_route)
 export FLOW_FINAL_FROM
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FLOW_FINAL_FROM).odb $(FLOW_STAMPS)/final.sha256
