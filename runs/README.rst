@@ -61,6 +61,8 @@ tree trial, all held        3706526-  hold                             -0.63    
 `sixth_signoff`_ balance    c893b17-  ECO                              not timed    not reached      0 rt.      balance on the fifth chip's extraction, rerouted: groups 158 ps
 `seventh_run`_              98374e5   route     -4.01      -3,559      not reached  4 (20 it.)                  before repair; stopped 56 min into an incremental route
 `release_1_0`_              0ab6340   sign-off  -0.57      -2.6        -0.41        5 (20 it.)       0          release 1.0: SIGNOFF OPEN, 25 pass; own: groups 188 ps, detour 172
+`grt_layers`_ e1            c99d96e   route                                         0 (20 it.)                  global route only, 11.49 m, 695 detoured nets on the guides
+`grt_layers`_ e2            c99d96e+  route                                         0 (20 it.)                  Metal2 0.2, Metal4 0.0: 9.54 m, 84 detoured nets; taken in 45269fd
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -80,6 +82,7 @@ iterations on the database after hold repair. The records follow.
 .. _sixth_signoff: sixth_signoff.rst
 .. _seventh_run: seventh_run.rst
 .. _release_1_0: release_1_0.rst
+.. _grt_layers: grt_layers.rst
 .. _wire_rc: wire_rc.rst
 .. _first_placement: first_placement.rst
 .. _stripe_manager_depth: stripe_manager_depth.rst
