@@ -117,7 +117,7 @@ puts "after design repair:"
 report_worst_slack -max
 report_tns -max
 
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp -max_utilization 72 -repair_tns 100
+repair_setup_to_margin 0.8
 reroute_changes
 puts "after setup repair:"
 report_worst_slack -max

@@ -96,6 +96,29 @@ proc set_routing_resources {} {
   set_global_routing_layer_adjustment Metal5 0.1
 }
 
+# Setup repair to a margin
+# repair_timing's default phase (LEGACY) left the eighth run's global-route
+# estimate at -0.47 ns on 283 endpoints: it stopped after 1,200 iterations
+# with 8 buffers and 12 resized cells, on no progress of the total negative
+# slack for two cycles. On the same database the WNS and TNS phases reached
+# +0.001 ns with 56 buffers, but they take only negative slack and leave
+# -setup_margin unused. So the margin goes into the clocks' setup
+# uncertainty (constraints/chip.sdc) for the repair and comes out after it;
+# with 0.8 ns the estimate ended at +0.43 ns after 253 buffers
+# (runs/eighth_signoff.rst).
+proc repair_setup_to_margin {margin} {
+  set sdc [file join [file dirname $::env(FLOW_SDC)] chip.sdc]
+  set f [open $sdc]
+  set text [read $f]
+  close $f
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]} $text -> base]} {
+    error "no setup uncertainty for all clocks in $sdc"
+  }
+  set_clock_uncertainty -setup [expr {$base + $margin}] [all_clocks]
+  repair_timing -setup -phases {WNS TNS} -max_utilization 72 -repair_tns 100
+  set_clock_uncertainty -setup $base [all_clocks]
+}
+
 proc load_stage {name} {
   read_db $::results/$name.odb
   constrain
