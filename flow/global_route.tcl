@@ -109,8 +109,19 @@ proc reroute_changes {} {
 # (fifth and fourth sign-off runs).
 # The legalizer's grid was built before the route (above).
 set_placement_padding -global -left 1 -right 1
+# Design rules to a margin of 40% on slew and 30% on capacitance. With
+# 10% on both, the ninth run's route came out with 39 pins over the slew
+# limit at the slow corner and 9 SRAM address pins at the typical and
+# fast ones, since the routed loads of long nets are heavier than this
+# estimate: on the worst setup path of the eighth chip 0.17 pF was
+# extracted at 0.265 pF (the wire routed 1,104 um on guides of about
+# 680 um), 0.138 pF at 0.192 pF and 0.085 pF at 0.101 pF, so that an
+# o21ai_1 passed here at 1.4 ns of slew and drove 2.87 ns routed
+# (runs/eighth_signoff.rst). The SRAMs' address pins allow 0.595 ns at
+# the slow corner and 0.38 ns at the fast one.
+set design_margins {-slew_margin 40 -cap_margin 30}
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72
+repair_design {*}$design_margins -max_utilization 72
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 reroute_changes
 puts "after design repair:"
@@ -128,7 +139,7 @@ report_tns -max
 # here after both repairs (a mux2_1 driving 0.62 pF over 700 um), so
 # design rules are repaired again after the setup repair's routes.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 72
+repair_design {*}$design_margins -max_utilization 72
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 reroute_changes
 puts "after the second design repair:"

@@ -30,7 +30,10 @@ report_tns -min
 
 set_routing_resources
 set_placement_padding -global -left 1 -right 1
-repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 5
+# A margin of 0.1 ns left hold missed by up to 0.055 ns extracted at the
+# fast corner in the eighth run (parity accumulators' SRAM address pins and
+# read registers' scan inputs), so the margin is 0.2 ns.
+repair_timing -hold -hold_margin 0.2 -max_utilization 72 -max_buffer_percent 5
 global_route -start_incremental
 global_connect
 detailed_placement
