@@ -455,7 +455,8 @@ Closure of the routed chip
 --------------------------
 
 Reading the third sign-off run's reports and layout gave the cases G1 to
-G10, and the fifth and sixth runs' reports gave G11 to G17. A trial floorplan with the macros turned by 90 degrees (G1) was
+G10, the fifth and sixth runs' reports gave G11 to G17, and the eighth and
+ninth runs' G18 and G19. A trial floorplan with the macros turned by 90 degrees (G1) was
 reviewed before its run by reading only, against the requirements and the
 proposal, and that review's cases are T1 to T12.
 
@@ -481,8 +482,11 @@ proposal, and that review's cases are T1 to T12.
        (``runs/floorplan_turned.rst``). The rows stay, and the flow repairs
        on global-route parasitics (G2).
      - ``make check-detour`` at global route and on the routed chip
-     - open: 172 routed nets in the sixth sign-off run (190 in the
-       fifth, 246 in the fourth) against a limit of 40
+     - passes: 32 routed nets in the ninth run (172 in the sixth, 190
+       in the fifth) against the limit of 40, after the global routes
+       took Metal4 free of derating and Metal2 at 0.2
+       (``runs/grt_layers.rst``, ``runs/eighth_signoff.rst``); the
+       macros still close their area to vertical tracks
    * - G2
      - Nothing repaired on routed parasitics: setup read 0.00 ns after the
        tree, -4.64 ns at global route and -6.28 ns extracted (third
@@ -491,10 +495,11 @@ proposal, and that review's cases are T1 to T12.
      - ``flow/global_route.tcl`` repairs design rules, setup and slow-corner
        hold on global-route parasitics, with incremental global routes.
      - slack in ``signoff run``
-     - fails in part: setup -0.57 ns on 12 endpoints in the sixth
-       sign-off run (-6.28 in the third, -2.46 in the fourth, -1.54 in
-       the fifth), on the fitted wire estimate (G11) with a 0.3 ns margin
-       at global route (``runs/sixth_signoff.rst``)
+     - fails in part: setup -0.80 ns on 396 endpoints in the ninth run
+       (-0.57 on 12 in the sixth, -1.54 in the fifth, -6.28 in the third),
+       where the repair at global route stopped in its default phase
+       (G18) and long nets came heavier routed than estimated (G19)
+       (``runs/eighth_signoff.rst``)
    * - G3
      - Test-mode input hold: -1.98 ns in capture (``fl_io0[1]`` to the
        flash bus's ``rx_data``), -1.09 ns in shift (``fl_io4[6]`` to the
@@ -530,10 +535,10 @@ proposal, and that review's cases are T1 to T12.
      - The buffer stands beside the leaf buffer whose input net feeds it
        and drives the wire to the pin.
      - hold in ``signoff run``
-     - fails in part: the bitmap SRAMs' worst hold is -0.16 ns at the
-       fast corner in the fifth sign-off run (-0.37 in the third); in the
-       sixth the fast-corner misses are on group 1's registers (G15),
-       and the SRAMs' clocks come late (G16)
+     - fails in part: no bitmap SRAM misses hold in the ninth run; one
+       parity accumulator SRAM address pin misses by 0.034 ns at the fast
+       corner (-0.16 ns at the bitmap SRAMs in the fifth, -0.37 in the
+       third)
    * - G6
      - 1,523 slew and 763 capacitance pins at the slow corner; fanout 16
        at the SPI clock's root buffer.
@@ -541,11 +546,12 @@ proposal, and that review's cases are T1 to T12.
      - Repair at global route (G2); clock nets over a fanout of 8 are
        split behind one buffer per eight loads at the tree stage.
      - electrical in ``signoff run``
-     - fails in part: no fanout item; 54 slew pins at the slow corner
-       in the sixth sign-off run (220 in the fifth), and capacitance over
-       only at the bidirectional pads' outside pins, whose tables end at
-       10 pF under the specification's 10 pF board load and the pad's own
-       0.37 pF
+     - fails in part: no fanout item; 39 slew pins at the slow corner
+       and 9 SRAM address pins at the typical and fast corners in the
+       ninth run (54 in the sixth, 220 in the fifth), on long nets (G19);
+       capacitance over only at the bidirectional pads' outside pins,
+       whose tables end at 10 pF under the specification's 10 pF board
+       load and the pad's own 0.37 pF
    * - G7
      - Clock slew 422 ps at the clock generator's ``strobe_neg`` flop: an
        inverter outside the generator's hierarchy drove 530 um of wire.
@@ -562,8 +568,9 @@ proposal, and that review's cases are T1 to T12.
      - serious
      - Rounds while any net is over, up to four, with a 20% margin.
      - antenna in ``signoff run``
-     - passes: no net over the ratio in the sixth sign-off run, with up
-       to six rounds (one net after four rounds in the fifth)
+     - passes: no net over the ratio in the sixth and ninth runs, with
+       up to six rounds (940, 65, 3, 1 and 1 nets before the ninth run's
+       five rounds; one net after four rounds in the fifth)
    * - G9
      - The layout picture had no legend.
      - minor
@@ -587,9 +594,10 @@ proposal, and that review's cases are T1 to T12.
        (``flow/fit_wire_rc.py``, ``runs/wire_rc.rst``) are set at every
        stage, scaled per corner as sign-off scales them.
      - slack and electrical in ``signoff run``
-     - passes in part: setup -0.57 ns on 12 endpoints and 54 slew
-       pins in the sixth sign-off run, against -1.54 ns on 1,030 and 220
-       in the fifth (``runs/wire_rc.rst``, ``runs/sixth_signoff.rst``)
+     - passes in part: a fit on the ninth chip gave the same averages
+       to within 7% per layer, so the figures stay; what the estimate
+       misses now are single long nets (G19) (``runs/wire_rc.rst``,
+       ``runs/eighth_signoff.rst``)
    * - G12
      - The second group balance, at global route, read every group 0.3 to
        0.6 ns later before its first round than after it, the group that
@@ -601,11 +609,12 @@ proposal, and that review's cases are T1 to T12.
        and the chip is routed again on its guides
        (``flow/eco_clock_balance.tcl``).
      - ``make check-clock-spread``; hold in ``capture`` in ``signoff run``
-     - fails in part: capture hold went from -0.30 to -0.05 ns in
-       the sixth sign-off run, and the groups stay 188 ps apart. The
-       balance on the route's extraction, tried on the fifth chip, left
-       158 ps, since the full route moved the means by itself; it is not
-       in the release flow (``runs/sixth_signoff.rst``)
+     - passes: the ninth run's routed groups stood 86.6, 54.4 and
+       37.8 ps apart at the slow, typical and fast corners with no balance
+       stage, once the fixes of G14 to G17 and the global-route resources
+       of G1 were in; the balance on the route's extraction stays an
+       optional stage (``FLOW_FINAL_FROM=5_3_clock_balance``,
+       ``runs/eighth_signoff.rst``)
    * - G13
      - An ECO route that keeps the untouched wires does not finish: the
        router routes every net again over the kept wires (1,882,743
@@ -625,9 +634,8 @@ proposal, and that review's cases are T1 to T12.
      - serious
      - A buffer beside the gate drives the wire (``flow/cts.tcl``).
      - output hold in ``signoff run``
-     - open: the fix (commit 98374e5) brought ``pb_clk`` 2.6 ns
-       earlier at the tree stage; its full run stopped in global route
-       (``runs/seventh_run.rst``), and the release flow does not have it
+     - passes: no output hold item fails in the ninth run (the fix of
+       commit 98374e5, in the flow again from c99d96e)
    * - G15
      - Group 1's routed clock nets ran round the macros (347 fF on a net of
        one load), so its registers came up to 0.8 ns apart: hold -0.32 ns
@@ -637,9 +645,10 @@ proposal, and that review's cases are T1 to T12.
      - Fast-corner hold is repaired again on the global route's estimate,
        in func and in shift (``flow/grt_hold_fast.tcl``).
      - hold in every mode in ``signoff run``
-     - open: on the sixth chip's global-route database the stage
-       took shift hold from -0.40 to +0.10 ns and func to the playback
-       pins alone, setup unchanged; not in the release flow
+     - fails in part: in the flow from c99d96e; the ninth run's fast-
+       corner hold misses are 0.034 ns in func and 0.055 ns in shift on 5
+       endpoints (-0.32 and -0.41 ns in the sixth); the stage's margin is
+       0.2 ns from 1b6fc2a
    * - G16
      - Parity accumulator 2's SRAM was clocked 0.67 ns after its read
        register, over a 466 fF branch net, and its read path missed setup
@@ -648,9 +657,8 @@ proposal, and that review's cases are T1 to T12.
      - SRAM clock buffers hang one level up the tree, beside the buffer
        that drives the leaf's input net.
      - setup in ``signoff run``
-     - open: at the tree stage the SRAM clock then came 0.15 ns
-       ahead of the read register instead of 0.03 ns behind; not in the
-       release flow
+     - passes: no SRAM read register is among the ninth run's worst
+       setup paths (in the flow from c99d96e)
    * - G17
      - One clock buffer at the centre of two registers on a branch net
        drove 400 um to registers 400 um apart: clock slew 204 ps at the
@@ -658,7 +666,37 @@ proposal, and that review's cases are T1 to T12.
      - serious
      - Each such register gets a buffer of its own beside it.
      - clocks in ``signoff run``
-     - open: tried at the tree stage; not in the release flow
+     - passes: every clock item passes in the ninth run (in the flow
+       from c99d96e)
+   * - G18
+     - The setup repair at global route stopped at -0.47 ns on 283
+       endpoints (ninth run): ``repair_timing``'s default phase made 8
+       buffers and 12 resized cells in 1,200 iterations and exited on no
+       progress of the total negative slack.
+     - serious
+     - The WNS and TNS phases, which take only negative slack, with the
+       margin held in the clocks' setup uncertainty during the repair
+       (``repair_setup_to_margin`` in ``flow/setup.tcl``): +0.43 ns on the
+       same database with 253 buffers.
+     - ``scripts/trials/grt_repair.tcl``; slack in ``signoff run``
+     - fails in part: the tenth and eleventh runs' estimates read +0.41
+       ns after it (-0.47 ns before); extracted, see G19
+   * - G19
+     - Long nets were extracted 20 to 55% heavier than the global route's
+       estimate (routed longer than their guides, or in denser
+       surroundings), and small cells drove them: an ``o21ai_1`` passed
+       at 1.4 ns of slew and drove 2.87 ns routed, and setup read -0.80 ns
+       extracted, with 39 slew pins at the slow corner and 9 SRAM address
+       pins at the typical and fast corners (ninth run). A new fit of the
+       wire figures gave the old averages.
+     - serious
+     - Design rules at global route to 40% of slew and 30% of capacitance
+       (10% before), setup to a 0.8 ns margin (G18), fast-corner hold to
+       0.2 ns (``runs/eighth_signoff.rst``).
+     - slack and electrical in ``signoff run``
+     - open: the eleventh run (1b6fc2a) has the fixes and read +0.35 ns
+       on the global route's estimate; its sign-off had not run at this
+       commit
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
        placer puts near the hub, so a column 2 read runs up its channel and

@@ -336,7 +336,11 @@ Why the groups are balanced in function
    The balance therefore holds in capture as in func. In ``shift`` the 10 ns slots dwarf that skew.
    The buffers are set on placement parasitics. On the routed chip of
    release 1.0 the group means came 188 ps apart at the slow corner, since
-   some routed clock nets run round the macros (runs record *Release 1.0*).
+   some routed clock nets run round the macros (runs record *Release 1.0*);
+   on the ninth run's chip, with the SRAM and branch-net clock buffers of
+   the tree stage and the global-route resources that keep nets off the
+   macros' detours, they came 86.6 ps apart at the slow corner (runs record
+   *Eighth to eleventh runs*).
 
 The mode is set by ``test_mode`` and ``scan_en`` as case analysis in each
 mode's constraints: ``func`` with ``test_mode`` low, ``shift`` with both high,

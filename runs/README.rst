@@ -64,7 +64,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `grt_layers`_ e1            c99d96e   route                                         0 (20 it.)                  global route only, 11.49 m, 695 detoured nets on the guides
 `grt_layers`_ e2            c99d96e+  route                                         0 (20 it.)                  Metal2 0.2, Metal4 0.0: 9.54 m, 84 detoured nets; taken in 45269fd
 `eighth_signoff`_           45269fd   route     -0.47      -42.6       +0.10 fast   0 (20 it.)                  global-route resources of e2; 41 nets detoured on the guides; -0.80 ns extracted
-`eighth_signoff`_ ninth     5697a5b   sign-off  -0.80      -67.3       -0.055       0 (20 it.)       0          SIGNOFF FAIL (stale clocks row, record), 54.20%, groups 86.6 ps, detour 32
+`eighth_signoff`_ ninth     5697a5b   sign-off  -0.80      -67.3       -0.055       0 (20 it.)       0          SIGNOFF FAIL (stale clocks row, record); recorded: OPEN, 26 pass; groups 86.6 ps, detour 32
 `eighth_signoff`_ p1-p7     5697a5b   route     +0.43 est. 0           not timed    not reached                 repair phases WNS and TNS, margin held in the uncertainty
 `eighth_signoff`_ tenth     64eb736   route     +0.41      0           +0.10 fast   0 (20 it.)                  0.8 ns margin at global route; stopped in the first antenna round
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================

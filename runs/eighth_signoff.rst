@@ -81,8 +81,15 @@ Sign-off (``build/signoff/lamphun/report.json``)::
    fail top_layer: 81 nets above Metal5: clk on TopMetal2 ... (the pad nets, a tool: row)
 
 DRC, LVS, antenna and every clock item passed; the clocks check failed only
-on its pending row, which had nothing left to hold. The worst paths of each
-mode, setup at the slow corner and hold at the fast one, from the timing
+on its pending row, which had nothing left to hold. With the pending list
+brought to this run's misses (slack, electrical, routing's ``top_layer``),
+``signoff run signoff/lamphun.toml --record -j 8`` on the same build folder
+wrote ``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN lamphun (not signed off): 26 passed; open: routing, slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst paths of each mode, setup at the slow corner and hold at the fast one, from the timing
 reports (``u_core.`` and the flop suffixes left out)::
 
    func setup:    -0.801  u_stripe_encoder.data_column[1] -> u_page_buf[1].u_mem.u_sram
@@ -115,6 +122,10 @@ reset check, hold buffers 3.00% of cell area, group means 86.6, 54.4 and
 shift IR 0.30% (VDD) and 0.32% (VSS), no routed wire above Metal5, and 32
 routed nets over twice their pin box plus 300 um (24.8 mm of excess wire,
 limit 40; the release had 172).
+
+``runs/routed.png`` is the ninth run's ``6_final.odb`` with the units in
+colour (``make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_VIEW=units``;
+the README gives the legend).
 
 Why the extraction read worse than the estimate
 -----------------------------------------------
@@ -224,3 +235,35 @@ The tenth run's detailed route was stopped in its first antenna round
 (954 nets over the ratio before it) when the findings on the long nets
 above gave the eleventh run's changes, so that the eleventh had the
 machine's cores.
+
+Eleventh run
+------------
+
+``make signoff`` from an empty build folder on 1b6fc2a, at 12 flow
+threads, started 15:12 UTC. Global route::
+
+   before repair on global-route parasitics:
+   worst slack max -1.83
+   [INFO RSZ-0038] Inserted 1308 buffers in 1176 nets.
+   after design repair:
+   worst slack max -0.87
+   tns max -204.59
+   [INFO RSZ-0040] Inserted 241 buffers.
+   [INFO RSZ-0051] Resized 139 instances: 139 up, 0 up match, 0 down, 0 VT
+   after setup repair:
+   worst slack max 0.41
+   after hold repair at the slow corner:
+   worst slack min 0.11
+   (fast corner, func: 151 endpoints repaired, worst slack min 0.20;
+    shift: 97 endpoints, worst slack min 0.20)
+
+and after the fast-corner hold stages setup on the estimate read +0.351 ns
+(``5_1_grt_paths.txt``), with no endpoint failing in any clock. The
+detailed route ended with no violation. Its first antenna round found 920
+nets; the route of that round took over an hour (about 20 minutes in the
+ninth run), its last iterations running on one worker at a time for 10
+to 15 minutes each, with 25 to 46 violations left, at two spots: parity accumulator 0's
+north-east corner (1,138, 945 um, Metal2 shorts) and bad-block map 1's
+north-west corner (1,670, 1,299 um, Metal4 and Metal5). The round ended
+clean in its 15th iteration and left 48 nets over the ratio for the second.
+

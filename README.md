@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of release 1.0, units in colour](runs/routed.png)
+![Routed chip of the ninth run (commit 5697a5b), units in colour](runs/routed.png)
 
 Units in the picture, by the colour of their flip-flops (the flat netlist
 names its gates by number, so they stay grey): green, column sequencers 0
@@ -43,16 +43,54 @@ the release database after its figures were recorded, fails on the four
 open checks alone. Each miss stands in `signoff/pending` and in the list
 below.
 
+## Since release 1.0
+
+The flow now has the fixes that release 1.0 left out (the `pb_clk` pad
+buffer, SRAM clock buffers one level up the tree, a clock buffer beside
+each register on a branch net, fast-corner hold on global-route
+parasitics), the placement legalized ahead of the first global route, and
+global-route resources that no longer push nets round whole macro stacks
+(`runs/grt_layers.rst`). The ninth run, `make signoff` from an empty build
+folder on commit 5697a5b (`runs/eighth_signoff.rst`), is the latest chip
+built and judged in full. Its DRC, LVS, antenna, clock, IR and constraint
+checks pass, every own check passes (group means 86.6 ps apart at the slow
+corner, 32 detoured nets against the limit of 40), and the sign-off run
+ended SIGNOFF FAIL on two items only: the pending list's clocks row, which
+had nothing left to hold, and the recorded figures, which were release
+1.0's. With the pending list brought to the run's misses, `signoff run
+--record` on the same database (ninth run's build, checkout 5697a5b plus
+this pending list) ended SIGNOFF OPEN with 26 checks passing and wrote
+`runs/signoff.csv`. Open are setup in `func` at the slow
+corner (-0.80 ns on 396 endpoints), hold at the fast corner (up to
+-0.055 ns on 5 endpoints), slew on 39 pins at the slow corner and 9 SRAM
+address pins at the others, the bidirectional pads' load, and routing's
+`top_layer` item (a `tool:` row).
+
+Two later flow changes act on the causes found in the ninth run's
+reports: setup at global route is repaired in the WNS and TNS phases to a
+0.8 ns margin (the default phase had stopped at -0.47 ns), and design rules
+at global route to 40% of slew and 30% of capacitance, with fast-corner
+hold to 0.2 ns, since long nets came 20 to 55% heavier routed than
+estimated. The eleventh run, `make signoff` from an empty build folder on
+1b6fc2a, read +0.35 ns of setup on the global route's estimate after its
+repairs (1,308 design-rule buffers where the ninth run had 425), and its
+detailed route ended with no violation; its first antenna round's route
+took over an hour, against about 20 minutes in the ninth run, on two spots at macro
+corners (parity accumulator 0's north-east corner and bad-block map 1's
+north-west corner). Its sign-off had not run at this commit, so these two
+changes are not yet judged on a routed chip (`runs/eighth_signoff.rst`).
+
 ## Targets and results
 
-Figures are those of the release run (`runs/release_1_0.rst`, commit
-0ab6340) unless the row says otherwise.
+Figures are those of the ninth run (`runs/eighth_signoff.rst`, `make
+signoff` from an empty build folder on commit 5697a5b) unless the row says
+otherwise; release 1.0's are in `runs/release_1_0.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup -0.57 ns in `func` (TNS -2.6 ns on 12 of 16,173 endpoints), extracted parasitics; met at the typical corner (+2.05 ns) | sign-off slack |
-| hold | met at every corner | -0.05 ns slow, -0.32 ns fast in `func`; -0.41 ns fast in `shift`; -0.32 ns fast in `capture`; playback pins' output hold -1.32 ns slow | sign-off slack |
-| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 68,479 placed cells without fill | sign-off size and placement |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup -0.80 ns in `func` (TNS -67.3 ns on 396 of 16,172 endpoints), extracted parasitics (misses); met at the typical corner (+1.99 ns) and in `shift` and `capture` | sign-off slack |
+| hold | met at every corner | met at the slow and typical corners; -0.034 ns fast in `func` and `capture` (1 endpoint), -0.055 ns fast in `shift` (3 endpoints) (misses); output hold at the playback pins met | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 67,149 placed cells without fill | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst`; the turned trial in `runs/floorplan_turned.rst` |
 | sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload` in sign-off |
@@ -60,18 +98,19 @@ Figures are those of the release run (`runs/release_1_0.rst`, commit
 | testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | sign-off bench |
 | coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | sign-off coverage, and in CI |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
-| utilization | 53% of the core less the keep-out | 54.78% of the core less the keep-out; sign-off's placement figure reads 53.71% | `make check-utilization` |
+| utilization | 53% of the core less the keep-out | 54.20% of the core less the keep-out; sign-off's placement figure reads 53.14% | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
 | scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan` |
-| group clock balance | group means within 100 ps | 188 ps at the slow corner, with sign-off's capacitance scaling (misses) | `make check-clock-spread` |
-| hold buffers | under 8% of cell area | 3.20% | `make check-hold-share` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.75 mV, VSS 3.90 mV of 1.2 V (0.33%), vectorless activity | `make check-shift-ir` |
-| static IR, recording | 1.6% at measured power (sign-off) | VDD 4.79 mV (0.40%), VSS 4.97 mV (0.41%) at 148 mW | sign-off IR |
+| group clock balance | group means within 100 ps | 86.6 ps at the slow corner, 54.4 ps typical, 37.8 ps fast, with sign-off's capacitance scaling | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 3.00% | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.62 mV (0.30%), VSS 3.80 mV (0.32%) of 1.2 V, vectorless activity | `make check-shift-ir` |
+| static IR, recording | 1.6% at measured power (sign-off) | 5.16 mV (0.43%) at 148 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none | sign-off antenna |
-| clock slew | 150 ps | 204 ps at 3 registers, typical corner (misses) | sign-off clocks |
-| detours | (the floorplan's routes) | 172 routed nets over twice their pin box plus 300 um, against the own limit of 40 (misses) | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical, clocks and record are open on their pending rows, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
+| antennas | no net over the ratio | none, after five rounds of diodes | sign-off antenna |
+| clock slew | 150 ps | 78.9 ps worst clock pin | sign-off clocks |
+| electrical | Liberty's and the SDC's limits | slew over on 39 pins at the slow corner and on 9 SRAM address pins at the typical and fast corners; the bidirectional pads' outside pins at 10.39 pF against tables ending at 10 pF (misses) | sign-off electrical |
+| detours | (the floorplan's routes) | 32 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the ninth run's database, its figures recorded): 26 checks pass; slack and electrical are open on their pending rows, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
 
 ## RTL freeze
 
@@ -94,53 +133,47 @@ not ours to edit.
 
 ## Open items
 
-The misses of release 1.0, with their causes from the release run's and
-the sixth run's reports (`runs/sixth_signoff.rst`); `signoff/pending`
-holds each with its figure.
+The misses of the ninth run, with their causes from its reports
+(`runs/eighth_signoff.rst`); `signoff/pending` holds each with its figure.
 
-- Setup in `func` at the slow corner misses on 12 endpoints by up to
-  0.57 ns. The worst is parity accumulator 2's read: its SRAM is clocked
-  0.67 ns after its read register, over a 466 fF branch net of the tree.
-  The flow's estimates now use wire parasitics fitted to sign-off's
-  extraction (`runs/wire_rc.rst`), which took setup from -1.54 ns on 1,030
-  endpoints (fifth run) to this.
-- Hold misses at the fast corner by up to 0.32 ns in `func` and `capture`
-  and 0.41 ns in `shift`. Some of group 1's routed clock nets run round the
-  macros (347 fF on a net of one load), so its registers come up to 0.8 ns
-  apart, and the flow repairs fast-corner hold at placement only.
-- The playback data pins miss output hold by 1.32 ns at the slow corner,
-  since the `pb_clk` clock gate at the centre drives the 1.6 mm to its pad
-  alone.
-- Slew misses on 54 pins at the slow corner, on long routed nets. The
-  bidirectional pads' outside pins carry 10.39 pF against the end of their
-  tables at 10 pF: the kit characterises them to 10 pF, and the
-  specification's 10 pF board load comes on top of the pad's own 0.37 pF.
-- Clock slew is 204 ps at 3 registers at the typical corner, where one
-  buffer serves two registers 400 um apart.
-- The four group clocks are 188 ps apart at the slow corner.
-- 172 routed nets run more than twice their pin box plus 300 um. The macro
-  pairs along the north and south edges leave no vertical track, and the
-  trial with the macros turned in two mid-core tiers lost at global route
-  (`runs/floorplan_turned.rst`).
-- Fixes for the playback clock, the SRAM clocks, the fast-corner hold on
-  routed parasitics, the shared clock buffers and the group balance on the
-  route's extraction were written and tried on saved databases (commits
-  c893b17 and 98374e5, `runs/sixth_signoff.rst`). Their full run stopped
-  in the global route stage's first incremental route
-  (`runs/seventh_run.rst`), so the release flow does not have them.
+- Setup in `func` at the slow corner misses on 396 endpoints by up to
+  0.80 ns. The global route's estimate read -0.47 ns after its repair,
+  which stopped in `repair_timing`'s default phase; the rest came from long
+  nets extracted 20 to 55% heavier than estimated (routed longer than their
+  guides, or in denser surroundings) and driven by small cells. A new fit
+  of the wire figures on this chip gave the old averages, so the estimate's
+  figures stay. The flow now repairs setup in the WNS and TNS phases to a
+  0.8 ns margin and design rules to 40% of slew (commits 64eb736, 1b6fc2a);
+  whether they close setup on the routed chip waits for the eleventh run's
+  sign-off.
+- Hold misses at the fast corner by up to 0.055 ns on 5 endpoints (SRAM
+  address pins of the parity accumulators and read registers' scan
+  inputs). The fast-corner hold repair at global route now takes a 0.2 ns
+  margin instead of 0.1 ns.
+- Slew misses on 39 pins at the slow corner and on 9 SRAM address pins at
+  the typical and fast corners, the same long nets. The bidirectional
+  pads' outside pins carry 10.39 pF against the end of their tables at
+  10 pF: the kit characterises them to 10 pF, and the specification's
+  10 pF board load comes on top of the pad's own 0.37 pF.
+- The macros still close their area to vertical tracks (the turned trial
+  lost at global route, `runs/floorplan_turned.rst`); with the new
+  global-route resources 32 routed nets detour, within the own limit.
 - No ECO stage on the routed database leaves the chip cleaner than it
   found it. The detailed router does not take kept wires as routed, so an
   ECO routes the whole chip again on its guides (`runs/sixth_signoff.rst`).
   `make signoff` takes the final stage straight from the route
-  (`FLOW_ECO=0`).
+  (`FLOW_ECO=0`); the group balance on the route's extraction is an
+  optional stage (`FLOW_FINAL_FROM=5_3_clock_balance`), since the groups
+  meet their balance without it.
 - The routing check's `top_layer` item counts the 81 pad nets above Metal5
   by the TopMetal2 pins of the kit's bond pads and I/O cells, which join by
   overlap with no routed wire. It stands as a `tool:` row in
   `signoff/pending`, and `make check-route-layers` stands in for it: no
   routed wire of the signal and clock nets is above Metal5.
-- The hand-off Liberty models hold arcs for 16 of the 81 signal pins:
-  OpenROAD's model writer gives the flash pins, which are timed against the
-  forwarded strobes, no arc.
+- The hand-off folder was built from release 1.0's database and has not
+  been built again. Its Liberty models hold arcs for 16 of the 81 signal
+  pins: OpenROAD's model writer gives the flash pins, which are timed
+  against the forwarded strobes, no arc.
 - Five mutants of the control draw and four of the general draw survive
   within the bars; `runs/coverage.rst` gives the reason for each.
 - The specification's limits leave out a few clocks and the non-flash pins in
@@ -182,7 +215,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-test-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-incremental`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), about two hours from an empty build folder on 15 cores; `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
+| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), about two hours from an empty build folder on 15 cores (the ninth run took 120 minutes with another run beside it); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour` | the project's own checks, each on the final database or netlist by default |
 | `make check-function-faults`, `check-layout-faults` | each own check run once on a bad input, which it must reject |
 
