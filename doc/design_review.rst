@@ -455,8 +455,8 @@ Closure of the routed chip
 --------------------------
 
 Reading the third sign-off run's reports and layout gave the cases G1 to
-G10, the fifth and sixth runs' reports gave G11 to G17, and the eighth and
-ninth runs' G18 and G19. A trial floorplan with the macros turned by 90 degrees (G1) was
+G10, the fifth and sixth runs' reports gave G11 to G17, the eighth and
+ninth runs' G18 and G19, and the eleventh run's G20. A trial floorplan with the macros turned by 90 degrees (G1) was
 reviewed before its run by reading only, against the requirements and the
 proposal, and that review's cases are T1 to T12.
 
@@ -495,11 +495,11 @@ proposal, and that review's cases are T1 to T12.
      - ``flow/global_route.tcl`` repairs design rules, setup and slow-corner
        hold on global-route parasitics, with incremental global routes.
      - slack in ``signoff run``
-     - fails in part: setup -0.80 ns on 396 endpoints in the ninth run
-       (-0.57 on 12 in the sixth, -1.54 in the fifth, -6.28 in the third),
-       where the repair at global route stopped in its default phase
-       (G18) and long nets came heavier routed than estimated (G19)
-       (``runs/eighth_signoff.rst``)
+     - fails in part: setup -0.13 ns on 1 endpoint in the eleventh run
+       (G20), after -0.80 ns on 396 in the ninth, where the repair at
+       global route stopped in its default phase (G18) and long nets came
+       heavier routed than estimated (G19); -0.57 on 12 in the sixth,
+       -6.28 in the third (``runs/eighth_signoff.rst``)
    * - G3
      - Test-mode input hold: -1.98 ns in capture (``fl_io0[1]`` to the
        flash bus's ``rx_data``), -1.09 ns in shift (``fl_io4[6]`` to the
@@ -535,10 +535,10 @@ proposal, and that review's cases are T1 to T12.
      - The buffer stands beside the leaf buffer whose input net feeds it
        and drives the wire to the pin.
      - hold in ``signoff run``
-     - fails in part: no bitmap SRAM misses hold in the ninth run; one
-       parity accumulator SRAM address pin misses by 0.034 ns at the fast
-       corner (-0.16 ns at the bitmap SRAMs in the fifth, -0.37 in the
-       third)
+     - fails in part: no bitmap SRAM misses hold in the ninth and
+       eleventh runs; parity accumulator 2's address pins miss by up to
+       0.19 ns at the fast corner in the eleventh, whose clock buffers
+       stand on the far side of the macro (G20)
    * - G6
      - 1,523 slew and 763 capacitance pins at the slow corner; fanout 16
        at the SPI clock's root buffer.
@@ -546,9 +546,10 @@ proposal, and that review's cases are T1 to T12.
      - Repair at global route (G2); clock nets over a fanout of 8 are
        split behind one buffer per eight loads at the tree stage.
      - electrical in ``signoff run``
-     - fails in part: no fanout item; 39 slew pins at the slow corner
-       and 9 SRAM address pins at the typical and fast corners in the
-       ninth run (54 in the sixth, 220 in the fifth), on long nets (G19);
+     - fails in part: no fanout item; slew over at 2 pins at the slow
+       corner in the eleventh run, both at parity accumulator 2 (G20),
+       against 39 in the ninth (54 in the sixth, 220 in the fifth) before
+       design rules were repaired to 40% of slew (G19);
        capacitance over only at the bidirectional pads' outside pins,
        whose tables end at 10 pF under the specification's 10 pF board
        load and the pad's own 0.37 pF
@@ -609,12 +610,13 @@ proposal, and that review's cases are T1 to T12.
        and the chip is routed again on its guides
        (``flow/eco_clock_balance.tcl``).
      - ``make check-clock-spread``; hold in ``capture`` in ``signoff run``
-     - passes: the ninth run's routed groups stood 86.6, 54.4 and
-       37.8 ps apart at the slow, typical and fast corners with no balance
-       stage, once the fixes of G14 to G17 and the global-route resources
-       of G1 were in; the balance on the route's extraction stays an
-       optional stage (``FLOW_FINAL_FROM=5_3_clock_balance``,
-       ``runs/eighth_signoff.rst``)
+     - fails in part: the ninth run's routed groups stood 86.6, 54.4
+       and 37.8 ps apart at the slow, typical and fast corners with no
+       balance stage; the eleventh's, on the same tree, 120.1, 82.2 and
+       56.4 ps, group 1 40 ps later among the global route's 1,300 more
+       buffers. The balance on the route's extraction is an optional stage
+       (``FLOW_FINAL_FROM=5_3_clock_balance``), not run on the eleventh
+       chip (``runs/eighth_signoff.rst``)
    * - G13
      - An ECO route that keeps the untouched wires does not finish: the
        router routes every net again over the kept wires (1,882,743
@@ -645,10 +647,11 @@ proposal, and that review's cases are T1 to T12.
      - Fast-corner hold is repaired again on the global route's estimate,
        in func and in shift (``flow/grt_hold_fast.tcl``).
      - hold in every mode in ``signoff run``
-     - fails in part: in the flow from c99d96e; the ninth run's fast-
-       corner hold misses are 0.034 ns in func and 0.055 ns in shift on 5
-       endpoints (-0.32 and -0.41 ns in the sixth); the stage's margin is
-       0.2 ns from 1b6fc2a
+     - fails in part: in the flow from c99d96e, with a 0.2 ns margin
+       from 1b6fc2a; in the eleventh run every fast-corner hold miss in
+       func and shift is at parity accumulator 2 (G20), and capture also
+       misses 0.12 ns from the clock generator's ``flash_phase[1]`` into
+       sequencers 2 and 3 (-0.32 and -0.41 ns in the sixth)
    * - G16
      - Parity accumulator 2's SRAM was clocked 0.67 ns after its read
        register, over a 466 fF branch net, and its read path missed setup
@@ -679,8 +682,9 @@ proposal, and that review's cases are T1 to T12.
        (``repair_setup_to_margin`` in ``flow/setup.tcl``): +0.43 ns on the
        same database with 253 buffers.
      - ``scripts/trials/grt_repair.tcl``; slack in ``signoff run``
-     - fails in part: the tenth and eleventh runs' estimates read +0.41
-       ns after it (-0.47 ns before); extracted, see G19
+     - passes in part: the tenth and eleventh runs' estimates read
+       +0.41 ns after it (-0.47 ns before); extracted, the eleventh run
+       read -0.13 ns on one endpoint (G20)
    * - G19
      - Long nets were extracted 20 to 55% heavier than the global route's
        estimate (routed longer than their guides, or in denser
@@ -694,9 +698,24 @@ proposal, and that review's cases are T1 to T12.
        (10% before), setup to a 0.8 ns margin (G18), fast-corner hold to
        0.2 ns (``runs/eighth_signoff.rst``).
      - slack and electrical in ``signoff run``
-     - open: the eleventh run (1b6fc2a) has the fixes and read +0.35 ns
-       on the global route's estimate; its sign-off had not run at this
-       commit
+     - passes in part: setup -0.13 ns on 1 endpoint and slew over on 2
+       pins at the slow corner in the eleventh run (1b6fc2a), against
+       -0.80 ns on 396 and 39 pins in the ninth; what is left is G20
+       (``runs/eighth_signoff.rst``)
+   * - G20
+     - Parity accumulator 2's clock pins face north, and their two buffers
+       stand about 320 um south of them, beside the tree buffer one level
+       up, so each clock wire runs round the macro (0.31 pF, 0.77 ns of
+       slew at the slow corner): its read data miss setup by 0.13 ns, its
+       address pins miss hold by up to 0.19 ns at the fast corner, and
+       its clock and one address pin break the SRAM's slew limit at every
+       corner (eleventh run). The tree stage takes the leaf nearest the
+       pin in Manhattan distance, which does not see the macro between.
+     - serious
+     - Not made yet: take the leaf on the pin's side of the macro, or
+       put the buffer at the pin edge fed from there.
+     - slack and electrical in ``signoff run``
+     - open
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
        placer puts near the hub, so a column 2 read runs up its channel and

@@ -339,8 +339,9 @@ Why the groups are balanced in function
    some routed clock nets run round the macros (runs record *Release 1.0*);
    on the ninth run's chip, with the SRAM and branch-net clock buffers of
    the tree stage and the global-route resources that keep nets off the
-   macros' detours, they came 86.6 ps apart at the slow corner (runs record
-   *Eighth to eleventh runs*).
+   macros' detours, they came 86.6 ps apart at the slow corner, and on the eleventh run's,
+   with the same tree among more buffers of the global route, 120.1 ps
+   (runs record *Eighth to eleventh runs*).
 
 The mode is set by ``test_mode`` and ``scan_en`` as case analysis in each
 mode's constraints: ``func`` with ``test_mode`` low, ``shift`` with both high,

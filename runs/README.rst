@@ -67,6 +67,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `eighth_signoff`_ ninth     5697a5b   sign-off  -0.80      -67.3       -0.055       0 (20 it.)       0          SIGNOFF FAIL (stale clocks row, record); recorded: OPEN, 26 pass; groups 86.6 ps, detour 32
 `eighth_signoff`_ p1-p7     5697a5b   route     +0.43 est. 0           not timed    not reached                 repair phases WNS and TNS, margin held in the uncertainty
 `eighth_signoff`_ tenth     64eb736   route     +0.41      0           +0.10 fast   0 (20 it.)                  0.8 ns margin at global route; stopped in the first antenna round
+`eighth_signoff`_ 11th      1b6fc2a   sign-off  -0.13      -0.13       -0.191       0 (20 it.)       0          recorded: SIGNOFF OPEN, 26 pass; 54.75%, groups 120.1 ps, detour 29
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad

@@ -123,8 +123,8 @@ shift IR 0.30% (VDD) and 0.32% (VSS), no routed wire above Metal5, and 32
 routed nets over twice their pin box plus 300 um (24.8 mm of excess wire,
 limit 40; the release had 172).
 
-``runs/routed.png`` is the ninth run's ``6_final.odb`` with the units in
-colour (``make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_VIEW=units``;
+The ninth run's ``6_final.odb`` with the units in colour was
+``runs/routed.png`` (``make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_VIEW=units``;
 the README gives the legend).
 
 Why the extraction read worse than the estimate
@@ -262,8 +262,107 @@ and after the fast-corner hold stages setup on the estimate read +0.351 ns
 detailed route ended with no violation. Its first antenna round found 920
 nets; the route of that round took over an hour (about 20 minutes in the
 ninth run), its last iterations running on one worker at a time for 10
-to 15 minutes each, with 25 to 46 violations left, at two spots: parity accumulator 0's
-north-east corner (1,138, 945 um, Metal2 shorts) and bad-block map 1's
-north-west corner (1,670, 1,299 um, Metal4 and Metal5). The round ended
-clean in its 15th iteration and left 48 nets over the ratio for the second.
+to 15 minutes each, with 25 to 46 violations left, at two spots: parity
+accumulator 0's north-east corner (1,138, 945 um, Metal2 shorts) and
+bad-block map 1's north-west corner (1,670, 1,299 um, Metal4 and Metal5).
+The round ended clean in its 15th iteration; the rounds found 920, 48 and
+3 nets, and the third round's repair left none. Synthesis to the routed
+chip took 2 h 18 min.
 
+The ``make signoff`` of this run judged the chip against the pending list
+of 1b6fc2a, written for the sixth run. Its sign-off command passed every
+check up to DRC but clocks, which failed only on that list's stale clocks
+row, and was stopped during LVS to give its cores to the run below; the
+project's own checks were then run by ``make`` on the same build folder,
+as ``make signoff`` runs them. With the pending list brought to this run's
+misses (the rows' keys as committed with this record), ``signoff run
+signoff/lamphun.toml --record -j 8`` on the same build folder wrote
+``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN lamphun (not signed off): 26 passed; open: routing, slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks on the same build folder: scan shift and the
+reset check pass, hold buffers 3.26% of cell area, utilization 54.75%,
+shift IR 0.31% on both rails, no routed wire above Metal5, 29 detoured nets
+(23.3 mm of excess wire). The group clock balance fails at the slow
+corner, where group 1's mean rose by 40 ps from the ninth run's::
+
+   group   flops    min_ps   mean_ps    max_ps
+   0        1538    2941.2    3070.4    3237.5
+   1        1891    2948.6    3100.3    3362.5
+   2        1873    2902.4    2980.2    3373.6
+   3        1124    3011.2    3051.6    3160.8
+   spread of group means 120.1 ps, limit 100 ps (the specification's group balance)
+
+and passes at the typical (82.2 ps) and fast (56.4 ps) corners. The tree
+stage is the ninth run's; what moved is the routed clock wire of group 1
+among the global route's 1,300 more buffers. The optional balance stage
+(``FLOW_FINAL_FROM=5_3_clock_balance``) was not run.
+
+The slack and electrical items that fail::
+
+   fail setup/func/slow_1p08V_125C: -0.13279 ns (at least 0), u_core.u_parity_acc[2].u_mem.u_sram/A_DOUT[13] to
+        u_core.u_parity_acc[2].u_mem.rdata[13]$_DFF_P_/D; 1 of 16172 endpoints miss, by 0.1328 ns in all
+   fail hold/func/typ_1p20V_25C: -0.090491 ns, ... to u_core.u_parity_acc[2].u_mem.u_sram/A_ADDR[1]; 2 of 8624 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.17322 ns, ... to u_core.u_parity_acc[2].u_mem.u_sram/A_ADDR[1]; 4 of 8624 endpoints miss
+   fail hold/shift/typ_1p20V_25C: -0.013877 ns, ... to u_core.u_parity_acc[2].u_mem.u_sram/A_ADDR[2]; 1 of 8654 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.1417 ns, ... to u_core.u_parity_acc[2].u_mem.u_sram/A_ADDR[2]; 3 of 8654 endpoints miss
+   fail hold/capture/typ_1p20V_25C: -0.11669 ns, ... to u_core.u_parity_acc[2].u_mem.u_sram/A_ADDR[1]; 2 of 8644 endpoints miss
+   fail hold/capture/fast_1p32V_m40C: -0.19105 ns, ... to u_core.u_parity_acc[2].u_mem.u_sram/A_ADDR[1]; 10 of 8644 endpoints miss
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_parity_acc[2].u_mem.u_sram/A_CLK 0.765 ns (at most 0.5952),
+        u_core.u_parity_acc[2].u_mem.u_sram/B_ADDR[0] 0.6234 ns (at most 0.5952)
+   fail slew/func/typ_1p20V_25C: 2 pins over; worst u_core.u_parity_acc[2].u_mem.u_sram/A_CLK 0.6248 ns (at most 0.476)
+   fail slew/func/fast_1p32V_m40C: 3 pins over; worst u_core.u_parity_acc[2].u_mem.u_sram/A_CLK 0.5186 ns (at most 0.38)
+   fail capacitance/func/slow_1p08V_125C: 51 pins over; worst u_pad_fl_io0_0/pad 1.039e+04 fF (at most 1e+04)
+
+The worst paths of each mode, setup at the slow corner and hold at the
+fast one (``u_core.`` and the flop suffixes left out)::
+
+   func setup:    -0.133  u_parity_acc[2].u_mem.u_sram -> u_parity_acc[2].u_mem.rdata[13]
+                   0.116  u_parity_acc[2].u_mem.u_sram -> u_parity_acc[2].u_mem.rdata[11]
+                   0.142  u_parity_acc[2].u_mem.u_sram -> u_parity_acc[2].u_mem.rdata[12]
+                   0.202  u_parity_acc[2].u_mem.u_sram -> u_parity_acc[2].u_mem.rdata[8]
+                   0.212  u_parity_acc[2].u_mem.u_sram -> u_parity_acc[2].u_mem.rdata[15]
+   func hold:     -0.173  u_playback_reconstructor.word_index[1] -> u_parity_acc[2].u_mem.u_sram
+                  -0.142  u_stripe_encoder.parity_read_addr[2] -> u_parity_acc[2].u_mem.u_sram
+                  -0.079  u_stripe_encoder.parity_read_addr[7] -> u_parity_acc[2].u_mem.u_sram
+                  -0.028  u_column_sequencer[5].u_sequencer.buf_addr[3] -> u_parity_acc[2].u_mem.u_sram
+                   0.020  u_column_sequencer[5].u_sequencer.buf_addr[4] -> u_parity_acc[2].u_mem.u_sram
+   shift setup:    2.165  u_stripe_manager.fill_stripe[2] -> u_page_buf[1].u_mem.u_sram
+                   2.421  u_stripe_manager.fill_stripe[2] -> u_page_buf[0].u_mem.u_sram
+                   2.658  u_playback_reconstructor.active_slot -> u_parity_acc[3].u_mem.u_sram
+   shift hold:    -0.142  u_stripe_encoder.parity_read_addr[2] -> u_parity_acc[2].u_mem.u_sram
+                  -0.079  u_stripe_encoder.parity_read_addr[7] -> u_parity_acc[2].u_mem.u_sram
+                  -0.028  u_column_sequencer[5].u_sequencer.buf_addr[3] -> u_parity_acc[2].u_mem.u_sram
+                   0.020  u_column_sequencer[5].u_sequencer.buf_addr[4] -> u_parity_acc[2].u_mem.u_sram
+                   0.078  u_column_sequencer[5].u_sequencer.buf_addr[5] -> u_parity_acc[2].u_mem.u_sram
+   capture setup:  2.381  u_spi_port.bit_count[0] -> u_spi_port.shift_out[6]
+                   2.418  u_spi_port.bit_count[0] -> u_spi_port.shift_out[7]
+   capture hold:  -0.191  u_playback_reconstructor.word_index[1] -> u_parity_acc[2].u_mem.u_sram
+                  -0.142  u_stripe_encoder.parity_read_addr[2] -> u_parity_acc[2].u_mem.u_sram
+                  -0.118  u_clock_reset.flash_phase[1] -> u_column_sequencer[2].u_sequencer.tx_valid
+                  -0.104  u_clock_reset.flash_phase[1] -> u_column_sequencer[3].u_sequencer.tx_valid
+                  -0.084  u_playback_reconstructor.word_index[7] -> u_parity_acc[2].u_mem.u_sram
+
+Against the ninth run, setup went from -0.80 ns on 396 endpoints to
+-0.13 ns on one, and the slow-corner slew misses from 39 pins to 2. What is
+left is one cause, read from the routed database (``report_net`` on
+``5_2_route.odb`` with a slow-corner extraction of its own): parity
+accumulator 2's clock pins ``A_CLK`` and ``B_CLK`` stand on the macro's
+north edge at y = 2,204 um, and their buffers ``sramclk_10`` and
+``sramclk_11`` (``sg13g2_buf_8``) stand at (768, 1,881) um, beside the tree
+buffer one level up, south of the macro. Each clock wire runs round the
+macro, 0.31 and 0.25 pF, so the SRAM's clock comes late with 0.77 ns of
+slew at the slow corner: its read data miss setup into ``rdata[13]``, and
+its address pins miss hold. The ninth run had the same buffers (the tree
+stage did not change) and read 0.50 ns of slew at that pin at the typical
+corner. The tree stage places each SRAM clock buffer by the leaf nearest
+the pin in Manhattan distance, which does not see the macro between them; the
+next change is to take the leaf on the pin's side of the macro, or to put
+the buffer at the pin edge fed from there. The capture-mode hold misses
+from ``flash_phase[1]`` into sequencers 2 and 3 (-0.12 ns) are the only
+misses elsewhere, and were not read further.
+
+``runs/routed.png`` is now this run's ``6_final.odb`` with the units in
+colour, made as above.

@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of the ninth run (commit 5697a5b), units in colour](runs/routed.png)
+![Routed chip of the eleventh run (commit 1b6fc2a), units in colour](runs/routed.png)
 
 Units in the picture, by the colour of their flip-flops (the flat netlist
 names its gates by number, so they stay grey): green, column sequencers 0
@@ -48,49 +48,45 @@ below.
 The flow now has the fixes that release 1.0 left out (the `pb_clk` pad
 buffer, SRAM clock buffers one level up the tree, a clock buffer beside
 each register on a branch net, fast-corner hold on global-route
-parasitics), the placement legalized ahead of the first global route, and
+parasitics), the placement legalized ahead of the first global route,
 global-route resources that no longer push nets round whole macro stacks
-(`runs/grt_layers.rst`). The ninth run, `make signoff` from an empty build
-folder on commit 5697a5b (`runs/eighth_signoff.rst`), is the latest chip
-built and judged in full. Its DRC, LVS, antenna, clock, IR and constraint
-checks pass, every own check passes (group means 86.6 ps apart at the slow
-corner, 32 detoured nets against the limit of 40), and the sign-off run
-ended SIGNOFF FAIL on two items only: the pending list's clocks row, which
-had nothing left to hold, and the recorded figures, which were release
-1.0's. With the pending list brought to the run's misses, `signoff run
---record` on the same database (ninth run's build, checkout 5697a5b plus
-this pending list) ended SIGNOFF OPEN with 26 checks passing and wrote
-`runs/signoff.csv`. Open are setup in `func` at the slow
-corner (-0.80 ns on 396 endpoints), hold at the fast corner (up to
--0.055 ns on 5 endpoints), slew on 39 pins at the slow corner and 9 SRAM
-address pins at the others, the bidirectional pads' load, and routing's
-`top_layer` item (a `tool:` row).
+(`runs/grt_layers.rst`), setup at global route repaired in `repair_timing`'s
+WNS and TNS phases to a 0.8 ns margin held in the clocks' uncertainty (the
+default phase had stopped at -0.47 ns), and design rules at global route
+repaired to 40% of slew and 30% of capacitance with fast-corner hold to
+0.2 ns, since long nets came 20 to 55% heavier routed than estimated
+(`runs/eighth_signoff.rst`).
 
-Two later flow changes act on the causes found in the ninth run's
-reports: setup at global route is repaired in the WNS and TNS phases to a
-0.8 ns margin (the default phase had stopped at -0.47 ns), and design rules
-at global route to 40% of slew and 30% of capacitance, with fast-corner
-hold to 0.2 ns, since long nets came 20 to 55% heavier routed than
-estimated. The eleventh run, `make signoff` from an empty build folder on
-1b6fc2a, read +0.35 ns of setup on the global route's estimate after its
-repairs (1,308 design-rule buffers where the ninth run had 425), and its
-detailed route ended with no violation; its first antenna round's route
-took over an hour, against about 20 minutes in the ninth run, on two spots at macro
-corners (parity accumulator 0's north-east corner and bad-block map 1's
-north-west corner). Its sign-off had not run at this commit, so these two
-changes are not yet judged on a routed chip (`runs/eighth_signoff.rst`).
+The eleventh run, `make signoff` from an empty build folder on commit
+1b6fc2a, is the latest chip built and judged in full; the commits after it
+change only records, documents, the recorded figures and the pending list.
+That `make signoff` judged the chip against the pending list of 1b6fc2a,
+written for the sixth run: its sign-off command had passed every check up
+to DRC but clocks, which failed only on that list's stale clocks row, when
+it was stopped during LVS to give its cores to the run below. With the
+pending list brought to the run's misses, `signoff run --record` on the
+same build folder ended SIGNOFF OPEN with 26 checks passing, and the project's own checks, run
+by `make` on the same build folder as `make signoff` runs them, all passed but the group clock balance at the slow corner (120.1 ps against 100 ps; 82.2 ps typical, 56.4 ps fast). Every timing and slew miss but one group
+is at one SRAM, parity accumulator 2, whose two clock buffers stand about
+320 um from its clock pins on the far side of the macro: setup -0.13 ns on
+one endpoint, hold up to -0.19 ns at the fast corner into its address pins,
+and its clock pin over the SRAM's slew limit. Capture also misses hold by
+0.12 ns into two sequencers. The bidirectional pads' load and routing's
+`top_layer` item (a `tool:` row) stay open.
 
 ## Targets and results
 
-Figures are those of the ninth run (`runs/eighth_signoff.rst`, `make
-signoff` from an empty build folder on commit 5697a5b) unless the row says
-otherwise; release 1.0's are in `runs/release_1_0.rst`.
+Figures are those of the eleventh run (`runs/eighth_signoff.rst`, `make
+signoff` from an empty build folder on commit 1b6fc2a, its figures recorded
+by `signoff run --record` on the same build folder) unless the row says
+otherwise; the ninth run's are in the same record and release 1.0's in
+`runs/release_1_0.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup -0.80 ns in `func` (TNS -67.3 ns on 396 of 16,172 endpoints), extracted parasitics (misses); met at the typical corner (+1.99 ns) and in `shift` and `capture` | sign-off slack |
-| hold | met at every corner | met at the slow and typical corners; -0.034 ns fast in `func` and `capture` (1 endpoint), -0.055 ns fast in `shift` (3 endpoints) (misses); output hold at the playback pins met | sign-off slack |
-| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 67,149 placed cells without fill | sign-off size and placement |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup -0.13 ns in `func` on 1 of 16,172 endpoints (parity accumulator 2's read register), extracted parasitics (misses; the ninth run read -0.80 ns on 396); met at the typical corner and in `shift` and `capture` | sign-off slack |
+| hold | met at every corner | met at the slow corner; at the fast corner -0.17 ns in `func` (4 endpoints), -0.14 ns in `shift` (3), -0.19 ns in `capture` (10), and at the typical corner up to -0.12 ns, all into parity accumulator 2's address pins but capture's two sequencer paths (misses); output hold at the playback pins met | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 68,275 placed cells without fill | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst`; the turned trial in `runs/floorplan_turned.rst` |
 | sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload` in sign-off |
@@ -98,19 +94,19 @@ otherwise; release 1.0's are in `runs/release_1_0.rst`.
 | testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | sign-off bench |
 | coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | sign-off coverage, and in CI |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
-| utilization | 53% of the core less the keep-out | 54.20% of the core less the keep-out; sign-off's placement figure reads 53.14% | `make check-utilization` |
+| utilization | 53% of the core less the keep-out | 54.75% of the core less the keep-out; sign-off's placement figure reads 53.68% | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
 | scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan` |
-| group clock balance | group means within 100 ps | 86.6 ps at the slow corner, 54.4 ps typical, 37.8 ps fast, with sign-off's capacitance scaling | `make check-clock-spread` |
-| hold buffers | under 8% of cell area | 3.00% | `make check-hold-share` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.62 mV (0.30%), VSS 3.80 mV (0.32%) of 1.2 V, vectorless activity | `make check-shift-ir` |
-| static IR, recording | 1.6% at measured power (sign-off) | 5.16 mV (0.43%) at 148 mW | sign-off IR |
+| group clock balance | group means within 100 ps | 120.1 ps at the slow corner (misses; 86.6 ps in the ninth run), 82.2 ps typical, 56.4 ps fast, with sign-off's capacitance scaling | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 3.26% | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.65 mV (0.31%), VSS 3.75 mV (0.31%) of 1.2 V, vectorless activity | `make check-shift-ir` |
+| static IR, recording | 1.6% at measured power (sign-off) | 5.02 mV (0.42%) at 148 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none, after five rounds of diodes | sign-off antenna |
-| clock slew | 150 ps | 78.9 ps worst clock pin | sign-off clocks |
-| electrical | Liberty's and the SDC's limits | slew over on 39 pins at the slow corner and on 9 SRAM address pins at the typical and fast corners; the bidirectional pads' outside pins at 10.39 pF against tables ending at 10 pF (misses) | sign-off electrical |
-| detours | (the floorplan's routes) | 32 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the ninth run's database, its figures recorded): 26 checks pass; slack and electrical are open on their pending rows, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
+| antennas | no net over the ratio | none, after three rounds of diodes (920, 48 and 3 nets before them) | sign-off antenna |
+| clock slew | 150 ps | 80.5 ps worst register clock pin (the SRAM clock pin of the slack row is judged under electrical) | sign-off clocks |
+| electrical | Liberty's and the SDC's limits | slew over on 2 pins at the slow and typical corners and 3 at the fast corner, all at parity accumulator 2's SRAM (39 at the slow corner in the ninth run); the bidirectional pads' outside pins at 10.39 pF against tables ending at 10 pF (misses) | sign-off electrical |
+| detours | (the floorplan's routes) | 29 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the eleventh run's build, its figures recorded): 26 checks pass; slack and electrical are open on their pending rows, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
 
 ## RTL freeze
 
@@ -133,38 +129,42 @@ not ours to edit.
 
 ## Open items
 
-The misses of the ninth run, with their causes from its reports
+The misses of the eleventh run, with their causes from its reports
 (`runs/eighth_signoff.rst`); `signoff/pending` holds each with its figure.
 
-- Setup in `func` at the slow corner misses on 396 endpoints by up to
-  0.80 ns. The global route's estimate read -0.47 ns after its repair,
-  which stopped in `repair_timing`'s default phase; the rest came from long
-  nets extracted 20 to 55% heavier than estimated (routed longer than their
-  guides, or in denser surroundings) and driven by small cells. A new fit
-  of the wire figures on this chip gave the old averages, so the estimate's
-  figures stay. The flow now repairs setup in the WNS and TNS phases to a
-  0.8 ns margin and design rules to 40% of slew (commits 64eb736, 1b6fc2a);
-  whether they close setup on the routed chip waits for the eleventh run's
-  sign-off.
-- Hold misses at the fast corner by up to 0.055 ns on 5 endpoints (SRAM
-  address pins of the parity accumulators and read registers' scan
-  inputs). The fast-corner hold repair at global route now takes a 0.2 ns
-  margin instead of 0.1 ns.
-- Slew misses on 39 pins at the slow corner and on 9 SRAM address pins at
-  the typical and fast corners, the same long nets. The bidirectional
-  pads' outside pins carry 10.39 pF against the end of their tables at
-  10 pF: the kit characterises them to 10 pF, and the specification's
-  10 pF board load comes on top of the pad's own 0.37 pF.
+- Parity accumulator 2's clock pins face north, and the tree stage put
+  their two buffers about 320 um south of them, beside the tree buffer one
+  level up, so each clock wire runs round the macro (0.31 pF, 0.77 ns of
+  slew at the slow corner). Its read register misses setup by 0.13 ns,
+  its address pins miss hold by up to 0.19 ns at the fast corner in every
+  mode, and its clock pin and one address pin break the SRAM's slew limit
+  at every corner. The stage picks the leaf nearest the pin in Manhattan
+  distance, which does not see the macro; the fix (the leaf on the pin's
+  side, or the buffer at the pin edge) is not made yet (review case G20).
+- The four group clocks are 120.1 ps apart at the slow corner (82.2 ps
+  typical, 56.4 ps fast), against the specification's 100 ps. The tree is
+  the ninth run's, whose routed groups stood 86.6 ps apart; group 1 came
+  40 ps later among the global route's extra buffers. The balance stage on
+  the route's extraction is optional (`FLOW_FINAL_FROM=5_3_clock_balance`)
+  and was not run on this chip, since it routes the whole chip again.
+- In `capture`, the clock generator's `flash_phase[1]` misses hold into
+  sequencers 2 and 3's `tx_valid` by up to 0.12 ns at the fast corner; not
+  read further.
+- The bidirectional pads' outside pins carry 10.39 pF against the end of
+  their tables at 10 pF: the kit characterises them to 10 pF, and the
+  specification's 10 pF board load comes on top of the pad's own 0.37 pF.
+- The eleventh run's first antenna round took over an hour to route, on two
+  spots at macro corners; the flow's run time from an empty folder is now
+  about three hours.
 - The macros still close their area to vertical tracks (the turned trial
   lost at global route, `runs/floorplan_turned.rst`); with the new
-  global-route resources 32 routed nets detour, within the own limit.
+  global-route resources 29 routed nets detour, within the own limit.
 - No ECO stage on the routed database leaves the chip cleaner than it
   found it. The detailed router does not take kept wires as routed, so an
   ECO routes the whole chip again on its guides (`runs/sixth_signoff.rst`).
   `make signoff` takes the final stage straight from the route
   (`FLOW_ECO=0`); the group balance on the route's extraction is an
-  optional stage (`FLOW_FINAL_FROM=5_3_clock_balance`), since the groups
-  meet their balance without it.
+  optional stage (`FLOW_FINAL_FROM=5_3_clock_balance`).
 - The routing check's `top_layer` item counts the 81 pad nets above Metal5
   by the TopMetal2 pins of the kit's bond pads and I/O cells, which join by
   overlap with no routed wire. It stands as a `tool:` row in
@@ -215,7 +215,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-test-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-incremental`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), about two hours from an empty build folder on 15 cores (the ninth run took 120 minutes with another run beside it); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
+| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), two to three hours from an empty build folder on 15 cores (the ninth run took 120 minutes and the eleventh 2 h 18 min to its route, each with other runs beside it); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour` | the project's own checks, each on the final database or netlist by default |
 | `make check-function-faults`, `check-layout-faults` | each own check run once on a bad input, which it must reject |
 
