@@ -65,9 +65,11 @@ written for the sixth run: its sign-off command had passed every check up
 to DRC but clocks, which failed only on that list's stale clocks row, when
 it was stopped during LVS to give its cores to the run below. With the
 pending list brought to the run's misses, `signoff run --record` on the
-same build folder ended SIGNOFF OPEN with 26 checks passing, and the project's own checks, run
-by `make` on the same build folder as `make signoff` runs them, all passed but the group clock balance at the slow corner (120.1 ps against 100 ps; 82.2 ps typical, 56.4 ps fast). Every timing and slew miss but one group
-is at one SRAM, parity accumulator 2, whose two clock buffers stand about
+same build folder ended SIGNOFF OPEN with 26 checks passing, and the
+project's own checks, run by `make` on the same build folder as `make
+signoff` runs them, all passed but the group clock balance at the slow
+corner (120.1 ps against 100 ps; 82.2 ps typical, 56.4 ps fast). Every
+timing and slew miss but two capture-mode paths is at one SRAM, parity accumulator 2, whose two clock buffers stand about
 320 um from its clock pins on the far side of the macro: setup -0.13 ns on
 one endpoint, hold up to -0.19 ns at the fast corner into its address pins,
 and its clock pin over the SRAM's slew limit. Capture also misses hold by
