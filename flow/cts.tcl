@@ -406,6 +406,39 @@ $pb_buffer setLocation $pb_x [expr {$pb_y + [[$pb_gate getMaster] getHeight]}]
 $pb_buffer setPlacementStatus PLACED
 puts "pb_clk pad driven through [$pb_buffer getName] from [$pb_net getName]"
 
+# Ingest clock pad's load
+# in_clk's pad drives the ingest clock multiplexer alone, and the tree
+# builder moves that multiplexer to the middle of its sinks, 600.4 um
+# from the centre in the twelfth run, so the pad's core pin drove that
+# wire itself: 1.274 ns of slew there at the slow corner against 1.2 ns
+# (runs/twelfth_signoff.rst). repair_design leaves clock nets alone, so a
+# buffer at the pad's core pin, just inside the core, drives the wire.
+set in_pad [$block findInst u_pad_in_clk]
+set in_iterm [$in_pad findITerm p2c]
+set in_net [$in_iterm getNet]
+set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkpad_in_clk]
+set in_core_net [odb::dbNet_create $block clkpad_net_in_clk]
+$in_core_net setSigType CLOCK
+foreach iterm [$in_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    $iterm disconnect
+    $iterm connect $in_core_net
+  }
+}
+[$in_buffer findITerm A] connect $in_net
+[$in_buffer findITerm X] connect $in_core_net
+set core_box [$block getCoreArea]
+set pin_box [$in_iterm getBBox]
+set inset [ord::microns_to_dbu 10]
+set in_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin] + $inset),
+                    [$core_box xMax] - $inset)}]
+set in_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin] + $inset),
+                    [$core_box yMax] - $inset)}]
+$in_buffer setLocation $in_x $in_y
+$in_buffer setPlacementStatus PLACED
+puts [format "in_clk pad driven through %s at (%.1f, %.1f) um" [$in_buffer getName] \
+  [ord::dbu_to_microns $in_x] [ord::dbu_to_microns $in_y]]
+
 # Timing from here on reads the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

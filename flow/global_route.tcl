@@ -141,6 +141,78 @@ puts "after the second design repair:"
 report_worst_slack -max
 report_tns -max
 
+# SRAM inputs at the end of long nets
+# The SRAMs' input pins allow 0.595 ns of slew at the slow corner, where
+# the cells' allow 2.5 ns, and the routed wire of a long net is more
+# resistive than this estimate: in the twelfth run four of parity
+# accumulator 2's address pins, each 560 to 970 um from the sg13g2_buf_8
+# that a design repair had put on its net, read 0.30 to 0.46 ns here and
+# 0.61 to 0.65 ns extracted (net of A_ADDR[8]: 1.76 kohm and 0.235 pF).
+# Of the 2,792 SRAM inputs, the 322 whose driver stood over 400 um from
+# the pin held every pin over the limit and the most at risk; no pin
+# nearer read over 0.43 ns extracted (runs/twelfth_signoff.rst). Such a
+# pin gets a buffer of its own in front of it, outside the macro's halo,
+# which drives only the pin's stub, so the long wire ends at a cell input.
+# (A limit of 600 um on every wire, tried on that run's database, put
+# 4,017 buffers on 3,471 nets, took setup on this estimate from +0.20 to
+# +0.02 ns and still left 79 SRAM pins over 60% of their limit.)
+set sram_pin_reach [ord::microns_to_dbu 400]
+set sram_pin_offset [ord::microns_to_dbu 8]
+set sram_buffers 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" ||
+        [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {!$ok || abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $sram_pin_reach} {
+      continue
+    }
+    # The pin's edge of the macro, and a point in front of it
+    set edges [list \
+      [expr {abs([$pin yMax] - [$box yMax])}] [list $pin_x [expr {[$box yMax] + $sram_pin_offset}]] \
+      [expr {abs([$pin yMin] - [$box yMin])}] [list $pin_x [expr {[$box yMin] - $sram_pin_offset}]] \
+      [expr {abs([$pin xMax] - [$box xMax])}] [list [expr {[$box xMax] + $sram_pin_offset}] $pin_y] \
+      [expr {abs([$pin xMin] - [$box xMin])}] [list [expr {[$box xMin] - $sram_pin_offset}] $pin_y]]
+    set best ""
+    foreach {gap point} $edges {
+      if {$best eq "" || $gap < $best} {
+        set best $gap
+        set location $point
+      }
+    }
+    set sta_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $sta_pin] != 1} {
+      error "SRAM pin [$inst getName]/[[$iterm getMTerm] getName] not found once"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sta_pin \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name srambuf_$sram_buffers
+    incr sram_buffers
+  }
+}
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_sram.rpt
+estimate_parasitics -global_routing
+puts "SRAM inputs given a buffer in front of the pin: $sram_buffers"
+report_worst_slack -max
+report_tns -max
+
 # Group clock balance on this stage's routes
 # The tree stage balances the groups on placement parasitics, and the
 # route moves them: on the twelfth run's tree, 59 ps apart there, this

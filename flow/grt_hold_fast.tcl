@@ -28,14 +28,19 @@ if {$hold_mode eq "shift"} {
 }
 
 # In capture the paths from the ingest and SPI domains' registers are cut
-# for this session. Those domains cross into the core's in func, and a
-# capture-mode hold buffer on such a crossing may sit on a path that func
-# times in one clock: in the twelfth run's first route this session put
-# 1.3 ns of delay cells on the path from the ingest FIFO's memory into its
-# word register, which the read pointer's path in clk_core shares, and
-# setup in func fell from +0.34 to -0.10 ns on this estimate. Those
-# crossings were repaired at placement (flow/repair_test_hold.tcl), where
-# the setup repair at global route comes after.
+# for this session, but for those into the synchronisers' first stages.
+# Those domains cross into the core's in func, and a capture-mode hold
+# buffer on such a crossing may sit on a path that func times in one
+# clock: in the twelfth run's first route this session put 1.3 ns of delay
+# cells on the path from the ingest FIFO's memory into its word register,
+# which the read pointer's path in clk_core shares, and setup in func fell
+# from +0.34 to -0.10 ns on this estimate. Those crossings were repaired at
+# placement (flow/repair_test_hold.tcl), where the setup repair at global
+# route comes after. A synchroniser's first stage takes its one crossing
+# wire and nothing that func times in one clock, and cut with the rest,
+# the ingest FIFO's write_gray[4] into its stage1 missed hold by 0.065 ns
+# extracted at the fast corner in capture (twelfth run), so those
+# endpoints stay in the session.
 if {$hold_mode eq "capture"} {
   set crossing_sources {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -51,8 +56,27 @@ if {$hold_mode eq "capture"} {
   if {![llength $crossing_sources]} {
     error "no register of the ingest or SPI domain found"
   }
-  puts "capture: hold from [llength $crossing_sources] ingest and SPI registers cut for this session"
-  set_false_path -hold -from $crossing_sources
+  set cut_endpoints {}
+  set kept 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    if {[string match *u_sync*.stage1* [get_full_name [get_cells -of_objects $pin]]]} {
+      incr kept
+      continue
+    }
+    lappend cut_endpoints $pin
+  }
+  if {!$kept} {
+    error "no synchroniser first stage found"
+  }
+  set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+  set cut_endpoints [concat $cut_endpoints \
+    [get_pins -of_objects $srams -filter "direction == input"] [all_outputs]]
+  puts "capture: hold from [llength $crossing_sources] ingest and SPI registers cut for this session,\
+    to [llength $cut_endpoints] endpoints; $kept synchroniser first-stage pins kept"
+  set_false_path -hold -from $crossing_sources -to $cut_endpoints
 }
 
 estimate_parasitics -global_routing
