@@ -104,7 +104,7 @@ proc reroute_changes {} {
 # Design rules, setup and hold
 # The legalizer's grid was built before the route (above).
 set_placement_padding -global -left 1 -right 1
-# Design rules to a margin of 40% on slew and 30% on capacitance. With
+# Design rules to a margin of 40% on slew and 55% on capacitance. With
 # 10% on both, the ninth run's route came out with 39 pins over the slew
 # limit at the slow corner and 9 SRAM address pins at the typical and
 # fast ones, since the routed loads of long nets are heavier than this
@@ -113,8 +113,16 @@ set_placement_padding -global -left 1 -right 1
 # 680 um), 0.138 pF at 0.192 pF and 0.085 pF at 0.101 pF, so that an
 # o21ai_1 passed here at 1.4 ns of slew and drove 2.87 ns routed
 # (runs/eighth_signoff.rst). The SRAMs' address pins allow 0.595 ns at
-# the slow corner and 0.38 ns at the fast one.
-set design_margins {-slew_margin 40 -cap_margin 30}
+# the slow corner and 0.38 ns at the fast one. With 30% on capacitance
+# (0.21 pF for the 0.3 pF of every size-1 cell), three register outputs
+# of the twelfth run were extracted over their 0.3 pF (0.30 to 0.33 pF,
+# each a scan step to a register 560 to 790 um away, one routed 1,292 um
+# on a 580 um pin box); of the 238 size-1 outputs extracted over 0.2 pF,
+# the routed load was up to 2.14 times this estimate's, and mostly 1.4
+# to 1.7 times. Limited to 45% of 0.3 pF here (0.135 pF), such a net
+# stays under its limit at 2.2 times. On that run's database 50% put
+# 1,248 buffers on 1,422 nets, and setup on this estimate stayed +0.34 ns.
+set design_margins {-slew_margin 40 -cap_margin 55}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design {*}$design_margins -max_utilization 72
 set_case_analysis 0 [get_ports {scan_en test_mode}]
