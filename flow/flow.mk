@@ -83,7 +83,7 @@ $(eval $(call stamp_rule,cts,flow/setup.tcl flow/cts.tcl))
 $(eval $(call stamp_rule,setup,flow/setup.tcl flow/repair_setup.tcl))
 $(eval $(call stamp_rule,hold,flow/setup.tcl flow/repair_hold.tcl flow/report_timing.tcl))
 $(eval $(call stamp_rule,test_hold,flow/setup.tcl flow/repair_test_hold.tcl constraints/shift.sdc constraints/capture.sdc constraints/chip.sdc))
-$(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/clock_groups.tcl flow/grt_hold_fast.tcl flow/report_timing.tcl constraints/shift.sdc constraints/capture.sdc))
+$(eval $(call stamp_rule,grt,flow/setup.tcl flow/global_route.tcl flow/clock_groups.tcl flow/grt_hold_fast.tcl flow/func_setup_guard.tcl flow/report_timing.tcl constraints/shift.sdc constraints/capture.sdc))
 $(eval $(call stamp_rule,route,flow/setup.tcl flow/detail_route.tcl))
 $(eval $(call stamp_rule,eco,flow/setup.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_groups.tcl))
 $(eval $(call stamp_rule,eco_incremental,flow/setup.tcl flow/eco_incremental.tcl))
@@ -143,7 +143,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_4_test_hold.odb $(FLOW_STAMPS)/gr
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/grt_hold_fast.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_func_fast.log
 	set -o pipefail; FLOW_HOLD_MODE=shift FLOW_HOLD_FROM=5_1_grt_func_fast FLOW_HOLD_TO=5_1_grt_shift_fast \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/grt_hold_fast.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_shift_fast.log
+	set -o pipefail; FLOW_HOLD_FROM=5_1_grt_shift_fast FLOW_GUARD_NS=1.0 FLOW_GUARD_FILE=$(FLOW_RESULTS)/5_1_grt_func_guard.txt \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/func_setup_guard.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_func_guard.log
 	set -o pipefail; FLOW_HOLD_MODE=capture FLOW_HOLD_FROM=5_1_grt_shift_fast FLOW_HOLD_TO=5_1_grt \
+	  FLOW_GUARD_FILE=$(FLOW_RESULTS)/5_1_grt_func_guard.txt \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/grt_hold_fast.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_capture_fast.log
 	$(call stage_report,5_1_grt)
 

@@ -77,6 +77,28 @@ if {$hold_mode eq "capture"} {
   puts "capture: hold from [llength $crossing_sources] ingest and SPI registers cut for this session,\
     to [llength $cut_endpoints] endpoints; $kept synchroniser first-stage pins kept"
   set_false_path -hold -from $crossing_sources -to $cut_endpoints
+
+  # Nets near func's setup limit stay untouched (flow/func_setup_guard.tcl)
+  set block [ord::get_db_block]
+  set guard_file [open $::env(FLOW_GUARD_FILE)]
+  set guarded_nets {}
+  foreach name [split [string trim [read $guard_file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "guarded net $name not found"
+    }
+    $net setDoNotTouch 1
+    lappend guarded_nets $net
+  }
+  close $guard_file
+  puts "capture: [llength $guarded_nets] nets near func's setup limit held untouched"
+
+  # Buffers only, no delay cells: one sg13g2_dlygate4sd3_1 adds about
+  # 0.4 ns at the fast corner and 0.9 ns at the slow one, where this
+  # session's misses need at most 0.29 ns (0.09 ns and the margin). On the
+  # thirteenth run's route the session put three of them on one path that
+  # func times, 2.6 ns at the slow corner.
+  set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 }
 
 estimate_parasitics -global_routing
@@ -89,6 +111,11 @@ set_placement_padding -global -left 1 -right 1
 # fast corner in the eighth run (parity accumulators' SRAM address pins and
 # read registers' scan inputs), so the margin is 0.2 ns.
 repair_timing -hold -hold_margin 0.2 -max_utilization 72 -max_buffer_percent 5
+if {[info exists guarded_nets]} {
+  foreach net $guarded_nets {
+    $net setDoNotTouch 0
+  }
+}
 global_route -start_incremental
 global_connect
 detailed_placement
