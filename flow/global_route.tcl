@@ -104,7 +104,7 @@ proc reroute_changes {} {
 # Design rules, setup and hold
 # The legalizer's grid was built before the route (above).
 set_placement_padding -global -left 1 -right 1
-# Design rules to a margin of 40% on slew and 55% on capacitance. With
+# Design rules to a margin of 60% on slew and 55% on capacitance. With
 # 10% on both, the ninth run's route came out with 39 pins over the slew
 # limit at the slow corner and 9 SRAM address pins at the typical and
 # fast ones, since the routed loads of long nets are heavier than this
@@ -122,7 +122,13 @@ set_placement_padding -global -left 1 -right 1
 # to 1.7 times. Limited to 45% of 0.3 pF here (0.135 pF), such a net
 # stays under its limit at 2.2 times. On that run's database 50% put
 # 1,248 buffers on 1,422 nets, and setup on this estimate stayed +0.34 ns.
-set design_margins {-slew_margin 40 -cap_margin 55}
+# The same growth of the routed load took a weak cell over the slew limit
+# from a 40% margin: on the thirteenth run an sg13g2_nand3_1 drove 472 um
+# to a nand4_1, 0.107 pF and 1.49 ns here against 1.5 ns allowed, and
+# 0.203 pF and 2.78 ns extracted against 2.507 ns. On that run's database
+# a 60% margin put 528 buffers on 592 nets and resized 104 cells, took that
+# pin to 0.09 ns, and left setup on this estimate at +0.32 ns.
+set design_margins {-slew_margin 60 -cap_margin 55}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design {*}$design_margins -max_utilization 72
 set_case_analysis 0 [get_ports {scan_en test_mode}]
