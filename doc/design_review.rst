@@ -456,8 +456,8 @@ Closure of the routed chip
 
 Reading the third sign-off run's reports and layout gave the cases G1 to
 G10, the fifth and sixth runs' reports gave G11 to G17, the eighth and
-ninth runs' G18 and G19, the eleventh run's G20, and the twelfth run's G21
-and G22. A trial floorplan with the macros turned by 90 degrees (G1) was
+ninth runs' G18 and G19, the eleventh run's G20, the twelfth run's G21
+and G22, and the thirteenth run's G23 to G26. A trial floorplan with the macros turned by 90 degrees (G1) was
 reviewed before its run by reading only, against the requirements and the
 proposal, and that review's cases are T1 to T12.
 
@@ -496,9 +496,10 @@ proposal, and that review's cases are T1 to T12.
      - ``flow/global_route.tcl`` repairs design rules, setup and slow-corner
        hold on global-route parasitics, with incremental global routes.
      - slack in ``signoff run``
-     - passes in part: setup in func at the slow corner +0.38 ns in the
-       twelfth run, where the slack check fails only on one capture hold
-       path (G21) (``runs/twelfth_signoff.rst``); -0.13 ns on 1 endpoint
+     - passes: the slack check passes in the thirteenth run (44e1194,
+       ``runs/thirteenth_signoff.rst``), setup +0.34 ns in func at the slow
+       corner; +0.38 ns in the twelfth, whose slack check failed only on
+       one capture hold path (G21); -0.13 ns on 1 endpoint
        in the eleventh (G20), -0.80 ns on 396 in the ninth, where the
        repair at global route stopped in its default phase (G18) and long
        nets came heavier routed than estimated (G19); -0.57 on 12 in the
@@ -549,13 +550,14 @@ proposal, and that review's cases are T1 to T12.
      - Repair at global route (G2); clock nets over a fanout of 8 are
        split behind one buffer per eight loads at the tree stage.
      - electrical in ``signoff run``
-     - fails in part: no fanout item; slew over at 5 pins at the slow
-       corner in the twelfth run (G22), 2 in the eleventh (G20), against
-       39 in the ninth (54 in the sixth, 220 in the fifth) before design
-       rules were repaired to 40% of slew (G19);
-       capacitance over only at the bidirectional pads' outside pins,
-       whose tables end at 10 pF under the specification's 10 pF board
-       load and the pad's own 0.37 pF
+     - fails in part: no fanout item; slew over on one net (3 pins) at
+       the slow corner in the thirteenth run (G25), 5 pins in the twelfth
+       (G22), 2 in the eleventh (G20), against 39 in the ninth (54 in the
+       sixth, 220 in the fifth) before design rules were repaired to 40%
+       of slew (G19); capacitance over only at the bidirectional pads'
+       outside pins in the thirteenth run, whose tables end at 10 pF under
+       the specification's 10 pF board load and the pad's own 0.37 pF
+       (the twelfth run also had three register outputs over, G23)
    * - G7
      - Clock slew 422 ps at the clock generator's ``strobe_neg`` flop: an
        inverter outside the generator's hierarchy drove 530 um of wire.
@@ -653,10 +655,10 @@ proposal, and that review's cases are T1 to T12.
        in func, in shift and, from 10808f7, in capture
        (``flow/grt_hold_fast.tcl``).
      - hold in every mode in ``signoff run``
-     - fails in part: in the twelfth run hold passes in func and shift at
-       every corner and the ``flash_phase[1]`` paths pass in capture; one
-       capture path misses by 0.065 ns at the fast corner, cut from the
-       session (G21). In the eleventh every func and shift miss was at
+     - passes: hold passes in every mode at every corner in the
+       thirteenth run (+0.084 ns in capture at the fast corner). In the
+       twelfth one capture path missed by 0.065 ns at the fast corner,
+       cut from the session (G21). In the eleventh every func and shift miss was at
        parity accumulator 2 (G20), and capture missed 0.12 ns from the
        clock generator's ``flash_phase[1]`` into sequencers 2 and 3
    * - G16
@@ -730,7 +732,8 @@ proposal, and that review's cases are T1 to T12.
        within their slew limit (240 ps on the global route's estimate,
        389 ps in the eleventh); four of its address pins, on long nets
        behind ``sg13g2_buf_8`` wire buffers, are over it by up to 0.05 ns
-       (G22) (``runs/twelfth_signoff.rst``)
+       (G22) (``runs/twelfth_signoff.rst``); in the thirteenth run no SRAM
+       pin is over its slew limit
    * - G21
      - Added at global route after the eleventh run, the capture-mode
        hold session put 1.3 ns of delay cells on the ingest FIFO's path
@@ -740,14 +743,13 @@ proposal, and that review's cases are T1 to T12.
        detailed route was stopped).
      - serious
      - The session cuts hold from the ingest and SPI domains' registers
-       (``flow/grt_hold_fast.tcl``): 22 buffers, and +0.20 ns on the
-       estimate.
+       (``flow/grt_hold_fast.tcl``), and from d9e73e4 spares the 92 pins
+       of the synchronisers' first stages, which share nothing with func.
      - slack in ``signoff run``
-     - fails in part: setup in func passes in the twelfth run, but the
-       cut also left the ingest FIFO's ``write_gray[4]`` into its
-       synchroniser's first stage, which shares nothing with func, at
-       -0.065 ns of hold in capture at the fast corner; the cut should
-       spare the synchronisers' first stages
+     - passes: in the thirteenth run (44e1194) hold passes in capture at
+       every corner, the ``write_gray`` paths into their synchronisers
+       among them, and func setup is +0.34 ns; in the twelfth the cut
+       left ``write_gray[4]`` at -0.065 ns
    * - G22
      - Slew over the limit on four address pins of parity accumulator
        2's SRAM (0.646 ns against 0.595 at the slow corner), each at the
@@ -756,10 +758,67 @@ proposal, and that review's cases are T1 to T12.
        drives the ingest clock multiplexer that the tree builder moved
        600 um from the centre (twelfth run).
      - serious
-     - Not made yet: the SRAM address nets need the repair at global
-       route to hold them to the SRAM's limit with the routed load's
-       margin, and the pad's net a buffer at the pad.
+     - At global route each SRAM input whose driver stands over 400 um
+       away gets a buffer in front of the pin, outside the halo (331 in
+       the thirteenth run); at the tree stage a buffer at the ingest clock
+       pad's core pin drives the wire to the multiplexer
+       (``flow/global_route.tcl``, ``flow/cts.tcl``, d9e73e4).
      - electrical in ``signoff run``
+     - passes: in the thirteenth run (44e1194) no SRAM pin and no pad
+       core pin is over its slew limit (``runs/thirteenth_signoff.rst``)
+   * - G23
+     - The twelfth run's capacitance item counted three register outputs
+       besides the 48 pads: scan steps to registers 560 to 790 um away,
+       0.30 to 0.33 pF extracted against 0.3 pF, 0.14 to 0.20 pF on the
+       global route's estimate (one routed 1,292 um on a 580 um pin box).
+       The run's record had named only the pads; its reports were read
+       again after it.
+     - serious
+     - Design rules at global route are repaired to 45% of the
+       capacitance limit (55% margin, 97f9262): the routed load of the
+       238 size-1 outputs extracted over 0.2 pF was up to 2.14 times the
+       estimate.
+     - electrical in ``signoff run``
+     - passes: no register output over its limit in the thirteenth run;
+       the cost in cell area is G26
+   * - G24
+     - On the thirteenth run's first global route the capture session put
+       three ``sg13g2_dlygate4sd3_1`` (2.6 ns at the slow corner) on paths
+       from the clock generator's ``flash_phase[0]`` into the column
+       sequencers, for capture misses of at most 0.09 ns; func setup on
+       the estimate fell from +0.32 to -0.55 ns on 118 endpoints. Capture's
+       pulse comes once in four test clock periods, so that session sees
+       some 30 ns of setup slack on every path.
+     - serious
+     - A session before it lists the nets whose driver has under 1.0 ns
+       of func setup slack at the slow corner
+       (``flow/func_setup_guard.tcl``); the capture session keeps them
+       untouched and repairs with buffers alone (44e1194).
+     - slack in ``signoff run``
+     - passes: 2,535 nets held, 57 buffers; func setup +0.318 ns on the
+       estimate after the session and +0.34 ns extracted, capture hold
+       +0.084 ns (thirteenth run)
+   * - G25
+     - Slew over the limit on one net at the slow corner: an
+       ``sg13g2_nand3_1`` driving 472 um, 0.107 pF and 1.49 ns on the global
+       route's estimate (inside the 1.5 ns of a 40% margin) and 0.203 pF and
+       2.78 ns extracted against 2.507 ns (thirteenth run).
+     - serious
+     - Design rules at global route are repaired to 40% of the slew limit
+       (60% margin, 8d991bc); on the thirteenth run's global-route database
+       that put 528 buffers on 592 nets and took the pin to 0.09 ns.
+     - electrical in ``signoff run``
+     - open: not yet taken through a route
+   * - G26
+     - Utilization 55.95% of the core less the keep-out against 53% and
+       the project's 2 points (thirteenth run; 54.76% in the twelfth). The
+       design repair at global route, to the wider capacitance margin
+       (G23), put 3,407 buffers in its first pass against 1,301, mostly
+       ``sg13g2_buf_8`` (1,979 more than in the twelfth run, 46,679 um2).
+     - serious
+     - Not made yet: buffer with the smallest cell that meets the margin,
+       or give the wider margins to long nets alone.
+     - ``make check-utilization``
      - open
    * - T1
      - Turned, every buffer read still passes the arbiter, which the

@@ -13,7 +13,7 @@ The timing and power figures quoted here come from the release run of
 release 1.0 (runs record *Release 1.0*, commit 0ab6340), which also made
 the hand-off views. Later runs changed the clock tree and global route
 stages and have not made hand-off views; the README gives their figures
-(runs record *Twelfth run*).
+(runs record *Thirteenth run*).
 
 Pads
 ----

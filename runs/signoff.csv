@@ -2,16 +2,16 @@ name,figure,value
 lamphun,bench_fail_response_cycles,3
 lamphun,bench_fail_response_cycles_parity,3
 lamphun,bench_record_mbps,40.16
-lamphun,cell_area_um2,1.13015e+06
+lamphun,cell_area_um2,1.18431e+06
 lamphun,core_area_um2,4.60978e+06
 lamphun,die_area_um2,8.41e+06
 lamphun,excepted_endpoints,30539
 lamphun,exceptions,38
-lamphun,hold_slack_ns,-0.06531
+lamphun,hold_slack_ns,0.083703
 lamphun,max_delays_ns,73
 lamphun,period_ns,8.474
-lamphun,power_mw,147.886
-lamphun,setup_slack_ns,0.379016
+lamphun,power_mw,148.077
+lamphun,setup_slack_ns,0.34168
 lamphun,synth_cells,98594
 lamphun,timed_endpoints,37924
-lamphun,wire_length_um,8.30834e+06
+lamphun,wire_length_um,8.36757e+06

@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of the twelfth run (commit 661dee0), units in colour](runs/routed.png)
+![Routed chip of the thirteenth run (commit 44e1194), units in colour](runs/routed.png)
 
 Units in the picture, by the colour of their flip-flops (the flat netlist
 names its gates by number, so they stay grey): green, column sequencers 0
@@ -53,48 +53,57 @@ global-route resources that no longer push nets round whole macro stacks
 (`runs/grt_layers.rst`), setup at global route repaired in `repair_timing`'s
 WNS and TNS phases to a 0.8 ns margin held in the clocks' uncertainty (the
 default phase had stopped at -0.47 ns), and design rules at global route
-repaired to 40% of slew and 30% of capacitance with fast-corner hold to
-0.2 ns, since long nets came 20 to 55% heavier routed than estimated
-(`runs/eighth_signoff.rst`).
+repaired with margins on slew and capacitance (40% and 30% at first, since
+long nets came 20 to 55% heavier routed than estimated,
+`runs/eighth_signoff.rst`; 55% of capacitance from 97f9262 and 60% of
+slew from 8d991bc, `runs/thirteenth_signoff.rst`), with fast-corner hold
+to 0.2 ns.
 
 Since the eleventh run the tree stage puts each SRAM clock buffer beside
 the branch driver nearest its pin by a path round the macro, balances the
 group clocks by the buffer counts that leave their means closest, and the
 global-route stage balances the groups once more on its own estimate and
-repairs capture-mode hold at the fast corner on its routes, with the paths
-from the ingest and SPI domains cut (`runs/twelfth_signoff.rst`).
+repairs capture-mode hold at the fast corner on its routes
+(`runs/twelfth_signoff.rst`). Since the twelfth run the global-route stage
+puts a buffer in front of each SRAM input whose driver stands over 400 um
+away, holds capacitance to 45% of the limit, and keeps the capture session
+off the nets near func's setup limit; the tree stage buffers the ingest
+clock pad's net at the pad (`runs/thirteenth_signoff.rst`).
 
-The twelfth run, `make signoff` from an empty build folder on commit
-10808f7, restarted at global route on de8d3ef and on 661dee0 (the stages
-before it unchanged), is the latest chip built and judged in full; the
-commits after 661dee0 change only records, documents, comments, the
-recorded figures and the pending list. Its own sign-off command, against
-the eleventh run's pending list and recorded figures, failed only on the
-record check (setup +0.38 ns against the recorded -0.13 ns). With the
-pending list brought to the run's misses, `signoff run --record` on the
-same build folder ended SIGNOFF OPEN with 26 checks passing, and every one
-of the project's own checks passed, the group clock balance among them
-(66.3 ps at the slow corner, 42.7 ps typical, 33.4 ps fast). Setup passes
-in every mode and corner (+0.38 ns in `func` at the slow corner). Open
-are one capture-mode hold path at the fast corner (-0.065 ns, from the
-ingest FIFO's `write_gray[4]` into its synchroniser, cut from the new
-capture session at global route), slew over the limit on four address
-pins of parity accumulator 2 and the ingest clock pad's core pin, the
-bidirectional pads' load, and routing's `top_layer` item (a `tool:` row).
+The thirteenth run, `make signoff` from an empty build folder on commit
+d9e73e4, restarted at global route on 44e1194 (the stages before it
+unchanged), is the latest chip built and judged in full. The commit after
+it, 8d991bc, raises the slew margin at global route from 40% to 60% and has
+not been taken through a route; the later commits change only records,
+documents, the recorded figures and the pending list. Its own sign-off
+command, against the twelfth run's pending list and recorded figures,
+failed only on the slack check's pending row, under which nothing failed
+any more, and on the record check (cell area 4.8% over the recorded). With
+the pending list brought to the run's misses, `signoff run --record` on
+the same build folder ended SIGNOFF OPEN with 27 checks passing. Setup and hold pass in every
+mode and corner (setup +0.34 ns in `func` at the slow corner, hold
++0.084 ns in `capture` at the fast corner). Open are slew over the limit on
+one net of a weak cell (3 pins, 2.78 ns against 2.507 ns at the slow
+corner), the bidirectional pads' load, and routing's `top_layer` item (a
+`tool:` row). Of the project's own checks, utilization fails (55.95%
+against 53% and 2 points), since the design repairs at global route put
+1,979 more `sg13g2_buf_8` on the chip; every other own check passes, the
+group clock balance among them (40.7 ps at the slow corner).
 
 ## Targets and results
 
-Figures are those of the twelfth run (`runs/twelfth_signoff.rst`, `make
-signoff` from an empty build folder, its flow that of commit 661dee0, its
-figures recorded by `signoff run --record` on the same build folder)
-unless the row says otherwise; the ninth and eleventh runs' are in
+Figures are those of the thirteenth run (`runs/thirteenth_signoff.rst`,
+`make signoff` from an empty build folder, its flow that of commit
+44e1194, its figures recorded by `signoff run --record` on the same build
+folder) unless the row says otherwise; the twelfth run's are in
+`runs/twelfth_signoff.rst`, the ninth and eleventh runs' in
 `runs/eighth_signoff.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.38 ns in `func` (parity accumulator 2's read register), extracted parasitics (the eleventh run read -0.13 ns, the ninth -0.80 ns); met at every corner in every mode | sign-off slack |
-| hold | met at every corner | met in `func` and `shift` at every corner (+0.13 ns at the fast corner) and in `capture` at the slow and typical corners; at the fast corner `capture` misses by 0.065 ns on 1 of 8,644 endpoints, the ingest FIFO's `write_gray[4]` into its synchroniser (misses; the eleventh run missed by up to 0.19 ns at parity accumulator 2); output hold at the playback pins met | sign-off slack |
-| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 68,280 placed cells without fill | sign-off size and placement |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.34 ns in `func` (parity accumulator 0's read register), extracted parasitics (the twelfth run read +0.38 ns, the eleventh -0.13 ns); met at every corner in every mode | sign-off slack |
+| hold | met at every corner | met in every mode at every corner: +0.140 ns in `func` and `shift` and +0.084 ns in `capture` at the fast corner (the twelfth run missed by 0.065 ns in `capture`); output hold at the playback pins met | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 70,710 placed cells without fill | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst`; the turned trial in `runs/floorplan_turned.rst` |
 | sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload` in sign-off |
@@ -102,19 +111,19 @@ unless the row says otherwise; the ninth and eleventh runs' are in
 | testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | sign-off bench |
 | coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | sign-off coverage, and in CI |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
-| utilization | 53% of the core less the keep-out | 54.76% of the core less the keep-out; sign-off's placement figure reads 53.69% | `make check-utilization` |
+| utilization | 53% of the core less the keep-out | 55.95% of the core less the keep-out (misses: the 2-point band ends at 55%; 54.76% in the twelfth run); sign-off's placement figure reads 54.86% | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
 | scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan` |
-| group clock balance | group means within 100 ps | 66.3 ps at the slow corner, 42.7 ps typical, 33.4 ps fast, with sign-off's capacitance scaling (120.1 ps at the slow corner in the eleventh run) | `make check-clock-spread` |
-| hold buffers | under 8% of cell area | 3.31% | `make check-hold-share` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.67 mV (0.31%), VSS 3.70 mV (0.31%) of 1.2 V, vectorless activity | `make check-shift-ir` |
-| static IR, recording | 1.6% at measured power (sign-off) | 4.98 mV (0.42%) at 148 mW | sign-off IR |
+| group clock balance | group means within 100 ps | 40.7 ps at the slow corner, 33.6 ps typical, 26.7 ps fast, with sign-off's capacitance scaling (66.3 ps at the slow corner in the twelfth run) | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 3.42% | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.75 mV (0.31%), VSS 3.80 mV (0.32%) of 1.2 V, vectorless activity | `make check-shift-ir` |
+| static IR, recording | 1.6% at measured power (sign-off) | 5.04 mV (0.42%) at 148 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none, after six rounds of diodes (895, 50, 3, 2, 1 and 1 nets before them) | sign-off antenna |
-| clock slew | 150 ps | 60.9 ps worst register clock pin | sign-off clocks |
-| electrical | Liberty's and the SDC's limits | slew over on 5 pins at the slow corner and 4 at the typical and fast ones: four address pins of parity accumulator 2's SRAM (up to 0.646 ns against 0.595 at the slow corner) and, at the slow corner, the ingest clock pad's core pin (1.274 ns against 1.2); the bidirectional pads' outside pins at 10.39 pF against tables ending at 10 pF (misses) | sign-off electrical |
-| detours | (the floorplan's routes) | 20 routed nets over twice their pin box plus 300 um (16.6 mm of excess wire), against the own limit of 40 | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the twelfth run's build, its figures recorded): 26 checks pass; slack and electrical are open on their pending rows, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
+| antennas | no net over the ratio | none, after six rounds of diodes (829, 43, 7, 1, 1 and 1 nets before them) | sign-off antenna |
+| clock slew | 150 ps | 73.4 ps worst register clock pin | sign-off clocks |
+| electrical | Liberty's and the SDC's limits | slew over on one net at the slow corner, 3 pins: an `sg13g2_nand3_1` driving 472 um (2.78 ns against 2.507); the bidirectional pads' outside pins at 10.39 pF against tables ending at 10 pF (misses) | sign-off electrical |
+| detours | (the floorplan's routes) | 23 routed nets over twice their pin box plus 300 um (18.9 mm of excess wire), against the own limit of 40 | `make check-detour` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the thirteenth run's build, its figures recorded): 27 checks pass; electrical is open on its pending row, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
 
 ## RTL freeze
 
@@ -137,35 +146,34 @@ not ours to edit.
 
 ## Open items
 
-The misses of the twelfth run, with their causes from its reports
-(`runs/twelfth_signoff.rst`); `signoff/pending` holds each with its figure.
+The misses of the thirteenth run, with their causes from its reports
+(`runs/thirteenth_signoff.rst`); `signoff/pending` holds each with its
+figure.
 
-- In `capture`, the ingest FIFO's `write_gray[4]` misses hold into its
-  synchroniser's first stage by 0.065 ns at the fast corner (passes by
-  0.011 ns at the typical corner). In capture the ingest tree arrives
-  0.44 ns before group 2's, which clocks the synchroniser. The capture
-  session at global route cuts hold from the ingest and SPI domains'
-  registers, since a buffer on a crossing there had cost `func` setup on a
-  shared path (review case G21); the cut should spare the synchronisers'
-  first stages, which share nothing with `func`. Not made yet.
-- Slew is over the limit at four address pins of parity accumulator 2's
-  SRAM (0.646 ns against 0.595 at the slow corner, and at the typical and
-  fast corners), each at the end of a long net behind an `sg13g2_buf_8`
-  wire buffer, and at the slow corner at the ingest clock pad's core pin
-  (1.274 ns against 1.2 ns), which drives the ingest clock multiplexer
-  alone, 600 um from the centre after the tree (G22). Not made yet.
+- Slew is over the limit on one net at the slow corner: an
+  `sg13g2_nand3_1` in column sequencer 1's logic drives 472 um to a
+  `nand4_1` (2.78 ns against 2.507 ns at its loads). The global route's
+  estimate read the net at 0.107 pF and 1.49 ns, inside the 40% margin,
+  and it was extracted at 0.203 pF (review case G25). Commit 8d991bc
+  repairs design rules at global route to a 60% margin; on this run's
+  global-route database that put 528 buffers on 592 nets, took the pin to
+  0.09 ns and left setup at +0.32 ns. Not yet taken through a route.
+- Utilization, an own check, is 55.95% against 53% and 2 points (G26). The
+  design repairs at global route, to the wider capacitance margin (G23),
+  put 3,407 buffers in their first pass against 1,301 in the twelfth run,
+  mostly `sg13g2_buf_8`: 46,679 um2 of the 54,165 um2 that the cell area
+  grew. The 60% slew margin of 8d991bc will add more. Buffering with the
+  smallest cell that meets the margin, or only the long nets, is the next
+  step. Not made yet.
 - The bidirectional pads' outside pins carry 10.39 pF against the end of
   their tables at 10 pF: the kit characterises them to 10 pF, and the
   specification's 10 pF board load comes on top of the pad's own 0.37 pF.
-- The detailed route's antenna rounds are slow at two spots, the north-west
-  corner of bitmap SRAM 1 and the north-east corner of parity accumulator
-  0, where the router's violations stay for several iterations; the
-  twelfth run took six rounds (895, 50, 3, 2, 1 and 1 nets), and its
-  route, about two hours.
+  The register outputs that the twelfth run had over their 0.3 pF are
+  within it.
 - The macros still close their area to vertical tracks (the turned trial
   lost at global route, `runs/floorplan_turned.rst`); with the new
-  global-route resources 20 routed nets detour in the twelfth run, within
-  the own limit.
+  global-route resources 23 routed nets detour in the thirteenth run,
+  within the own limit.
 - No ECO stage on the routed database leaves the chip cleaner than it
   found it. The detailed router does not take kept wires as routed, so an
   ECO routes the whole chip again on its guides (`runs/sixth_signoff.rst`).
@@ -222,7 +230,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-test-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-incremental`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), two to three hours from an empty build folder on 15 cores (the ninth run took 120 minutes and the eleventh 2 h 18 min to its route, each with other runs beside it; the twelfth's detailed route with its antenna rounds took about 2 h); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
+| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), two to three hours from an empty build folder on 15 cores (the ninth run took 120 minutes and the eleventh 2 h 18 min to its route, each with other runs beside it; the twelfth's detailed route with its antenna rounds took about 2 h, the thirteenth's 64 min); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour` | the project's own checks, each on the final database or netlist by default |
 | `make check-function-faults`, `check-layout-faults` | each own check run once on a bad input, which it must reject |
 
