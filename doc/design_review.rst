@@ -816,8 +816,11 @@ proposal, and that review's cases are T1 to T12.
        (G23), put 3,407 buffers in its first pass against 1,301, mostly
        ``sg13g2_buf_8`` (1,979 more than in the twelfth run, 46,679 um2).
      - serious
-     - Not made yet: buffer with the smallest cell that meets the margin,
-       or give the wider margins to long nets alone.
+     - Not made yet. In a trial on that run's database, the design repair
+       at global route without ``sg13g2_buf_8`` and ``buf_16`` cost
+       62,203 um2 against 94,224 um2 (about 0.7 points less); repairing
+       long nets alone would touch about as many (5,066 nets have a load
+       over 400 um away) (``runs/thirteenth_signoff.rst``).
      - ``make check-utilization``
      - open
    * - T1

@@ -193,6 +193,26 @@ chose for the capacitance margin (3,407 buffers in its first pass against
 The routed chip with the units in colour is ``runs/routed.png``
 (``make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_VIEW=units``).
 
+Trials after the run
+--------------------
+
+On this run's database before its first design repair at global route
+(``5_1_grt_plain.odb``), each in a session of its own at the margins of
+8d991bc (60% on slew, 55% on capacitance), with the same incremental route
+after it::
+
+   buffers as the flow picks them:          4,381 buffers in 3,291 nets, +94,224 um2
+   sg13g2_buf_8 and buf_16 not used:        4,355 buffers in 3,291 nets, +62,203 um2
+   (both: 2,869 slew and 2,487 capacitance pins found, 534 cells resized,
+   setup -1.19 and -1.20 ns on the estimate before the setup repair; a
+   second pass found 131 and 92 slew pins)
+
+Without the two largest buffers the repair costs a third less area, about
+0.7 points of utilization. On the same database 5,066 nets have a load
+over 400 um from their driver, 3,497 of them driven by a size-1 cell, so a
+repair of the long nets alone would put about as many buffers. Neither is
+in the flow yet (G26).
+
 Against the twelfth run
 -----------------------
 
