@@ -151,10 +151,20 @@ foreach inst [$block getInsts] {
 # Liberty's fanout limit of 8 binds the clock nets too, so leaves get
 # clusters of eight at most. Each group multiplexer roots a tree of its own,
 # and the builder balances the four behind the pad clock.
+#
+# A leaf drives at most eight flops within 80 um, which an sg13g2_buf_8
+# does. Left to choose, the builder made its leaves sg13g2_buf_16: this
+# stage, rerun on the thirteenth run's placement, left 2,234 of them in the
+# design (1,828 in the trees). With the leaves set to sg13g2_buf_8 on the
+# same placement it left 955 sg13g2_buf_16 and 2,509 sg13g2_buf_8, and
+# 27,952 um2 less cell area; the groups' mean arrivals after the balance
+# below spanned 3.196 to 3.246 ns against 3.214 to 3.273 ns, and worst
+# setup before repair read -3.79 against -3.90 ns (review case G26).
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 80 \
   -distance_between_buffers 200 \

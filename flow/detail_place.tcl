@@ -5,6 +5,11 @@ load_stage 3_1_global
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# Tie cells shared by nearby loads (flow/tie_share.tcl)
+set block [ord::get_db_block]
+source [file dirname [info script]]/tie_share.tcl
+
 optimize_mirroring
 estimate_parasitics -placement
 report_worst_slack -max

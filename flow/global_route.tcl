@@ -128,10 +128,23 @@ set_placement_padding -global -left 1 -right 1
 # 0.203 pF and 2.78 ns extracted against 2.507 ns. On that run's database
 # a 60% margin put 528 buffers on 592 nets and resized 104 cells, took that
 # pin to 0.09 ns, and left setup on this estimate at +0.32 ns.
+#
+# These repairs buffer long nets. Offered every buffer size, this stage of
+# the thirteenth run added 3,099 sg13g2_buf_8 and 22 sg13g2_buf_16, 74,094
+# of the 90,820 um2 of cells that it added (utilization 55.95% against
+# 53% +/- 2 there, review case G26). On that run's database the first
+# design repair without those two sizes put 4,355 buffers for 62,203 um2
+# against 4,381 for 94,224 um2 with them, so the two largest sizes stay
+# out of design_repair. The setup repair in between still has them.
 set design_margins {-slew_margin 60 -cap_margin 55}
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design {*}$design_margins -max_utilization 72
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+proc design_repair {} {
+  set_dont_use {sg13g2_buf_8 sg13g2_buf_16}
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design {*}$::design_margins -max_utilization 72
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  unset_dont_use {sg13g2_buf_8 sg13g2_buf_16}
+}
+design_repair
 reroute_changes
 puts "after design repair:"
 report_worst_slack -max
@@ -147,9 +160,7 @@ report_tns -max
 # The first chip on the fitted wire estimate still had 93 slew misses
 # here after both repairs (a mux2_1 driving 0.62 pF over 700 um), so
 # design rules are repaired again after the setup repair's routes.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design {*}$design_margins -max_utilization 72
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+design_repair
 reroute_changes
 puts "after the second design repair:"
 report_worst_slack -max
