@@ -159,7 +159,7 @@ foreach inst [$block getInsts] {
 # same placement it left 955 sg13g2_buf_16 and 2,509 sg13g2_buf_8, and
 # 27,952 um2 less cell area; the groups' mean arrivals after the balance
 # below spanned 3.196 to 3.246 ns against 3.214 to 3.273 ns, and worst
-# setup before repair read -3.79 against -3.90 ns (review case G26).
+# setup at the stage's end read -2.79 against -2.83 ns (review case G26).
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
