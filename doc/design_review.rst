@@ -457,7 +457,8 @@ Closure of the routed chip
 Reading the third sign-off run's reports and layout gave the cases G1 to
 G10, the fifth and sixth runs' reports gave G11 to G17, the eighth and
 ninth runs' G18 and G19, the eleventh run's G20, the twelfth run's G21
-and G22, and the thirteenth run's G23 to G26. A trial floorplan with the macros turned by 90 degrees (G1) was
+and G22, the thirteenth run's G23 to G26, and the fourteenth run's G27.
+A trial floorplan with the macros turned by 90 degrees (G1) was
 reviewed before its run by reading only, against the requirements and the
 proposal, and that review's cases are T1 to T12.
 
@@ -550,14 +551,16 @@ proposal, and that review's cases are T1 to T12.
      - Repair at global route (G2); clock nets over a fanout of 8 are
        split behind one buffer per eight loads at the tree stage.
      - electrical in ``signoff run``
-     - fails in part: no fanout item; slew over on one net (3 pins) at
-       the slow corner in the thirteenth run (G25), 5 pins in the twelfth
-       (G22), 2 in the eleventh (G20), against 39 in the ninth (54 in the
-       sixth, 220 in the fifth) before design rules were repaired to 40%
-       of slew (G19); capacitance over only at the bidirectional pads'
-       outside pins in the thirteenth run, whose tables end at 10 pF under
-       the specification's 10 pF board load and the pad's own 0.37 pF
-       (the twelfth run also had three register outputs over, G23)
+     - fails in part: no fanout item; no slew pin over in the fourteenth
+       run, with design rules repaired to 40% of the slew limit (G25),
+       against one net (3 pins) in the thirteenth at 60% of it, 5 pins in
+       the twelfth (G22),
+       2 in the eleventh (G20), and 39 in the ninth (54 in the sixth, 220
+       in the fifth) before design rules were repaired to a margin (G19);
+       capacitance over at the bidirectional pads' outside pins, whose
+       tables end at 10 pF under the specification's 10 pF board load and
+       the pad's own 0.37 pF, and in the fourteenth run at two outputs by
+       3 to 5% (G27; the twelfth run had three register outputs over, G23)
    * - G7
      - Clock slew 422 ps at the clock generator's ``strobe_neg`` flop: an
        inverter outside the generator's hierarchy drove 530 um of wire.
@@ -779,8 +782,9 @@ proposal, and that review's cases are T1 to T12.
        238 size-1 outputs extracted over 0.2 pF was up to 2.14 times the
        estimate.
      - electrical in ``signoff run``
-     - passes: no register output over its limit in the thirteenth run;
-       the cost in cell area is G26
+     - fails in part: no register output over its limit in the
+       thirteenth run; in the fourteenth one scan step's output is over
+       again, 0.309 pF against 0.3 pF (G27); the cost in cell area is G26
    * - G24
      - On the thirteenth run's first global route the capture session put
        three ``sg13g2_dlygate4sd3_1`` (2.6 ns at the slow corner) on paths
@@ -808,7 +812,8 @@ proposal, and that review's cases are T1 to T12.
        (60% margin, 8d991bc); on the thirteenth run's global-route database
        that put 528 buffers on 592 nets and took the pin to 0.09 ns.
      - electrical in ``signoff run``
-     - open: not yet taken through a route
+     - passes: no pin over its slew limit in any mode or corner in the
+       fourteenth run (``runs/fourteenth_signoff.rst``)
    * - G26
      - Utilization 55.95% of the core less the keep-out against 53% and
        the project's 2 points (thirteenth run; 54.76% in the twelfth). The
@@ -816,12 +821,30 @@ proposal, and that review's cases are T1 to T12.
        (G23), put 3,407 buffers in its first pass against 1,301, mostly
        ``sg13g2_buf_8`` (1,979 more than in the twelfth run, 46,679 um2).
      - serious
-     - Not made yet. In a trial on that run's database, the design repair
-       at global route without ``sg13g2_buf_8`` and ``buf_16`` cost
-       62,203 um2 against 94,224 um2 (about 0.7 points less); repairing
-       long nets alone would touch about as many (5,066 nets have a load
-       over 400 um away) (``runs/thirteenth_signoff.rst``).
+     - The three largest costs without function, read by cell on that
+       run's databases and each tried there first (1e260b7): ties shared
+       by up to eight loads in a 60 um square after legalization
+       (``flow/tie_share.tcl``; 3,862 of 4,881 ties removed, 28,029 um2);
+       the tree's leaves set to ``sg13g2_buf_8``, where the builder had
+       made them ``buf_16`` (27,952 um2 less at the tree stage, the same
+       insertion delay); and the design repairs at global route without
+       ``sg13g2_buf_8`` and ``buf_16`` (62,203 against 94,224 um2 in the
+       trial).
      - ``make check-utilization``
+     - passes: 54.28% in the fourteenth run, with the 60% slew margin of
+       G25 (``runs/fourteenth_signoff.rst``)
+   * - G27
+     - Two outputs over their 0.3 pF at the slow corner in the fourteenth
+       run: the ``sg13g2_inv_1`` that turns the SPI chip select into the
+       chip-select clock drives a tree root 1,286 um away (0.314 pF), a
+       clock net that the design repairs leave alone; and flash bus
+       ``row[35]`` drives a scan step to a register 489 um away
+       (0.309 pF), as in G23.
+     - serious
+     - Not made yet. A buffer or a larger inverter at the tree stage for
+       the first; scan steps held to a distance at stitching, or a tighter
+       capacitance margin at global route, for the second.
+     - electrical in ``signoff run``
      - open
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
@@ -878,7 +901,9 @@ proposal, and that review's cases are T1 to T12.
      - The pin counts leave out the tied BIST pins, which still need pin
        access.
      - minor
-     - Tie cells go beside the pins that they hold (macro placement).
+     - Tie cells go beside the pins that they hold (macro placement);
+       from 1e260b7 each is shared by up to eight loads in a 60 um square
+       after legalization (G26).
      - routing in ``signoff run``
      - as F1
    * - T9

@@ -6,7 +6,7 @@
 # per constant pin: on the thirteenth run 4,881 ties (35,425 um2, 0.78
 # points of utilization), 3,169 of them holding the reset pins of the scan
 # flops without a reset and about 1,600 holding the SRAMs' unused BIST and
-# mask pins (runs/thirteenth_signoff.rst, review case G26).
+# mask pins (runs/fourteenth_signoff.rst, review case G26).
 #
 # Here, on the legal placement, the ties of each kind are grouped by the
 # 60 um square that their loads stand in, in groups of at most 8 loads (the

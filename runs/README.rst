@@ -72,6 +72,8 @@ tree trial, all held        3706526-  hold                             -0.63    
 `twelfth_signoff`_ 12th     661dee0   sign-off  +0.38      0           -0.065       0 (20 it.)       0          recorded: SIGNOFF OPEN, 26 pass; 54.76%, groups 66.3 ps, detour 20
 `thirteenth_signoff`_ GRT1  97f9262   route     -0.55 est. -16.5       +0.20 fast   0 (20 it.)                  capture hold session put 2.6 ns of delay cells on func paths; stopped
 `thirteenth_signoff`_ 13th  44e1194   sign-off  +0.34      0           +0.084       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass; 55.95% (own check fails), groups 40.7 ps, detour 23
+`fourteenth_signoff`_ GRT   1e260b7   route     +0.41 est. 0           +0.20 fast   0 (20 it.)                  ties shared, buf_8 leaves; 54.14% on this database
+`fourteenth_signoff`_ 14th  1e260b7   sign-off  +0.249     0           +0.072       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass; 54.28%, groups 53.9 ps, detour 23
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -95,6 +97,7 @@ iterations on the database after hold repair. The records follow.
 .. _eighth_signoff: eighth_signoff.rst
 .. _twelfth_signoff: twelfth_signoff.rst
 .. _thirteenth_signoff: thirteenth_signoff.rst
+.. _fourteenth_signoff: fourteenth_signoff.rst
 .. _wire_rc: wire_rc.rst
 .. _first_placement: first_placement.rst
 .. _stripe_manager_depth: stripe_manager_depth.rst

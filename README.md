@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of the thirteenth run (commit 44e1194), units in colour](runs/routed.png)
+![Routed chip of the fourteenth run (commit 1e260b7), units in colour](runs/routed.png)
 
 Units in the picture, by the colour of their flip-flops (the flat netlist
 names its gates by number, so they stay grey): green, column sequencers 0
@@ -68,42 +68,43 @@ repairs capture-mode hold at the fast corner on its routes
 puts a buffer in front of each SRAM input whose driver stands over 400 um
 away, holds capacitance to 45% of the limit, and keeps the capture session
 off the nets near func's setup limit; the tree stage buffers the ingest
-clock pad's net at the pad (`runs/thirteenth_signoff.rst`).
+clock pad's net at the pad (`runs/thirteenth_signoff.rst`). Since the
+thirteenth run the detailed placement stage shares each tie cell among up
+to eight nearby loads, the tree's leaves are `sg13g2_buf_8`, and the design
+repairs at global route leave out `sg13g2_buf_8` and `buf_16`, which took
+75,880 um2 off the cell area (`runs/fourteenth_signoff.rst`).
 
-The thirteenth run, `make signoff` from an empty build folder on commit
-d9e73e4, restarted at global route on 44e1194 (the stages before it
-unchanged), is the latest chip built and judged in full. The commit after
-it, 8d991bc, raises the slew margin at global route from 40% to 60% and has
-not been taken through a route; the later commits change only records,
-documents, the recorded figures and the pending list. Its own sign-off
-command, against the twelfth run's pending list and recorded figures,
-failed only on the slack check's pending row, under which nothing failed
-any more, and on the record check (cell area 4.8% over the recorded). With
-the pending list brought to the run's misses, `signoff run --record` on
-the same build folder ended SIGNOFF OPEN with 27 checks passing. Setup and hold pass in every
-mode and corner (setup +0.34 ns in `func` at the slow corner, hold
-+0.084 ns in `capture` at the fast corner). Open are slew over the limit on
-one net of a weak cell (3 pins, 2.78 ns against 2.507 ns at the slow
-corner), the bidirectional pads' load, and routing's `top_layer` item (a
-`tool:` row). Of the project's own checks, utilization fails (55.95%
-against 53% and 2 points), since the design repairs at global route put
-1,979 more `sg13g2_buf_8` on the chip; every other own check passes, the
-group clock balance among them (40.7 ps at the slow corner).
+The fourteenth run, `make signoff` from an empty build folder on commit
+1e260b7, every stage run, is the latest chip built and judged in full; the
+later commits change comments in `flow/cts.tcl` and `flow/tie_share.tcl`, records, documents, the
+recorded figures and the pending list. Its own sign-off command, against
+the thirteenth run's pending list and recorded figures, failed only on the
+record check (cell area, power and the endpoints under exceptions had
+changed). Beside it, `signoff run --record`
+on the same build folder ended SIGNOFF OPEN with 27 checks passing. Setup
+and hold pass in every mode and corner (setup +0.249 ns in `func` at the
+slow corner, hold +0.072 ns in `capture` at the fast corner), and no pin is
+over its slew limit. Open are two outputs over their 0.3 pF at the slow
+corner by 3 to 5% (the SPI chip-select clock's inverter and one long scan
+step), the bidirectional pads' load, and routing's `top_layer` item (a
+`tool:` row). Every own check passes: utilization 54.28% against 53% and 2
+points, the group clock balance 53.9 ps at the slow corner, and the rest.
 
 ## Targets and results
 
-Figures are those of the thirteenth run (`runs/thirteenth_signoff.rst`,
-`make signoff` from an empty build folder, its flow that of commit
-44e1194, its figures recorded by `signoff run --record` on the same build
-folder) unless the row says otherwise; the twelfth run's are in
+Figures are those of the fourteenth run (`runs/fourteenth_signoff.rst`,
+`make signoff` from an empty build folder on commit 1e260b7, its figures
+recorded by `signoff run --record` on the same build folder) unless the
+row says otherwise; the thirteenth run's are in
+`runs/thirteenth_signoff.rst`, the twelfth run's in
 `runs/twelfth_signoff.rst`, the ninth and eleventh runs' in
 `runs/eighth_signoff.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.34 ns in `func` (parity accumulator 0's read register), extracted parasitics (the twelfth run read +0.38 ns, the eleventh -0.13 ns); met at every corner in every mode | sign-off slack |
-| hold | met at every corner | met in every mode at every corner: +0.140 ns in `func` and `shift` and +0.084 ns in `capture` at the fast corner (the twelfth run missed by 0.065 ns in `capture`); output hold at the playback pins met | sign-off slack |
-| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 70,710 placed cells without fill | sign-off size and placement |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.249 ns in `func` (parity accumulator 2's read register), extracted parasitics (the thirteenth run read +0.34 ns, the twelfth +0.38 ns); met at every corner in every mode | sign-off slack |
+| hold | met at every corner | met in every mode at every corner: +0.131 ns in `func` and `shift` and +0.072 ns in `capture` at the fast corner (the twelfth run missed by 0.065 ns in `capture`); output hold at the playback pins met | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 67,248 placed cells without fill (70,710 in the thirteenth run) | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst`; the turned trial in `runs/floorplan_turned.rst` |
 | sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload` in sign-off |
@@ -111,19 +112,19 @@ folder) unless the row says otherwise; the twelfth run's are in
 | testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | sign-off bench |
 | coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | sign-off coverage, and in CI |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
-| utilization | 53% of the core less the keep-out | 55.95% of the core less the keep-out (misses: the 2-point band ends at 55%; 54.76% in the twelfth run); sign-off's placement figure reads 54.86% | `make check-utilization` |
+| utilization | 53% of the core less the keep-out | 54.28% of the core less the keep-out (55.95% in the thirteenth run) | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
 | scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan` |
-| group clock balance | group means within 100 ps | 40.7 ps at the slow corner, 33.6 ps typical, 26.7 ps fast, with sign-off's capacitance scaling (66.3 ps at the slow corner in the twelfth run) | `make check-clock-spread` |
-| hold buffers | under 8% of cell area | 3.42% | `make check-hold-share` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.75 mV (0.31%), VSS 3.80 mV (0.32%) of 1.2 V, vectorless activity | `make check-shift-ir` |
-| static IR, recording | 1.6% at measured power (sign-off) | 5.04 mV (0.42%) at 148 mW | sign-off IR |
+| group clock balance | group means within 100 ps | 53.9 ps at the slow corner, 44.6 ps typical, 34.2 ps fast, with sign-off's capacitance scaling (40.7 ps at the slow corner in the thirteenth run) | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 3.40% | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.41 mV (0.28%), VSS 3.63 mV (0.30%) of 1.2 V, vectorless activity | `make check-shift-ir` |
+| static IR, recording | 1.6% at measured power (sign-off) | 4.33 mV (0.36%) at 135.7 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none, after six rounds of diodes (829, 43, 7, 1, 1 and 1 nets before them) | sign-off antenna |
-| clock slew | 150 ps | 73.4 ps worst register clock pin | sign-off clocks |
-| electrical | Liberty's and the SDC's limits | slew over on one net at the slow corner, 3 pins: an `sg13g2_nand3_1` driving 472 um (2.78 ns against 2.507); the bidirectional pads' outside pins at 10.39 pF against tables ending at 10 pF (misses) | sign-off electrical |
-| detours | (the floorplan's routes) | 23 routed nets over twice their pin box plus 300 um (18.9 mm of excess wire), against the own limit of 40 | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the thirteenth run's build, its figures recorded): 27 checks pass; electrical is open on its pending row, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
+| antennas | no net over the ratio | none, after four rounds of diodes (726, 41, 5 and 2 nets before them) | sign-off antenna |
+| clock slew | 150 ps | 80.7 ps worst register clock pin | sign-off clocks |
+| electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over at two outputs at the slow corner, 0.314 and 0.309 pF against 0.3 pF, and at the bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (misses) | sign-off electrical |
+| detours | (the floorplan's routes) | 23 routed nets over twice their pin box plus 300 um (19.5 mm of excess wire), against the own limit of 40 | `make check-detour` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the fourteenth run's build, its figures recorded): 27 checks pass; electrical is open on its pending row, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
 
 ## RTL freeze
 
@@ -146,33 +147,24 @@ not ours to edit.
 
 ## Open items
 
-The misses of the thirteenth run, with their causes from its reports
-(`runs/thirteenth_signoff.rst`); `signoff/pending` holds each with its
+The misses of the fourteenth run, with their causes from its reports
+(`runs/fourteenth_signoff.rst`); `signoff/pending` holds each with its
 figure.
 
-- Slew is over the limit on one net at the slow corner: an
-  `sg13g2_nand3_1` in column sequencer 1's logic drives 472 um to a
-  `nand4_1` (2.78 ns against 2.507 ns at its loads). The global route's
-  estimate read the net at 0.107 pF and 1.49 ns, inside the 40% margin,
-  and it was extracted at 0.203 pF (review case G25). Commit 8d991bc
-  repairs design rules at global route to a 60% margin; on this run's
-  global-route database that put 528 buffers on 592 nets, took the pin to
-  0.09 ns and left setup at +0.32 ns. Not yet taken through a route.
-- Utilization, an own check, is 55.95% against 53% and 2 points (G26). The
-  design repairs at global route, to the wider capacitance margin (G23),
-  put 3,407 buffers in their first pass against 1,301 in the twelfth run,
-  mostly `sg13g2_buf_8`: 46,679 um2 of the 54,165 um2 that the cell area
-  grew. The 60% slew margin of 8d991bc will add more. Buffering with the
-  smallest cell that meets the margin, or only the long nets, is the next
-  step. Not made yet.
+- Two outputs are over their 0.3 pF at the slow corner, in every mode
+  (review case G27). An `sg13g2_inv_1` at the core centre turns the SPI
+  chip select into the chip-select clock and drives a tree root 1,286 um
+  away (0.314 pF); it is a clock net, which the design repairs leave
+  alone. Flash bus `row[35]` drives a scan step to a register 489 um away
+  (0.309 pF), as the twelfth run's three did (G23). A buffer or a larger
+  inverter at the tree stage, and scan steps held to a distance or a
+  tighter capacitance margin on them, are the next steps. Not made yet.
 - The bidirectional pads' outside pins carry 10.39 pF against the end of
   their tables at 10 pF: the kit characterises them to 10 pF, and the
   specification's 10 pF board load comes on top of the pad's own 0.37 pF.
-  The register outputs that the twelfth run had over their 0.3 pF are
-  within it.
 - The macros still close their area to vertical tracks (the turned trial
   lost at global route, `runs/floorplan_turned.rst`); with the new
-  global-route resources 23 routed nets detour in the thirteenth run,
+  global-route resources 23 routed nets detour in the fourteenth run,
   within the own limit.
 - No ECO stage on the routed database leaves the chip cleaner than it
   found it. The detailed router does not take kept wires as routed, so an
@@ -230,7 +222,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-test-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-incremental`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), two to three hours from an empty build folder on 15 cores (the ninth run took 120 minutes and the eleventh 2 h 18 min to its route, each with other runs beside it; the twelfth's detailed route with its antenna rounds took about 2 h, the thirteenth's 64 min); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
+| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), two to three hours from an empty build folder on 15 cores (the ninth run took 120 minutes and the eleventh 2 h 18 min to its route, each with other runs beside it; the twelfth's detailed route with its antenna rounds took about 2 h, the thirteenth's 64 min; the fourteenth's whole `make signoff` took 170 min, its route about 66 min); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour` | the project's own checks, each on the final database or netlist by default |
 | `make check-function-faults`, `check-layout-faults` | each own check run once on a bad input, which it must reject |
 
