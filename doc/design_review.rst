@@ -841,11 +841,15 @@ proposal, and that review's cases are T1 to T12.
        ``row[35]`` drives a scan step to a register 489 um away
        (0.309 pF), as in G23.
      - serious
-     - Not made yet. A buffer or a larger inverter at the tree stage for
-       the first; scan steps held to a distance at stitching, or a tighter
-       capacitance margin at global route, for the second.
+     - For the first, the tree stage puts an ``sg13g2_buf_16`` beside
+       each gate or inverter of the smallest size that drives a tree root
+       over 300 um away; on the fourteenth run's placement that took the
+       chip-select inverter alone, with the group means and the stage's
+       slack unchanged (``runs/fourteenth_signoff.rst``). For the second,
+       not made yet: scan steps held to a distance at stitching, or a
+       buffer beside the driver of a long scan step.
      - electrical in ``signoff run``
-     - open
+     - open: the tree stage's buffer not yet taken through a route
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
        placer puts near the hub, so a column 2 read runs up its channel and

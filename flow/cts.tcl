@@ -449,6 +449,68 @@ $in_buffer setPlacementStatus PLACED
 puts [format "in_clk pad driven through %s at (%.1f, %.1f) um" [$in_buffer getName] \
   [ord::dbu_to_microns $in_x] [ord::dbu_to_microns $in_y]]
 
+# Gates and inverters that drive tree roots far away
+# The tree builder starts each tree at a root buffer placed among its
+# sinks, and leaves the net from the clock's own driver to that buffer as
+# it finds it. On the fourteenth run the sg13g2_inv_1 that turns the SPI
+# chip select into the chip-select clock, at the core centre, drove a root
+# buffer 1,286 um away: 0.314 pF extracted against its 0.3 pF at the slow
+# corner (review case G27). repair_design leaves clock nets alone, so each
+# such driver that is a gate or inverter of the smallest size, with a root
+# buffer over 300 um away, gets an sg13g2_buf_16 beside it that drives its
+# whole net. On the fourteenth run's placement that is this inverter alone;
+# with every driver that is not a buffer it also took the group 3, flash
+# and playback multiplexers (sg13g2_mux2_2) and the clock generator's
+# divider flop, whose trees then came about 0.1 ns later.
+set root_reach [ord::microns_to_dbu 300]
+set root_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {![string match *_1 $driver_master] || [string match sg13g2_buf_* $driver_master]
+      || [regexp {^sg13g2_(s?df|dl)} $driver_master] || [[$driver_inst getMaster] isPad]} {
+    continue
+  }
+  lassign [$driver_inst getLocation] dx dy
+  lassign [$inst getLocation] rx ry
+  if {abs($rx - $dx) + abs($ry - $dy) > $root_reach} {
+    dict set root_drivers [$driver_inst getName] $driver
+  }
+}
+set root_index 0
+dict for {name driver} $root_drivers {
+  set driver_inst [$driver getInst]
+  set net [$driver getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkroot_$root_index]
+  set driven [odb::dbNet_create $block clkroot_net_$root_index]
+  $driven setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  lassign [$driver_inst getLocation] bx by
+  $buffer setLocation $bx [expr {$by + [[$driver_inst getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  puts "[$driver_inst getName] ([[$driver_inst getMaster] getName]) drives its tree roots through [$buffer getName]"
+  incr root_index
+}
+puts "clock drivers given a root buffer beside them: $root_index"
+
 # Timing from here on reads the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -229,3 +229,25 @@ already buffers the clock gates' and the ingest pad's long nets); and scan
 steps held to a distance at stitching, or repaired to a tighter
 capacitance margin at global route (a scan step is one flop's output to
 the next one's ``SCD``, and both long ones were scan steps).
+
+Trials after the run
+--------------------
+
+The tree stage, rerun on this run's detailed placement with a buffer
+beside each gate or inverter of the smallest size that drives a tree root
+over 300 um away (``flow/cts.tcl``, G27), put an ``sg13g2_buf_16`` beside
+``_111506_`` alone; the groups' means after the balance, the stage's worst
+setup (-2.77 ns) and hold (-1.68 ns) before the later repairs and its
+design area (2,341,470 against 2,341,425 um2) stayed as in the run. With
+every driver that is not a buffer, the same rule had also taken the group
+3, flash and playback multiplexers and the clock generator's divider flop,
+and the groups' means came about 0.1 ns later; the flow keeps the narrower
+rule. Not yet taken through a route.
+
+A read of this run's routed database (``6_final.odb``) counts 2,361 scan
+data (``SCD``) loads over 400 um from the driver of their net, 1,826 of
+them 400 to 500 um away, most behind buffers of the design repairs (1,487
+``sg13g2_buf_4``); only ``row[35]``'s net is over its capacitance. Scan
+stitching orders each slot's flops in 40 um rows across the core
+(``flow/scan_stitch.tcl``); whether the long steps come from that order or
+from where the repairs put their buffers was not traced. Not changed yet.

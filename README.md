@@ -76,8 +76,11 @@ repairs at global route leave out `sg13g2_buf_8` and `buf_16`, which took
 
 The fourteenth run, `make signoff` from an empty build folder on commit
 1e260b7, every stage run, is the latest chip built and judged in full; the
-later commits change comments in `flow/cts.tcl` and `flow/tie_share.tcl`, records, documents, the
-recorded figures and the pending list. Its own sign-off command, against
+later commits change comments in `flow/cts.tcl` and `flow/tie_share.tcl`,
+add a buffer at the tree stage beside a smallest-size gate or inverter that
+drives a far tree root (review case G27; tried at the tree stage only, not
+taken through a route), and change records, documents, the recorded
+figures and the pending list. Its own sign-off command, against
 the thirteenth run's pending list and recorded figures, failed only on the
 record check (cell area, power and the endpoints under exceptions had
 changed). Beside it, `signoff run --record`
@@ -156,9 +159,10 @@ figure.
   chip select into the chip-select clock and drives a tree root 1,286 um
   away (0.314 pF); it is a clock net, which the design repairs leave
   alone. Flash bus `row[35]` drives a scan step to a register 489 um away
-  (0.309 pF), as the twelfth run's three did (G23). A buffer or a larger
-  inverter at the tree stage, and scan steps held to a distance or a
-  tighter capacitance margin on them, are the next steps. Not made yet.
+  (0.309 pF), as the twelfth run's three did (G23). The tree stage now
+  puts a buffer beside such a clock driver; this has been tried at the
+  tree stage on this run's placement but not taken through a route. Long
+  scan steps are the next step (not made yet).
 - The bidirectional pads' outside pins carry 10.39 pF against the end of
   their tables at 10 pF: the kit characterises them to 10 pF, and the
   specification's 10 pF board load comes on top of the pad's own 0.37 pF.
