@@ -846,10 +846,14 @@ proposal, and that review's cases are T1 to T12.
        over 300 um away; on the fourteenth run's placement that took the
        chip-select inverter alone, with the group means and the stage's
        slack unchanged (``runs/fourteenth_signoff.rst``). For the second,
-       not made yet: scan steps held to a distance at stitching, or a
-       buffer beside the driver of a long scan step.
+       the scan stitching's serpentine had its two sorts the wrong way
+       round, so that the chains ran across the rows; in row order, on the
+       fourteenth run's placement, the chains' steps come to 340 mm of
+       distance between flops against 2,609 mm, 140 of them over 400 um
+       against 2,377 (``flow/scan_stitch.tcl``).
      - electrical in ``signoff run``
-     - open: the tree stage's buffer not yet taken through a route
+     - open: both fixes tried at their stage only, not yet taken through
+       a route
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
        placer puts near the hub, so a column 2 read runs up its channel and

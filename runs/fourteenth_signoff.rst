@@ -222,13 +222,10 @@ slow corner (40.7 ps), within the 100 ps limit. Power on the workload fell
 from 148 to 135.7 mW.
 
 What is left: two outputs over their 0.3 pF at the slow corner by 3 to 5%
-(G27), the pads' load, and the ``top_layer`` row. The next steps for G27:
-a buffer at the SPI chip-select clock's inverter, or that inverter sized
-up, at the tree stage, where the clock nets are built (``flow/cts.tcl``
-already buffers the clock gates' and the ingest pad's long nets); and scan
-steps held to a distance at stitching, or repaired to a tighter
-capacitance margin at global route (a scan step is one flop's output to
-the next one's ``SCD``, and both long ones were scan steps).
+(G27), the pads' load, and the ``top_layer`` row. After the trials below,
+the flow puts a buffer beside the chip-select clock's inverter at the tree
+stage and stitches the scan chains in row order (G27); neither change has
+been taken through a route.
 
 Trials after the run
 --------------------
@@ -248,6 +245,18 @@ A read of this run's routed database (``6_final.odb``) counts 2,361 scan
 data (``SCD``) loads over 400 um from the driver of their net, 1,826 of
 them 400 to 500 um away, most behind buffers of the design repairs (1,487
 ``sg13g2_buf_4``); only ``row[35]``'s net is over its capacitance. Scan
-stitching orders each slot's flops in 40 um rows across the core
-(``flow/scan_stitch.tcl``); whether the long steps come from that order or
-from where the repairs put their buffers was not traced. Not changed yet.
+stitching meant to order each slot's flops in 40 um rows, serpentine
+(``flow/scan_stitch.tcl``), but its two sorts stood the wrong way round:
+the outer, stable sort was by position along the row, so that the chains
+ran by x and stepped between rows at nearly every flop. Read from this
+run's ``scan_chains.txt`` and its global placement, the chains' steps come
+to 2,609 mm of distance between consecutive flops (Manhattan), 2,377 of
+them over 400 um. The placement stage, rerun on this run's
+``2_4_pdn.odb`` with the sorts in row order (same placement, the same
+7,101 and 193 buffers before stitching), gave::
+
+                        scan steps    over 400 um   design repair after stitching     worst setup   design area
+   as in the run        2,609 mm      2,377         1,923 buffers in 572 nets         -2.11 ns      2,293,725 um2
+   row order              340 mm        140         1,511 buffers in 189 nets         -1.28 ns      2,284,007 um2
+
+The flow takes row order (G27). Not yet taken through a route.
