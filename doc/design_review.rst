@@ -846,14 +846,14 @@ proposal, and that review's cases are T1 to T12.
        over 300 um away; on the fourteenth run's placement that took the
        chip-select inverter alone, with the group means and the stage's
        slack unchanged (``runs/fourteenth_signoff.rst``). For the second,
-       the scan stitching's serpentine had its two sorts the wrong way
-       round, so that the chains ran across the rows; in row order, on the
-       fourteenth run's placement, the chains' steps come to 340 mm of
-       distance between flops against 2,609 mm, 140 of them over 400 um
-       against 2,377 (``flow/scan_stitch.tcl``).
+       not made yet: the scan stitching's serpentine has its two sorts the
+       wrong way round, so that the chains run across the rows (2,609 mm
+       of distance between consecutive flops, 340 mm in row order on the
+       same placement); with row order the shift session's hold repair
+       at the fast corner stopped at its 5% buffer cap (2,992 buffers for
+       3,666 endpoints under its margin), and the change was taken out.
      - electrical in ``signoff run``
-     - open: both fixes tried at their stage only, not yet taken through
-       a route
+     - open: the tree stage's buffer not yet taken through a route
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
        placer puts near the hub, so a column 2 read runs up its channel and

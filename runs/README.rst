@@ -74,6 +74,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `thirteenth_signoff`_ 13th  44e1194   sign-off  +0.34      0           +0.084       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass; 55.95% (own check fails), groups 40.7 ps, detour 23
 `fourteenth_signoff`_ GRT   1e260b7   route     +0.41 est. 0           +0.20 fast   0 (20 it.)                  ties shared, buf_8 leaves; 54.14% on this database
 `fourteenth_signoff`_ 14th  1e260b7   sign-off  +0.249     0           +0.072       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass; 54.28%, groups 53.9 ps, detour 23
+`fourteenth_signoff`_ scan  70a3354   test hold                        -0.02 fast   not reached                 scan chains in row order: shift hold repair stopped at its 5% cap (RSZ-0060); taken out
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad

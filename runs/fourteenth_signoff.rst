@@ -224,8 +224,8 @@ from 148 to 135.7 mW.
 What is left: two outputs over their 0.3 pF at the slow corner by 3 to 5%
 (G27), the pads' load, and the ``top_layer`` row. After the trials below,
 the flow puts a buffer beside the chip-select clock's inverter at the tree
-stage and stitches the scan chains in row order (G27); neither change has
-been taken through a route.
+stage, not yet taken through a route; the scan chains' order, the cause
+of the long scan steps, was tried and is not changed yet (G27).
 
 Trials after the run
 --------------------
@@ -245,18 +245,34 @@ A read of this run's routed database (``6_final.odb``) counts 2,361 scan
 data (``SCD``) loads over 400 um from the driver of their net, 1,826 of
 them 400 to 500 um away, most behind buffers of the design repairs (1,487
 ``sg13g2_buf_4``); only ``row[35]``'s net is over its capacitance. Scan
-stitching meant to order each slot's flops in 40 um rows, serpentine
-(``flow/scan_stitch.tcl``), but its two sorts stood the wrong way round:
-the outer, stable sort was by position along the row, so that the chains
-ran by x and stepped between rows at nearly every flop. Read from this
-run's ``scan_chains.txt`` and its global placement, the chains' steps come
-to 2,609 mm of distance between consecutive flops (Manhattan), 2,377 of
-them over 400 um. The placement stage, rerun on this run's
-``2_4_pdn.odb`` with the sorts in row order (same placement, the same
-7,101 and 193 buffers before stitching), gave::
+stitching means to order each slot's flops in 40 um rows, serpentine
+(``flow/scan_stitch.tcl``), but its two sorts stand the other way round:
+the outer, stable sort is by position along the row, so that the chains
+run by x and step between rows at nearly every flop. Read from this run's
+``scan_chains.txt`` and its global placement, the chains' steps come to
+2,609 mm of distance between consecutive flops (Manhattan), 2,377 of them
+over 400 um. The placement stage, rerun on this run's ``2_4_pdn.odb`` with
+the sorts in row order (the same placement, the same 7,101 and 193
+buffers before stitching), gave::
 
                         scan steps    over 400 um   design repair after stitching     worst setup   design area
    as in the run        2,609 mm      2,377         1,923 buffers in 572 nets         -2.11 ns      2,293,725 um2
    row order              340 mm        140         1,511 buffers in 189 nets         -1.28 ns      2,284,007 um2
 
-The flow takes row order (G27). Not yet taken through a route.
+With row order in the flow (70a3354), ``make flow-grt`` at 7 flow threads
+from an empty build folder in a clean clone stopped at the test-hold
+stage. The shift session at the fast corner found 3,666 endpoints under
+its 0.2 ns hold margin (worst -0.02 ns), nearly all scan inputs (``SCD``),
+and stopped at its cap of 5% new buffers::
+
+   [INFO RSZ-0046] Found 3666 endpoints with hold violations.
+       final |       0 |    2992 |            0 |    +2.1% |   0.194 |   0.000 | ...buf_word[2]$_DFFE_PN0P_/SCD
+   [INFO RSZ-0032] Inserted 2992 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+In this run the same session found 1,437 and put 1,437 buffers: the long
+scan wires had held the shift paths' hold. Short steps trade wire and
+design-repair buffers for hold buffers, which the utilization and hold
+share checks count, so row order was taken out again (dfd26a4) until the
+shift session's hold repair is sized for it and the trade is judged at
+global route. Not changed yet.

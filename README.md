@@ -78,10 +78,9 @@ The fourteenth run, `make signoff` from an empty build folder on commit
 1e260b7, every stage run, is the latest chip built and judged in full; the
 later commits change comments in `flow/cts.tcl` and `flow/tie_share.tcl`,
 add a buffer at the tree stage beside a smallest-size gate or inverter that
-drives a far tree root and put the scan chains in row order at stitching
-(review case G27; each tried at its stage only, not taken through a
-route), and change records, documents, the recorded figures and the
-pending list. Its own sign-off command, against
+drives a far tree root (review case G27; tried at the tree stage only, not
+taken through a route), and change records, documents, the recorded
+figures and the pending list. Its own sign-off command, against
 the thirteenth run's pending list and recorded figures, failed only on the
 record check (cell area, power and the endpoints under exceptions had
 changed). Beside it, `signoff run --record`
@@ -161,12 +160,12 @@ figure.
   away (0.314 pF); it is a clock net, which the design repairs leave
   alone. Flash bus `row[35]` drives a scan step to a register 489 um away
   (0.309 pF), as the twelfth run's three did (G23). The tree stage now
-  puts a buffer beside such a clock driver. The scan stitching's
-  serpentine had its two sorts the wrong way round, so that the chains
-  ran across the rows: 2,609 mm of distance between consecutive flops on
-  this run's placement, 2,377 steps over 400 um; in row order, 340 mm and
-  140. Both fixes have been tried at their stage on this run's placement
-  but not taken through a route.
+  puts a buffer beside such a clock driver; this has been tried at the
+  tree stage on this run's placement but not taken through a route. The
+  long scan steps come from the scan stitching's serpentine, whose two
+  sorts stand the wrong way round (2,609 mm between consecutive flops,
+  340 mm in row order); in row order the shift-mode hold repair ran out of
+  its buffer cap, so the order is not changed yet.
 - The bidirectional pads' outside pins carry 10.39 pF against the end of
   their tables at 10 pF: the kit characterises them to 10 pF, and the
   specification's 10 pF board load comes on top of the pad's own 0.37 pF.
