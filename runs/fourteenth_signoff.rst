@@ -239,7 +239,8 @@ design area (2,341,470 against 2,341,425 um2) stayed as in the run. With
 every driver that is not a buffer, the same rule had also taken the group
 3, flash and playback multiplexers and the clock generator's divider flop,
 and the groups' means came about 0.1 ns later; the flow keeps the narrower
-rule. Not yet taken through a route.
+rule. In the stopped run of 70a3354 below, whose tree stage had this rule,
+it took the same inverter alone. Not yet taken through a route.
 
 A read of this run's routed database (``6_final.odb``) counts 2,361 scan
 data (``SCD``) loads over 400 um from the driver of their net, 1,826 of
