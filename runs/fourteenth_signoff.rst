@@ -274,6 +274,13 @@ and stopped at its cap of 5% new buffers::
 In this run the same session found 1,437 and put 1,437 buffers: the long
 scan wires had held the shift paths' hold. Short steps trade wire and
 design-repair buffers for hold buffers, which the utilization and hold
-share checks count, so row order was taken out again (dfd26a4) until the
+share checks count, so row order was taken out again (8805acf) until the
 shift session's hold repair is sized for it and the trade is judged at
 global route. Not changed yet.
+
+That session, rerun on the stopped run's ``4_4_shift_slow.odb`` with a cap
+of 12%, put 3,666 hold buffers (+2.6%) and reached +0.19 ns; the design
+then stood at 2,402,309 um2 against this run's 2,371,756 um2 after the same
+session, 30,553 um2 more, before the global route's repairs; on this run
+1,487 of the scan inputs over 400 um from their net's driver hang on an
+``sg13g2_buf_4``, 1,438 of them named ``wire`` by the design repairs.
