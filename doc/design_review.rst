@@ -851,9 +851,14 @@ proposal, and that review's cases are T1 to T12.
        of distance between consecutive flops, 340 mm in row order on the
        same placement); with row order the shift session's hold repair
        at the fast corner stopped at its 5% buffer cap (2,992 buffers for
-       3,666 endpoints under its margin), and the change was taken out.
+       3,666 endpoints under its margin). With a 12% cap, the global
+       route read 6,918 mm of wire against 9,541 mm, setup +0.51 ns
+       against +0.41 ns, utilization 53.92% against 54.14% and hold
+       buffers 6.81% of cell area against 3.42%; the flow takes row order
+       with that cap.
      - electrical in ``signoff run``
-     - open: the tree stage's buffer not yet taken through a route
+     - open: both fixes judged at their stage or at global route, not yet
+       taken through a route
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
        placer puts near the hub, so a column 2 read runs up its channel and

@@ -37,7 +37,16 @@ report_checks -path_delay min -from [all_inputs] -group_path_count 20 -format en
 
 # Shift hold lost up to 0.28 ns from this estimate to the routed chip
 # (fourth sign-off run), hence the margin, in capture as well.
-repair_timing -hold -hold_margin 0.2 -max_utilization 72 -max_buffer_percent 5
+#
+# With the scan chains in row order (flow/scan_stitch.tcl) the scan steps
+# are short and no longer hold themselves: on the fourteenth run's placement
+# the shift session at the fast corner found 3,666 endpoints under the
+# margin, nearly all scan inputs, and stopped at a cap of 5% new buffers
+# (RSZ-0060, 2,992 buffers). With 12% it put 3,666 buffers (+2.6%), and the
+# global route after it read 53.92% utilization, hold buffers 6.81% of cell
+# area and setup +0.51 ns on its estimate, against 54.14%, 3.4% and +0.41 ns
+# with the old chain order (review case G27, runs/fourteenth_signoff.rst).
+repair_timing -hold -hold_margin 0.2 -max_utilization 72 -max_buffer_percent 12
 global_connect
 detailed_placement
 optimize_mirroring

@@ -112,6 +112,14 @@ proc chain_units {flops} {
 }
 
 # Serpentine order in rows of 40 um, so that each chain stays local
+# The rows come first: sorted by position along the row, then (stable) by
+# row. Through the fourteenth run the two sorts stood the other way round,
+# so that the chains ran by position along the rows and stepped from row to
+# row at nearly every flop: on that run's placement the chains' steps came
+# to 2,609 mm of distance between flops, 2,377 of them over 400 um. This
+# order, on the same placement, gives 340 mm and 140, and the stage's
+# design repair after it put 1,511 buffers on 189 nets against 1,923 on 572
+# (review case G27).
 proc serpentine {units} {
   set keyed {}
   set row [ord::microns_to_dbu 40]
@@ -120,7 +128,7 @@ proc serpentine {units} {
     set band [expr {$y / $row}]
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $unit]
   }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 # Stitch

@@ -75,6 +75,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `fourteenth_signoff`_ GRT   1e260b7   route     +0.41 est. 0           +0.20 fast   0 (20 it.)                  ties shared, buf_8 leaves; 54.14% on this database
 `fourteenth_signoff`_ 14th  1e260b7   sign-off  +0.249     0           +0.072       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass; 54.28%, groups 53.9 ps, detour 23
 `fourteenth_signoff`_ scan  70a3354   test hold                        -0.02 fast   not reached                 scan chains in row order: shift hold repair stopped at its 5% cap (RSZ-0060); taken out
+`fourteenth_signoff`_ scan2 70a3354+  route     +0.51 est. 0           +0.15 fast   0 (20 it.)                  row order, shift hold cap 12%: 53.92%, hold 6.81%, wire -27%
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad

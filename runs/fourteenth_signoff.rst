@@ -284,3 +284,24 @@ then stood at 2,402,309 um2 against this run's 2,371,756 um2 after the same
 session, 30,553 um2 more, before the global route's repairs; on this run
 1,487 of the scan inputs over 400 um from their net's driver hang on an
 ``sg13g2_buf_4``, 1,438 of them named ``wire`` by the design repairs.
+
+From there, with the 12% cap in ``flow/repair_test_hold.tcl``, the
+test-hold stage and the global route were run (``make flow-grt`` at 8
+flow threads on a copy of the stopped run's build folder, whose earlier
+stages ran at 7). Against this run's global route::
+
+                                    row order, 12% cap     this run
+   global-route wire                6,918,314 um           9,540,590 um
+   routing resources used           22.60%, no overflow    33.05%, no overflow
+   worst setup before its repairs   -1.00 ns               -2.25 ns
+   first design repair              1,958 buffers          4,388 buffers
+   setup after the fast sessions    +0.506 ns              +0.409 ns
+   utilization on 5_1_grt.odb       53.92%                 54.14%
+   hold buffers, share of cells     4,570, 6.81%           2,345, 3.42%
+   the stage's run time             about 9 min            about 28 min
+
+Row order comes out ahead on every figure but the hold buffers, whose
+share stays under the 8% limit. The flow now takes row order with the 12%
+cap (``flow/scan_stitch.tcl``, ``flow/repair_test_hold.tcl``); neither has
+been taken through a route, and the hold share is the figure to watch
+there.

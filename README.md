@@ -78,9 +78,10 @@ The fourteenth run, `make signoff` from an empty build folder on commit
 1e260b7, every stage run, is the latest chip built and judged in full; the
 later commits change comments in `flow/cts.tcl` and `flow/tie_share.tcl`,
 add a buffer at the tree stage beside a smallest-size gate or inverter that
-drives a far tree root (review case G27; tried at the tree stage only, not
-taken through a route), and change records, documents, the recorded
-figures and the pending list. Its own sign-off command, against
+drives a far tree root, stitch the scan chains in row order with a larger
+buffer cap for shift-mode hold (review case G27; judged at the tree stage
+and at global route, not taken through a route), and change records,
+documents, the recorded figures and the pending list. Its own sign-off command, against
 the thirteenth run's pending list and recorded figures, failed only on the
 record check (cell area, power and the endpoints under exceptions had
 changed). Beside it, `signoff run --record`
@@ -162,10 +163,13 @@ figure.
   (0.309 pF), as the twelfth run's three did (G23). The tree stage now
   puts a buffer beside such a clock driver; this has been tried at the
   tree stage on this run's placement but not taken through a route. The
-  long scan steps come from the scan stitching's serpentine, whose two
-  sorts stand the wrong way round (2,609 mm between consecutive flops,
-  340 mm in row order); in row order the shift-mode hold repair ran out of
-  its buffer cap, so the order is not changed yet.
+  long scan steps came from the scan stitching's serpentine, whose two
+  sorts stood the wrong way round (2,609 mm between consecutive flops,
+  340 mm in row order). The flow now stitches in row order, with the
+  shift-mode hold repair's buffer cap raised from 5% to 12% for the short
+  steps; at global route that read 27% less wire, setup +0.51 ns,
+  utilization 53.92% and hold buffers at 6.81% of cell area (limit 8%).
+  Neither fix has been taken through a route.
 - The bidirectional pads' outside pins carry 10.39 pF against the end of
   their tables at 10 pF: the kit characterises them to 10 pF, and the
   specification's 10 pF board load comes on top of the pad's own 0.37 pF.
