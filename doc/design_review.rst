@@ -552,15 +552,17 @@ proposal, and that review's cases are T1 to T12.
        split behind one buffer per eight loads at the tree stage.
      - electrical in ``signoff run``
      - fails in part: no fanout item; no slew pin over in the fourteenth
-       run, with design rules repaired to 40% of the slew limit (G25),
+       and fifteenth runs, with design rules repaired to 40% of the slew
+       limit (G25),
        against one net (3 pins) in the thirteenth at 60% of it, 5 pins in
        the twelfth (G22),
        2 in the eleventh (G20), and 39 in the ninth (54 in the sixth, 220
        in the fifth) before design rules were repaired to a margin (G19);
        capacitance over at the bidirectional pads' outside pins, whose
        tables end at 10 pF under the specification's 10 pF board load and
-       the pad's own 0.37 pF, and in the fourteenth run at two outputs by
-       3 to 5% (G27; the twelfth run had three register outputs over, G23)
+       the pad's own 0.37 pF; no other pin over its capacitance limit in
+       the fifteenth run (G27; the fourteenth run had two outputs over by
+       3 to 5%, the twelfth three register outputs, G23)
    * - G7
      - Clock slew 422 ps at the clock generator's ``strobe_neg`` flop: an
        inverter outside the generator's hierarchy drove 530 um of wire.
@@ -782,9 +784,10 @@ proposal, and that review's cases are T1 to T12.
        238 size-1 outputs extracted over 0.2 pF was up to 2.14 times the
        estimate.
      - electrical in ``signoff run``
-     - fails in part: no register output over its limit in the
-       thirteenth run; in the fourteenth one scan step's output is over
-       again, 0.309 pF against 0.3 pF (G27); the cost in cell area is G26
+     - passes: no register output over its limit in the thirteenth and
+       fifteenth runs; in the fourteenth one scan step's output was over
+       again, 0.309 pF against 0.3 pF, until the chains were stitched in
+       row order (G27); the cost in cell area is G26
    * - G24
      - On the thirteenth run's first global route the capture session put
        three ``sg13g2_dlygate4sd3_1`` (2.6 ns at the slow corner) on paths
@@ -813,7 +816,8 @@ proposal, and that review's cases are T1 to T12.
        that put 528 buffers on 592 nets and took the pin to 0.09 ns.
      - electrical in ``signoff run``
      - passes: no pin over its slew limit in any mode or corner in the
-       fourteenth run (``runs/fourteenth_signoff.rst``)
+       fourteenth and fifteenth runs (``runs/fourteenth_signoff.rst``,
+       ``runs/fifteenth_signoff.rst``)
    * - G26
      - Utilization 55.95% of the core less the keep-out against 53% and
        the project's 2 points (thirteenth run; 54.76% in the twelfth). The
@@ -832,7 +836,8 @@ proposal, and that review's cases are T1 to T12.
        trial).
      - ``make check-utilization``
      - passes: 54.28% in the fourteenth run, with the 60% slew margin of
-       G25 (``runs/fourteenth_signoff.rst``)
+       G25 (``runs/fourteenth_signoff.rst``), and 53.98% in the fifteenth
+       (``runs/fifteenth_signoff.rst``)
    * - G27
      - Two outputs over their 0.3 pF at the slow corner in the fourteenth
        run: the ``sg13g2_inv_1`` that turns the SPI chip select into the
@@ -845,9 +850,9 @@ proposal, and that review's cases are T1 to T12.
        each gate or inverter of the smallest size that drives a tree root
        over 300 um away; on the fourteenth run's placement that took the
        chip-select inverter alone, with the group means and the stage's
-       slack unchanged (``runs/fourteenth_signoff.rst``). For the second,
-       not made yet: the scan stitching's serpentine has its two sorts the
-       wrong way round, so that the chains run across the rows (2,609 mm
+       slack unchanged (``runs/fourteenth_signoff.rst``). For the second
+       (59cf6ef): the scan stitching's serpentine had its two sorts the
+       wrong way round, so that the chains ran across the rows (2,609 mm
        of distance between consecutive flops, 340 mm in row order on the
        same placement); with row order the shift session's hold repair
        at the fast corner stopped at its 5% buffer cap (2,992 buffers for
@@ -857,8 +862,11 @@ proposal, and that review's cases are T1 to T12.
        buffers 6.81% of cell area against 3.42%; the flow takes row order
        with that cap.
      - electrical in ``signoff run``
-     - open: both fixes judged at their stage or at global route, not yet
-       taken through a route
+     - passes: in the fifteenth run (59cf6ef, ``runs/fifteenth_signoff.rst``)
+       the chip-select inverter drives only the new buffer beside it
+       (0.021 pF) and no pin but the bidirectional pads' is over its
+       capacitance limit; routed wire 5,642 mm against 8,335 mm, setup
+       +0.490 ns, hold buffers 6.80% of cell area (limit 8%)
    * - T1
      - Turned, every buffer read still passes the arbiter, which the
        placer puts near the hub, so a column 2 read runs up its channel and

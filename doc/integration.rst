@@ -11,9 +11,10 @@ notes do not repeat it.
 
 The timing and power figures quoted here come from the release run of
 release 1.0 (runs record *Release 1.0*, commit 0ab6340), which also made
-the hand-off views. Later runs changed the detailed placement, clock tree
-and global route stages and have not made hand-off views; the README gives
-their figures (runs record *Fourteenth run*).
+the hand-off views. Later runs changed the detailed placement, scan
+stitching, clock tree and global route stages; the README gives their
+figures, and the fifteenth run (runs record *Fifteenth run*, commit
+59cf6ef) made hand-off views again.
 
 Pads
 ----

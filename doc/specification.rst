@@ -340,9 +340,10 @@ Why the groups are balanced in function
    On the routed chip of release 1.0 the group means came 188 ps apart at
    the slow corner (runs record *Release 1.0*), on the ninth and eleventh
    runs' 86.6 and 120.1 ps with the tree stage's balance alone (runs
-   record *Eighth to eleventh runs*), and on the twelfth, thirteenth and
-   fourteenth runs', with both, 66.3, 40.7 and 53.9 ps (runs records
-   *Twelfth run*, *Thirteenth run* and *Fourteenth run*).
+   record *Eighth to eleventh runs*), and on the twelfth to fifteenth
+   runs', with both, 66.3, 40.7, 53.9 and 23.3 ps (runs records
+   *Twelfth run*, *Thirteenth run*, *Fourteenth run* and *Fifteenth
+   run*).
 
 The mode is set by ``test_mode`` and ``scan_en`` as case analysis in each
 mode's constraints: ``func`` with ``test_mode`` low, ``shift`` with both high,

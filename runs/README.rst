@@ -76,6 +76,8 @@ tree trial, all held        3706526-  hold                             -0.63    
 `fourteenth_signoff`_ 14th  1e260b7   sign-off  +0.249     0           +0.072       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass; 54.28%, groups 53.9 ps, detour 23
 `fourteenth_signoff`_ scan  70a3354   test hold                        -0.02 fast   not reached                 scan chains in row order: shift hold repair stopped at its 5% cap (RSZ-0060); taken out
 `fourteenth_signoff`_ scan2 70a3354+  route     +0.51 est. 0           +0.15 fast   0 (20 it.)                  row order, shift hold cap 12%: 53.92%, hold 6.81%, wire -27%
+`fifteenth_signoff`_ GRT    59cf6ef   route     +0.51 est. 0           +0.15 fast   0 (20 it.)                  row-ordered chains, buffer at the chip-select inverter; 6.92 m
+`fifteenth_signoff`_ 15th   59cf6ef   sign-off  +0.490     0           +0.105       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass (pads' load, top_layer); 53.98%, hold 6.80%, groups 23.3 ps, detour 6
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -100,6 +102,7 @@ iterations on the database after hold repair. The records follow.
 .. _twelfth_signoff: twelfth_signoff.rst
 .. _thirteenth_signoff: thirteenth_signoff.rst
 .. _fourteenth_signoff: fourteenth_signoff.rst
+.. _fifteenth_signoff: fifteenth_signoff.rst
 .. _wire_rc: wire_rc.rst
 .. _first_placement: first_placement.rst
 .. _stripe_manager_depth: stripe_manager_depth.rst

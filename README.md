@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of the fourteenth run (commit 1e260b7), units in colour](runs/routed.png)
+![Routed chip of the fifteenth run (commit 59cf6ef), units in colour](runs/routed.png)
 
 Units in the picture, by the colour of their flip-flops (the flat netlist
 names its gates by number, so they stay grey): green, column sequencers 0
@@ -74,41 +74,44 @@ to eight nearby loads, the tree's leaves are `sg13g2_buf_8`, and the design
 repairs at global route leave out `sg13g2_buf_8` and `buf_16`, which took
 75,880 um2 off the cell area (`runs/fourteenth_signoff.rst`).
 
-The fourteenth run, `make signoff` from an empty build folder on commit
-1e260b7, every stage run, is the latest chip built and judged in full; the
-later commits change comments in `flow/cts.tcl` and `flow/tie_share.tcl`,
-add a buffer at the tree stage beside a smallest-size gate or inverter that
-drives a far tree root, stitch the scan chains in row order with a larger
-buffer cap for shift-mode hold (review case G27; judged at the tree stage
-and at global route, not taken through a route), and change records,
-documents, the recorded figures and the pending list. Its own sign-off command, against
-the thirteenth run's pending list and recorded figures, failed only on the
-record check (cell area, power and the endpoints under exceptions had
-changed). Beside it, `signoff run --record`
-on the same build folder ended SIGNOFF OPEN with 27 checks passing. Setup
-and hold pass in every mode and corner (setup +0.249 ns in `func` at the
-slow corner, hold +0.072 ns in `capture` at the fast corner), and no pin is
-over its slew limit. Open are two outputs over their 0.3 pF at the slow
-corner by 3 to 5% (the SPI chip-select clock's inverter and one long scan
-step), the bidirectional pads' load, and routing's `top_layer` item (a
-`tool:` row). Every own check passes: utilization 54.28% against 53% and 2
-points, the group clock balance 53.9 ps at the slow corner, and the rest.
+Since the fourteenth run the tree stage puts a buffer beside each
+smallest-size gate or inverter that drives a tree root over 300 um away,
+and the scan chains are stitched in row order, with the shift-mode hold
+repair's buffer cap raised from 5% to 12% for the short scan steps
+(review case G27, `runs/fifteenth_signoff.rst`).
+
+The fifteenth run, `make signoff` from an empty build folder on commit
+59cf6ef, every stage run in 80 minutes, is the latest chip built and
+judged in full; the later commits change records, documents, the recorded
+figures, the chain map and the pending list. Its own sign-off command,
+against the fourteenth run's pending list and recorded figures, failed only
+on the record check (setup slack, wire length and the endpoints under
+exceptions had changed). Beside it, `signoff run --record` on the same
+build folder ended SIGNOFF OPEN with 27 checks passing. Setup and hold pass
+in every mode and corner (setup +0.490 ns in `func` at the slow corner,
+hold +0.105 ns in `shift` at the fast corner), and no pin is over its slew
+limit or, but for the bidirectional pads, its capacitance limit. Open are
+the bidirectional pads' load (a listed miss that the layout cannot remove)
+and routing's `top_layer` item (a `tool:` row). Every own check passes:
+utilization 53.98% against 53% and 2 points, hold buffers 6.80% against
+8%, the group clock balance 23.3 ps at the slow corner, and the rest.
 
 ## Targets and results
 
-Figures are those of the fourteenth run (`runs/fourteenth_signoff.rst`,
-`make signoff` from an empty build folder on commit 1e260b7, its figures
+Figures are those of the fifteenth run (`runs/fifteenth_signoff.rst`,
+`make signoff` from an empty build folder on commit 59cf6ef, its figures
 recorded by `signoff run --record` on the same build folder) unless the
-row says otherwise; the thirteenth run's are in
+row says otherwise; the fourteenth run's are in
+`runs/fourteenth_signoff.rst`, the thirteenth run's in
 `runs/thirteenth_signoff.rst`, the twelfth run's in
 `runs/twelfth_signoff.rst`, the ninth and eleventh runs' in
 `runs/eighth_signoff.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.249 ns in `func` (parity accumulator 2's read register), extracted parasitics (the thirteenth run read +0.34 ns, the twelfth +0.38 ns); met at every corner in every mode | sign-off slack |
-| hold | met at every corner | met in every mode at every corner: +0.131 ns in `func` and `shift` and +0.072 ns in `capture` at the fast corner (the twelfth run missed by 0.065 ns in `capture`); output hold at the playback pins met | sign-off slack |
-| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 67,248 placed cells without fill (70,710 in the thirteenth run) | sign-off size and placement |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.490 ns in `func` (parity accumulator 2's read register), extracted parasitics (the fourteenth run read +0.249 ns, the thirteenth +0.34 ns); met at every corner in every mode | sign-off slack |
+| hold | met at every corner | met in every mode at every corner: +0.111 ns in `func` (removal at the SPI port), +0.105 ns in `shift` and +0.106 ns in `capture` at the fast corner (+0.072 ns in `capture` in the fourteenth run); output hold at the playback pins met | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 45,540 logic cells after synthesis (buffers, ties and pads aside; the specification's size table gives them by unit); 65,926 placed cells without fill (67,248 in the fourteenth run) | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | 8b978cb |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst`; the turned trial in `runs/floorplan_turned.rst` |
 | sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload` in sign-off |
@@ -116,19 +119,19 @@ row says otherwise; the thirteenth run's are in
 | testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | sign-off bench |
 | coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | sign-off coverage, and in CI |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
-| utilization | 53% of the core less the keep-out | 54.28% of the core less the keep-out (55.95% in the thirteenth run) | `make check-utilization` |
+| utilization | 53% of the core less the keep-out | 53.98% of the core less the keep-out (54.28% in the fourteenth run) | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
-| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), every chain shifts at gate level on the routed netlist | `make check-scan` |
-| group clock balance | group means within 100 ps | 53.9 ps at the slow corner, 44.6 ps typical, 34.2 ps fast, with sign-off's capacitance scaling (40.7 ps at the slow corner in the thirteenth run) | `make check-clock-spread` |
-| hold buffers | under 8% of cell area | 3.40% | `make check-hold-share` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.41 mV (0.28%), VSS 3.63 mV (0.30%) of 1.2 V, vectorless activity | `make check-shift-ir` |
-| static IR, recording | 1.6% at measured power (sign-off) | 4.33 mV (0.36%) at 135.7 mW | sign-off IR |
+| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), stitched in row order, every chain shifts at gate level on the routed netlist; map in `runs/scan_chains.txt` | `make check-scan` |
+| group clock balance | group means within 100 ps | 23.3 ps at the slow corner, 19.6 ps typical, 19.9 ps fast, with sign-off's capacitance scaling (53.9 ps at the slow corner in the fourteenth run) | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 6.80% (4,570 cells; 3.40% in the fourteenth run, whose long scan steps held the shift paths' hold) | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.08 mV (0.26%), VSS 3.22 mV (0.27%) of 1.2 V, vectorless activity | `make check-shift-ir` |
+| static IR, recording | 1.6% at measured power (sign-off) | 4.26 mV (0.36%) at 134.4 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none, after four rounds of diodes (726, 41, 5 and 2 nets before them) | sign-off antenna |
-| clock slew | 150 ps | 80.7 ps worst register clock pin | sign-off clocks |
-| electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over at two outputs at the slow corner, 0.314 and 0.309 pF against 0.3 pF, and at the bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (misses) | sign-off electrical |
-| detours | (the floorplan's routes) | 23 routed nets over twice their pin box plus 300 um (19.5 mm of excess wire), against the own limit of 40 | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the fourteenth run's build, its figures recorded): 27 checks pass; electrical is open on its pending row, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
+| antennas | no net over the ratio | none, after three rounds of diodes (290, 16 and 1 nets before them) | sign-off antenna |
+| clock slew | 150 ps | 93 ps worst register clock pin (80.7 ps in the fourteenth run) | sign-off clocks |
+| electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over only at the 48 bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (a miss; the two outputs over 0.3 pF in the fourteenth run are under it) | sign-off electrical |
+| detours | (the floorplan's routes) | 6 routed nets over twice their pin box plus 300 um (4.4 mm of excess wire), against the own limit of 40 (23 in the fourteenth run) | `make check-detour` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (the fifteenth run's build, its figures recorded): 27 checks pass; electrical is open on the bidirectional pads' load alone, and routing's `top_layer` item is a `tool:` row | `signoff run`, `signoff/pending` |
 
 ## RTL freeze
 
@@ -151,32 +154,19 @@ not ours to edit.
 
 ## Open items
 
-The misses of the fourteenth run, with their causes from its reports
-(`runs/fourteenth_signoff.rst`); `signoff/pending` holds each with its
+The misses of the fifteenth run, with their causes from its reports
+(`runs/fifteenth_signoff.rst`); `signoff/pending` holds each with its
 figure.
 
-- Two outputs are over their 0.3 pF at the slow corner, in every mode
-  (review case G27). An `sg13g2_inv_1` at the core centre turns the SPI
-  chip select into the chip-select clock and drives a tree root 1,286 um
-  away (0.314 pF); it is a clock net, which the design repairs leave
-  alone. Flash bus `row[35]` drives a scan step to a register 489 um away
-  (0.309 pF), as the twelfth run's three did (G23). The tree stage now
-  puts a buffer beside such a clock driver; this has been tried at the
-  tree stage on this run's placement but not taken through a route. The
-  long scan steps came from the scan stitching's serpentine, whose two
-  sorts stood the wrong way round (2,609 mm between consecutive flops,
-  340 mm in row order). The flow now stitches in row order, with the
-  shift-mode hold repair's buffer cap raised from 5% to 12% for the short
-  steps; at global route that read 27% less wire, setup +0.51 ns,
-  utilization 53.92% and hold buffers at 6.81% of cell area (limit 8%).
-  Neither fix has been taken through a route.
 - The bidirectional pads' outside pins carry 10.39 pF against the end of
   their tables at 10 pF: the kit characterises them to 10 pF, and the
   specification's 10 pF board load comes on top of the pad's own 0.37 pF.
+  No layout change lowers it; it needs a pad characterised beyond 10 pF or
+  a board load at the pin of at most 9.6 pF.
 - The macros still close their area to vertical tracks (the turned trial
   lost at global route, `runs/floorplan_turned.rst`); with the new
-  global-route resources 23 routed nets detour in the fourteenth run,
-  within the own limit.
+  global-route resources and the row-ordered scan chains 6 routed nets
+  detour in the fifteenth run, within the own limit.
 - No ECO stage on the routed database leaves the chip cleaner than it
   found it. The detailed router does not take kept wires as routed, so an
   ECO routes the whole chip again on its guides (`runs/sixth_signoff.rst`).
@@ -188,12 +178,13 @@ figure.
   overlap with no routed wire. It stands as a `tool:` row in
   `signoff/pending`, and `make check-route-layers` stands in for it: no
   routed wire of the signal and clock nets is above Metal5.
-- The hand-off folder was built from release 1.0's database and has not
-  been built again. Its Liberty models hold arcs for 16 of the 81 signal
-  pins: OpenROAD's model writer gives the flash pins, which are timed
+- The hand-off folder was last built from the fifteenth run's database
+  (`runs/fifteenth_signoff.rst`; 12 reads back, none failed). Its Liberty
+  models hold arcs for 16 of the 81 signal pins: OpenROAD's model writer gives the flash pins, which are timed
   against the forwarded strobes, no arc.
-- Five mutants of the control draw and four of the general draw survive
-  within the bars; `runs/coverage.rst` gives the reason for each.
+- Three mutants of the control draw (95, 100, 102) and four of the general
+  draw (3, 12, 22, 24) survive within the bars; `runs/coverage.rst` gives
+  the reason for each.
 - The specification's limits leave out a few clocks and the non-flash pins in
   the test modes. `signoff/lamphun.toml` adds entries for them, each with its
   reason.
@@ -233,7 +224,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-test-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-incremental`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), two to three hours from an empty build folder on 15 cores (the ninth run took 120 minutes and the eleventh 2 h 18 min to its route, each with other runs beside it; the twelfth's detailed route with its antenna rounds took about 2 h, the thirteenth's 64 min; the fourteenth's whole `make signoff` took 170 min, its route about 66 min); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
+| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`), one and a half to three hours from an empty build folder on 15 cores (the fourteenth run's whole `make signoff` took 170 min, its detailed route with the antenna rounds about 66 min; the fifteenth run's, with the scan chains in row order, 80 min and 19 min); `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour` | the project's own checks, each on the final database or netlist by default |
 | `make check-function-faults`, `check-layout-faults` | each own check run once on a bad input, which it must reject |
 
