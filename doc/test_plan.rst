@@ -146,9 +146,12 @@ listed miss.
        1,024): the frame is padded and counted, its padding ends the stripe,
        which is the only one and is marked last with 2,048 words, ``STATUS``
        shows stopping until every status is back, then interrupt bit 0. A
-       second stop in which a page of the final stripe fails: the closing
-       stripe is written on all columns, and playback reads the moved page
-       and ends after the last stripe.
+       second stop while the instrument holds back the frame's last word, so
+       that a single zero word ends both the frame and the stripe: the stripe
+       again has 2,048 words, and playback sends all eight frames, the last
+       padded in its final four bytes only. A third stop in which a page of
+       the final stripe fails: the closing stripe is written on all columns,
+       and playback reads the moved page and ends after the last stripe.
      - passes
    * - ``+test=closing_any_move``
      - Columns 0 and 5 fail in stripe 0 and the stop comes while stripe 1

@@ -20,6 +20,7 @@ module instrument (
   int  frame_length = 1020;
   bit  stop_request = 0;
   bit  streaming = 0;
+  bit  paused = 0;
   int  frames_sent = 0;
 
   initial begin
@@ -61,11 +62,21 @@ module instrument (
   endfunction
 
   // One frame. With immediate set, the first nibble is driven at once, so
-  // that it is sampled on the next rising edge.
-  task automatic send_frame(int frame, bit immediate);
+  // that it is sampled on the next rising edge. With pause_at set, in_valid
+  // is held low for pause_ns before nibble pause_at, and paused is set
+  // meanwhile.
+  task automatic send_frame(int frame, bit immediate, int pause_at = -1, realtime pause_ns = 0.0);
     int nibbles;
     nibbles = 2 * (4 + frame_length);
     for (int index = 0; index < nibbles; index++) begin
+      if (index == pause_at) begin
+        wait_fall();
+        in_valid = 1'b0;
+        in_data = 4'h0;
+        paused = 1;
+        #(pause_ns);
+        paused = 0;
+      end
       if (!(immediate && index == 0))
         wait_fall();
       in_data = nibble(frame, index);

@@ -571,6 +571,41 @@
     playback(0, 0, "stop in a frame playback");
     if (recording::check_frames("stop in a frame playback") != 1)
       fail("stop in a frame: padded frame not played back");
+
+    // Stop while the instrument holds back the last word of frame 7. The
+    // single zero word that pads the frame also ends the stripe, which must
+    // keep its 2,048 valid words.
+    start_recording(20);
+    stream(0, 7, 40.0);
+    frame_expect[7] = EXPECT_CUT;
+    fork
+      u_instrument.send_frame(7, 0, 2 * (4 + 1020), 10_000.0);
+      begin
+        wait (u_instrument.paused);
+        stop_recording();
+      end
+    join
+    expect_irq(IRQ_FRAME_LOST, IRQ_FRAME_LOST, "stop before the last word");
+    reg_expect(REG_LOST_FRAMES, 2, "stop before the last word");
+    recording::walk(0, "stop before the last word");
+    if (recording::stripes != 1 || recording::stripe_bytes[0] != 8192)
+      fail($sformatf("stop before the last word: %0d stripes, the first with %0d bytes", recording::stripes,
+                     recording::stripe_bytes[0]));
+    playback(0, 0, "stop before the last word playback");
+    if (recording::check_frames("stop before the last word playback") != 1)
+      fail("stop before the last word: padded frame not played back");
+
+    // Frame 7 as played: its own bytes up to the held-back word, then zeros
+    if (played_bytes.size() != 8 * 1024) begin
+      fail($sformatf("stop before the last word: %0d bytes played", played_bytes.size()));
+    end else begin
+      for (int index = 0; index < 1024; index++)
+        if (played_bytes[7 * 1024 + index] != ((index < 1020) ? frame_byte(7, index) : 8'h00)) begin
+          fail($sformatf("stop before the last word: frame 7 byte %0d is %02h", index,
+                         played_bytes[7 * 1024 + index]));
+          break;
+        end
+    end
     set_frame_length(1020);
 
     // A replay of the last stripe needs a closing stripe
