@@ -78,6 +78,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `fourteenth_signoff`_ scan2 70a3354+  route     +0.51 est. 0           +0.15 fast   0 (20 it.)                  row order, shift hold cap 12%: 53.92%, hold 6.81%, wire -27%
 `fifteenth_signoff`_ GRT    59cf6ef   route     +0.51 est. 0           +0.15 fast   0 (20 it.)                  row-ordered chains, buffer at the chip-select inverter; 6.92 m
 `fifteenth_signoff`_ 15th   59cf6ef   sign-off  +0.490     0           +0.105       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass (pads' load, top_layer); 53.98%, hold 6.80%, groups 23.3 ps, detour 6
+`coverage`_ mutants         63c9795   RTL bench                                                                 26 of 30 general, 18 of 20 control (95 and 100 left)
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad

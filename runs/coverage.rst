@@ -150,3 +150,82 @@ bit 1), which must stay a check-word correction and leave the page readable,
 and the mutant run at 88cbf40 (``signoff run --only mutants``) caught it:
 26 of 30 in the general draw, 17 of 20 in the control draw (survivors 95,
 100 and 102).
+
+Survivors of the control draw
+-----------------------------
+
+Mutant 102 holds the encoder's drained-pipeline test true while only its
+last two stages are empty, so a stop can end the stream up to four cycles
+early. That matters only when the frame's last word also ends a stripe and
+no word entered the pipeline in the two cycles before it. The stripe manager
+then sees the stream end before the stripe's last share is done, marks the
+stripe last with 0 valid words instead of 2,048, and playback sends none of
+its frames. In the old stop case the frame is padded with a long run of zero
+words, one a cycle, which keeps the later stages busy, so the mutant passed. The run
+``stop_closing`` now has a second stop: the instrument holds ``in_valid`` low
+for 10 us before the last word of frame 7 (``FRAME_LEN`` 1,024), the stop is
+written during the pause, and one zero word ends both the frame and the
+stripe. The header must give 2,048 words, and playback must send all eight
+frames, frame 7 with only its last four bytes zero. With the mutation applied
+by hand to a copy of ``rtl/stripe_encoder.sv``, the run fails::
+
+   BENCH FAIL at 1272357.600 ns: stop before the last word: 1 stripes, the first with 0 bytes
+
+Without it the run passes (``[1272357.600 ns] stop before the last word: 1
+stripes checked, 0 moves, 0 lost pages``, then ``BENCH PASS``). The new case
+adds about 0.6 s to the run, and the 12 runs took 21.7 s together (the
+``rtl_simulation_s`` figure) against 20.4 s before.
+
+``signoff run signoff/lamphun.toml --only mutants`` at 63c9795 (6 threads,
+5 minutes 48 seconds) caught it::
+
+   PASS  mutants      2 of 2 items passed, 348 s
+   all      pass  86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control  pass  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Its line in ``mutants/mutants.csv`` names the run::
+
+   102,control,caught,test=stop_closing,"rtl/stripe_encoder.sv:175: ..."
+
+The other two survivors change what is seen at the pins only after far more
+recording than a run can hold:
+
+===== ========================================== ===========================================
+no.   mutant                                     why no run catches it
+===== ========================================== ===========================================
+95    ``STRIPES_HI`` loaded at every register    The stripe count is cleared when a
+      read, not only at a read of                recording starts, so bits 23:16 stay 0
+      ``STRIPES_LO``                             until it passes 65,536 stripes, and only
+                                                 then can a read between the pair change
+                                                 ``STRIPES_HI``. That takes 512 MiB of
+                                                 frames, 13.4 s of recording at 40 MB/s,
+                                                 or about 2.7 hours of simulation at the
+                                                 bench's 1.4 ms of simulated time a second.
+100   the stripe manager's ``entered`` flags     A column whose page 63 fails enters its
+      kept at a block change                     next block at once and is kept from
+                                                 changing blocks again at stripe 64. With
+                                                 the flag kept, the column also skips the
+                                                 change at stripe 128 and programs page 0
+                                                 of a full block. Stripe 128's operation
+                                                 starts 26.4 ms into a recording at
+                                                 40 MB/s (128 x 204.8 us + 153.6 us),
+                                                 about 19 s of simulation, as much as the
+                                                 other 12 runs together.
+===== ========================================== ===========================================
+
+For survivor 100 we tried the smallest case in a scratch copy of the bench
+that was not committed: 1,050 frames of 1,020 bytes (131 stripes) at
+40 MB/s with column 0's program of page 63 failing. On the RTL it passed in
+19.5 s for 27.0 ms simulated, the first simulation of a block change. With
+the mutation applied by hand to a copy of ``rtl/stripe_manager.sv`` it
+failed at stripe 128::
+
+   BENCH FAIL at 26447863.440 ns: column 0: program of block 18 page 0, which is not erased
+
+That case would bring the runs to about 41 s, over the budget of 40 s, and
+it has to join one of the 12 runs, since the sign-off command allows no
+more. The trial also needed the bench's walk of the recording to take a
+column moved at page 63 into the block named by the next-block field of the
+following stripe's header, as the protocol models page gives under
+"Decisions in the reference model". The committed walk does not have that
+rule yet, since no run reaches page 63.

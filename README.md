@@ -118,7 +118,7 @@ row says otherwise; the fourteenth run's are in
 | program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity` in sign-off |
 | testbench | every run passes, under 40 s in all | 17 of 17 bench items pass | sign-off bench |
 | coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | sign-off coverage, and in CI |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | sign-off mutants |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off mutants |
 | utilization | 53% of the core less the keep-out | 53.98% of the core less the keep-out (54.28% in the fourteenth run) | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
 | scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), stitched in row order, every chain shifts at gate level on the routed netlist; map in `runs/scan_chains.txt` | `make check-scan` |
@@ -182,9 +182,9 @@ figure.
   (`runs/fifteenth_signoff.rst`; 12 reads back, none failed). Its Liberty
   models hold arcs for 16 of the 81 signal pins: OpenROAD's model writer gives the flash pins, which are timed
   against the forwarded strobes, no arc.
-- Three mutants of the control draw (95, 100, 102) and four of the general
-  draw (3, 12, 22, 24) survive within the bars; `runs/coverage.rst` gives
-  the reason for each.
+- Two mutants of the control draw (95, 100) and four of the general draw
+  (3, 12, 22, 24) survive within the bars; `runs/coverage.rst` gives the
+  reason for each.
 - The specification's limits leave out a few clocks and the non-flash pins in
   the test modes. `signoff/lamphun.toml` adds entries for them, each with its
   reason.
