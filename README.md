@@ -185,6 +185,12 @@ figure.
 - Two mutants of the control draw (95, 100) and four of the general draw
   (3, 12, 22, 24) survive within the bars; `runs/coverage.rst` gives the
   reason for each.
+- No committed bench run records past stripe 63, so none simulates a
+  column's block change at the end of a block (64 pages), only the moves
+  after a failure. A trial run of 131 stripes passed on the RTL in 19.5 s,
+  too long for the bench's 40 s in all, and needed the bench's walk of the
+  recording to follow a move at page 63, which the committed walk lacks
+  (`runs/coverage.rst`).
 - The specification's limits leave out a few clocks and the non-flash pins in
   the test modes. `signoff/lamphun.toml` adds entries for them, each with its
   reason.
