@@ -187,6 +187,11 @@ Its line in ``mutants/mutants.csv`` names the run::
 
    102,control,caught,test=stop_closing,"rtl/stripe_encoder.sv:175: ..."
 
+The extended run also passes at gate level. ``signoff run --only gatesim``
+with the bench of cafd6b7, on the synthesized and routed netlists of the
+fifteenth run (``runs/fifteenth_signoff.rst``), gave
+``PASS  gatesim      24 of 24 items passed, 226 s``.
+
 The other two survivors change what is seen at the pins only after far more
 recording than a run can hold:
 
