@@ -130,3 +130,11 @@ read 3,316, 3,200, 3,358 and 3,336 ps: 158 ps apart, against 56 ps
 expected. Group 1's two buffers added 71 ps and group 3, which took none,
 moved by 18 ps, so a full route again moves the group means by tens of
 picoseconds of its own.
+
+Slow-corner hold
+----------------
+
+The slow-corner hold miss of -0.05 ns, in func and in capture, ends at page
+buffer 2's data pins, as the run's pending row gave it. It was not read
+further. Hold passes in every mode at every corner from the thirteenth run
+on (review case G3).

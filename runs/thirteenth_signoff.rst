@@ -228,3 +228,15 @@ slew margin that covers the routed load's growth (8d991bc, 60%, not yet
 routed), and design repairs at global route that buffer with the smallest
 cell that meets the margin, or repair only long nets, so that the cell
 area goes back under the band.
+
+Two figures behind the margins
+------------------------------
+
+Of the twelfth run's three register outputs over 0.3 pF (review case G23),
+one was routed 1,292 um on a pin box of 580 um.
+
+The 60% slew margin of 8d991bc (G25) was tried on this run's global-route
+database before it went into the flow. It put 528 buffers on 592 nets,
+resized 104 cells, took the pin of the weak-cell net to 0.09 ns and left
+setup on the estimate at +0.32 ns. The fourteenth run was the first to take
+it through a route.
