@@ -13,7 +13,8 @@ LAYOUT_CHECKS = scripts/layout_checks
 LAYOUT_OPENROAD = FLOW_PLATFORM=$(FLOW_PLATFORM) SPEF=$(SPEF) LAYOUT_CHECK_WORK=$(LAYOUT_CHECK_WORK) \
   openroad -no_init -exit -threads $(LAYOUT_CHECK_THREADS)
 
-.PHONY: check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers check-detour check-layout-faults
+.PHONY: check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers check-detour check-layout-faults \
+  floorplan-distances
 
 check-hold-share:
 	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/hold_share.tcl
@@ -35,6 +36,10 @@ check-route-layers:
 # Global-route guides, or the routed wire where there is any
 check-detour:
 	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/detour.tcl
+
+# Pad-side units against their pads and SRAMs, a measurement and not a check
+floorplan-distances:
+	ODB=$(ODB) $(LAYOUT_OPENROAD) scripts/floorplan_distances.tcl
 
 # Shift is judged. Recording follows for comparison, with estimated activity.
 check-shift-ir:
