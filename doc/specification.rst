@@ -69,9 +69,9 @@ ingest deframer      ``ingest_deframer``,             ``clk_ingest``,  captures 
 stripe encoder       ``stripe_encoder``               ``clk_core``     one word (four byte lanes) a cycle: writes it
                                                                        into its column's page buffer and updates P and
                                                                        Q of the open stripe by read, multiply and write
-column sequencers    ``column_sequencer`` x 6,        ``clk_core``,    one per column beside its pads: page transfer,
-                     ``secded_sector``                ``clk_flash``    SEC-DED on write and correction on read, status
-                                                                       capture, the program-failure response
+column sequencers    ``column_sequencer`` x 6,        ``clk_core``,    one per column: page transfer, SEC-DED on
+                     ``secded_sector``                ``clk_flash``    write and correction on read, status capture,
+                                                                       the program-failure response
 flash bus engine     ``flash_bus``                    ``clk_flash``    owns the shared strobes and runs one bus
                                                                        operation at a time for a set of columns
 allocator and        ``block_allocator``,             ``clk_core``     bad-block map, next good block of every column,
@@ -234,11 +234,14 @@ pair (lower in MX, upper in R0)                channel    signal pins place
 ============================================== ========== =========== ===================================================
 
 The page buffers of columns 2 and 3 lie along the south edge near their
-sequencers and pads, and those of columns 0 and 1 along the north edge, with
-the accumulators between them and the middle. The east north pair ends at
+pads, and those of columns 0 and 1 along the north edge, with the
+accumulators between them and the middle. Column 1's pads are in the south
+half of the west side, so its buffer stands across the core from them, and
+of each parity column's two accumulators one stands at the west end of its
+row, far from the east pads. The east north pair ends at
 the keep-out, since a narrow strip of rows there would leave the power grid
-a rail that no strap reaches. West and east bands of 70 um hold the
-sequencers of columns 0, 1, 4 and 5 beside their pads. The gaps between the
+a rail that no strap reaches. West and east bands of 70 um keep the macros
+off the pad edges, and nothing holds a unit in them. The gaps between the
 south pairs (438 um) and the north pairs (207 um), and the corner under the
 keep-out, carry the south and north pads' wires into the core. The bitmap pair, pin row to pin row across its own
 channel, stands 8 um above the back of the east south pair's accumulator.
@@ -248,10 +251,109 @@ the core, and a short global route overflowed most there. The placer spreads the
 the middle of the core, since cells take about a third of the core outside
 the macros and the keep-out.
 
-Each SRAM output flop sits at its pins, and a 64-bit word that crosses to a
-sequencer is registered again next to it. Most south and north pads face a
-macro pair or the keep-out, so their flops sit up to about 400 um away, at
-the nearest gap, and the port budgets are judged on the routed layout.
+Each SRAM output flop is meant to sit at its pins, and a 64-bit word that
+crosses to a sequencer is registered again next to it. The port budgets are
+judged on the routed layout.
+
+Units against their pads and SRAMs
+   Every flash data pad has one register between it and the core, and
+   that register is in the bus engine, not in the sequencer. A written byte
+   leaves the sequencer's ``tx_data`` on the core clock, passes the bus
+   engine's ``d_data`` and ``fl_io_out`` on ``clk_flash``, and
+   ``fl_io_out`` drives the pad. A read byte is captured from the pad in the
+   bus engine's ``rx_data`` on ``clk_flash`` and taken by the sequencer on
+   the core clock. The bus value is held three core cycles at the pad, and
+   the pad registers are timed against the forwarded strobes: write data
+   from the ``clk_flash`` edge to the rising edge of WE#, read data from the
+   falling edge of RE# to the next ``clk_flash`` edge. The step between a
+   sequencer and the bus engine's registers is an ordinary path of one core
+   cycle (8.47 ns), because ``clk_flash`` rises with ``clk_core``. The ingest pads go
+   straight to the deframer's nibble register on ``in_clk``, ``pb_data``
+   comes from the playback port's shifter and ``spi_miso`` from the SPI
+   port's shift register.
+
+   A data sequencer has 206 port bits to its buffer (64-bit write data and
+   mask, 64-bit read data, address and handshake), 171 from the shared
+   operation port (a 128-bit header among them) and 134 of results, but
+   only 20 to the bus engine. The placer therefore draws each sequencer
+   toward its buffer and the middle of the core, and the bus engine's pad
+   registers of a column follow the sequencer rather than the pads, since
+   their paths to the pads have far more time than the core cycle. The table gives the fifteenth run's
+   chip (commit 59cf6ef) as measured by ``make floorplan-distances`` with
+   sign-off's slow-corner parasitics (``runs/floorplan_distances.rst``).
+   Centres are the mean position of a unit's flops in die coordinates,
+   distances are Manhattan, and an SRAM's distance is to the middle of its
+   signal pin row, and ingest counts the deframer and its FIFO. The
+   sequencers' flops lie on average 236 to 792 um from their own centre,
+   so no sequencer is a compact block.
+
+   ================= ====== ============ ======== ==================== =========
+   unit              flops  centre (um)  to pads  SRAM                 to SRAM
+                                         (um)                          (um)
+   ================= ====== ============ ======== ==================== =========
+   sequencer 0          467 751, 1834         889 ``u_page_buf[0]``    586
+   sequencer 1          466 1303, 1994      2,370 ``u_page_buf[1]``    866
+   sequencer 2          467 834, 1103         897 ``u_page_buf[2]``    516
+   sequencer 3          466 1615, 878       1,123 ``u_page_buf[3]``    733
+   sequencer 4          275 1437, 936       1,435 ``u_parity_acc[0]``, 866,
+                                                  ``u_parity_acc[1]``  792
+   sequencer 5          402 928, 1689       2,219 ``u_parity_acc[2]``, 654,
+                                                  ``u_parity_acc[3]``  1,368
+   ingest               706 2408, 1743      1,549 none
+   playback port        312 486, 1356       1,503 none
+   SPI port             121 2272, 1905        828 none
+   ================= ====== ============ ======== ==================== =========
+
+   The pad registers of a column stand 47 to 547 um from its sequencer's
+   centre and 821 to 2,219 um from its pads. The table gives the worst setup
+   slack of each column's paths in ``func`` at the slow corner.
+
+   ======== ================ ================ ============= ===============
+   column   pad registers    sequencer and    pad registers sequencer to
+            to pads (um)     pad registers    and pads (ns) SRAM (ns)
+                             (ns)
+   ======== ================ ================ ============= ===============
+   0                     908             3.02          9.56            2.31
+   1                   1,822             3.01         10.03            2.24
+   2                     821             2.59          9.93            2.78
+   3                   1,112             2.86          9.94            2.41
+   4                   1,368             2.94         10.14            2.37
+   5                   2,219             3.08          9.36            2.00
+   ======== ================ ================ ============= ===============
+
+   The data from the SRAM output registers reaches the sequencers with 4.87
+   to 5.68 ns to spare. None of these paths is near the chip's worst slack
+   (+0.49 ns), so the long flash pad wires cost nothing in timing. The risk
+   that the requirements name, 64-bit buffer reads crossing the die to the
+   pads, is turned round on this chip: the wide buses stay short and the
+   8-bit pad paths, which have far more time, cross the die. The closest
+   pad paths are ``spi_miso`` (+1.32 ns, its register 1,008 um from the pad)
+   and ``in_data`` (+1.88 ns, 654 um), where the pad itself takes most of
+   the budget.
+
+   The SRAM output registers are where the placement costs slack. In
+   ``func`` at the slow corner the 254 worst setup endpoints of the chip
+   are all SRAM reads into these registers, and the macros whose registers
+   lie farthest from their pins read slowest. On the worst path the
+   register of ``u_parity_acc[2]``'s ``A_DOUT[15]`` stands below the macro,
+   242 um from the pin row on its north edge, and the wire and two buffers
+   between them take 0.43 ns.
+
+   ==================== ======= ============ =========== =============
+   macro                output  mean to pin  max to pin  read slack
+                        flops   (um)         (um)        (ns)
+   ==================== ======= ============ =========== =============
+   ``u_page_buf[0]``         64           95         264          0.96
+   ``u_page_buf[1]``         64          108         265          0.81
+   ``u_page_buf[2]``         64          145         309          0.63
+   ``u_page_buf[3]``         64          113         295          0.87
+   ``u_parity_acc[0]``       32          179         503          0.61
+   ``u_parity_acc[1]``       32          149         372          0.61
+   ``u_parity_acc[2]``       32          180         515          0.49
+   ``u_parity_acc[3]``       32           64         167          0.74
+   ``u_bad_map[0]``          48          124         273          1.77
+   ``u_bad_map[1]``          48          166         410          2.01
+   ==================== ======= ============ =========== =============
 
 Clocks and modes
 ----------------

@@ -30,8 +30,10 @@ if {[array size macro] != 10} {
 # that the middle of the core is open in both directions. A first floorplan
 # stacked them up the west and east sides, and its global route overflowed
 # on Metal2 and Metal4 in the column between the stacks, since an SRAM leaves
-# no vertical track over it. The west and east bands hold the sequencers of
-# columns 0, 1, 4 and 5 beside their pads.
+# no vertical track over it. The west and east bands keep the macros off the
+# pad edges but hold no unit there. The placer draws each sequencer toward
+# its SRAM and the core's middle, 0.9 to 2.4 mm from its pads on the
+# fifteenth run (runs/floorplan_distances.rst).
 set west_band_um 70
 set east_band_um 70
 set south_band_um 20

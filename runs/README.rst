@@ -79,6 +79,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `fifteenth_signoff`_ GRT    59cf6ef   route     +0.51 est. 0           +0.15 fast   0 (20 it.)                  row-ordered chains, buffer at the chip-select inverter; 6.92 m
 `fifteenth_signoff`_ 15th   59cf6ef   sign-off  +0.490     0           +0.105       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass (pads' load, top_layer); 53.98%, hold 6.80%, groups 23.3 ps, detour 6
 `coverage`_ mutants         63c9795   RTL bench                                                                 26 of 30 general, 18 of 20 control (95 and 100 left)
+`floorplan_distances`_      59cf6ef   measure   +0.49                                                           sequencers 0.9 to 2.4 mm from pads; worst 254 endpoints are SRAM reads
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -105,6 +106,7 @@ iterations on the database after hold repair. The records follow.
 .. _fourteenth_signoff: fourteenth_signoff.rst
 .. _fifteenth_signoff: fifteenth_signoff.rst
 .. _wire_rc: wire_rc.rst
+.. _floorplan_distances: floorplan_distances.rst
 .. _first_placement: first_placement.rst
 .. _stripe_manager_depth: stripe_manager_depth.rst
 .. _placement_density: placement_density.rst
