@@ -14,7 +14,7 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 
-HANDOFF_INPUTS = $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) \
+HANDOFF_INPUTS = $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) constraints/handoff/func_model.sdc \
   $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/activity/run.log \
   $(foreach rail,VDD VSS,$(SIGNOFF_OUT)/ir/$(rail).log $(SIGNOFF_OUT)/ir/$(rail).voltage.csv) \
   $(HANDOFF_SHIFT_IR)/power.txt $(HANDOFF_SHIFT_IR)/VDD.csv $(HANDOFF_SHIFT_IR)/VSS.csv
@@ -46,10 +46,13 @@ handoff-views:
 	touch $(HANDOFF_DIR)/.handoff
 	$(HANDOFF_ENV) tclsh flow/handoff_files.tcl
 
-# Views of the database, a session per corner
+# Views of the database, two sessions per corner
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner openroad -no_init -exit -threads $(FLOW_THREADS) flow/handoff.tcl \
-	    > $(HANDOFF_LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/handoff_$$corner.log; exit 1; }; \
+	  for pass in outputs inputs; do \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_PASS=$$pass openroad -no_init -exit -threads $(FLOW_THREADS) \
+	      flow/handoff.tcl > $(HANDOFF_LOGS)/handoff_$${corner}_$$pass.log 2>&1 || \
+	      { tail -20 $(HANDOFF_LOGS)/handoff_$${corner}_$$pass.log; exit 1; }; \
+	  done; \
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/lamphun.gds
 	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/lamphun.v

@@ -13,13 +13,14 @@ set sources [list \
   lamphun.gds "$::env(HANDOFF_GDS): $flow, streamed with seal ring and fill (flow/gds.mk)" \
   lamphun.v "$::env(HANDOFF_NETLIST): $flow, scan-inserted netlist without filler cells" \
   lamphun.lef "flow/handoff.tcl on $database: $flow, abstract" \
-  lamphun_*.lib "flow/handoff.tcl on $database: $flow, timing model in func, one session per corner" \
+  lamphun_*.lib "flow/handoff.tcl on $database: $flow, timing model in func against clk (constraints/handoff/func_model.sdc), two sessions per corner" \
   lamphun_*.spef "flow/handoff.tcl on $database: $flow, extracted with the kit's rules, capacitance scaled 1.12 slow and 0.88 fast as sign-off does" \
   constraints/*.sdc "the modes' files of $::env(SIGNOFF_CONFIG), equal to those the sign-off run read, and the file they source" \
   scan_chains.txt "$::env(HANDOFF_CHAINS): $flow, written at placement by flow/scan_stitch.tcl" \
   ir/record/* "sign-off run $::env(SIGNOFF_OUT) on $database (checks power and ir)" \
   ir/shift/* "make check-shift-ir, $::env(HANDOFF_SHIFT_IR), on $database" \
   readback.txt "flow/handoff_readback.tcl: OpenROAD and OpenSTA on the files above" \
+  logs/lamphun_*.lib "flow/handoff.tcl: one pass of the timing model, the flash data pins as outputs or as inputs, merged into lamphun_<corner>.lib" \
   logs/* "sessions of make handoff-views" \
 ]
 
