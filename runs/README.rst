@@ -80,6 +80,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `fifteenth_signoff`_ 15th   59cf6ef   sign-off  +0.490     0           +0.105       0 (20 it.)       0          recorded: SIGNOFF OPEN, 27 pass (pads' load, top_layer); 53.98%, hold 6.80%, groups 23.3 ps, detour 6
 `coverage`_ mutants         63c9795   RTL bench                                                                 26 of 30 general, 18 of 20 control (95 and 100 left)
 `floorplan_distances`_      59cf6ef   measure   +0.49                                                           sequencers 0.9 to 2.4 mm from pads; worst 254 endpoints are SRAM reads
+`handoff`_ flash pins       701a372   hand-off                                                                  fifteenth chip: 79 of 81 pins timed against 16, 12 reads passed
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
