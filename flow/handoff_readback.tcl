@@ -163,6 +163,18 @@ switch $::env(HANDOFF_READ) {
     note [string trim [capture {report_tns -min -digits 3}]]
     note [string trim [capture {report_wns -min -digits 3}]]
     note [string trim [capture {report_checks -path_delay max -format summary -group_path_count 1 -digits 3}]]
+
+    # Flash pins at the board load
+    set flash [get_ports fl_*]
+    set flash_captures [get_pins */D]
+    foreach delay {max min} {
+      note "flash pins, $delay, data in"
+      note [string trim [capture {report_checks -from $flash -to $flash_captures -path_delay $delay \
+        -format summary -group_path_count 1 -digits 3}]]
+      note "flash pins, $delay, data out"
+      note [string trim [capture {report_checks -to $flash -path_delay $delay \
+        -format summary -group_path_count 1 -digits 3}]]
+    }
   }
 
   default {
