@@ -413,6 +413,8 @@ module lamphun_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "end_of_block")
+      watchdog_ns = 100_000_000.0;
     fork
       begin
         #(watchdog_ns);
@@ -433,6 +435,7 @@ module lamphun_tb;
       "stop_closing": run_stop_closing();
       "closing_any_move": run_closing_any_move();
       "overflow": run_overflow();
+      "end_of_block": run_end_of_block();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -373,12 +373,14 @@ package lamphun_tb_pkg;
       int block [COLUMNS];
       int page;
       int stripe;
+      int entered;
       bit done;
       longint base;
       bit visited [longint];
       block = rec_first;
       page = 0;
       stripe = 0;
+      entered = -1;
       done = 0;
       base = 0;
       moves = 0;
@@ -482,9 +484,14 @@ package lamphun_tb_pkg;
         if (header.moved != 7 && header.moved >= COLUMNS)
           fail($sformatf("%s: moved column %0d", where, header.moved));
         for (int column = 0; column < COLUMNS; column++)
-          if (factory_bad.exists(block_key(column, header.next_block[column]))
-              || header.next_block[column] == written_in[column])
+          if (column == entered) begin
+            if (header.next_block[column] != written_in[column])
+              fail($sformatf("%s: next block %0d of column %0d, which has just entered block %0d", where,
+                             header.next_block[column], column, written_in[column]));
+          end else if (factory_bad.exists(block_key(column, header.next_block[column]))
+                       || header.next_block[column] == written_in[column]) begin
             fail($sformatf("%s: next block %0d of column %0d", where, header.next_block[column], column));
+          end
         valid_bytes = header.closing ? 0 : (header.words == 'h800 ? 8192 : 4 * header.words);
         stripe_bytes.push_back(valid_bytes);
 
@@ -531,9 +538,18 @@ package lamphun_tb_pkg;
         done = header.last && (header.closing || !have_next || !next.closing);
         stripe++;
         page++;
+        entered = -1;
         if (page == PAGES_PER_BLOCK) begin
           for (int column = 0; column < COLUMNS; column++)
             block[column] = header.next_block[column];
+
+          // A page 63 moved by the next stripe's record has filled its new
+          // block, so that column goes on in the block that the next
+          // header's own next-block field names.
+          if (have_next && next.moved < COLUMNS) begin
+            block[next.moved] = next.next_block[next.moved];
+            entered = next.moved;
+          end
           page = 0;
         end
         if (stripe > 10000) begin

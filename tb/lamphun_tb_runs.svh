@@ -946,3 +946,78 @@
     playback(0, 0, "flash engine reset playback");
     void'(recording::check_frames("flash engine reset playback"));
   endtask
+
+  // Recording past the end of a block, outside the sign-off runs. Column
+  // 0's program of page 63 fails, so its replay fills block 17 at once and
+  // the column must enter block 18 at stripe 64 and block 19 at stripe 128.
+  task automatic run_end_of_block();
+    int count;
+    int response;
+    int status;
+    int delta [7];
+    int place [int];
+    realtime start;
+    bit none [int];
+    count = 1050;
+    fail_program[(0 << 16) | 63] = 1;
+    power_on();
+    record(16, 0, count, 40.0);
+    reg_expect(REG_PROGRAM_FAILS, 1, "end_of_block");
+    reg_expect(REG_LOST_PAGES, 0, "end_of_block");
+    reg_expect(REG_LOST_FRAMES, 0, "end_of_block");
+    expect_irq(IRQ_PROGRAM_FAIL, IRQ_PROGRAM_FAIL | IRQ_FRAME_LOST, "end_of_block");
+    reg_write(REG_BADMAP_ADDR, block_key(0, 16));
+    reg_expect(REG_BADMAP_DATA, 1, "end_of_block: BADMAP of column 0 block 16");
+    if (stripes_written != stripes_for(count))
+      fail($sformatf("end_of_block: %0d stripes written, expected %0d", stripes_written, stripes_for(count)));
+    response = fail_response(0);
+    if (response > 8)
+      fail($sformatf("end_of_block: program failure answered after %0d core cycles", response));
+
+    // The replay of page 63 at block 17, cache programmed
+    if (program_count[0] < 65 || program_rows[log_key(0, 64)] != row_of(17, 63)
+        || !program_cached[log_key(0, 64)])
+      fail("end_of_block: column 0's program after page 63 is not a cached replay at block 17 page 63");
+
+    recording::walk(1, "end_of_block");
+    if (recording::stripes != stripes_for(count) || recording::moves != 1 || recording::lost != 0)
+      fail($sformatf("end_of_block: %0d stripes, %0d moves, %0d lost pages", recording::stripes,
+                     recording::moves, recording::lost));
+    else if (recording::moved[64] != 0)
+      fail($sformatf("end_of_block: stripe 64 carries move record %0d", recording::moved[64]));
+
+    // Blocks around both changes, column 0 and then the others
+    place[log_key(0, 63)] = row_of(17, 63);
+    place[log_key(0, 64)] = row_of(18, 0);
+    place[log_key(0, 127)] = row_of(18, 63);
+    place[log_key(0, 128)] = row_of(19, 0);
+    for (int column = 1; column < COLUMNS; column++) begin
+      place[log_key(column, 63)] = row_of(16, 63);
+      place[log_key(column, 64)] = row_of(17, 0);
+      place[log_key(column, 127)] = row_of(17, 63);
+      place[log_key(column, 128)] = row_of(18, 0);
+    end
+    foreach (place[key])
+      if (!recording::rows.exists(key) || recording::rows[key] != place[key])
+        fail($sformatf("end_of_block: column %0d stripe %0d not at block %0d page %0d", key >> 20, key & 'hFFFFF,
+                       place[key] >> 6, place[key] & 63));
+
+    // Whole playback, about 36 ms at the port's rate
+    counters_mark();
+    start_playback(0, 0);
+    start = $realtime;
+    do begin
+      #(500_000.0);
+      reg_read(REG_STATUS, status);
+    end while ((status & ST_PLAYING) != 0 && $realtime - start < 50_000_000.0);
+    finish_playback("end_of_block playback");
+    expect_irq(IRQ_PLAYBACK_END, IRQ_PLAYBACK_END, "end_of_block playback");
+    recording::compare(1, 0, none, "end_of_block playback");
+    counters_delta(delta);
+    expect_range(delta[3] + delta[4] + delta[5], 0, 0,
+                 "end_of_block playback: CORRECTED, ERASED_COLUMNS and UNRECOVERABLE");
+    foreach (place[key])
+      if (!read_log.exists(page_key(key >> 20, place[key])))
+        fail($sformatf("end_of_block playback: column %0d block %0d page %0d never read", key >> 20,
+                       place[key] >> 6, place[key] & 63));
+  endtask
