@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/gds.mk
 include flow/handoff.mk
 include scripts/checks_function.mk
+include scripts/checks_bench.mk
 include scripts/checks_layout.mk
 
 # Reference model tests
@@ -34,7 +35,7 @@ test: check-model bench ci-flow ci-floorplan ci-early
 # project's own checks. Every check runs, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/lamphun
 OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers \
-  check-detour
+  check-detour check-end-of-block
 
 signoff: flow-final flow-gds
 	status=0; \
