@@ -1,16 +1,13 @@
 #!/usr/bin/env python3
-"""Move the bench's long processes out of Verilator's output into their own
-files, compiled without optimization.
-
-Verilator inlines every run's tasks into the bench's initial process, a
-coroutine of some 8 MB of C++. GCC takes about seven minutes to optimize it,
-and it is not where simulation time goes.
-"""
+"""Long processes of the bench moved to files compiled without optimization"""
 
 import re
 import sys
 from pathlib import Path
 
+# Verilator inlines every run's tasks into the bench's initial process, one
+# coroutine of about 8 MB of C++. GCC takes about seven minutes to optimize
+# it at -O1, and little simulation time is spent there.
 LONG = 200_000
 FUNCTION = re.compile(r"^(\w[^\n]*\)) \{\n.*?^\}\n", re.M | re.S)
 
