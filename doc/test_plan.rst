@@ -39,11 +39,14 @@ The specification's goals are read from two figures: ``record_mbps`` (at
 least 40) from the workload run and ``fail_response_cycles`` (at most 8) from
 the data-column failure run.
 
-No run crosses a block boundary. A column changes blocks after 64 stripes,
-which is 13 ms of recording at 40 MB/s and about 20 s of simulation, half
-the budget of all runs together. The next-block fields are checked in every
-header, and moves to a new block are exercised by the failure runs, but the
-change at page 63 in recording and in playback is not simulated.
+No run of the sign-off set crosses a block boundary. A column changes
+blocks after 64 stripes, which is 13 ms of recording at 40 MB/s and about
+20 s of simulation, half the budget of all runs together. The next-block
+fields are checked in every header, and moves to a new block are exercised
+by the failure runs. The change at page 63 in recording and in playback is
+simulated by one more run of the same testbench, ``+test=end_of_block``,
+which ``make check-end-of-block`` builds and runs outside the sign-off
+command (see the project's own checks below).
 
 The status column gives the state at commit 3efa925 (``signoff run --only
 lock,design,bench``). Two runs fail there on purpose: each holds a check
@@ -330,6 +333,18 @@ a bad input, and a check that cannot run fails.
        nets by their TopMetal2 pins
      - one net's wire moved to TopMetal1 (``make check-layout-faults``)
      - passes on the routed database (61,274 nets)
+   * - ``make check-end-of-block``
+     - the testbench built with Verilator from ``rtl/`` and ``tb/``, run
+       with ``+test=end_of_block``: 1,050 frames of 1,020 bytes (131
+       stripes) at 40 MB/s with column 0's program of page 63 failing. The
+       replay fills block 17, so column 0 must enter block 18 at stripe 64
+       and block 19 at stripe 128. Every page is checked against the
+       walk of the recording, and a playback of the whole recording must
+       give every frame back
+     - control mutant 100 of the stripe manager, the ``entered`` flags kept
+       at a block change (``make check-end-of-block-fault``)
+     - passes (``runs/end_of_block.rst``), and fails on the mutant at
+       stripe 128
 
 Flat timing across a hierarchy needs no script of its own, since the chip is
 one level.

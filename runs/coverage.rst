@@ -192,11 +192,11 @@ with the bench of cafd6b7, on the synthesized and routed netlists of the
 fifteenth run (``runs/fifteenth_signoff.rst``), gave
 ``PASS  gatesim      24 of 24 items passed, 226 s``.
 
-The other two survivors change what is seen at the pins only after far more
-recording than a run can hold:
+The other two survivors change what is seen at the pins only after more
+recording than a run of the sign-off set can hold:
 
 ===== ========================================== ===========================================
-no.   mutant                                     why no run catches it
+no.   mutant                                     why no sign-off run catches it
 ===== ========================================== ===========================================
 95    ``STRIPES_HI`` loaded at every register    The stripe count is cleared when a
       read, not only at a read of                recording starts, so bits 23:16 stay 0
@@ -218,19 +218,24 @@ no.   mutant                                     why no run catches it
                                                  other 12 runs together.
 ===== ========================================== ===========================================
 
-For survivor 100 we tried the smallest case in a scratch copy of the bench
-that was not committed: 1,050 frames of 1,020 bytes (131 stripes) at
-40 MB/s with column 0's program of page 63 failing. On the RTL it passed in
-19.5 s for 27.0 ms simulated, the first simulation of a block change. With
-the mutation applied by hand to a copy of ``rtl/stripe_manager.sv`` it
-failed at stripe 128::
+Survivor 100 is now caught outside the sign-off bench. The run
+``+test=end_of_block`` of the same testbench records 1,050 frames of 1,020
+bytes (131 stripes) at 40 MB/s with column 0's program of page 63 failing,
+checks every page against the walk of the recording and plays the whole
+recording back. ``make check-end-of-block`` builds the bench with Verilator
+and runs it, and it passes on the RTL (51 s of simulation for 63.9 ms
+simulated). ``make check-end-of-block-fault`` runs it with the mutation
+applied to a copy of ``rtl/stripe_manager.sv`` from
+``scripts/bench/mutant_100.patch``, and the run fails at stripe 128::
 
    BENCH FAIL at 26447863.440 ns: column 0: program of block 18 page 0, which is not erased
 
-That case would bring the runs to about 41 s, over the budget of 40 s, and
-it has to join one of the 12 runs, since the sign-off command allows no
-more. The trial also needed the bench's walk of the recording to take a
-column moved at page 63 into the block named by the next-block field of the
-following stripe's header, as the protocol models page gives under
-"Decisions in the reference model". The committed walk does not have that
-rule yet, since no run reaches page 63.
+The walk of the recording now takes a column moved at page 63 into the
+block named by the next-block field of the following stripe's header, as
+the protocol models page gives under "Decisions in the reference model".
+The run would bring the sign-off runs to about 68 s, over their budget of
+40 s, and the sign-off command allows no more than 12 runs, so it stays
+outside. The sign-off mutant check therefore still lists 100 as a survivor
+(26 of 30 and 18 of 20 at 42f82f3), and the block change after page 63 stays
+among the uncovered branches of the sign-off coverage. The record is
+``runs/end_of_block.rst``.
