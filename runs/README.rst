@@ -81,7 +81,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `coverage`_ mutants         63c9795   RTL bench                                                                 26 of 30 general, 18 of 20 control (95 and 100 left)
 `floorplan_distances`_      59cf6ef   measure   +0.49                                                           sequencers 0.9 to 2.4 mm from pads; worst 254 endpoints are SRAM reads
 `handoff`_ flash pins       701a372   hand-off                                                                  fifteenth chip: 79 of 81 pins timed against 16, 12 reads passed
-`end_of_block`_             42f82f3   RTL bench                                                                 end_of_block passes, 131 stripes; mutant 100 caught outside sign-off
+`end_of_block`_             46c159f   RTL bench                                                                 end_of_block passes, 131 stripes; mutant 100 caught outside sign-off
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad

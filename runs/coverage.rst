@@ -236,6 +236,6 @@ the protocol models page gives under "Decisions in the reference model".
 The run would bring the sign-off runs to about 68 s, over their budget of
 40 s, and the sign-off command allows no more than 12 runs, so it stays
 outside. The sign-off mutant check therefore still lists 100 as a survivor
-(26 of 30 and 18 of 20 at 42f82f3), and the block change after page 63 stays
+(26 of 30 and 18 of 20 at 46c159f), and the block change after page 63 stays
 among the uncovered branches of the sign-off coverage. The record is
 ``runs/end_of_block.rst``.

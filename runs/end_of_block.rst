@@ -59,7 +59,7 @@ simulation did not get slower.
 build                                           build     run      simulated    result
 =============================================== ========= ======== ============ ===========================
 whole bench at ``-O1``, RTL                     482 s     55.8 s   63.9 ms      ``BENCH PASS``
-process compiled plainly, RTL (``42f82f3``)     51 s      51.0 s   63.9 ms      ``BENCH PASS``
+process compiled plainly, RTL (``46c159f``)     51 s      51.0 s   63.9 ms      ``BENCH PASS``
 process compiled plainly, walk of 8a90049       not timed 15.9 s   27.1 ms      fails, 63 pages lost
 process compiled plainly, control mutant 100    42 s      48.6 s   63.9 ms      fails at stripe 128
 =============================================== ========= ======== ============ ===========================
@@ -103,7 +103,7 @@ Mutants and coverage
 --------------------
 
 ``signoff run --only lock,design,bench,coverage,mutants`` with 6 threads on
-``42f82f3`` took 5 minutes 19 seconds and gave the same figures as at
+``46c159f`` took 5 minutes 19 seconds and gave the same figures as at
 63c9795::
 
    PASS  coverage     16 of 16 items passed, 56 s

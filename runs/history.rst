@@ -1,0 +1,104 @@
+History of the chip
+===================
+
+This page keeps what the README used to tell of the chip's path from RTL
+freeze to release 1.1. Each run named here has its own record in this
+folder and a row in the table of runs (``README.rst``).
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 88cbf40. The last changes before it came from
+failing testbench runs: CORRECTED counts corrected sectors, as the
+interface page gives it, and a frame whose first word finds the ingest FIFO
+full is counted and not recorded (design review cases F4 and F5). One
+change was made after the freeze. The crossings check of the first
+sign-off run found the ingest deframer's recording enable decoded from the
+stripe manager's three mode bits ahead of its synchroniser, which could
+pulse between MODE_IDLE and MODE_START, so the enable now comes from a flop
+(``ingest_enable``, commit 6f799cb, ``crossings.rst``).
+
+The outline declared at freeze was a die of 2,840 um, which left 55.5%
+utilization after the tree and repair. The outline now is a die of 2,900 um
+and a core of 2,147.04 um square (4,609,781 um2 of core, 90,000 um2 of it
+the keep-out), which gives 52.3% (``core_71.rst``). These stand as
+``[[goal]]`` entries in ``signoff/lamphun.toml``, since the locked limits
+file is not the project's to edit. From release 1.1 on, the RTL is locked
+with the limits, and a change to it is an ECO patch in ``eco/``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the chip built and judged by one ``make signoff`` in a clean
+clone of commit 0ab6340 with an empty build folder (``release_1_0.rst``).
+Its records, figures and pending list were committed up to 358faf6, and the
+hand-off folder was built from that run's database. The README of that
+time named a tag ``v1.0`` that the repository never carried, so releases
+are now named by the commit that built them.
+
+The release was not signed off. Its sign-off run ended SIGNOFF OPEN with
+25 checks passing. DRC and LVS were clean, every clock-domain crossing was
+listed, no net was over the antenna ratio, and the test-mode constraints
+passed the command's constraint checks. Open were setup in ``func`` at the
+slow corner (-0.57 ns on 12 endpoints), hold at the fast corner (up to
+-0.41 ns) and at the playback pins (-1.32 ns at the slow corner), slew on
+54 pins, the bidirectional pads' load, clock slew at 3 pins, and the
+recorded figures. Of the project's own checks, the group clock balance
+(188 ps) and the detour figure failed.
+
+From release 1.0 to the fifteenth run
+-------------------------------------
+
+The flow took back the fixes that release 1.0 had left out (the ``pb_clk``
+pad buffer, SRAM clock buffers one level up the tree, a clock buffer beside
+each register on a branch net, fast-corner hold on global-route
+parasitics). The placement was legalized ahead of the first global route,
+and the global-route resources no longer pushed nets round whole macro
+stacks (``grt_layers.rst``). Setup at global route is repaired in
+``repair_timing``'s WNS and TNS phases to a 0.8 ns margin held in the
+clocks' uncertainty, since the default phase had stopped at -0.47 ns. The
+design rules at global route are repaired with margins on slew and
+capacitance, because long nets came 20 to 55% heavier routed than
+estimated (``eighth_signoff.rst``; 55% of capacitance from 97f9262 and 60%
+of slew from 8d991bc, ``thirteenth_signoff.rst``), and fast-corner hold is
+repaired to 0.2 ns.
+
+From the eleventh run the tree stage puts each SRAM clock buffer beside the
+branch driver nearest its pin by a path round the macro and balances the
+group clocks by the buffer counts that leave their means closest. The
+global-route stage balances the groups once more on its own estimate and
+repairs capture-mode hold at the fast corner on its routes
+(``twelfth_signoff.rst``). From the twelfth run the global-route stage puts
+a buffer in front of each SRAM input whose driver stands over 400 um away,
+holds capacitance to 45% of the limit and keeps the capture session off the
+nets near func's setup limit, and the tree stage buffers the ingest clock
+pad's net at the pad (``thirteenth_signoff.rst``). From the thirteenth run
+the detailed placement stage shares each tie cell among up to eight nearby
+loads, the tree's leaves are ``sg13g2_buf_8``, and the design repairs at
+global route leave out ``sg13g2_buf_8`` and ``buf_16``, which took
+75,880 um2 off the cell area (``fourteenth_signoff.rst``).
+
+From the fourteenth run the tree stage puts a buffer beside each
+smallest-size gate or inverter that drives a tree root over 300 um away,
+and the scan chains are stitched in row order, with the shift-mode hold
+repair's buffer cap raised from 5% to 12% for the short scan steps (review
+case G27, ``fifteenth_signoff.rst``).
+
+The fifteenth run, ``make signoff`` from an empty build folder on commit
+59cf6ef, was the first to close setup, hold, slew and the group balance.
+Its own sign-off command, against the fourteenth run's pending list and
+recorded figures, failed only on the record check. ``signoff run --record``
+on the same build folder ended SIGNOFF OPEN with 27 checks passing, open
+only on the bidirectional pads' load and routing's ``top_layer`` item (a
+``tool:`` row). Release 1.1 is built from that flow
+(``release_1_1.rst``).
+
+ECO rounds on the routed database
+---------------------------------
+
+No ECO stage has yet left the chip cleaner than it found it. The detailed
+router did not take kept wires as routed, so an ECO round routed the whole
+chip again on its guides (``sixth_signoff.rst``). ``make signoff`` takes the
+final stage straight from the route (``FLOW_ECO=0``), and the group balance
+on the route's extraction is an optional stage
+(``FLOW_FINAL_FROM=5_3_clock_balance``).
