@@ -10,11 +10,8 @@ seen at each pin and register is specified on the interface page, and the
 notes do not repeat it.
 
 The timing and power figures quoted here come from the release run of
-release 1.0 (runs record *Release 1.0*, commit 0ab6340), which also made
-the hand-off views. Later runs changed the detailed placement, scan
-stitching, clock tree and global route stages; the README gives their
-figures, and the fifteenth run (runs record *Fifteenth run*, commit
-59cf6ef) made hand-off views again.
+release 1.1 (runs record *Release 1.1*, commit c7e2999), which also made
+the hand-off views.
 
 Pads
 ----
@@ -25,7 +22,7 @@ and the pads of each side are spread evenly along it, so the pitch differs
 from side to side. The tables give the pads of each side in order, with the
 die coordinate of each bond pad centre along that side. A bus occupies
 consecutive pads in the bit order shown. The coordinates are read from the
-routed layout of the release run. The floorplan places the pads by
+routed layout of the release run, and they are the same in release 1.0. The floorplan places the pads by
 rule, and changes inside the core do not move them.
 
 West side, bond pads at x = 105 um, from south to north (24 signal and 3
@@ -131,6 +128,43 @@ holds the pads to their tables' range instead, with that reason written in
 its configuration. An input pad loads the board with 0.22 pF
 (``sg13g2_IOPadIn``) or 0.37 pF (``sg13g2_IOPadInOut30mA``, slow corner),
 and ``sg13g2_IOPadIn`` accepts an edge of up to 3.5 ns at its pad.
+
+Flash pins at the board load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flash pins were timed with 10 pF on every output and bidirectional pin,
+the specification's board load outside the pad. At a bidirectional pin the
+pad's own 0.37 pF comes on top, so ``sg13g2_IOPadInOut30mA`` drives
+10.39 pF at the slow corner (10.37 pF typical, 10.36 pF fast), 4% past the
+last point of its delay tables. The delays of ``fl_io0`` to ``fl_io5`` at
+that load are therefore extrapolated by the timer, and sign-off lists the
+48 pins as over their capacitance limit. The output pads of the strobes,
+selects, CLE, ALE and WP# stay inside their tables, which reach 30 pF. A
+board that keeps the load at each ``fl_io`` pin to 9.6 pF, the pad
+included, is inside the tables.
+
+The worst slacks at the flash pins in release 1.1 are given below, at
+10 pF, with the release's netlist, SPEF and SDC as ``make handoff`` reads
+them back (OpenSTA with the constraints' 5% on-chip variation; sign-off's
+own figures differ from these by up to 0.06 ns). Each is the worst over the
+three corners, and the corner is given in parentheses.
+
+======= ============================ =========================== ============================ ===========================
+mode    setup, pins to chip          hold, pins to chip          setup, chip to pins          hold, chip to pins
+======= ============================ =========================== ============================ ===========================
+func    +8.03 (fast), ``fl_rb_n``    +2.29 (fast), ``fl_io0[2]`` +7.47 (slow), ``fl_ce_n[5]`` +7.20 (slow), ``fl_io1[7]``
+shift   scan-in, see sign-off        scan-in, see sign-off       +27.14 (slow), ``fl_io0[1]`` +2.71 (fast), ``fl_io0[0]``
+capture +28.62 (slow), ``fl_io5[6]`` +3.86 (slow), ``fl_io0[2]`` +26.98 (slow), ``fl_io0[4]`` +2.65 (fast), ``fl_io0[5]``
+======= ============================ =========================== ============================ ===========================
+
+Slacks are in ns. The shift mode's flash inputs are the scan-in pins, whose
+paths end at scan data inputs and are judged by sign-off's shift timing,
+with hold met at +0.105 ns or more.
+
+Read data on ``fl_io`` keeps +10.26 ns of setup at the slow corner in
+func (sign-off, ``fl_io5[6]`` into the bus engine's read register). The
+smallest slack at a bidirectional pin in func and capture is the
++2.29 ns of read data hold at the fast corner.
 
 On the board ``fl_rb_n`` needs a pull-up, the chip must be the only device
 on its MISO line, and ``test_mode`` and ``scan_en`` are held low (interface
@@ -263,11 +297,11 @@ before the rising edge of the chain's next pulse. The scan input changes
 after the falling edge because a chain may begin with falling-edge flops
 (chain 6 begins with the 16 flops of the SPI port's MISO register). Note
 that the constraints place these windows against the pulse as it leaves the
-stagger generator's gate. In the release run's slow-corner shift report
-that is about 1.2 to 1.3 ns after the ``clk`` pin (the ``clk`` pad, two
+stagger generator's gate. In release 1.0's slow-corner shift report
+(not measured again for release 1.1) that is about 1.2 to 1.3 ns after the ``clk`` pin (the ``clk`` pad, two
 buffers and the gate), so a tester that times its edges from the ``clk``
 pin moves both windows later by that delay. A load takes as many frames as
-the longest chain, 946 frames or 37.84 us in the release run. The chain lengths and their
+the longest chain, 946 frames or 37.84 us in release 1.1. The chain lengths and their
 flops change with every placement, so a tester program is made from the
 chain map of the hand-off and not from this table. The project's shift
 simulation, which has no cell delays, drives each scan input 7 ns after its
@@ -338,11 +372,11 @@ Power
 ========== ================================== ======================================== ========================
 case       power                              conditions                               source
 ========== ================================== ======================================== ========================
-recording  148.0 mW: clock network 54.2,      the testbench's sustained workload       sign-off power check,
-           sequential 33.6, combinational     (40.16 MB/s), typical corner (1.2 V,     release run
-           2.2, SRAMs 3.2 and pad cells       25 C), routed chip, 10 pF on every
+recording  134.4 mW: clock network 41.4,      the testbench's sustained workload       sign-off power check,
+           sequential 33.3, combinational     (40.16 MB/s), typical corner (1.2 V,     release run
+           1.8, SRAMs 3.2 and pad cells       25 C), routed chip, 10 pF on every
            54.8 mW                            output
-scan shift 58.9 mW in cells and SRAMs, pads   vectorless, every scan flop and scan     ``make check-shift-ir``
+scan shift 49.0 mW in cells and SRAMs, pads   vectorless, every scan flop and scan     ``make check-shift-ir``
            left out                           input changing 0.5 times a 40 ns frame,  on the release run's
                                               typical corner                           routed chip
 ========== ================================== ======================================== ========================
@@ -354,10 +388,10 @@ the core grid in both cases is given below.
 ============================= ====== ======= ======== ============== ================================================
 case                          supply drop    of 1.2 V limit          source
 ============================= ====== ======= ======== ============== ================================================
-recording at its power        VDD    4.79 mV 0.40%    1.6% (19.2 mV) sign-off IR check, release run
-recording at its power        VSS    4.97 mV 0.41%    1.6% (19.2 mV) sign-off IR check, release run
-shift at 1.25 times its power VDD    3.75 mV 0.31%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
-shift at 1.25 times its power VSS    3.90 mV 0.33%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
+recording at its power        VDD    4.11 mV 0.34%    1.6% (19.2 mV) sign-off IR check, release run
+recording at its power        VSS    4.26 mV 0.36%    1.6% (19.2 mV) sign-off IR check, release run
+shift at 1.25 times its power VDD    3.08 mV 0.26%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
+shift at 1.25 times its power VSS    3.22 mV 0.27%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
 ============================= ====== ======= ======== ============== ================================================
 
 The two limits are the specification's 2% at 1.25 times the power. For a
@@ -391,8 +425,9 @@ file                                                                   contents
 ====================================================================== ============================================================
 ``lamphun.gds``                                                        layout of the whole chip with the kit's seal ring and fill
 ``lamphun.lef``                                                        abstract with the outline and the pins on the bond pads
-``lamphun_slow.lib``, ``lamphun_typ.lib``, ``lamphun_fast.lib``        timing models of the chip's pins in func at the slow,
-                                                                       typical and fast corners, from the extracted routed chip
+``lamphun_slow.lib``, ``lamphun_typ.lib``, ``lamphun_fast.lib``        timing models of 79 of the chip's 81 signal pins in func at
+                                                                       the slow, typical and fast corners, from the extracted
+                                                                       routed chip
 ``lamphun.v``                                                          scan-inserted gate-level netlist with the pad ring, without
                                                                        filler cells
 ``lamphun_slow.spef``, ``lamphun_typ.spef``, ``lamphun_fast.spef``     parasitics of the routed chip, one file per corner,
@@ -418,6 +453,25 @@ each mode's file reads the common settings with ``source
 constraints/chip.sdc``, and they are read from the hand-off folder as the
 working directory. The SDC names instances by their flat netlist names
 (``u_core.u_clock_reset.u_gate_flash``, for example).
+
+The Liberty models time every flash pin and every playback pin against
+``clk``. ``fl_ale``, ``fl_cle``, ``fl_ce_n[5:0]``, ``fl_wp_n`` and the
+``fl_io`` pins have clock-to-output arcs from the rising edge of ``clk``,
+and ``fl_we_n`` and ``fl_re_n`` from both edges, because each strobe is
+made from a rising-edge and a falling-edge flop. The 48 ``fl_io`` pins also
+have setup and hold arcs to the rising edge of ``clk``, and ``fl_rb_n`` a
+setup arc. These arcs come from a model-only constraint file
+(``constraints/handoff/func_model.sdc`` in the repository), in which the
+flash clocks are ``clk_core`` passing through their clock gates. The model
+cannot say that the flash domain uses one core edge in three and holds each
+bus value for three core cycles, so it times these pins in one 8.474 ns
+cycle and over-constrains them by two core periods. It gives only the late
+clock-to-output, so output hold at the flash cannot be read from it, and it
+carries no on-chip variation. For sign-off accuracy use
+``constraints/func.sdc`` with the netlist and SPEF, which stay the full
+timing view of these pins. ``test_mode`` and ``scan_en`` have no arcs,
+because func holds them constant. They are timed by ``shift.sdc`` and
+``capture.sdc``.
 Sign-off covers the modes func, shift and capture at three corners, slow
 (1.08 V, 125 C, I/O at 3.0 V), typical (1.2 V, 25 C, I/O at 3.3 V) and fast
 (1.32 V, -40 C, I/O at 3.6 V).
@@ -425,37 +479,25 @@ Sign-off covers the modes func, shift and capture at three corners, slow
 What is open
 ------------
 
-The chip is not signed off. The release run (runs record *Release 1.0*)
-ended SIGNOFF OPEN, with DRC and LVS clean and no net over the antenna
-ratio. Its worst slacks are:
+The chip is not signed off. The release run (runs record *Release 1.1*)
+ended SIGNOFF OPEN with 28 checks passing. DRC and LVS are clean, no net is
+over the antenna ratio, and setup and hold are met in every mode at every
+corner. Its worst slacks, with extracted parasitics and 5% on-chip
+variation, are:
 
 ======= ======== ======== ======== ======== ======== ========
 mode    setup,   setup,   setup,   hold,    hold,    hold,
         slow     typical  fast     slow     typical  fast
         (ns)     (ns)     (ns)     (ns)     (ns)     (ns)
 ======= ======== ======== ======== ======== ======== ========
-func    -0.57    +2.05    +2.77    -1.32    -0.83    -0.40
-shift   +2.01    +4.60    +4.83    -0.14    -0.34    -0.41
-capture +2.43    +3.53    +4.12    -0.05    -0.22    -0.32
+func    +0.490   +2.326   +2.948   +0.263   +0.158   +0.111
+shift   +2.713   +4.783   +4.928   +0.356   +0.221   +0.105
+capture +2.617   +3.622   +4.172   +0.356   +0.197   +0.106
 ======= ======== ======== ======== ======== ======== ========
 
-- Setup in func misses at the slow corner on 12 endpoints (TNS -2.6 ns),
-  the worst a parity accumulator's SRAM read, and is met at the typical
-  corner. Long routed nets break the slew limit on 54 pins.
-- In func the playback data pins miss output hold against ``pb_clk`` by up
-  to 1.32 ns at the slow corner, since the ``pb_clk`` clock gate drives the
-  long wire to its pad alone. A board that samples ``pb_data`` on
-  ``pb_clk`` must allow for it.
-- Hold misses at the fast corner by up to 0.32 ns in func and capture and
-  0.41 ns in shift (chain steps into sequencer 2), where some of group 1's
-  clock nets run round the macros. The test-mode inputs meet hold in both
-  modes, so the shift windows in the chain table hold as given.
-- Three clock pins are over the clock slew limit (204 ps against 150 ps,
-  typical corner).
-- The four group clocks are 188 ps apart at the slow corner, against the
-  specification's 100 ps.
 - The bidirectional pads' outside pins carry the 10 pF board load and the
-  pad's own 0.37 pF, beyond the end of the kit's tables at 10 pF.
+  pad's own 0.37 pF, 10.39 pF in all, beyond the end of the kit's tables at
+  10 pF (section Flash pins at the board load).
 - The routing check counts the 81 pad nets as above Metal5 because of the
   pads' own TopMetal2 pins, which is a fault of the check. No routed wire is
   above Metal5.
@@ -465,5 +507,5 @@ capture +2.43    +3.53    +4.12    -0.05    -0.22    -0.32
   IOVDD is not known, nor the power at the slow and fast corners. The IR
   analysis leaves out the pads, bond wires and package, and current density
   is not checked.
-- The hand-off Liberty models time 16 of the 81 signal pins; the flash and
-  test pins have no arcs.
+- The Liberty models time 79 of the 81 signal pins, the flash pins as
+  one-cycle bounds without on-chip variation (section Hand-off views).
