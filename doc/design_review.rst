@@ -25,8 +25,10 @@ models ``make model``, and the checks by their make target, script or
 sign-off check. A status says whether the covering test or check passes,
 fails or is open, and names the run that judged it. The numbered runs are
 the ``make signoff`` runs of ``runs/README.rst``, the latest being the
-fifteenth (59cf6ef, ``runs/fifteenth_signoff.rst``). "Bench" is the
-sign-off bench check, which passed in the fifteenth run. The bench and
+fifteenth (59cf6ef, ``runs/fifteenth_signoff.rst``), whose figures
+release 1.1 (c7e2999, ``runs/release_1_1.rst``) gave again, so a status
+judged on the fifteenth run holds for the release. "Bench" is the sign-off
+bench check, which passed in both. The bench and
 ``make model`` were first judged at 28f85d1, where both passed. In the
 fifteenth run the electrical check fails only on the pads' load (H1) and
 routing only on its ``top_layer`` item, a ``tool:`` row, so a case covered
@@ -655,15 +657,18 @@ by either passes when its own items do. A failing case has its miss in
      - None in the layout. The miss is in ``signoff/pending``, and the
        integration notes give the board designer the load at which the
        flash pins were timed and their worst slack.
-     - electrical in ``signoff run``
-     - open
+     - electrical in ``signoff run``; ``make handoff`` read-back
+     - fails as listed in release 1.1 (10.39 pF at the slow corner), the
+       only electrical item open; flash-pin slack given in the integration
+       notes
    * - H2
      - The release could not be found by its tag, since the README named tag
        v1.0 and the repository has no tag.
      - minor
      - Releases are named by commit in the README and the run record.
      - reading the README and the release's run record
-     - open
+     - passes: release 1.0 is 0ab6340 and release 1.1 is c7e2999 in the
+       README, ``runs/release_1_0.rst`` and ``runs/release_1_1.rst``
    * - H3
      - The README was a history.
      - minor
@@ -671,21 +676,25 @@ by either passes when its own items do. A failing case has its miss in
        release's figures with their commit, what is open and the commands.
        The history is in ``runs/``.
      - reading the README
-     - open
+     - passes: the history is in ``runs/history.rst``
    * - H4
      - The picture named no SRAM, and ``flow/macro_place.tcl``'s account of
        the sequencer bands did not match the layout.
      - minor
      - The macros are labelled, and the distances from units' flops to pads
-       and SRAMs are given in the specification's floorplan section.
-     - reading the picture and the specification
-     - open
+       and SRAMs are given in the specification's floorplan section. No
+       sequencer stands beside its pads (889 to 2,370 um), but every pad
+       path keeps 1.32 ns or more, so the floorplan stays.
+     - ``make flow-image``; ``make floorplan-distances``
+       (``runs/floorplan_distances.rst``)
+     - passes on the fifteenth run: every macro labelled, worst pad path
+       +1.32 ns (``spi_miso``), worst setup +0.49 ns at an SRAM read
    * - H5
      - The design review was no longer a short table.
      - minor
      - Cases cut to a few lines, with the narratives in the run records.
      - reading this page
-     - open
+     - passes: 959 lines to about 730, every case and covering test kept
    * - H6
      - The end-of-block move was never simulated, since no run went past
        stripe 63 and the bench's walk lacked the page-63 move rule
@@ -694,20 +703,29 @@ by either passes when its own items do. A failing case has its miss in
      - A regression past the end of a block with a page-63 program failure,
        outside the sign-off bench, run by ``make signoff``. The walk gains
        the rule, and control mutant 100 is applied once.
-     - the end-of-block regression in ``make signoff``
-     - open
+     - ``make check-end-of-block`` (``+test=end_of_block``, in
+       ``make signoff``); ``make check-end-of-block-fault``
+       (``runs/end_of_block.rst``)
+     - passes on the RTL: 131 stripes, 1 move, 0 lost pages, 1,050 frames
+       played back; fails on control mutant 100 at stripe 128 as it
+       must
    * - H7
      - The hand-off Liberty timed 16 of the 81 signal pins, and the flash
        pins had no arcs.
      - serious
-     - None yet. The model writer gives no arc to pins timed against the
-       forwarded strobes (``runs/handoff.rst``).
+     - A model-only SDC (``constraints/handoff/func_model.sdc``) times the
+       flash and playback pins against ``clk``, and the bidirectional pins
+       are written in two sessions and merged. The models are one-cycle
+       bounds, and ``func.sdc`` with the netlist and SPEF stays the full
+       timing view (``runs/handoff.rst``).
      - the read-back of ``make handoff-views``
-     - open
+     - passes on the fifteenth run's database: 79 of 81 signal pins timed,
+       ``test_mode`` and ``scan_en`` held by case analysis in func
    * - H8
      - The release run must repeat the fifteenth run's figures.
      - serious
      - The release comes from a full ``make signoff``, whose record check
        holds it to the fifteenth run's figures.
      - record in ``signoff run``
-     - open
+     - passes in release 1.1 (``runs/release_1_1.rst``): record 18 of 18,
+       every layout figure equal to the fifteenth run's

@@ -82,6 +82,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `floorplan_distances`_      59cf6ef   measure   +0.49                                                           sequencers 0.9 to 2.4 mm from pads; worst 254 endpoints are SRAM reads
 `handoff`_ flash pins       701a372   hand-off                                                                  fifteenth chip: 79 of 81 pins timed against 16, 12 reads passed
 `end_of_block`_             46c159f   RTL bench                                                                 end_of_block passes, 131 stripes; mutant 100 caught outside sign-off
+`release_1_1`_              c7e2999   sign-off  +0.490     0           +0.105       0 (20 it.)       0          release 1.1: SIGNOFF OPEN, 28 pass (pads' load, top_layer); every own check passes
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -101,6 +102,7 @@ iterations on the database after hold repair. The records follow.
 .. _sixth_signoff: sixth_signoff.rst
 .. _seventh_run: seventh_run.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_1: release_1_1.rst
 .. _grt_layers: grt_layers.rst
 .. _eighth_signoff: eighth_signoff.rst
 .. _twelfth_signoff: twelfth_signoff.rst
