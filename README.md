@@ -26,7 +26,7 @@ pads and SRAMs.
 
 | release | built by `make signoff` in a clean clone of | verdict | record |
 |---|---|---|---|
-| 1.1 | commit c7e2999 | SIGNOFF OPEN, 27 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes | `runs/release_1_1.rst` |
+| 1.1 | commit c7e2999 | SIGNOFF OPEN, 28 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row); `--release` fails on those two alone; every own check passes | `runs/release_1_1.rst` |
 | 1.0 | commit 0ab6340 | SIGNOFF OPEN, 25 checks pass; setup, hold, slew, clock slew and the pads' load open; two own checks fail | `runs/release_1_0.rst` |
 
 The chip is **not signed off**: only SIGNOFF PASS is. Release 1.1 is
@@ -67,11 +67,12 @@ c7e2999).
 | clock slew | 150 ps | 93 ps worst register clock pin | sign-off clocks |
 | electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over only at the 48 bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (a listed miss) | sign-off electrical |
 | detours | (the floorplan's routes) | 6 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open are electrical (the pads' load) and routing's `top_layer` item (a `tool:` row) | `signoff run`, `signoff/pending` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open are electrical (the pads' load) and routing's `top_layer` item (a `tool:` row) | `signoff run`, `signoff/pending` |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+The first two are the rows of `signoff/pending`, with their figures there.
+The rest say what the checks leave out.
 
 - The bidirectional pads' outside pins carry 10.39 pF, beyond the end of
   the kit's tables for `sg13g2_IOPadInOut30mA` at 10 pF. The
@@ -97,8 +98,8 @@ Each stands in `signoff/pending` with its figure.
   column's page-63 failure is tried (`runs/end_of_block.rst`).
 - Two mutants of the control draw (95, 100) and four of the general draw
   (3, 12, 22, 24) survive the sign-off bench within the bars
-  (`runs/coverage.rst`).
-  Mutant 100 is caught by `make check-end-of-block`.
+  (`runs/coverage.rst`). Mutant 100 is caught by
+  `make check-end-of-block`.
 - The specification's limits leave out a few clocks and the non-flash pins
   in the test modes. `signoff/lamphun.toml` adds entries for them, each
   with its reason.
