@@ -323,10 +323,10 @@ Units against their pads and SRAMs
 
    The data from the SRAM output registers reaches the sequencers with 4.87
    to 5.68 ns to spare. None of these paths is near the chip's worst slack
-   (+0.49 ns), so the long flash pad wires cost nothing in timing. The risk
-   that the requirements name, 64-bit buffer reads crossing the die to the
-   pads, is turned round on this chip: the wide buses stay short and the
-   8-bit pad paths, which have far more time, cross the die. The closest
+   (+0.49 ns), so the long flash pad wires cost nothing in timing. A
+   floorplan that kept the sequencers at their pads would send 64-bit
+   buffer reads across the die instead. Here the wide buses stay short and
+   the 8-bit pad paths, which have far more time, cross the die. The closest
    pad paths are ``spi_miso`` (+1.32 ns, its register 1,008 um from the pad)
    and ``in_data`` (+1.88 ns, 654 um), where the pad itself takes most of
    the budget.
