@@ -16,6 +16,7 @@ include flow/handoff.mk
 include scripts/checks_function.mk
 include scripts/checks_bench.mk
 include scripts/checks_layout.mk
+include eco/eco.mk
 
 # Reference model tests
 check-model:

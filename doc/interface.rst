@@ -314,6 +314,10 @@ address name               bits  access reset    function
                                                  recording, bits 15:0
 0x12    ``STRIPES_HI``     7:0   RO     0        bits 23:16, as held by the last read
                                                  of ``STRIPES_LO``
+0x13    ``FAIL_COLUMNS``   5:0   W1C    0        bit ``c`` is set by every failed
+                                                 program status of column ``c``
+\                          10:8  RO     0        column of the latest failed program
+                                                 status
 0x18 +c ``REC_FIRSTc``     11:0  RO     0        first block of column ``c`` (0 to 5)
                                                  in the last recording
 0x20 +c ``PB_BLOCKc``      11:0  RW     0        first block of column ``c`` (0 to 5)
@@ -332,6 +336,8 @@ After ``rst_n``, ``STATUS`` reads 0x0020 while the map is cleared (256 core
 cycles), 0 while the columns are reset, and 0x0010 from then on. ``irq`` is
 high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, one core cycle after
 the bit changes.
+
+``FAIL_COLUMNS`` came with release 1.2, and release 1.1 reads 0 at 0x13.
 
 The counters (0x0B to 0x10) count from ``rst_n``, stop at 0xFFFF and are
 cleared by ``rst_n`` alone. The stripe count is cleared when a recording
@@ -404,9 +410,14 @@ Start erase
    The end sets ``IRQ_STATUS`` bit 2.
 
 Program failure
-   Every failed program status counts in ``PROGRAM_FAILS`` and sets
-   ``IRQ_STATUS`` bit 3. A page that is not replayed counts in
-   ``LOST_PAGES``.
+   Every failed program status counts in ``PROGRAM_FAILS``, sets
+   ``IRQ_STATUS`` bit 3 and sets the column's bit in ``FAIL_COLUMNS``, whose
+   bits 10:8 then give that column. A page that is not replayed counts in
+   ``LOST_PAGES``. ``FAIL_COLUMNS`` is set in the same core cycle as
+   ``IRQ_STATUS`` bit 3, and like the counters it is cleared by ``rst_n``
+   alone. Bits 10:8 read 0 until the first failure, so bits 5:0 tell whether
+   there has been one. A write of 1 to bit ``c`` clears only that bit, and
+   bits 10:8 are left as they are.
 
 Where requests meet
 -------------------
@@ -427,15 +438,20 @@ events that set several ``IRQ_STATUS`` bits    all are taken; their order is fre
 or counters in one cycle
 failed program statuses of several columns in  each counts once in ``PROGRAM_FAILS``, and
 one cycle                                      ``IRQ_STATUS`` bit 3 is set once
+failed program statuses of several columns in  each sets its own ``FAIL_COLUMNS`` bit, and
+one cycle                                      bits 10:8 give the highest-numbered of them
+a failed program status of column ``c`` in the bit ``c`` stays set; the write clears the
+cycle a write to ``FAIL_COLUMNS`` clears bit   other bits that it names, and bits 10:8 give
+``c``                                          column ``c``
 a counter increments in the cycle it is        the read returns the value before or after;
 read                                           no increment is lost
 a recording starts between reads of            ``STRIPES_HI`` keeps the bits copied by the
 ``STRIPES_LO`` and ``STRIPES_HI``              ``STRIPES_LO`` read, so the pair belongs to
                                                one instant
-an SPI write to a register in the same cycle   only ``IRQ_STATUS`` and the bad-block map
-as a hardware update of it                     (``BADMAP_DATA``) are written by both, as in
-                                               the rows above and below; the other RW
-                                               registers have no hardware update
+an SPI write to a register in the same cycle   only ``IRQ_STATUS``, ``FAIL_COLUMNS`` and the
+as a hardware update of it                     bad-block map (``BADMAP_DATA``) are written
+                                               by both, as in the rows above and below; the
+                                               other RW registers have no hardware update
 two SPI transfers                              cannot meet in the core: a write lands within
                                                12 core cycles (102 ns) of ``spi_cs_n``
                                                rising, and the next read is fetched after

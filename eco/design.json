@@ -1,0 +1,108 @@
+{
+  "top": "lamphun",
+  "files": [
+    "build/eco/src/rtl/sync_cell.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/clock_mux.sv",
+    "build/eco/src/rtl/sram_sp_512x64.sv",
+    "build/eco/src/rtl/sram_tp_512x32.sv",
+    "build/eco/src/rtl/sram_sp_256x48.sv",
+    "build/eco/src/rtl/clock_reset.sv",
+    "build/eco/src/rtl/ingest_deframer.sv",
+    "build/eco/src/rtl/ingest_fifo.sv",
+    "build/eco/src/rtl/spi_port.sv",
+    "build/eco/src/rtl/register_file.sv",
+    "build/eco/src/rtl/stripe_encoder.sv",
+    "build/eco/src/rtl/parity_builder.sv",
+    "build/eco/src/rtl/buffer_arbiter.sv",
+    "build/eco/src/rtl/block_allocator.sv",
+    "build/eco/src/rtl/stripe_manager.sv",
+    "build/eco/src/rtl/secded_sector.sv",
+    "build/eco/src/rtl/column_sequencer.sv",
+    "build/eco/src/rtl/flash_bus.sv",
+    "build/eco/src/rtl/recon_lane.sv",
+    "build/eco/src/rtl/playback_navigator.sv",
+    "build/eco/src/rtl/playback_reconstructor.sv",
+    "build/eco/src/rtl/playback_port.sv",
+    "build/eco/src/rtl/lamphun_core.sv",
+    "build/eco/src/rtl/lamphun.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "in_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "lamphun_tb",
+    "files": [
+      "build/eco/src/tb/lamphun_tb_pkg.sv",
+      "build/eco/src/tb/instrument.sv",
+      "build/eco/src/tb/nand_column.sv",
+      "build/eco/src/tb/spi_master.sv",
+      "build/eco/src/tb/playback_receiver.sv",
+      "build/eco/src/tb/lamphun_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=fail_data",
+      "+test=fail_parity",
+      "+test=playback",
+      "+test=secded",
+      "+test=badblock",
+      "+test=erase",
+      "+test=resets",
+      "+test=spi",
+      "+test=stop_closing",
+      "+test=closing_any_move",
+      "+test=overflow",
+      "+test=fail_columns"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/recording.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_record_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
