@@ -1,12 +1,25 @@
 # ECO 1 on release 1.1: FAIL_COLUMNS at 0x13
 #
 #   make eco-src       the patched RTL and testbench in build/eco/src
+#   make eco-synth     the patched RTL synthesised as flow variant eco
+#   make eco-final     the patch on release 1.1's routed database (variant eco1)
+#   make eco-gds       its GDS
 
 ECO_SRC = build/eco/src
 ECO_PATCHES = eco/fail_columns.patch
 ECO_TB_PATCHES = $(wildcard eco/fail_columns_tb.patch)
+ECO_BASE = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/base
+ECO_SYNTH = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/eco1
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lamphun/eco1
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lamphun/eco1
+ECO_STAMPS = $(ECO_RESULTS)/stamps
+ECO_ROUNDS ?= 4
+ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach m,$(SRAMS),$(KIT_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 
-.PHONY: eco-src
+.PHONY: eco-src eco-synth eco-final eco-gds
 
 # The copy is refreshed by content, so that stages reading it are redone
 # only when a patch or a frozen source changes.
@@ -20,3 +33,64 @@ eco-src:
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory flow-synth FLOW_VARIANT=eco \
+	  FLOW_RTL="$(sort $(patsubst rtl/%,$(CURDIR)/$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)))"
+
+eco-final: $(ECO_RESULTS)/6_final.odb
+
+eco-gds: eco-final
+	$(MAKE) --no-print-directory flow-gds FLOW_VARIANT=eco1
+
+# Content stamps of the ECO's scripts
+define eco_stamp
+$(ECO_STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+$(eval $(call eco_stamp,patch,eco/patch.py))
+$(eval $(call eco_stamp,place,flow/setup.tcl eco/eco1.tcl))
+$(eval $(call eco_stamp,route,flow/setup.tcl eco/route.tcl eco/splice.py eco/finish.tcl))
+
+# The patch, from release 1.1's final netlist and the resynthesised RTL
+$(ECO_RESULTS)/patch.json: $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $(ECO_STAMPS)/patch.sha256
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	set -o pipefail; python3 eco/patch.py $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $@ \
+	  $(ECO_LIBERTY) 2>&1 | tee $(ECO_LOGS)/6_0_patch.log
+
+$(ECO_BASE)/6_final.v: $(ECO_BASE)/6_final.odb
+	test -f $@
+
+$(ECO_SYNTH)/1_2_yosys.v: FORCE
+	$(MAKE) --no-print-directory eco-synth
+
+# The patch placed among locked cells
+$(ECO_RESULTS)/6_1_eco.odb: $(ECO_RESULTS)/patch.json $(ECO_BASE)/6_final.odb $(ECO_STAMPS)/place.sha256
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	set -o pipefail; ECO_START=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/patch.tcl \
+	  FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) eco/eco1.tcl 2>&1 | tee $(ECO_LOGS)/6_1_eco.log
+
+# Rounds of route, splice and antenna repair, each round routing only the
+# nets that the one before touched
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_eco.odb $(ECO_STAMPS)/route.sha256
+	set -o pipefail; def=$(ECO_RESULTS)/6_1_eco.def; nets=$(ECO_RESULTS)/6_1_eco_nets.txt; \
+	rm -f $@; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  step=6_2_round$$round; \
+	  ECO_DEF=$$def ECO_NETS=$$nets ECO_STEP=$$step ECO_ROUTED=$(ECO_RESULTS)/$${step}_routed.def \
+	    FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	    openroad -no_init -exit -threads $(FLOW_THREADS) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/$${step}_route.log \
+	    || exit 1; \
+	  python3 eco/splice.py $$def $(ECO_RESULTS)/$${step}_routed.def $$nets $(ECO_RESULTS)/$${step}.def \
+	    2>&1 | tee $(ECO_LOGS)/$${step}_splice.log || exit 1; \
+	  ECO_DEF=$(ECO_RESULTS)/$${step}.def ECO_NEXT=$(ECO_RESULTS)/$${step}_next \
+	    FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	    openroad -no_init -exit -threads $(FLOW_THREADS) eco/finish.tcl 2>&1 | tee $(ECO_LOGS)/$${step}_finish.log \
+	    || exit 1; \
+	  test -f $@ && exit 0; \
+	  def=$(ECO_RESULTS)/$${step}_next.def; nets=$(ECO_RESULTS)/$${step}_next.txt; \
+	done; \
+	echo "eco: antennas remain after $(ECO_ROUNDS) rounds"; exit 1

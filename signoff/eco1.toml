@@ -219,3 +219,29 @@ scheme = "other"
 from = ["fl_io4"]
 to = ["u_core.u_flash_bus.rx_data", "u_core.u_flash_bus.op_status"]
 reason = "read data is captured one bus cycle after RE# falls and timed by its input delay, against clk_flash_re in func (Interface, Flash port) and the capture clock in capture, and only the scan-in bound on these pins makes them asynchronous to the check"
+
+# ECO 1 against release 1.1's routed database
+# The patch adds registers and gates and taps existing nets; no cell of the
+# release may move or go, and the ports, pins and outline stay.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/lamphun/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core.u_register_file.fail_*"]
+reason = "the nine FAIL_COLUMNS registers are new sinks of clk_grp[3]'s tree, each on a leaf buffer that had room"
+
+# Size of the ECO
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
