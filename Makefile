@@ -5,7 +5,7 @@ THREADS ?= 8
 FLOW_THREADS ?= 12
 export FLOW_THREADS
 
-.PHONY: all test check-model bench bench-quick signoff
+.PHONY: all test check-model bench bench-quick signoff signoff-eco1
 
 all: test
 
@@ -38,10 +38,32 @@ SIGNOFF_OUT ?= build/signoff/lamphun
 OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers \
   check-detour check-end-of-block
 
-signoff: flow-final flow-gds
+# The ECO level (eco/eco.mk) is built on release 1.1's routed database and
+# judged the same way, with its own checks pointed at its database.
+ECO_SIGNOFF_CONFIG = signoff/eco1.toml
+ECO_SIGNOFF_OUT ?= build/signoff/eco1
+ECO_CHECK_VARS = ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_CHECK_WORK=build/lsc-eco1 FUNCTION_BUILD=build/fsc-eco1
+ECO_OWN_CHECKS = "check-scan NETLIST=$(ECO_RESULTS)/6_final.v" "check-reset NETLIST=$(ECO_SYNTH)/1_2_yosys.v" \
+  check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers check-detour \
+  check-eco-end-of-block check-fail-columns
+
+signoff: flow-final flow-gds eco-gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "ECO level: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The ECO level's sign-off and own checks alone, on what is built
+signoff-eco1: eco-gds
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "ECO level: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

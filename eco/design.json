@@ -78,8 +78,7 @@
       "+test=spi",
       "+test=stop_closing",
       "+test=closing_any_move",
-      "+test=overflow",
-      "+test=fail_columns"
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },

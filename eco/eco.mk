@@ -63,8 +63,10 @@ $(ECO_RESULTS)/patch.json: $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $(ECO_
 $(ECO_BASE)/6_final.v: $(ECO_BASE)/6_final.odb
 	test -f $@
 
+ifneq ($(FLOW_VARIANT),eco)
 $(ECO_SYNTH)/1_2_yosys.v: FORCE
 	$(MAKE) --no-print-directory eco-synth
+endif
 
 # The patch placed among locked cells
 $(ECO_RESULTS)/6_1_eco.odb: $(ECO_RESULTS)/patch.json $(ECO_BASE)/6_final.odb $(ECO_STAMPS)/place.sha256
@@ -77,14 +79,16 @@ $(ECO_RESULTS)/6_1_eco.odb: $(ECO_RESULTS)/patch.json $(ECO_BASE)/6_final.odb $(
 # nets that the one before touched
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_eco.odb $(ECO_STAMPS)/route.sha256
 	set -o pipefail; def=$(ECO_RESULTS)/6_1_eco.def; nets=$(ECO_RESULTS)/6_1_eco_nets.txt; \
+	cells=$(ECO_RESULTS)/6_1_eco_cells.txt; \
 	rm -f $@; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  step=6_2_round$$round; \
-	  ECO_DEF=$$def ECO_NETS=$$nets ECO_STEP=$$step ECO_ROUTED=$(ECO_RESULTS)/$${step}_routed.def \
+	  ECO_DEF=$$def ECO_NETS=$$nets ECO_CELLS=$$cells ECO_STEP=$$step ECO_ROUTED=$(ECO_RESULTS)/$${step}_routed.def \
 	    FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
 	    openroad -no_init -exit -threads $(FLOW_THREADS) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/$${step}_route.log \
 	    || exit 1; \
-	  python3 eco/splice.py $$def $(ECO_RESULTS)/$${step}_routed.def $$nets $(ECO_RESULTS)/$${step}.def \
+	  python3 eco/splice.py $$def $(ECO_RESULTS)/$${step}_routed.def $(ECO_RESULTS)/$${step}_routed.def.nets \
+	    $(ECO_RESULTS)/$${step}.def \
 	    2>&1 | tee $(ECO_LOGS)/$${step}_splice.log || exit 1; \
 	  ECO_DEF=$(ECO_RESULTS)/$${step}.def ECO_NEXT=$(ECO_RESULTS)/$${step}_next \
 	    FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
@@ -92,5 +96,41 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_eco.odb $(ECO_STAMPS)/route.sha25
 	    || exit 1; \
 	  test -f $@ && exit 0; \
 	  def=$(ECO_RESULTS)/$${step}_next.def; nets=$(ECO_RESULTS)/$${step}_next.txt; \
+	  cells=$(ECO_RESULTS)/$${step}_next_cells.txt; \
 	done; \
 	echo "eco: antennas remain after $(ECO_ROUNDS) rounds"; exit 1
+
+# Bench runs of the ECO level outside the sign-off set: the FAIL_COLUMNS run
+# (the design file holds twelve runs, the most that sign-off takes) and the
+# end-of-block regression, both on the patched RTL and testbench
+ECO_BENCH_VARS = BENCH_DESIGN=eco/design.json BENCH_TB_DIR=$(ECO_SRC)/tb BENCH_BUILD=build/bench/eco1
+
+.PHONY: check-fail-columns check-fail-columns-fault check-eco-end-of-block bench-fail-columns
+
+check-fail-columns: eco-src
+	$(MAKE) --no-print-directory bench-fail-columns $(ECO_BENCH_VARS) FAIL_COLUMNS_RTL=$(ECO_SRC)/rtl
+
+# The run must fail on the frozen RTL, where 0x13 reads 0
+check-fail-columns-fault: eco-src
+	! $(MAKE) --no-print-directory bench-fail-columns $(ECO_BENCH_VARS) FAIL_COLUMNS_RTL=rtl \
+	  BENCH_BUILD=build/bench/eco1-frozen BENCH_RTL_FILES="$(wildcard rtl/*.sv)"
+	@echo "$@: PASS, the run fails on the frozen RTL"
+
+check-eco-end-of-block: eco-src
+	$(MAKE) --no-print-directory check-end-of-block $(ECO_BENCH_VARS)
+
+FAIL_COLUMNS_RTL ?= $(ECO_SRC)/rtl
+bench-fail-columns:
+	rm -rf $(BENCH_BUILD)/fail_columns
+	mkdir -p $(BENCH_BUILD)/fail_columns
+	$(call bench_build,$(FAIL_COLUMNS_RTL),$(BENCH_BUILD)/fail_columns)
+	$(call bench_run,fail_columns,$(BENCH_BUILD)/fail_columns)
+	@status=$$(cat $(BENCH_BUILD)/fail_columns/fail_columns.status); \
+	log=$(BENCH_BUILD)/fail_columns/fail_columns.log; \
+	if [ "$$status" = 124 ]; then echo "$@: FAIL, time-out after $(BENCH_TIMEOUT) s"; exit 1; fi; \
+	if [ "$$status" != 0 ]; then echo "$@: FAIL, bench exit status $$status (log $$log)"; exit 1; fi; \
+	if grep -q "^BENCH FAIL" $$log || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "$@: FAIL, no BENCH PASS at the end (log $$log)"; exit 1; \
+	fi; \
+	grep "fail_columns:" $$log | head -n 12; \
+	echo "$@: PASS"

@@ -131,40 +131,6 @@ foreach rewire $eco_rewired {
 }
 puts "eco: [dict size $new_insts] cells added, [llength $rewired_insts] registers rewired"
 
-# Dead gates
-# A gate whose outputs no longer reach a load goes, and so, in turn, do the
-# gates that only it loaded.
-set removed 0
-set candidates {}
-foreach rewire $eco_rewired {
-  lappend candidates [find_net [lindex $rewire 3]]
-}
-while {[llength $candidates] > 0} {
-  set net [lindex $candidates 0]
-  set candidates [lrange $candidates 1 end]
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set input_net [$iterm getNet]
-    if {[$iterm isInputSignal] && $input_net ne "NULL"} {
-      lappend candidates $input_net
-    }
-  }
-  puts "eco: dead gate [$inst getName] removed"
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr removed
-}
-puts "eco: dead gates removed $removed"
 
 proc add_point {sums name point} {
   lassign [dict get $sums $name] x y n
@@ -233,7 +199,7 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Taps and clocks
 # A tapped signal is taken from the copy nearest the cell, among those with
-# fewer than seven loads, so that Liberty's fanout limit of 8 holds. A new
+# fewer than eight loads, so that Liberty's fanout limit of 8 holds. A new
 # register is clocked from the nearest leaf of its peers' tree with room.
 foreach use $uses {
   lassign $use iterm kind value
@@ -274,7 +240,7 @@ foreach use $uses {
     foreach point [net_points $net] {
       set far [expr {min($far, [distance $point $here])}]
     }
-    set full [expr {$loads >= 7}]
+    set full [expr {$loads >= 8}]
     set score [list $full $far]
     if {$best eq "" || [lindex $score 0] < [lindex $best 0 0] ||
         ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
@@ -282,10 +248,85 @@ foreach use $uses {
     }
   }
   if {[lindex $best 0 0]} {
-    puts "eco: every copy of [[lindex $best 1] getName] for $name/[[$iterm getMTerm] getName] has 7 loads or more"
+    dict lappend overflow [[lindex $best 1] getName] [list $iterm $here]
+    continue
   }
   $iterm connect [lindex $best 1]
 }
+
+# Copies that are all full
+# A buffer takes the new loads and the old load nearest them, so that the
+# tapped net keeps its load count.
+set split 0
+dict for {net_name loads} [expr {[info exists overflow] ? $overflow : {}}] {
+  set net [$block findNet $net_name]
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    set sx [expr {$sx + [lindex $load 1 0]}]
+    set sy [expr {$sy + [lindex $load 1 1]}]
+  }
+  set here [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set far [distance [center [$iterm getInst]] $here]
+      if {$nearest eq "" || $far < [lindex $nearest 0]} {
+        set nearest [list $far $iterm]
+      }
+    }
+  }
+  set name eco1_split_$split
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+  dict set new_insts $name $buffer
+  dict set places $name $here
+  set output [odb::dbNet_create $block eco1_split_net_$split]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set moved_load [lindex $nearest 1]
+  $moved_load disconnect
+  $moved_load connect $output
+  foreach load $loads {
+    [lindex $load 0] connect $output
+  }
+  puts "eco: $net_name split, buffer $name takes [llength $loads] new loads and [[$moved_load getInst] getName]"
+  incr split
+}
+
+# Dead gates
+# A gate whose outputs no longer reach a load goes, and so, in turn, do the
+# gates that only it loaded.
+set removed 0
+set candidates {}
+foreach rewire $eco_rewired {
+  lappend candidates [find_net [lindex $rewire 3]]
+}
+while {[llength $candidates] > 0} {
+  set net [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set input_net [$iterm getNet]
+    if {[$iterm isInputSignal] && $input_net ne "NULL"} {
+      lappend candidates $input_net
+    }
+  }
+  puts "eco: dead gate [$inst getName] removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "eco: dead gates removed $removed"
 
 # Placement of the new cells alone
 set locked {}
@@ -305,6 +346,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 
@@ -346,6 +388,9 @@ foreach inst [$block getInsts] {
 puts "eco: cells moved [expr {$moved}], nets touched [llength $touched]"
 set f [open $results/6_1_eco_nets.txt w]
 puts $f [join $touched \n]
+close $f
+set f [open $results/6_1_eco_cells.txt w]
+puts $f [join [dict keys $new_insts] \n]
 close $f
 
 # Fill back, then the patched database and its DEF for the router

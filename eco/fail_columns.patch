@@ -94,7 +94,7 @@ index 19adac1..7d0affc 100644
        ADDR_REC_FIRST0 + 7'd1: read_data = {4'd0, rec_first[1]};
        ADDR_REC_FIRST0 + 7'd2: read_data = {4'd0, rec_first[2]};
 diff --git a/rtl/stripe_manager.sv b/rtl/stripe_manager.sv
-index fe97829..a1beb99 100644
+index fe97829..f225e82 100644
 --- a/rtl/stripe_manager.sv
 +++ b/rtl/stripe_manager.sv
 @@ -32,6 +32,7 @@ module stripe_manager (
@@ -105,12 +105,14 @@ index fe97829..a1beb99 100644
    output logic              irq_erase_fail,
    input  logic              playing,
  
-@@ -1227,6 +1228,8 @@ module stripe_manager (
+@@ -1222,8 +1223,10 @@ module stripe_manager (
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       irq_program_fail <= 1'b0;
++      program_fail_columns <= 6'd0;
+     end else begin
+       irq_program_fail <= response_2 && (response_fail != 6'd0);
++      program_fail_columns <= response_2 ? response_fail : 6'd0;
      end
    end
  
-+  assign program_fail_columns = response_2 ? response_fail : 6'd0;
-+
-   always_ff @(posedge clk or negedge rst_count_n) begin
-     if (!rst_count_n) begin
-       program_fails <= 16'd0;

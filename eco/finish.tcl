@@ -30,7 +30,17 @@ if {[check_antennas]} {
     }
   }
   remove_fillers
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
   repair_antennas -ratio_margin 10
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      lappend diodes [$inst getName]
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -49,6 +59,9 @@ if {[check_antennas]} {
   puts "eco finish: diodes on [llength $touched] nets, routed again"
   set f [open $::env(ECO_NEXT).txt w]
   puts $f [join $touched \n]
+  close $f
+  set f [open $::env(ECO_NEXT)_cells.txt w]
+  puts $f [join $diodes \n]
   close $f
   write_def $::env(ECO_NEXT).def
   exit

@@ -430,7 +430,8 @@ def main():
         if select_net is None:
             patched = new_gate("sg13g2_or2_1", {"A": {"tap": [old_net]}, "B": term})
         else:
-            patched = new_gate("sg13g2_a21o_1", {"A1": {"tap": [select_net]}, "A2": term,
+            copies = taps.get(routed_value(select_net), [])
+            patched = new_gate("sg13g2_a21o_1", {"A1": {"tap": [select_net] + [net for net in copies if net != select_net]}, "A2": term,
                                                  "B1": {"tap": [old_net]}})
         rewired.append({"instance": routed_cell, "pin": "D", "was": old_net, "net": patched})
 

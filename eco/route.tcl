@@ -24,33 +24,107 @@ foreach name [split [string trim [read $f]] \n] {
   dict set touched $name 1
 }
 close $f
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+# Room round the new cells
+# A held wire on Metal1 or Metal2 over a new cell or beside it can leave
+# the cell's pins no access, and the router then shorts into it, so such
+# nets are routed again as well. The cells are binned on a 10 um grid.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set room {}
+set f [open $::env(ECO_CELLS)]
+foreach name [split [string trim [read $f]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco route: no cell $name"
+  }
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  for {set x [expr {[lindex $area 0] / $bin}]} {$x <= [lindex $area 2] / $bin} {incr x} {
+    for {set y [expr {[lindex $area 1] / $bin}]} {$y <= [lindex $area 3] / $bin} {incr y} {
+      dict lappend room $x,$y $area
+    }
+  }
+}
+close $f
+
+proc in_room {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $::bin}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $::bin}]
+  if {![dict exists $::room $x,$y]} {
+    return 0
+  }
+  foreach area [dict get $::room $x,$y] {
+    if {[$box xMin] < [lindex $area 2] && [$box xMax] > [lindex $area 0] &&
+        [$box yMin] < [lindex $area 3] && [$box yMax] > [lindex $area 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set low_layers {Metal1 Metal2}
+set released 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  $paths begin $wire
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in $low_layers && [in_room [$shape getBox]]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    dict set touched [$net getName] 1
+    odb::dbWire_destroy $wire
+    incr released
+  }
+}
+puts "eco route: $released nets beside the new cells routed again"
 
 # Untouched wires become special
 set held 0
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      # The shape is the via's outline, so its origin is found from the
-      # via's own box about its origin.
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
-      set box [$shape getBox]
-      set outline [$via getBBox]
-      odb::dbSBox_create $special $via [expr {[$box xMin] - [$outline xMin]}] \
-        [expr {[$box yMin] - [$outline yMin]}] NONE
-    } else {
-      set box [$shape getBox]
-      odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
     }
   }
   odb::dbWire_destroy $wire
@@ -59,7 +133,51 @@ foreach net [$block getNets] {
 }
 puts "eco route: $held nets held, [dict size $touched] to route"
 
+# Routes, each releasing the held nets that the last one ran into
+# Held wires cannot make way, so a short or spacing error against one is
+# left to the next attempt, which routes that net again too.
 set_routing_resources
-global_route -verbose
-detailed_route -output_drc $reports/$::env(ECO_STEP)_drc.rpt -verbose 1
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 12}]
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set report $reports/$::env(ECO_STEP)_drc_$attempt.rpt
+  global_route
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
+  set f [open $report]
+  set text [read $f]
+  close $f
+  set errors [regexp -all {violation type} $text]
+  puts "eco route: attempt $attempt, [dict size $touched] nets, $errors violations"
+  if {$errors == 0} {
+    break
+  }
+  set released 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    dict set touched $name 1
+    incr released
+  }
+  puts "eco route: $released held nets released"
+  if {$released == 0} {
+    break
+  }
+}
+if {$errors > 0} {
+  error "eco route: $errors violations remain"
+}
 write_def $::env(ECO_ROUTED)
+set f [open $::env(ECO_ROUTED).nets w]
+puts $f [join [dict keys $touched] \n]
+close $f

@@ -10,8 +10,10 @@ BENCH_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/veri
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 BENCH_CELLS = scripts/scan_shift/pads.v scripts/scan_shift/clock_gates.v scripts/bench/cells.v
-BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_TB_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_DESIGN ?= design.json
+BENCH_TB_DIR ?= tb
+BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_TB_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
   --top-module lamphun_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
@@ -29,7 +31,7 @@ define bench_build
 	  test -f $$model || { echo "$@: FAIL, no SRAM model $$model"; exit 1; }; \
 	done
 	@start=$$(date +%s); \
-	verilator $(BENCH_FLAGS) --Mdir $(2)/obj -Itb -I$(1) -I. $(BENCH_SRAM_MODELS) $(BENCH_CELLS) \
+	verilator $(BENCH_FLAGS) --Mdir $(2)/obj -I$(BENCH_TB_DIR) -I$(1) -I. $(BENCH_SRAM_MODELS) $(BENCH_CELLS) \
 	  $(patsubst rtl/%,$(1)/%,$(BENCH_RTL_FILES)) $(BENCH_TB_FILES) > $(2)/build.log 2>&1 \
 	  && python3 scripts/bench/plain_process.py $(2)/obj >> $(2)/build.log 2>&1 \
 	  && make -s -C $(2)/obj -f Vbench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \

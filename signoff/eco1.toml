@@ -245,3 +245,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 300
+
+# The FAIL_COLUMNS run, beside the design file's twelve
+[[extra_bench]]
+top = "lamphun_tb"
+files = ["build/eco/src/tb/lamphun_tb_pkg.sv", "build/eco/src/tb/instrument.sv", "build/eco/src/tb/nand_column.sv",
+         "build/eco/src/tb/spi_master.sv", "build/eco/src/tb/playback_receiver.sv", "build/eco/src/tb/lamphun_tb.sv"]
+plusargs = ["+test=fail_columns"]
+timescale = "1ns/1ps"
