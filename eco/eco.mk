@@ -83,10 +83,19 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_eco.odb $(ECO_STAMPS)/route.sha25
 	rm -f $@; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  step=6_2_round$$round; \
-	  ECO_DEF=$$def ECO_NETS=$$nets ECO_CELLS=$$cells ECO_STEP=$$step ECO_ROUTED=$(ECO_RESULTS)/$${step}_routed.def \
-	    FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
-	    openroad -no_init -exit -threads $(FLOW_THREADS) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/$${step}_route.log \
-	    || exit 1; \
+	  routed=$(ECO_RESULTS)/$${step}_routed.def; \
+	  rm -f $$routed $$routed.release; \
+	  cp $$nets $(ECO_RESULTS)/$${step}_nets.txt; \
+	  for attempt in 1 2 3 4; do \
+	    ECO_DEF=$$def ECO_NETS=$(ECO_RESULTS)/$${step}_nets.txt ECO_CELLS=$$cells ECO_STEP=$${step}_$$attempt \
+	      ECO_ROUTED=$$routed FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	      openroad -no_init -exit -threads $(FLOW_THREADS) eco/route.tcl 2>&1 \
+	      | tee $(ECO_LOGS)/$${step}_route_$$attempt.log || exit 1; \
+	    test -f $$routed && break; \
+	    test -s $$routed.release || { echo "eco: route failed with no held net to release"; exit 1; }; \
+	    cat $$routed.release >> $(ECO_RESULTS)/$${step}_nets.txt; rm $$routed.release; \
+	  done; \
+	  test -f $$routed || { echo "eco: route not clean after 4 attempts"; exit 1; }; \
 	  python3 eco/splice.py $$def $(ECO_RESULTS)/$${step}_routed.def $(ECO_RESULTS)/$${step}_routed.def.nets \
 	    $(ECO_RESULTS)/$${step}.def \
 	    2>&1 | tee $(ECO_LOGS)/$${step}_splice.log || exit 1; \

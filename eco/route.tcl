@@ -133,49 +133,34 @@ foreach net [$block getNets] {
 }
 puts "eco route: $held nets held, [dict size $touched] to route"
 
-# Routes, each releasing the held nets that the last one ran into
+# Route
 # Held wires cannot make way, so a short or spacing error against one is
-# left to the next attempt, which routes that net again too.
+# left to another attempt, in a new session, which routes that net again
+# too: the held nets met are written beside the DEF that this attempt would
+# have written, and no DEF comes out.
 set_routing_resources
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 12}]
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set report $reports/$::env(ECO_STEP)_drc_$attempt.rpt
-  global_route
-  detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
-  set f [open $report]
-  set text [read $f]
-  close $f
-  set errors [regexp -all {violation type} $text]
-  puts "eco route: attempt $attempt, [dict size $touched] nets, $errors violations"
-  if {$errors == 0} {
-    break
-  }
-  set released 0
+set report $reports/$::env(ECO_STEP)_drc.rpt
+global_route
+detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
+set f [open $report]
+set text [read $f]
+close $f
+set errors [regexp -all {violation type} $text]
+puts "eco route: [dict size $touched] nets routed, $errors violations"
+if {$errors > 0} {
+  set met {}
   foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
+    if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set met $name 1
     }
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    dict set touched $name 1
-    incr released
   }
-  puts "eco route: $released held nets released"
-  if {$released == 0} {
-    break
-  }
-}
-if {$errors > 0} {
-  error "eco route: $errors violations remain"
+  set f [open $::env(ECO_ROUTED).release w]
+  puts $f [join [dict keys $met] \n]
+  close $f
+  puts "eco route: [dict size $met] held nets met, to be routed again"
+  exit
 }
 write_def $::env(ECO_ROUTED)
 set f [open $::env(ECO_ROUTED).nets w]
