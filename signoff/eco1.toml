@@ -226,8 +226,8 @@ reason = "read data is captured one bus cycle after RE# falls and timed by its i
 [frozen]
 start = "build/flow/results/ihp-sg13g2/lamphun/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.u_register_file.fail_*"]
-reason = "the nine FAIL_COLUMNS registers are new sinks of clk_grp[3]'s tree, each on a leaf buffer that had room"
+except = ["u_core.u_register_file.fail_*", "u_core.u_stripe_manager.program_fail_columns*"]
+reason = "the nine FAIL_COLUMNS registers and the six registers of the failing columns are new sinks of the core clock's group trees, each on a leaf buffer of its peers' tree that had room"
 
 # Size of the ECO
 [[goal]]
