@@ -32,7 +32,8 @@ set path_shape [odb::dbWirePathShape]
 # A held wire on Metal1 or Metal2 over a new cell or beside it can leave
 # the cell's pins no access, and the router then shorts into it, so such
 # nets are routed again as well. The cells are binned on a 10 um grid.
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set room_um [expr {[info exists ::env(ECO_ROOM_UM)] ? $::env(ECO_ROOM_UM) : 2}]
+set margin [expr {round($room_um * [$block getDbUnitsPerMicron])}]
 set bin [expr {10 * [$block getDbUnitsPerMicron]}]
 set room {}
 set f [open $::env(ECO_CELLS)]
@@ -67,7 +68,7 @@ proc in_room {box} {
   return 0
 }
 
-set low_layers {Metal1 Metal2}
+set low_layers [expr {[info exists ::env(ECO_ROOM_LAYERS)] ? $::env(ECO_ROOM_LAYERS) : {Metal1 Metal2}}]
 set released 0
 foreach net [$block getNets] {
   set wire [$net getWire]
