@@ -346,5 +346,33 @@ a bad input, and a check that cannot run fails.
      - passes (``runs/end_of_block.rst``), and fails on the mutant at
        stripe 128
 
+   * - ``make check-fail-columns``
+     - the testbench of the ECO level (``eco/fail_columns_tb.patch``) built
+       with Verilator from the patched RTL and run with
+       ``+test=fail_columns``: ``FAIL_COLUMNS`` after ``rst_n``, a failure
+       on each column with bits 10:8 checked after each, W1C on bits 5:0
+       alone, a clearing write landing one cycle before, in and after the
+       cycle of a failure (timed at the pins from ``irq``), columns 4 and 5
+       failing in one status read, and the soft resets
+     - the frozen RTL, where 0x13 reads 0 (``make check-fail-columns-fault``)
+     - passes on the patched RTL, and fails on the frozen RTL at the first
+       failure (column 2 reads 0000 against 0204)
+   * - ``make check-eco-end-of-block``
+     - ``+test=end_of_block`` on the patched RTL and testbench
+     - as ``make check-end-of-block``
+     - part of ``make signoff`` at the ECO level
+
 Flat timing across a hierarchy needs no script of its own, since the chip is
 one level.
+
+ECO level
+---------
+
+Release 1.2 is ECO 1 on release 1.1's routed database (``eco/``). Its
+sign-off configuration, ``signoff/eco1.toml``, reads the patched copies in
+``build/eco/src`` through ``eco/design.json``, which keeps the twelve runs
+above. The ``fail_columns`` run is a thirteenth, so it is given to the
+sign-off command as an extra bench, which its coverage and mutants count
+but its bench and gate-level checks do not run. ``make check-fail-columns``
+runs it in ``make signoff`` instead. It has not been simulated at gate
+level.

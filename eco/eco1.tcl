@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ECO_PATCH)
 
+# The release's guides stay, and the global router follows the edits, so
+# that only the touched nets get new guides.
+set_routing_resources
+global_route -start_incremental
+
 # Database names escape the brackets of bus bits
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -392,6 +397,8 @@ close $f
 set f [open $results/6_1_eco_cells.txt w]
 puts $f [join [dict keys $new_insts] \n]
 close $f
+
+global_route -end_incremental
 
 # Fill back, then the patched database and its DEF for the router
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

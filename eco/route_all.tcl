@@ -1,7 +1,6 @@
-# Fallback route of the ECO: every wire of the patched database routed
-# again, with the route stage's pad ring closure, layers and antenna rounds
-# (flow/global_route.tcl, flow/detail_route.tcl), for use where the held
-# route (eco/route.tcl) does not come out clean
+# Route of the ECO: every wire of the patched database routed again on its
+# guides, with the route stage's pad ring closure and antenna rounds
+# (flow/global_route.tcl, flow/detail_route.tcl)
 
 source flow/setup.tcl
 read_db $::env(ECO_START)
@@ -70,8 +69,9 @@ foreach net [$block getNets] {
 }
 puts "wires removed: $destroyed"
 
-set_routing_resources
-global_route -congestion_iterations 20 -verbose
+# The detailed router follows the guides: the release's for untouched nets,
+# new ones from eco/eco1.tcl for the touched nets.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_args [list -output_drc $reports/6_2_all_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
