@@ -43,8 +43,12 @@ eco-synth: eco-src
 
 eco-final: $(ECO_RESULTS)/6_final.odb
 
+# The GDS stage of flow/gds.mk on the ECO's database. FLOW_VARIANT stays
+# base, since with eco1 flow/flow.mk would add its own stages to the
+# prerequisites of the ECO's 6_final.odb.
 eco-gds: eco-final
-	$(MAKE) --no-print-directory flow-gds FLOW_VARIANT=eco1
+	$(MAKE) --no-print-directory flow-gds GDS_ODB=$(ECO_RESULTS)/6_final.odb GDS_RESULTS=$(ECO_RESULTS) \
+	  GDS_WORK=$(CURDIR)/build/gds/eco1
 
 # Content stamps of the ECO's scripts
 define eco_stamp
@@ -53,11 +57,11 @@ $(ECO_STAMPS)/$(1).sha256: FORCE
 	@cat $(2) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
-$(eval $(call eco_stamp,patch,eco/patch.py))
-$(eval $(call eco_stamp,place,flow/setup.tcl eco/eco1.tcl))
+$(eval $(call eco_stamp,eco_patch,eco/patch.py))
+$(eval $(call eco_stamp,eco_place,flow/setup.tcl eco/eco1.tcl))
 
 # The patch, from release 1.1's final netlist and the resynthesised RTL
-$(ECO_RESULTS)/patch.json: $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $(ECO_STAMPS)/patch.sha256
+$(ECO_RESULTS)/patch.json: $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $(ECO_STAMPS)/eco_patch.sha256
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	set -o pipefail; python3 eco/patch.py $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $@ \
 	  $(ECO_LIBERTY) 2>&1 | tee $(ECO_LOGS)/6_0_patch.log
@@ -65,13 +69,15 @@ $(ECO_RESULTS)/patch.json: $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $(ECO_
 $(ECO_BASE)/6_final.v: $(ECO_BASE)/6_final.odb
 	test -f $@
 
-ifneq ($(FLOW_VARIANT),eco)
+# Only the top make resynthesises: the sub-makes of the synthesis and the
+# GDS run with another FLOW_VARIANT, which their own sub-makes would inherit.
+ifeq ($(FLOW_VARIANT),base)
 $(ECO_SYNTH)/1_2_yosys.v: FORCE
 	$(MAKE) --no-print-directory eco-synth
 endif
 
 # The patch placed among locked cells
-$(ECO_RESULTS)/6_1_eco.odb: $(ECO_RESULTS)/patch.json $(ECO_BASE)/6_final.odb $(ECO_STAMPS)/place.sha256
+$(ECO_RESULTS)/6_1_eco.odb: $(ECO_RESULTS)/patch.json $(ECO_BASE)/6_final.odb $(ECO_STAMPS)/eco_place.sha256
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	set -o pipefail; ECO_START=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/patch.tcl \
 	  FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
@@ -81,9 +87,9 @@ $(ECO_RESULTS)/6_1_eco.odb: $(ECO_RESULTS)/patch.json $(ECO_BASE)/6_final.odb $(
 # Every wire is routed again, with the route stage's pad ring closure and
 # antenna rounds. A route that held every untouched wire (eco-held-route
 # below) did not come out clean on this chip (runs/eco1.rst).
-$(eval $(call eco_stamp,route_all,flow/setup.tcl flow/global_route.tcl eco/route_all.tcl))
+$(eval $(call eco_stamp,eco_route,flow/setup.tcl flow/global_route.tcl eco/route_all.tcl))
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_eco.odb $(ECO_STAMPS)/route_all.sha256
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_eco.odb $(ECO_STAMPS)/eco_route.sha256
 	set -o pipefail; ECO_START=$(ECO_RESULTS)/6_1_eco.odb FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
 	  openroad -no_init -exit -threads $(ECO_THREADS) eco/route_all.tcl 2>&1 | tee $(ECO_LOGS)/6_2_route.log
 

@@ -230,9 +230,13 @@ except = ["u_core.u_register_file.fail_*", "u_core.u_stripe_manager.program_fail
 reason = "the nine FAIL_COLUMNS registers and the six registers of the failing columns are new sinks of the core clock's group trees, each on a leaf buffer of its peers' tree that had room"
 
 # Size of the ECO
+# The patch is 60 gates and 15 registers (eco/patch.py), with a buffer
+# where every copy of a tapped signal already drives eight loads. It moves
+# and removes no cell, and touches 123 nets. Fill and antenna diodes are
+# not counted.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 80
 
 [[goal]]
 figure = "cells_removed"
@@ -244,7 +248,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 123
 
 # The FAIL_COLUMNS run, beside the design file's twelve
 [[extra_bench]]
