@@ -10,10 +10,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ECO_PATCH)
 
-# The release's guides stay, and the global router follows the edits, so
-# that only the touched nets get new guides.
-set_routing_resources
-global_route -start_incremental
 
 # Database names escape the brackets of bus bits
 proc find_inst {name} {
@@ -298,6 +294,49 @@ dict for {net_name loads} [expr {[info exists overflow] ? $overflow : {}}] {
   incr split
 }
 
+# Fanout of the copied gates
+# A copied gate keeps its synthesised loads, which can be more than the
+# Liberty limit of 8 (10 on one gate). Loads beyond seven go to a buffer
+# beside them.
+set buffered 0
+foreach inst [dict values $new_insts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set moved [lrange $loads 7 end]
+    set name eco1_fanout_$buffered
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+    set output [odb::dbNet_create $block eco1_fanout_net_$buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set sx 0
+    set sy 0
+    foreach load $moved {
+      $load disconnect
+      $load connect $output
+      set load_name [[$load getInst] getName]
+      set point [expr {[dict exists $places $load_name] ? [dict get $places $load_name] : [center [$load getInst]]}]
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+    }
+    dict set new_insts $name $buffer
+    dict set places $name [list [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]]
+    puts "eco: [$net getName] buffered, [llength $moved] loads to $name"
+    incr buffered
+  }
+}
+
 # Dead gates
 # A gate whose outputs no longer reach a load goes, and so, in turn, do the
 # gates that only it loaded.
@@ -398,6 +437,20 @@ set f [open $results/6_1_eco_cells.txt w]
 puts $f [join [dict keys $new_insts] \n]
 close $f
 
+# Guides of the touched nets
+# The release's guides stay. The global router is started on them once the
+# edits are placed, and each touched net is connected again, which marks it
+# for the incremental route, so that only these nets get new guides.
+set_routing_resources
+global_route -start_incremental
+foreach name $touched {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 global_route -end_incremental
 
 # Fill back, then the patched database and its DEF for the router

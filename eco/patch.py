@@ -95,6 +95,30 @@ class Netlist:
         return entry is None or entry["sequential"] or "IOPad" in master or any(
             function is None for function in entry["outputs"].values())
 
+    def depth(self, net, memo):
+        """Gates between the net and the registers, pads and ties before it."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            if current not in self.driver or self.is_leaf(self.driver[current][0]):
+                memo[current] = 0
+                stack.pop()
+                continue
+            cell, _ = self.driver[current]
+            master, pins = self.cells[cell]
+            inputs = [input_net for pin, input_net in pins.items()
+                      if pin not in self.library[master]["outputs"]]
+            missing = [input_net for input_net in inputs if input_net not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = 1 + max((memo[input_net] for input_net in inputs), default=0)
+            stack.pop()
+        return memo[net]
+
     def registers(self):
         return {cell.split("$")[0]: cell for cell in self.cells if self.is_register(cell)}
 
@@ -221,6 +245,19 @@ def main():
             continue
         taps.setdefault(signature, []).append(net)
 
+    # A copy deep in the routed logic arrives late and slows what it already
+    # drives, so a signal is tapped only from its copies within two gates of
+    # its shallowest one.
+    routed_depths = {}
+
+    def usable_taps(net, signature):
+        copies = taps.get(signature, [])
+        if not copies:
+            return []
+        depths = {tap: routed.depth(tap, routed_depths) for tap in copies}
+        limit = min(depths.values()) + 2
+        return [tap for tap in copies if depths[tap] <= limit]
+
     # Registers to patch
     added = sorted(name for name in new_registers
                    if name not in routed_registers and name not in aliases)
@@ -253,7 +290,7 @@ def main():
         return None
 
     def cost(net, seen):
-        if re.fullmatch(r"\d+'[bh][01]+", net) or net in nets or new_value(net) in taps:
+        if re.fullmatch(r"\d+'[bh][01]+", net) or net in nets or usable_taps(net, new_value(net)):
             return 0
         if net not in new.driver:
             return 10 ** 6
@@ -276,8 +313,9 @@ def main():
         if re.fullmatch(r"\d+'[bh][01]+", net):
             return {"constant": int(new_values[net] != 0)}
         signature = new_value(net)
-        if signature in taps:
-            return {"tap": taps[signature]}
+        usable = usable_taps(net, signature)
+        if usable:
+            return {"tap": usable}
         if net not in new.driver:
             raise SystemExit(f"patch: net {net} has no driver and no equal in the routed netlist")
         cell, pin = new.driver[net]
