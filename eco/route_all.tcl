@@ -1,5 +1,5 @@
-# Route of the ECO: every wire of the patched database routed again on its
-# guides, with the route stage's pad ring closure and antenna rounds
+# Route of the ECO: every wire of the patched database routed again, with
+# the route stage's pad ring closure, layers and antenna rounds
 # (flow/global_route.tcl, flow/detail_route.tcl)
 
 source flow/setup.tcl
@@ -69,9 +69,13 @@ foreach net [$block getNets] {
 }
 puts "wires removed: $destroyed"
 
-# The detailed router follows the guides: the release's for untouched nets,
-# new ones from eco/eco1.tcl for the touched nets.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# A new global route of the whole chip
+# On the release's guides, with the touched nets' from the incremental
+# route of eco/eco1.tcl, a tapped net was guided across an SRAM, and the
+# detailed router left 20 shorts to the macro grid's Metal5 straps there
+# after 64 passes (runs/eco1.rst).
+set_routing_resources
+global_route -congestion_iterations 20 -verbose
 set route_args [list -output_drc $reports/6_2_all_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
