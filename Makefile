@@ -38,6 +38,7 @@ SIGNOFF_OUT ?= build/signoff/lamphun
 OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers \
   check-detour check-end-of-block
 
+# SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 # The ECO level (eco/eco.mk) is built on release 1.1's routed database and
 # judged the same way, with its own checks pointed at its database.
 ECO_SIGNOFF_CONFIG = signoff/eco1.toml
@@ -49,11 +50,11 @@ ECO_OWN_CHECKS = "check-scan NETLIST=$(ECO_RESULTS)/6_final.v" "check-reset NETL
 
 signoff: flow-final flow-gds eco-gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "ECO level: $$check failed"; status=1; }; \
 	done; \
@@ -62,7 +63,7 @@ signoff: flow-final flow-gds eco-gds
 # The ECO level's sign-off and own checks alone, on what is built
 signoff-eco1: eco-gds
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "ECO level: $$check failed"; status=1; }; \
 	done; \
