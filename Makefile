@@ -46,7 +46,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/eco1
 ECO_CHECK_VARS = ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_CHECK_WORK=build/lsc-eco1 FUNCTION_BUILD=build/fsc-eco1
 ECO_OWN_CHECKS = "check-scan NETLIST=$(ECO_RESULTS)/6_final.v" "check-reset NETLIST=$(ECO_SYNTH)/1_2_yosys.v" \
   check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers check-detour \
-  check-eco-end-of-block check-fail-columns
+  check-eco-end-of-block check-fail-columns check-fail-columns-gates
 
 signoff: flow-final flow-gds eco-gds
 	status=0; \

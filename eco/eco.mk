@@ -167,3 +167,40 @@ bench-fail-columns:
 	fi; \
 	grep "fail_columns:" $$log | head -n 12; \
 	echo "$@: PASS"
+
+# The FAIL_COLUMNS run at gate level: the testbench of the ECO level on the
+# ECO's final netlist, with cell models from the kit's Liberty (as the scan
+# shift check makes them) and the pads' and clock gates' models
+GATES_NETLIST ?= $(ECO_RESULTS)/6_final.v
+GATES_BUILD ?= build/bench/eco1-gates
+GATES_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: check-fail-columns-gates check-fail-columns-gates-fault bench-gates
+
+check-fail-columns-gates: eco-src
+	$(MAKE) --no-print-directory bench-gates $(ECO_BENCH_VARS)
+
+# The run must fail on release 1.1's netlist
+check-fail-columns-gates-fault: eco-src
+	! $(MAKE) --no-print-directory bench-gates $(ECO_BENCH_VARS) GATES_NETLIST=$(ECO_BASE)/6_final.v \
+	  GATES_BUILD=build/bench/eco1-gates-frozen
+	@echo "$@: PASS, the run fails on release 1.1's netlist"
+
+bench-gates: BENCH_CELLS = scripts/scan_shift/pads.v scripts/scan_shift/clock_gates.v $(GATES_BUILD)/cells_liberty.v
+bench-gates: BENCH_RTL_FILES = $(GATES_NETLIST)
+bench-gates:
+	@test -f $(GATES_NETLIST) || { echo "$@: FAIL, no netlist $(GATES_NETLIST)"; exit 1; }
+	rm -rf $(GATES_BUILD)
+	mkdir -p $(GATES_BUILD)
+	python3 -c 'import sys, pathlib; sys.path.insert(0, "scripts/scan_shift"); import scan_shift; \
+	  scan_shift.liberty_models("$(GATES_LIBERTY)", pathlib.Path("$(GATES_BUILD)"))'
+	$(call bench_build,$(GATES_BUILD),$(GATES_BUILD),)
+	$(call bench_run,fail_columns,$(GATES_BUILD))
+	@status=$$(cat $(GATES_BUILD)/fail_columns.status); \
+	log=$(GATES_BUILD)/fail_columns.log; \
+	if [ "$$status" = 124 ]; then echo "$@: FAIL, time-out after $(BENCH_TIMEOUT) s"; exit 1; fi; \
+	if [ "$$status" != 0 ]; then echo "$@: FAIL, bench exit status $$status (log $$log)"; exit 1; fi; \
+	if grep -q "^BENCH FAIL" $$log || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	  grep -m 3 "^BENCH FAIL" $$log; echo "$@: FAIL, no BENCH PASS at the end (log $$log)"; exit 1; \
+	fi; \
+	echo "$@: PASS on $(GATES_NETLIST)"
