@@ -357,6 +357,11 @@ a bad input, and a check that cannot run fails.
      - the frozen RTL, where 0x13 reads 0 (``make check-fail-columns-fault``)
      - passes on the patched RTL, and fails on the frozen RTL at the first
        failure (column 2 reads 0000 against 0204)
+   * - ``make check-fail-columns-gates``
+     - the same run on the ECO's final netlist, with cell models from the
+       kit's Liberty as ``make check-scan`` makes them, from one start
+     - release 1.1's netlist (``make check-fail-columns-gates-fault``)
+     - fails on release 1.1's netlist at the first failure, as on the RTL
    * - ``make check-eco-end-of-block``
      - ``+test=end_of_block`` on the patched RTL and testbench
      - as ``make check-end-of-block``
@@ -374,5 +379,5 @@ sign-off configuration, ``signoff/eco1.toml``, reads the patched copies in
 above. The ``fail_columns`` run is a thirteenth, so it is given to the
 sign-off command as an extra bench, which its coverage and mutants count
 but its bench and gate-level checks do not run. ``make check-fail-columns``
-runs it in ``make signoff`` instead. It has not been simulated at gate
-level.
+and ``make check-fail-columns-gates`` run it in ``make signoff`` instead,
+on the patched RTL and on the ECO's final netlist.

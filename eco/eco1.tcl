@@ -89,6 +89,10 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
+  # Bus bits are escaped in the database's names, as the flow's own
+  # registers have them; with bare brackets the timer took the new
+  # registers' pins for bus bits, and their nets for open.
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block $master $name]
   dict set new_insts $name $inst
   foreach use $pin_uses {
