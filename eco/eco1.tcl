@@ -238,6 +238,14 @@ foreach use $uses {
       lappend candidates [find_net $candidate]
     }
   }
+  # A copy that feeds another copy is inside a buffer tree, where a further
+  # load slows every leaf: leaves come first. On the first cut the new
+  # registers' resets hung on the reset synchroniser's own o21ai_1 net, and
+  # a recovery check missed by 66 ps.
+  set names {}
+  foreach net $candidates {
+    dict set names [$net getName] 1
+  }
   set best {}
   foreach net $candidates {
     set loads [expr {[llength [$net getITerms]] - 1}]
@@ -246,13 +254,24 @@ foreach use $uses {
       set far [expr {min($far, [distance $point $here])}]
     }
     set full [expr {$loads >= 8}]
-    set score [list $full $far]
+    set inner 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [dict exists $names [[$output getNet] getName]]} {
+          set inner 1
+        }
+      }
+    }
+    set score [list [expr {$full * 2 + $inner}] $far]
     if {$best eq "" || [lindex $score 0] < [lindex $best 0 0] ||
         ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
       set best [list $score $net]
     }
   }
-  if {[lindex $best 0 0]} {
+  if {[lindex $best 0 0] >= 2} {
     dict lappend overflow [[lindex $best 1] getName] [list $iterm $here]
     continue
   }

@@ -96,7 +96,8 @@ class Netlist:
             function is None for function in entry["outputs"].values())
 
     def depth(self, net, memo):
-        """Gates between the net and the registers, pads and ties before it."""
+        """Gates between the net and the registers, pads and ties before it,
+        buffers aside."""
         stack = [net]
         while stack:
             current = stack[-1]
@@ -115,7 +116,8 @@ class Netlist:
             if missing:
                 stack.extend(missing)
                 continue
-            memo[current] = 1 + max((memo[input_net] for input_net in inputs), default=0)
+            step = 0 if list(self.library[master]["outputs"].values()) == ["A"] else 1
+            memo[current] = step + max((memo[input_net] for input_net in inputs), default=0)
             stack.pop()
         return memo[net]
 

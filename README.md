@@ -107,11 +107,15 @@ The rest say what the checks leave out.
   `signoff/lamphun.toml`), since the layout is built with them. They differ
   from the kit's in track pitches, the top vias' rules and the pad sites.
 
-## RTL
+## RTL and ECOs
 
 The RTL is locked with the specification's limits. A change to it is an
 ECO: a patch in `eco/` that `make` applies to a copy, and a script on the
-release's routed database, so that `make` still rebuilds the release.
+release's routed database, so that `make` still rebuilds the release. ECO 1
+(`FAIL_COLUMNS`, release 1.2) is `eco/fail_columns.patch` and
+`eco/fail_columns_tb.patch`, the patch finder `eco/patch.py`, its placement
+`eco/eco1.tcl` and its route `eco/route_all.tcl`, judged by
+`signoff/eco1.toml` (`runs/eco1.rst`).
 
 ## Layout of the repository
 
@@ -147,8 +151,12 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_VIEW=units` | the layout picture with the units in colour and the macros and pad groups named |
 | `make floorplan-distances` | the units' distances to their pads and SRAMs on a routed database |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`); about 90 minutes from an empty build folder on 15 cores; `FLOW_ECO=1` puts the ECO rounds ahead of the final stage |
+| `make signoff` | release 1.1's chip from this checkout to GDS, then ECO 1 on it, each with the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`) and 8 for the ECO; about three hours from an empty build folder on 15 cores; `FLOW_ECO=1` puts the timing ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour`, `check-end-of-block` | the project's own checks, each on the final database or netlist by default; `check-end-of-block` builds the testbench with Verilator and records past the end of a block (about 2 minutes) |
 | `make check-function-faults`, `check-layout-faults`, `check-end-of-block-fault` | each own check run once on a bad input, which it must reject |
+| `make eco-src`, `eco-synth`, `eco-final`, `eco-gds` | ECO 1: the patched RTL and testbench in `build/eco/src`, their synthesis, the patch on release 1.1's routed database, its GDS |
+| `make signoff-eco1` | the ECO level's sign-off run and own checks on what is built |
+| `make check-fail-columns`, `check-fail-columns-gates`, `check-eco-end-of-block` | the ECO level's bench runs outside the sign-off set, on the patched RTL and on the ECO's netlist; `check-fail-columns-fault` and `check-fail-columns-gates-fault` must fail on release 1.1 |
+| `make eco-held-route` | the ECO route that holds untouched wires, kept as a trial |
 
 CI runs `.ci/run`, which installs pytest and calls `make test`.
