@@ -9,9 +9,12 @@ over SPI. These notes are for the board and chip-integration teams. What is
 seen at each pin and register is specified on the interface page, and the
 notes do not repeat it.
 
-The timing and power figures quoted here come from the release run of
-release 1.1 (runs record *Release 1.1*, commit c7e2999), which also made
-the hand-off views.
+The timing and power figures quoted here come from the sign-off run of
+release 1.2 (runs record *ECO 1: FAIL_COLUMNS*, commit af599be), whose
+build folder also made the hand-off views. Release 1.2 is release 1.1 with
+the register ``FAIL_COLUMNS`` added by an ECO on its routed database. The
+pads, pins and outline are release 1.1's, and the sign-off command's frozen
+check holds them to it.
 
 Pads
 ----
@@ -479,20 +482,20 @@ Sign-off covers the modes func, shift and capture at three corners, slow
 What is open
 ------------
 
-The chip is not signed off. The release run (runs record *Release 1.1*)
-ended SIGNOFF OPEN with 28 checks passing. DRC and LVS are clean, no net is
-over the antenna ratio, and setup and hold are met in every mode at every
-corner. Its worst slacks, with extracted parasitics and 5% on-chip
-variation, are:
+The chip is not signed off. The sign-off run of release 1.2 (runs record
+*ECO 1: FAIL_COLUMNS*) ended SIGNOFF OPEN with 27 checks passing. DRC and
+LVS are clean, no net is over the antenna ratio, and setup and hold are
+met in every mode at every corner. Its worst slacks, with extracted
+parasitics and 5% on-chip variation, are:
 
 ======= ======== ======== ======== ======== ======== ========
 mode    setup,   setup,   setup,   hold,    hold,    hold,
         slow     typical  fast     slow     typical  fast
         (ns)     (ns)     (ns)     (ns)     (ns)     (ns)
 ======= ======== ======== ======== ======== ======== ========
-func    +0.490   +2.326   +2.948   +0.263   +0.158   +0.111
-shift   +2.713   +4.783   +4.928   +0.356   +0.221   +0.105
-capture +2.617   +3.622   +4.172   +0.356   +0.197   +0.106
+func    +0.497   +2.314   +2.938   +0.288   +0.149   +0.061
+shift   +2.747   +4.886   +4.980   +0.431   +0.208   +0.070
+capture +2.653   +3.648   +4.182   +0.268   +0.134   +0.051
 ======= ======== ======== ======== ======== ======== ========
 
 - The bidirectional pads' outside pins carry the 10 pF board load and the
@@ -501,6 +504,11 @@ capture +2.617   +3.622   +4.172   +0.356   +0.197   +0.106
 - The routing check counts the 81 pad nets as above Metal5 because of the
   pads' own TopMetal2 pins, which is a fault of the check. No routed wire is
   above Metal5.
+- The ECO routed the whole chip again, where its patch touches 127 nets,
+  which its own goal lists as a miss. The layout checks above judge the
+  new route.
+- The ECO's 15 registers are not on a scan chain, so scan does not test
+  them. The chain map is release 1.1's.
 - Capture mode has not been simulated at gate level, and the shift
   simulation has no cell delays.
 - Power has not been reported per supply, so the split between VDD and

@@ -102,3 +102,8 @@ chip again on its guides (``sixth_signoff.rst``). ``make signoff`` takes the
 final stage straight from the route (``FLOW_ECO=0``), and the group balance
 on the route's extraction is an optional stage
 (``FLOW_FINAL_FROM=5_3_clock_balance``).
+
+ECO 1 on release 1.1 routed the whole chip again as well: a route that
+held the untouched wires as special wires did not come out clean, and one
+on the release's guides left shorts to an SRAM's macro grid. Release 1.2
+is that ECO's database (``eco1.rst``).

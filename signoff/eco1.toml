@@ -231,9 +231,10 @@ reason = "the nine FAIL_COLUMNS registers and the six registers of the failing c
 
 # Size of the ECO
 # The patch is 60 gates and 15 registers (eco/patch.py), with a buffer
-# where every copy of a tapped signal already drives eight loads. It moves
-# and removes no cell, and touches 123 nets. Fill and antenna diodes are
-# not counted.
+# where a copied gate drives more than eight loads. It moves and removes no
+# cell. Its first cut touched 123 nets, which bounds the rerouted nets; the
+# tap rules of release 1.2 touch 127. Fill and antenna diodes are not
+# counted.
 [[goal]]
 figure = "cells_added"
 max = 80
