@@ -146,28 +146,29 @@ selects, CLE, ALE and WP# stay inside their tables, which reach 30 pF. A
 board that keeps the load at each ``fl_io`` pin to 9.6 pF, the pad
 included, is inside the tables.
 
-The worst slacks at the flash pins in release 1.1 are given below, at
-10 pF, with the release's netlist, SPEF and SDC as ``make handoff`` reads
-them back (OpenSTA with the constraints' 5% on-chip variation; sign-off's
+The worst slacks at the flash pins in release 1.2 are given below, at
+10 pF, with the release's netlist, SPEF and SDC as ``make handoff-views``
+reads them back (OpenSTA with the constraints' 5% on-chip variation; sign-off's
 own figures differ from these by up to 0.06 ns). Each is the worst over the
 three corners, and the corner is given in parentheses.
 
 ======= ============================ =========================== ============================ ===========================
 mode    setup, pins to chip          hold, pins to chip          setup, chip to pins          hold, chip to pins
 ======= ============================ =========================== ============================ ===========================
-func    +8.03 (fast), ``fl_rb_n``    +2.29 (fast), ``fl_io0[2]`` +7.47 (slow), ``fl_ce_n[5]`` +7.20 (slow), ``fl_io1[7]``
-shift   scan-in, see sign-off        scan-in, see sign-off       +27.14 (slow), ``fl_io0[1]`` +2.71 (fast), ``fl_io0[0]``
-capture +28.62 (slow), ``fl_io5[6]`` +3.86 (slow), ``fl_io0[2]`` +26.98 (slow), ``fl_io0[4]`` +2.65 (fast), ``fl_io0[5]``
+func    +7.93 (fast), ``fl_rb_n``    +2.19 (fast), ``fl_io0[2]`` +6.99 (slow), ``fl_ce_n[5]`` +7.68 (slow), ``fl_io1[7]``
+shift   scan-in, see sign-off        scan-in, see sign-off       +27.14 (slow), ``fl_io0[1]`` +2.56 (fast), ``fl_io0[5]``
+capture +28.69 (slow), ``fl_io5[6]`` +3.97 (slow), ``fl_io0[2]`` +26.97 (slow), ``fl_io0[4]`` +2.65 (fast), ``fl_io0[7]``
 ======= ============================ =========================== ============================ ===========================
 
 Slacks are in ns. The shift mode's flash inputs are the scan-in pins, whose
 paths end at scan data inputs and are judged by sign-off's shift timing,
-with hold met at +0.105 ns or more.
+with hold met at +0.070 ns or more.
 
-Read data on ``fl_io`` keeps +10.26 ns of setup at the slow corner in
-func (sign-off, ``fl_io5[6]`` into the bus engine's read register). The
-smallest slack at a bidirectional pin in func and capture is the
-+2.29 ns of read data hold at the fast corner.
+The smallest slack at a bidirectional pin in func and capture is the
++2.19 ns of read data hold at the fast corner. In release 1.1 read data on
+``fl_io`` kept +10.26 ns of setup at the slow corner in func (sign-off,
+``fl_io5[6]`` into the bus engine's read register), and release 1.2 was not
+read for it.
 
 On the board ``fl_rb_n`` needs a pull-up, the chip must be the only device
 on its MISO line, and ``test_mode`` and ``scan_en`` are held low (interface
@@ -421,7 +422,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from one routed
-database and its GDS.
+database and its GDS. Release 1.2's views were written by ``make
+handoff-views`` with ``FLOW_VARIANT=eco1``, the ECO level's sign-off run
+(``SIGNOFF_OUT=build/signoff/eco1``, ``SIGNOFF_CONFIG=signoff/eco1.toml``),
+its shift IR (``LAYOUT_CHECK_WORK=build/lsc-eco1``) and release 1.1's chain
+map, which the ECO does not change. All 12 reads back passed, and the
+Liberty models time 79 of the 81 signal pins.
 
 ====================================================================== ============================================================
 file                                                                   contents

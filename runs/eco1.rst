@@ -160,6 +160,18 @@ final netlist (gatesim). The goal ``nets_rerouted`` was set to the 123 nets
 that the first cut of the patch touched; this run's patch touches 127, and
 the route routes every net again, so it stays a listed miss.
 
+Hand-off
+--------
+
+``make handoff-views FLOW_VARIANT=eco1 FLOW_THREADS=4
+SIGNOFF_OUT=build/signoff/eco1 SIGNOFF_CONFIG=signoff/eco1.toml
+LAYOUT_CHECK_WORK=build/lsc-eco1`` with release 1.1's chain map wrote
+release 1.2's views in 6 minutes. All 12 reads back passed, the Liberty
+models time 79 of the 81 signal pins, and the GDS is 221.4 MB. The
+manifest names af599be with a local change to ``runs/signoff.csv``, the
+figures that ``--record`` had just written. The integration notes give the
+flash pins' worst slacks from this read-back.
+
 What went unchecked
 -------------------
 
