@@ -4,7 +4,6 @@
 #   make eco-synth     the patched RTL synthesised as flow variant eco
 #   make eco-final     the patch on release 1.1's routed database (variant eco1)
 #   make eco-gds       its GDS
-#   make eco-held-route the route that holds untouched wires, a trial
 
 ECO_SRC = build/eco/src
 ECO_PATCHES = eco/fail_columns.patch
@@ -15,7 +14,6 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/eco1
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lamphun/eco1
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lamphun/eco1
 ECO_STAMPS = $(ECO_RESULTS)/stamps
-ECO_ROUNDS ?= 4
 # The ECO's sessions run on a pinned thread count, so that the route repeats
 ECO_THREADS = 8
 ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -84,54 +82,16 @@ $(ECO_RESULTS)/6_1_eco.odb: $(ECO_RESULTS)/patch.json $(ECO_BASE)/6_final.odb $(
 	  openroad -no_init -exit -threads $(ECO_THREADS) eco/eco1.tcl 2>&1 | tee $(ECO_LOGS)/6_1_eco.log
 
 # Route of the patched database
-# Every wire is routed again, with the route stage's pad ring closure and
-# antenna rounds. A route that held every untouched wire (eco-held-route
-# below) did not come out clean on this chip (runs/eco1.rst).
-$(eval $(call eco_stamp,eco_route,flow/setup.tcl flow/global_route.tcl eco/route_all.tcl))
+# Only the touched nets are routed, with the kept nets whose wires lie over
+# or beside the new cells and any that the router's markers name; every
+# other wire stays as the release routed it (eco/route.tcl). Antenna rounds
+# and the router's rule check of the whole chip follow.
+$(eval $(call eco_stamp,eco_route,flow/setup.tcl eco/route.tcl eco/route_ring.tcl))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_eco.odb $(ECO_STAMPS)/eco_route.sha256
-	set -o pipefail; ECO_START=$(ECO_RESULTS)/6_1_eco.odb FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
-	  openroad -no_init -exit -threads $(ECO_THREADS) eco/route_all.tcl 2>&1 | tee $(ECO_LOGS)/6_2_route.log
-
-# The held route, kept as a trial and not part of make signoff: rounds of
-# route, splice and antenna repair into variant eco1held, each round routing
-# only the nets that the one before touched and the held nets next to the
-# new cells or met by the router
-ECO_HELD = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/eco1held
-ECO_HELD_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lamphun/eco1held
-
-.PHONY: eco-held-route
-eco-held-route: $(ECO_RESULTS)/6_1_eco.odb
-	mkdir -p $(ECO_HELD) $(ECO_HELD_REPORTS) $(ECO_LOGS)
-	set -o pipefail; def=$(ECO_RESULTS)/6_1_eco.def; nets=$(ECO_RESULTS)/6_1_eco_nets.txt; \
-	cells=$(ECO_RESULTS)/6_1_eco_cells.txt; \
-	rm -f $(ECO_HELD)/6_final.odb; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  step=6_2_round$$round; \
-	  routed=$(ECO_HELD)/$${step}_routed.def; \
-	  rm -f $$routed $$routed.release; \
-	  cp $$nets $(ECO_HELD)/$${step}_nets.txt; \
-	  for attempt in 1 2 3 4; do \
-	    ECO_DEF=$$def ECO_NETS=$(ECO_HELD)/$${step}_nets.txt ECO_CELLS=$$cells ECO_STEP=$${step}_$$attempt \
-	      ECO_ROUTED=$$routed FLOW_RESULTS=$(ECO_HELD) FLOW_REPORTS=$(ECO_HELD_REPORTS) \
-	      openroad -no_init -exit -threads $(ECO_THREADS) eco/route.tcl 2>&1 \
-	      | tee $(ECO_LOGS)/held_$${step}_route_$$attempt.log || exit 1; \
-	    test -f $$routed && break; \
-	    test -s $$routed.release || { echo "eco: route failed with no held net to release"; exit 1; }; \
-	    cat $$routed.release >> $(ECO_HELD)/$${step}_nets.txt; rm $$routed.release; \
-	  done; \
-	  test -f $$routed || { echo "eco: route not clean after 4 attempts"; exit 1; }; \
-	  python3 eco/splice.py $$def $$routed $$routed.nets $(ECO_HELD)/$${step}.def \
-	    2>&1 | tee $(ECO_LOGS)/held_$${step}_splice.log || exit 1; \
-	  ECO_DEF=$(ECO_HELD)/$${step}.def ECO_NEXT=$(ECO_HELD)/$${step}_next \
-	    FLOW_RESULTS=$(ECO_HELD) FLOW_REPORTS=$(ECO_HELD_REPORTS) \
-	    openroad -no_init -exit -threads $(ECO_THREADS) eco/finish.tcl 2>&1 | tee $(ECO_LOGS)/held_$${step}_finish.log \
-	    || exit 1; \
-	  test -f $(ECO_HELD)/6_final.odb && exit 0; \
-	  def=$(ECO_HELD)/$${step}_next.def; nets=$(ECO_HELD)/$${step}_next.txt; \
-	  cells=$(ECO_HELD)/$${step}_next_cells.txt; \
-	done; \
-	echo "eco: antennas remain after $(ECO_ROUNDS) rounds"; exit 1
+	set -o pipefail; ECO_START=$(ECO_RESULTS)/6_1_eco.odb ECO_NETS=$(ECO_RESULTS)/6_1_eco_nets.txt \
+	  ECO_CELLS=$(ECO_RESULTS)/6_1_eco_cells.txt FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	  openroad -no_init -exit -threads $(ECO_THREADS) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/6_2_route.log
 
 # Bench runs of the ECO level outside the sign-off set: the FAIL_COLUMNS run
 # (the design file holds twelve runs, the most that sign-off takes) and the

@@ -131,7 +131,7 @@ ECO: a patch in `eco/` that `make` applies to a copy, and a script on the
 release's routed database, so that `make` still rebuilds the release. ECO 1
 (`FAIL_COLUMNS`, release 1.2) is `eco/fail_columns.patch` and
 `eco/fail_columns_tb.patch`, the patch finder `eco/patch.py`, its placement
-`eco/eco1.tcl` and its route `eco/route_all.tcl`, judged by
+`eco/eco1.tcl` and its route `eco/route.tcl`, judged by
 `signoff/eco1.toml` (`runs/eco1.rst`).
 
 ## Layout of the repository
@@ -174,6 +174,5 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make eco-src`, `eco-synth`, `eco-final`, `eco-gds` | ECO 1: the patched RTL and testbench in `build/eco/src`, their synthesis, the patch on release 1.1's routed database, its GDS |
 | `make signoff-eco1` | the ECO level's sign-off run and own checks on what is built |
 | `make check-fail-columns`, `check-fail-columns-gates`, `check-eco-end-of-block` | the ECO level's bench runs outside the sign-off set, on the patched RTL and on the ECO's netlist; `check-fail-columns-fault` and `check-fail-columns-gates-fault` must fail on release 1.1 |
-| `make eco-held-route` | the ECO route that holds untouched wires, kept as a trial |
 
 CI runs `.ci/run`, which installs pytest and calls `make test`.
