@@ -433,7 +433,7 @@ def main():
                 pool.update(cone_nets(pins["D"]))
                 pool.update(net for pin, net in pins.items() if pin in library[master]["outputs"])
             terms = []
-            for candidate in pool:
+            for candidate in sorted(pool):
                 price = cost(candidate, set())
                 if price >= 10 ** 6:
                     continue
