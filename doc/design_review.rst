@@ -450,10 +450,14 @@ by either passes when its own items do. A failing case has its miss in
        the router stops on kept wires to SRAM pins (DRT-1010, fifth chip).
      - serious
      - The balance stage destroys every wire and routes again on the kept
-       guides.
-     - routing and drc in ``signoff run``
-     - open, clean on the fifth chip, not in the flow
-       (``runs/sixth_signoff.rst``)
+       guides. ECO 1's route keeps the wires of every net that it does not
+       give guides to, and routes only the touched nets and the kept nets
+       over or beside the new cells (``eco/route.tcl``).
+     - routing, drc, frozen and goals (``nets_rerouted``) in ``signoff run``
+       on the ECO level; the router's rule check of the whole chip in the
+       route
+     - passes for ECO 1: 256 nets rerouted, every other wire kept
+       (``runs/eco1.rst``); the balance stage was not tried again
    * - G14
      - The ``pb_clk`` clock gate drove the 1.6 mm to its pad alone, and the
        playback data missed hold by 1.32 ns (sixth run).

@@ -10,8 +10,9 @@ seen at each pin and register is specified on the interface page, and the
 notes do not repeat it.
 
 The timing and power figures quoted here come from the sign-off run of
-release 1.2 (runs record *ECO 1: FAIL_COLUMNS*, commit af599be), whose
-build folder also made the hand-off views. Release 1.2 is release 1.1 with
+release 1.2 (runs record *ECO 1: FAIL_COLUMNS*, ``make signoff`` of commit
+9af4228 from an empty build folder), whose build folder also made the
+hand-off views. Release 1.2 is release 1.1 with
 the register ``FAIL_COLUMNS`` added by an ECO on its routed database. The
 pads, pins and outline are release 1.1's, and the sign-off command's frozen
 check holds them to it.
@@ -155,17 +156,17 @@ three corners, and the corner is given in parentheses.
 ======= ============================ =========================== ============================ ===========================
 mode    setup, pins to chip          hold, pins to chip          setup, chip to pins          hold, chip to pins
 ======= ============================ =========================== ============================ ===========================
-func    +7.93 (fast), ``fl_rb_n``    +2.19 (fast), ``fl_io0[2]`` +6.99 (slow), ``fl_ce_n[5]`` +7.68 (slow), ``fl_io1[7]``
-shift   scan-in, see sign-off        scan-in, see sign-off       +27.14 (slow), ``fl_io0[1]`` +2.56 (fast), ``fl_io0[5]``
-capture +28.69 (slow), ``fl_io5[6]`` +3.97 (slow), ``fl_io0[2]`` +26.97 (slow), ``fl_io0[4]`` +2.65 (fast), ``fl_io0[7]``
+func    +8.03 (fast), ``fl_rb_n``    +2.29 (fast), ``fl_io0[2]`` +7.47 (slow), ``fl_ce_n[5]`` +7.20 (slow), ``fl_io1[7]``
+shift   scan-in, see sign-off        scan-in, see sign-off       +27.14 (slow), ``fl_io0[1]`` +2.55 (fast), ``fl_io0[5]``
+capture +28.62 (slow), ``fl_io5[6]`` +3.86 (slow), ``fl_io0[2]`` +26.98 (slow), ``fl_io0[4]`` +2.65 (fast), ``fl_io0[5]``
 ======= ============================ =========================== ============================ ===========================
 
 Slacks are in ns. The shift mode's flash inputs are the scan-in pins, whose
 paths end at scan data inputs and are judged by sign-off's shift timing,
-with hold met at +0.070 ns or more.
+with hold met at +0.107 ns or more.
 
 The smallest slack at a bidirectional pin in func and capture is the
-+2.19 ns of read data hold at the fast corner. In release 1.1 read data on
++2.29 ns of read data hold at the fast corner. In release 1.1 read data on
 ``fl_io`` kept +10.26 ns of setup at the slow corner in func (sign-off,
 ``fl_io5[6]`` into the bus engine's read register), and release 1.2 was not
 read for it.
@@ -489,7 +490,7 @@ What is open
 ------------
 
 The chip is not signed off. The sign-off run of release 1.2 (runs record
-*ECO 1: FAIL_COLUMNS*) ended SIGNOFF OPEN with 27 checks passing. DRC and
+*ECO 1: FAIL_COLUMNS*) ended SIGNOFF OPEN with 29 checks passing. DRC and
 LVS are clean, no net is over the antenna ratio, and setup and hold are
 met in every mode at every corner. Its worst slacks, with extracted
 parasitics and 5% on-chip variation, are:
@@ -499,9 +500,9 @@ mode    setup,   setup,   setup,   hold,    hold,    hold,
         slow     typical  fast     slow     typical  fast
         (ns)     (ns)     (ns)     (ns)     (ns)     (ns)
 ======= ======== ======== ======== ======== ======== ========
-func    +0.497   +2.314   +2.938   +0.288   +0.149   +0.061
-shift   +2.747   +4.886   +4.980   +0.431   +0.208   +0.070
-capture +2.653   +3.648   +4.182   +0.268   +0.134   +0.051
+func    +0.490   +2.321   +2.944   +0.264   +0.141   +0.059
+shift   +2.713   +4.782   +4.928   +0.356   +0.221   +0.107
+capture +2.613   +3.621   +4.171   +0.232   +0.115   +0.043
 ======= ======== ======== ======== ======== ======== ========
 
 - The bidirectional pads' outside pins carry the 10 pF board load and the
@@ -510,9 +511,8 @@ capture +2.653   +3.648   +4.182   +0.268   +0.134   +0.051
 - The routing check counts the 81 pad nets as above Metal5 because of the
   pads' own TopMetal2 pins, which is a fault of the check. No routed wire is
   above Metal5.
-- The ECO routed the whole chip again, where its patch touches 127 nets,
-  which its own goal lists as a miss. The layout checks above judge the
-  new route.
+- The ECO routed 256 nets again and kept every other wire of release
+  1.1; its goals bound that at 260 and pass.
 - The ECO's 15 registers are not on a scan chain, so scan does not test
   them. The chain map is release 1.1's.
 - Capture mode has not been simulated at gate level, and the shift

@@ -83,7 +83,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `handoff`_ flash pins       701a372   hand-off                                                                  fifteenth chip: 79 of 81 pins timed against 16, 12 reads passed
 `end_of_block`_             46c159f   RTL bench                                                                 end_of_block passes, 131 stripes; mutant 100 caught outside sign-off
 `release_1_1`_              c7e2999   sign-off  +0.490     0           +0.105       0 (20 it.)       0          release 1.1: SIGNOFF OPEN, 28 pass (pads' load, top_layer); every own check passes
-`eco1`_                     af599be   sign-off  +0.497     0           +0.051       0                0          release 1.2, ECO 1: SIGNOFF OPEN, 27 pass (pads' load, top_layer, nets_rerouted); 76 cells added; own checks pass
+`eco1`_                     9af4228   sign-off  +0.490     0           +0.043       0                0          release 1.2, ECO 1: SIGNOFF OPEN, 29 pass (pads' load, top_layer); 256 nets rerouted; own checks pass
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad

@@ -96,14 +96,20 @@ only on the bidirectional pads' load and routing's ``top_layer`` item (a
 ECO rounds on the routed database
 ---------------------------------
 
-No ECO stage has yet left the chip cleaner than it found it. The detailed
-router did not take kept wires as routed, so an ECO round routed the whole
-chip again on its guides (``sixth_signoff.rst``). ``make signoff`` takes the
+No timing ECO stage has yet left the chip cleaner than it found it. The
+detailed router did not take kept wires as routed while they had guides,
+so an ECO round routed the whole chip again on its guides
+(``sixth_signoff.rst``). ``make signoff`` takes the
 final stage straight from the route (``FLOW_ECO=0``), and the group balance
 on the route's extraction is an optional stage
 (``FLOW_FINAL_FROM=5_3_clock_balance``).
 
-ECO 1 on release 1.1 routed the whole chip again as well: a route that
-held the untouched wires as special wires did not come out clean, and one
-on the release's guides left shorts to an SRAM's macro grid. Release 1.2
-is that ECO's database (``eco1.rst``).
+ECO 1 on release 1.1 first routed the whole chip again as well (af599be):
+a route that held the untouched wires as special wires did not come out
+clean, and one on the release's guides left shorts to an SRAM's macro grid.
+The router keeps the wires of nets that have no guides, though, and checks
+them under its usual rules. With the kept nets' guides set aside and the
+nets over or beside the new cells given back to it, the ECO's route
+touched 256 nets, kept every other wire, and came out clean with the
+verdict of release 1.1. Release 1.2 is that ECO's database, built by
+``make signoff`` from an empty build folder on 9af4228 (``eco1.rst``).

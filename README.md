@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of release 1.2 (commit af599be), units in colour, macros and pad groups named](runs/routed.png)
+![Routed chip of release 1.2 (commit 9af4228), units in colour, macros and pad groups named](runs/routed.png)
 
 The flip-flops are coloured by unit (the flat netlist names its gates by
 number, so they stay grey): green, column sequencers 0 and 1; yellow,
@@ -26,7 +26,7 @@ pads and SRAMs.
 
 | release | built by `make signoff` in a clean clone of | verdict | record |
 |---|---|---|---|
-| 1.2 | commit af599be: ECO 1 (`FAIL_COLUMNS`) on release 1.1's routed database | SIGNOFF OPEN, 27 checks pass; open the bidirectional pads' load, routing's `top_layer` (`tool:` row) and the ECO's `nets_rerouted` goal (the chip is routed again); frozen passes; every own check passes | `runs/eco1.rst` |
+| 1.2 | commit 9af4228: ECO 1 (`FAIL_COLUMNS`) on release 1.1's routed database, every wire kept but 256 nets | SIGNOFF OPEN, 28 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row), as release 1.1; frozen and goals pass; every own check passes | `runs/eco1.rst` |
 | 1.1 | commit c7e2999 | SIGNOFF OPEN, 28 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row); `--release` fails on those two alone; every own check passes | `runs/release_1_1.rst` |
 | 1.0 | commit 0ab6340 | SIGNOFF OPEN, 25 checks pass; setup, hold, slew, clock slew and the pads' load open; two own checks fail | `runs/release_1_0.rst` |
 
@@ -34,20 +34,21 @@ The chip is **not signed off**: only SIGNOFF PASS is. Release 1.2 is
 the chip that an integrator takes. It is release 1.1 with one register
 added by an ECO on its routed database (`runs/eco1.rst`), and its build
 folder gave the hand-off views (`make handoff-views`, `doc/integration.rst`).
-To rebuild it, run `make signoff` in a clean checkout of commit af599be,
+To rebuild it, run `make signoff` in a clean checkout of commit 9af4228,
 which builds release 1.1 and then the ECO level. The later commits change
-records and documents only. How the chip got here, run by run, is in
+records and documents only. A first build of release 1.2 (af599be) routed
+the whole chip again; it is replaced by this one (`runs/eco1.rst`). How the chip got here, run by run, is in
 `runs/history.rst` and the table of runs (`runs/README.rst`).
 
 ## Targets and results
 
-Figures are those of release 1.2 (`runs/eco1.rst`, commit af599be).
+Figures are those of release 1.2 (`runs/eco1.rst`, commit 9af4228).
 
 | target | specification | release 1.2 | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.497 ns in `func`, extracted parasitics; met at every corner in every mode | sign-off slack |
-| hold | met at every corner | +0.061 ns in `func`, +0.070 ns in `shift` and +0.051 ns in `capture` at the fast corner; output hold at the playback pins met | sign-off slack |
-| standard cells | about 33,000 (ceiling 66,000) | 45,216 logic cells after synthesis of the patched RTL (buffers, ties and pads aside; the specification's size table gives them by unit); 66,332 placed cells without fill, 76 of them added by the ECO | sign-off size and placement |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.490 ns in `func`, extracted parasitics; met at every corner in every mode | sign-off slack |
+| hold | met at every corner | +0.059 ns in `func`, +0.107 ns in `shift` and +0.043 ns in `capture` at the fast corner; output hold at the playback pins met | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 45,216 logic cells after synthesis of the patched RTL (buffers, ties and pads aside; the specification's size table gives them by unit); 66,006 placed cells without fill, 76 of them added by the ECO and 4 antenna diodes | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | specification, size table |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst` |
 | sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload` in sign-off |
@@ -56,34 +57,26 @@ Figures are those of release 1.2 (`runs/eco1.rst`, commit af599be).
 | end of a block | (the bad-block rules at a block change) | passes: 131 stripes with column 0's page 63 failing, 1 move, no page lost, 1,050 frames played back; fails on control mutant 100 (`make check-end-of-block-fault`) | `make check-end-of-block` |
 | coverage | 90% of lines and branches | 98.2% of lines, 96.0% of branches | sign-off coverage, and in CI |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off mutants |
-| utilization | 53% of the core less the keep-out | 54.05% | `make check-utilization` |
+| utilization | 53% of the core less the keep-out | 54.01% | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
 | scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), stitched in row order; every chain shifts at gate level on the routed netlist; map in `runs/scan_chains.txt` | `make check-scan` |
-| group clock balance | group means within 100 ps | 34.8 ps at the slow corner, 23.3 ps typical, 13.6 ps fast | `make check-clock-spread` |
-| hold buffers | under 8% of cell area | 6.78% (4,570 cells) | `make check-hold-share` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.08 mV (0.26%), VSS 3.22 mV (0.27%) of 1.2 V, vectorless activity | `make check-shift-ir` |
-| static IR, recording | 1.6% at measured power (sign-off) | 4.29 mV (0.36%) at 134.6 mW | sign-off IR |
+| group clock balance | group means within 100 ps | 22.1 ps at the slow corner, 18.9 ps typical, 19.5 ps fast | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 6.79% | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.08 mV (0.26%), VSS 3.23 mV (0.27%) of 1.2 V, vectorless activity | `make check-shift-ir` |
+| static IR, recording | 1.6% at measured power (sign-off) | 4.27 mV (0.36%) at 134.6 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none, after two rounds of diodes on the ECO's route | sign-off antenna |
-| clock slew | 150 ps | 84 ps worst register clock pin | sign-off clocks |
+| antennas | no net over the ratio | none, after one round of 4 diodes on the ECO's route | sign-off antenna |
+| clock slew | 150 ps | 93 ps worst register clock pin | sign-off clocks |
 | electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over only at the 48 bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (a listed miss) | sign-off electrical |
-| detours | (the floorplan's routes) | 7 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open are electrical (the pads' load), routing's `top_layer` item (a `tool:` row) and the ECO's `nets_rerouted` goal | `signoff run`, `signoff/pending` |
+| detours | (the floorplan's routes) | 6 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open are electrical (the pads' load) and routing's `top_layer` item (a `tool:` row) | `signoff run`, `signoff/pending` |
 
-| ECO size | cells added, removed and moved, nets rerouted, bounded by the patch | 76 cells added, none removed or moved; 44,671 nets routed again, against the patch's 123 (a listed miss) | sign-off frozen and goals (`signoff/eco1.toml`) |
+| ECO size | cells added, removed and moved, nets rerouted, bounded by the patch | 76 cells added, none removed or moved; 256 nets rerouted against the bound of 260: the 127 that the patch touches, 130 kept nets over or beside the new cells and 3 of the antenna round, every other wire as release 1.1 routed it | sign-off frozen and goals (`signoff/eco1.toml`) |
 
 ## Open items
 
-The first three are the rows of `signoff/pending`, with their figures
+The first two are the rows of `signoff/pending`, with their figures
 there. The rest say what the checks leave out.
-
-- ECO 1 routes every net of the chip again (44,671 of them come out
-  different), where its patch touches 127. A route that held the other
-  wires, as special wires in a session from the DEF, did not come out
-  clean in three tries, so the ECO's goal on rerouted nets is a listed
-  miss. Frozen passes (no release cell moved or removed), and slack, clock
-  balance, antennas, DRC and LVS are judged again on the new route
-  (`runs/eco1.rst`).
 
 - The bidirectional pads' outside pins carry 10.39 pF, beyond the end of
   the kit's tables for `sg13g2_IOPadInOut30mA` at 10 pF. The
