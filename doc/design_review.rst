@@ -179,7 +179,7 @@ by either passes when its own items do. A failing case has its miss in
        every column's byte ``i`` crosses on the same strobe.
      - serious
      - The bus operation waits for the deferred build, at most 600 core
-       cycles, which leaves 5.5 us of margin.
+       cycles, which leaves 5.4 us of margin.
      - ``+test=fail_parity``; ``make model``
      - open, specified and awaiting review
    * - C3

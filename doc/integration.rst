@@ -338,10 +338,10 @@ shift logic is the exception. It leaves reset on the first falling edge of
 ``spi_cs_n`` after ``rst_n`` rises, and a transfer under way when ``rst_n``
 rose is ignored.
 
-After ``rst_n`` the flash engine sends a reset (FFh) to all six columns,
-waits for ``fl_rb_n``, and clears the bad-block map in 256 core cycles
-(2.2 us). Only then does ``STATUS`` bit 4 (idle) rise, and start commands
-are ignored until it does.
+After ``rst_n`` the bad-block map is cleared first, in 256 core cycles
+(2.2 us, ``STATUS`` 0x0020). The flash engine then sends a reset (FFh) to
+all six columns and waits for ``fl_rb_n`` (``STATUS`` 0). Only then does
+``STATUS`` bit 4 (idle) rise, and start commands are ignored until it does.
 
 One domain alone is held in reset while the host keeps its bit of
 ``SOFT_RESET`` set, and released when the host clears the bit (bit 3 clears
@@ -360,10 +360,14 @@ playback, bit 1     ``rst_playback_n`` on      ``pb_clk``, ``pb_data`` and    ``
                     ``clk_playback``, the      ``pb_valid`` low               resumes with the marker of the next
                     FIFO's write side on                                      whole frame
                     ``clk_core``
-flash engine, bit 2 ``rst_engine_n`` on        CE# high, strobes high, data   the engine resets the columns (FFh),
-                    ``clk_core``,              not driven, the operation      then sets idle
-                    ``rst_flash_n`` on         under way cut
-                    ``clk_flash``
+flash engine, bit 2 ``rst_engine_n`` on        CE# high, data not driven,     the engine resets the columns (FFh),
+                    ``clk_core``,              ``fl_wp_n`` low; the operation then sets idle
+                    ``rst_flash_n`` on         is cut at the start of a bus
+                    ``clk_flash``              cycle, a WE# or RE# pulse
+                                               already enabled for that cycle
+                                               still occurs with every CE#
+                                               high, and the strobes then
+                                               stay high
 SPI, bit 3          ``rst_spi_n`` for one      nothing beyond what            the next transfer is served normally
                     cycle                      ``spi_cs_n`` high does
 =================== ========================== ============================== ====================================

@@ -27,7 +27,8 @@ pads             n side dir   cell               clock                function  
 ``fl_ale``       1 W    out   ``IOPadOut30mA``   WE#                  address latch, all columns  `Flash port`_                         low
 ``fl_we_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash_we``     write strobe, all columns   forwarded strobe, 25.42 ns cycle      high
 ``fl_re_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash_re``     read strobe, all columns    forwarded strobe, 25.42 ns cycle      high
-``fl_wp_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash``        write protect, all columns  changes only between operations       low
+``fl_wp_n``      1 W    out   ``IOPadOut30mA``   ``clk_flash``        write protect, all columns  changes only between operations; low  low
+                                                                                                  while the flash engine is in reset
 ``fl_rb_n``      1 W    in    ``IOPadIn``        none                 wired ready/busy of all     open drain, pulled up on the board
                                                                       six columns
 ``fl_io2[7:0]``  8 S    inout ``IOPadInOut30mA`` WE#, RE#             data bus of column 2        `Flash port`_                         not driven
@@ -82,10 +83,14 @@ reset on the second rising edge of its own clock after ``rst_n`` rises, so
 the first transfer that a port takes is on the third edge. The SPI port is
 the exception: it leaves reset on the first falling edge of ``spi_cs_n``
 after ``rst_n`` rises, and a transfer that was under way when ``rst_n`` rose
-is ignored. After ``rst_n`` the flash engine resets all six columns (FFh) and
-clears the bad-block map, and ``STATUS`` shows idle only when both are done.
-The soft resets of single domains are under ``SOFT_RESET`` and in
-`Where requests meet`_.
+is ignored. After ``rst_n`` the bad-block map is cleared first, then the
+flash engine resets all six columns (FFh), and ``STATUS`` shows idle only
+when both are done (see the register notes). The soft resets of single
+domains are under ``SOFT_RESET`` and in `Where requests meet`_.
+
+``in_clk`` may be absent, for example while the instrument is off. If it has
+not run since ``rst_n``, the ingest domain stays in reset, a recording takes
+no frames, and its stop writes one stripe with no frame data.
 
 Ingest port
 -----------
@@ -112,11 +117,12 @@ its first word while recording is padded with zero words to its full length,
 recorded, and counted in ``LOST_FRAMES``. That happens when the clock-crossing
 FIFO fills during the frame, when the ingest domain is reset during the frame,
 and to the frame in progress when recording stops. A frame whose first word
-finds the FIFO full is not recorded at all and is counted in ``LOST_FRAMES``
-too. The port takes up to 50 MB/s, but sustained recording is 40 MB/s, and
-frames beyond what the flash can take are lost this way. Recording them as
-zero frames would take flash time that the frames behind them need, so such
-frames leave no trace in the recording.
+is not complete when recording stops is dropped and not counted. A frame
+whose first word finds the FIFO full is not recorded at all and is counted
+in ``LOST_FRAMES`` too. The port takes up to 50 MB/s, and sustained
+recording is 40 MB/s for an input of 40 MB/s. Above that, frames beyond
+what the flash can take are lost this way, and since padded frames take
+flash time too, fewer than 40 MB/s of whole frames can be recorded.
 
 Playback port
 -------------
@@ -173,8 +179,9 @@ operation          bus cycles
 reset              FFh to all six columns, then wait for ``fl_rb_n``
 program            80h, column address low and high, row address
                    three bytes ``{block, page}`` low first, two idle,
-                   2,112 data bytes, 10h, or 15h for cache program,
-                   chosen per column
+                   2,048 data bytes, one idle while the header is
+                   loaded, 64 spare bytes, 10h, or 15h for cache
+                   program, chosen per column
 read page          00h, five address bytes, 30h, wait for ``fl_rb_n``,
                    one idle, 2,112 read cycles (64 for a header
                    probe at column 2,048)
@@ -241,8 +248,9 @@ bits  contents
 
 ``spi_miso`` is low outside bits 15:0 of a read. A transfer cut short by
 ``spi_cs_n`` rising is discarded: nothing is written. A write takes effect
-in the core within 12 core cycles of ``spi_cs_n`` rising. ``spi_cs_n`` must
-stay high for at least 200 ns between transfers.
+in the core after its 32nd SCLK rise and at most 12 core cycles after
+``spi_cs_n`` rises. ``spi_cs_n`` must stay high for at least 200 ns between
+transfers.
 
 A read takes the register's value in one core cycle between the 8th and the
 16th rising edge of SCLK. A register that changes in that window may be read
@@ -307,7 +315,10 @@ address name               bits  access reset    function
                                                  column and page
 0x0C    ``LOST_PAGES``     15:0  RO     0        pages left as erasures in recording
 0x0D    ``LOST_FRAMES``    15:0  RO     0        frames lost or padded at ingest
-0x0E    ``CORRECTED``      15:0  RO     0        sectors corrected in playback
+0x0E    ``CORRECTED``      15:0  RO     0        512-byte sectors of the columns
+                                                 used whose single error, in data
+                                                 or check word, was corrected in
+                                                 playback; headers not counted
 0x0F    ``ERASED_COLUMNS`` 15:0  RO     0        column pages erased in playback
 0x10    ``UNRECOVERABLE``  15:0  RO     0        stripes with more than two erasures
 0x11    ``STRIPES_LO``     15:0  RO     0        stripes written by the last
@@ -356,7 +367,7 @@ A ``FRAME_LEN`` write outside 16 to 4,092 is ignored, and a legal one drops
 bits 1:0 (a write of 1,022 stores 1,020). A recording uses the value at its
 start, and so does a playback. A ``BADMAP_ADDR`` column of 6 or 7 makes
 ``BADMAP_DATA`` read 0 and ignore writes. A ``COMMAND`` write with more than
-one bit set is ignored.
+one bit set, unlisted bits included, is ignored.
 
 ``BADMAP_DATA`` reads a copy that the allocator fetches from the map after
 every change of ``BADMAP_ADDR`` and after every write to the map. The fetch
@@ -377,28 +388,47 @@ Start recording
    it passes, so it is short on a clean map and longest where a column has
    long runs of bad blocks. If a column has no good
    block at or above ``REC_BLOCK``, nothing is recorded, and the recording
-   ends at once with ``IRQ_STATUS`` bit 0. Otherwise the recording runs until
-   stop recording, or until a column has no good block left, which ends it
-   as a stop does.
+   ends at once with ``IRQ_STATUS`` bit 0. If a column has a first good
+   block but no good block after it, the recording ends at once as a stop
+   does: one stripe with no frame data, marked last, is written, and
+   ``IRQ_STATUS`` bit 0 is set. Otherwise the recording runs until stop
+   recording or the end of a column's blocks. A column must always hold a
+   good block after its current one, for a replay, so when a column enters
+   a block after which no good block is left, at a block change or by a
+   replay, the recording ends there as a stop does, and a column's last
+   good block holds one stripe.
 
 Stop recording
    Acts only once frames are being taken, so a stop written during the
    block search of the start is ignored. It takes effect at once at the
    ingest port, where the frame in progress is
    padded and counted. The current stripe is padded with zero words and
-   marked last, and ``STATUS`` shows stopping until every program status has
-   returned and any closing stripe is written. Then ``IRQ_STATUS`` bit 0 is
-   set.
+   marked last. If it is exactly full, it is marked last while its header
+   has not yet crossed the bus, and otherwise one more stripe of padding,
+   with valid words 0, is written and marked last. ``STATUS`` shows
+   stopping until every program status has returned and any closing stripe
+   is written. Then ``IRQ_STATUS`` bit 0 is set.
 
 Start and stop playback
    Playback starts at page 0 of ``PB_BLOCK0`` to ``PB_BLOCK5`` and is meant
    to start at a recording's first stripe (``REC_FIRSTc``), because frame
    boundaries are counted from the first stripe played. It ends after the
    stripe marked last, after ``PB_STRIPES`` stripes, or when no header of the
-   next stripe can be read, and then sets ``IRQ_STATUS`` bit 1. Stop playback
-   ends the output at the next frame boundary. A stripe with more than two
-   erasures is sent as zero words, so that frames keep their places, and is
-   counted in ``UNRECOVERABLE`` with ``IRQ_STATUS`` bit 5.
+   next stripe can be read, and then sets ``IRQ_STATUS`` bit 1. When
+   ``PB_STRIPES`` ends inside a frame, the marker and the words of that
+   frame that the played stripes hold are sent, so the last frame is shorter
+   than ``FRAME_LEN``. If no header of stripe 0 can be read, no word is
+   sent, stripe 0 is counted in ``UNRECOVERABLE`` with its unreadable
+   columns in ``ERASED_COLUMNS``, and ``IRQ_STATUS`` bits 5 and 1 are set.
+   A stripe with more than two erasures is sent as zero words, so that
+   frames keep their places, and is counted in ``UNRECOVERABLE`` with
+   ``IRQ_STATUS`` bit 5.
+
+   Stop playback ends the output at the end of the frame whose first word is
+   already on its way to the pins. The port holds up to eight words and the
+   reconstructor stops at its own next frame start, so a stop that lands
+   within the last few words of a frame at the pins still lets the next
+   frame leave whole.
 
 Start erase
    Needs ``CONFIG`` bit 0 set. Erases blocks ``ERASE_FIRST`` to
@@ -533,7 +563,12 @@ reset                                          outcome
                                                output resumes with a marker at the next
                                                frame
 ``SOFT_RESET`` bit 2 set during a flash        the operation is cut at the start of a bus
-operation                                      cycle, the strobes go idle and CE# high; the
+operation                                      cycle, where every CE# rises; the WE# or RE#
+                                               pulse already enabled for that cycle still
+                                               occurs, with every CE# high, and the strobes
+                                               then stay idle; ``fl_wp_n`` is low from the
+                                               cut on and follows ``CONFIG`` bit 0 again
+                                               once the engine has left reset; the
                                                recording, playback or erase ends with no
                                                interrupt and its last stripe is not
                                                marked; after the reset the engine resets

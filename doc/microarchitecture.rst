@@ -277,7 +277,7 @@ Stripe header
    bits        width     field
    =========== ========= ==========================================
    127:104     24        stripe number, 0 for a recording's first
-   103         1         last (no stripe follows in this recording)
+   103         1         last (no stripe with frame data follows)
    102         1         closing (no frame data, only a move record)
    101:100     2         last-filled data column ``L``
    99          1         reserved, 0
@@ -425,7 +425,8 @@ of the plan and from the second review.
    move record falls on the header after the last stripe (a page of the last
    stripe moved, or a record was held back by an earlier one), a closing
    stripe (flag closing and last, no frame data, the move record) is written
-   on all columns.
+   on all columns. Each move record still waiting gets a closing stripe of
+   its own, one after another, each marked closing and last.
 
 A program confirmed with 15h leaves its result undefined in bit 0 until the
 array is idle. The stripe manager keeps, per column, the pages sent and not
@@ -451,7 +452,8 @@ For stripe ``N`` the reconstructor:
 1. Probes the spare area of stripe ``N+1`` at its expected place (the same
    block at the next page, or the next-block field of ``N``'s header after
    page 63). If the probe's header (from any column whose header check
-   passes and whose stripe number is ``N+1``) carries a move record for
+   passes and whose stripe number is ``N+1``; a column of
+   ``PB_ERASE_MASK`` gives no header) carries a move record for
    column ``m``, stripe ``N``'s page of ``m`` is read from the moved block,
    and ``m`` continues from there.
 2. Reads stripe ``N`` from all six columns into the buffers, with SEC-DED

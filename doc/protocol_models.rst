@@ -44,7 +44,7 @@ Untimed
 
 Timed
    Every event fires at its time, in units of 0.8 us: a share fills in 64
-   units (51.2 us), a bus operation takes 68 (53.94 us and tWB, rounded up),
+   units (51.2 us), a bus operation takes 68 (53.96 us and tWB, rounded up),
    a program 175 (140 us), a status read 1, the cache busy time after the
    replay's 15h 3, a deferred build 7 (5.1 us), and a padded share after a
    stop 6. Every duration is rounded up, so the margins that the model sees
@@ -258,7 +258,11 @@ Where the specification left a choice open, the models take the following.
   starts, a catching-up column first, and otherwise column 3.
 - A stop makes the stripe being filled the last one, even if none of its
   shares has started (it is then all padding with valid words 0). Padding
-  may wait for a slot, since no ingest data is behind it.
+  may wait for a slot, since no ingest data is behind it. Of a stop that
+  finds the current stripe exactly full, the model therefore covers only the
+  case in which that stripe's header has already crossed the bus. The chip
+  marks the full stripe itself last while its header has not (interface
+  page, Stop recording).
 - Pages of the closing stripe carry no frame data and are not replayed, and
   their failures are not modelled.
 - The untimed model reads a status at any time after the program ends. The

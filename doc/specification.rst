@@ -475,11 +475,13 @@ from it and waits.
 =================== ==================================== ======================================== =======================================
 reset alone         what it resets                       while it lasts                           when it ends
 =================== ==================================== ======================================== =======================================
-``rst_n``           everything: the register file        all pads at their reset values,          each domain on the second edge of
-                    (``rst_core_n``), every crossing and no transfers taken                       its clock, SPI at the next fall of
-                    every domain                                                                  ``spi_cs_n``; the engine resets the
-                                                                                                  columns (FFh) and clears the bitmap
-                                                                                                  (256 cycles), then ``STATUS`` idle
+``rst_n``           everything: the register file        all pads at their reset values,          each domain on the second edge of its
+                    (``rst_core_n``), every crossing and no transfers taken                       clock, SPI at the next fall of
+                    every domain                                                                  ``spi_cs_n``; the bitmap is cleared
+                                                                                                  first (256 cycles, ``STATUS`` 0x0020),
+                                                                                                  then the engine resets the columns
+                                                                                                  (FFh) and waits for ``fl_rb_n``
+                                                                                                  (``STATUS`` 0), then ``STATUS`` idle
 ``SOFT_RESET``      the deframer and the FIFO's write    ``in_data`` ignored; the encoder pads    the deframer samples ``in_data`` from
 bit 0, ingest       side (``rst_ingest_n``), the FIFO's  the frame in progress and counts it      the third ``in_clk`` edge, and a marker
                     read side (``rst_ingest_core_n``)    in ``LOST_FRAMES``, and a recording      that starts there is found
@@ -487,12 +489,14 @@ bit 0, ingest       side (``rst_ingest_n``), the FIFO's  the frame in progress a
 ``SOFT_RESET``      the playback port                    ``pb_clk``, ``pb_data`` and ``pb_valid`` ``pb_clk`` runs again, and output
 bit 1, playback     (``rst_playback_n``) and its FIFO's  low; the reconstructor waits             starts with the marker of the next
                     write side (``rst_playback_core_n``)                                          whole frame
-``SOFT_RESET``      flash bus, sequencers, stripe        CE# high, strobes idle; the              the engine resets the columns (FFh)
-bit 2, flash engine manager, allocator, encoder and      operation under way is cut and           and sets idle after tRST; the first
-                    reconstructor (``rst_engine_n``,     recording, playback or erase ends;       start that finds idle is served
-                    ``rst_flash_n``)                     ``STATUS`` reads 0 and starts are
-                                                         ignored; the bitmap keeps its
-                                                         contents but a queued mark is lost
+``SOFT_RESET``      flash bus, sequencers, stripe        CE# high, and a WE# or RE# pulse already the engine resets the columns (FFh)
+bit 2, flash engine manager, allocator, encoder and      enabled for the cut cycle still occurs,  and sets idle after tRST; the first
+                    reconstructor (``rst_engine_n``,     then the strobes stay idle; ``fl_wp_n``  start that finds idle is served
+                    ``rst_flash_n``)                     low; the operation under way is cut and
+                                                         recording, playback or erase ends;
+                                                         ``STATUS`` reads 0 and starts are
+                                                         ignored; the bitmap keeps its contents
+                                                         but a queued mark is lost
 ``SOFT_RESET``      the SPI shift logic, for one cycle   nothing more than ``spi_cs_n`` high      the next transfer is served
 bit 3, SPI          (the bit clears itself)              already does                             normally
 ``spi_cs_n`` high   the SPI shift logic                  no bits taken, ``spi_miso`` low          the first SCLK rise after
@@ -512,11 +516,12 @@ Q depends only on byte ``i`` of the four shares, so byte ``i`` of every page
 is complete as soon as byte ``i`` of the last share has passed the encoder.
 The bus operation of a stripe therefore starts when its last share starts to
 fill and streams behind the encoder, one byte a column every bus cycle
-(39.3 MB/s a column, a little slower than the fill, so WE# only pauses when
-the fill pauses). A page crosses in 2,112 x 25.42 ns = 53.69 us, and the
-whole operation takes 2,122 bus cycles (53.94 us): one cycle of CE# setup,
-80h, five address cycles, two idle cycles for tADL, 2,112 data cycles and the
-confirm. The flash then programs for tPROG (140 us), and the
+(39.3 MB/s a column, a little slower than the fill). A page crosses in
+2,112 x 25.42 ns = 53.69 us, and the whole operation takes 2,123 bus cycles
+(53.96 us): one cycle of CE# setup, 80h, five address cycles, two idle
+cycles for tADL, 2,048 data cycles, one idle cycle while the header is
+loaded, 64 spare cycles and the confirm. WE# therefore pauses after data
+byte 2,047, and otherwise only when the fill pauses. The flash then programs for tPROG (140 us), and the
 status is captured about 0.2 us after the program ends.
 
 The stripe manager follows the rules of the microarchitecture page. The
@@ -541,16 +546,16 @@ schedule below needs these as well:
 
 Normal running
    Take stripe ``N``'s fill to start at 0 us. Its bus operation runs from
-   153.6 to 207.5 us, the program ends at 347.6 us and the status is captured
-   at 347.8 us. Stripe ``N+1`` starts its operation at 358.4 us, and stripe
+   153.6 to 207.6 us, the program ends at 347.7 us and the status is captured
+   at 347.9 us. Stripe ``N+1`` starts its operation at 358.4 us, and stripe
    ``N+2`` needs ``N``'s slots at 409.6 us, which leaves a margin of
-   61.8 us. One stripe's bus and program time is
-   53.94 + 0.1 + 140 + 0.2 = 194.24 us, 10.56 us less than the stripe period,
-   so a schedule that has fallen behind catches up by 10.6 us a stripe, and
-   the most that the flash can sustain is 8,192 B / 194.24 us = 42.2 MB/s.
+   61.7 us. One stripe's bus and program time is
+   53.96 + 0.1 + 140 + 0.2 = 194.26 us, 10.54 us less than the stripe period,
+   so a schedule that has fallen behind catches up by 10.5 us a stripe, and
+   the most that the flash can sustain is 8,192 B / 194.26 us = 42.2 MB/s.
 
 Failure of a data column
-   The times below add up the figures above: 53.94 us for a bus operation,
+   The times below add up the figures above: 53.96 us for a bus operation,
    0.1 us of tWB, 140 us of tPROG, 0.2 us for a status read, 2 us of cache
    busy time (tCBSY in the flash model) after a 15h, and 5.1 us for a
    deferred parity build. A status whose program ends while the bus is busy
@@ -564,47 +569,47 @@ Failure of a data column
    ================================================= ====================== ======================
    event                                             time (us)              margin (us)
    ================================================= ====================== ======================
-   ``N`` crosses the bus                             153.6 to 207.5
-   ``N``'s status captured, column 0 failed          347.8
-   replay of ``N`` on column 0 (cache program)       347.9 to 401.9,
+   ``N`` crosses the bus                             153.6 to 207.6
+   ``N``'s status captured, column 0 failed          347.9
+   replay of ``N`` on column 0 (cache program)       348.0 to 401.9,
                                                      programmed 542.0,
                                                      status 542.2
-   ``N+1`` crosses after column 0's cache busy time, 403.9 to 457.8,
+   ``N+1`` crosses after column 0's cache busy time, 403.9 to 457.9,
    column 0 takes it into its cache                  45.5 late
    ``N+2`` fills in the order 1, 2, 3, 0             from 409.6, column 0   21.0 (column 0's slot,
                                                      from 563.2             freed at 542.2)
    column 0 programs ``N+1`` from its cache          542.0 to 682.0,
                                                      status 682.2
-   good columns' ``N+1`` status                      598.1
-   ``N+2`` crosses, column 0 takes it into its cache 598.1 to 652.1,
-                                                     34.9 late
-   ``N+3`` fills in the order 1, 2, 3, 0             from 614.4, column 0   16.3 (good ``N+1``
-                                                     from 768.0             slots, 598.1);
+   good columns' ``N+1`` status                      598.2
+   ``N+2`` crosses, column 0 takes it into its cache 598.2 to 652.1,
+                                                     35.0 late
+   ``N+3`` fills in the order 1, 2, 3, 0             from 614.4, column 0   16.2 (good ``N+1``
+                                                     from 768.0             slots, 598.2);
                                                                             85.8 (column 0's,
                                                                             682.2)
    column 0 programs ``N+2`` from its cache          682.0 to 822.0,
-                                                     status 846.5 (bus busy
-                                                     until 846.3)
+                                                     status 846.6 (bus busy
+                                                     until 846.4)
    good columns' ``N+2`` status                      792.4
-   ``N+3`` crosses, column 0 takes it into its cache 792.4 to 846.3,
+   ``N+3`` crosses, column 0 takes it into its cache 792.4 to 846.4,
                                                      24.4 late
    ``N+4`` fills in the order 1, 2, 3, 0             from 819.2, column 0   26.8 (good ``N+2``
                                                      from 972.8             slots, 792.4);
-                                                                            126.3 (column 0's,
-                                                                            846.5)
-   ``N+3`` programmed on all six columns             to 986.4, status 986.6
-   ``N+4`` crosses, column 0 back to plain program   986.6 to 1040.6,
-                                                     13.8 late
-   ``N+5`` fills in the normal order                 from 1024.0            37.4 (``N+3`` slots,
-                                                                            986.6)
-   ``N+5`` crosses; on time from ``N+6``             from 1180.9, 3.3 late
+                                                                            126.2 (column 0's,
+                                                                            846.6)
+   ``N+3`` programmed on all six columns             to 986.5, status 986.7
+   ``N+4`` crosses, column 0 back to plain program   986.7 to 1040.7,
+                                                     13.9 late
+   ``N+5`` fills in the normal order                 from 1024.0            37.3 (``N+3`` slots,
+                                                                            986.7)
+   ``N+5`` crosses; on time from ``N+6``             from 1181.0, 3.4 late
    ================================================= ====================== ======================
 
-   The closest margins are 16.3 us (the good columns' ``N+1`` slots against
+   The closest margins are 16.2 us (the good columns' ``N+1`` slots against
    ``N+3``) and 21.0 us (column 0's replayed slot against its share of
    ``N+2``). Without filling column 0 last in ``N+3`` and ``N+4`` its
    ``N+1`` and ``N+2`` slots would be overwritten before their statuses
-   (682.2 and 846.5 us against 614.4 and 819.2 us), and without waiting for
+   (682.2 and 846.6 us against 614.4 and 819.2 us), and without waiting for
    the good columns' statuses ``N+2`` would cross while they still program
    ``N+1``. The cache busy time after the replay's 15h delays ``N+1`` and
    everything after it by 2 us.
@@ -617,62 +622,62 @@ Failure of a parity column
    ============================================== ================= ======================
    event                                          time (us)         margin (us)
    ============================================== ================= ======================
-   ``N``'s status captured, P failed              347.8
-   replay of ``P_N`` from its accumulator (cache  347.9 to 401.9,
+   ``N``'s status captured, P failed              347.9
+   replay of ``P_N`` from its accumulator (cache  348.0 to 401.9,
    program)                                       programmed 542.0,
                                                   status 542.2
-   ``N+1`` crosses after P's cache busy time, P   403.9 to 457.8,
+   ``N+1`` crosses after P's cache busy time, P   403.9 to 457.9,
    takes it into its cache                        45.5 late
-   ``N+2`` fills; P skipped (its even accumulator from 409.6        61.8 (Q's accumulator,
-   holds ``P_N``), Q accumulates                                    347.8)
+   ``N+2`` fills; P skipped (its even accumulator from 409.6        61.7 (Q's accumulator,
+   holds ``P_N``), Q accumulates                                    347.9)
    P programs ``N+1`` from its cache              542.0 to 682.0,
                                                   status 682.2
-   good columns' ``N+1`` status                   598.1
+   good columns' ``N+1`` status                   598.2
    ``P_N+2`` built from the held data pages       614.4 to 619.5    72.2 (even
                                                                     accumulator, 542.2)
-   ``N+3`` fills; P skipped (its odd accumulator  from 614.4        16.3 (good ``N+1``
-   holds ``P_N+1``)                                                 slots, 598.1)
-   ``N+2`` crosses, P takes it into its cache     619.5 to 673.4,
+   ``N+3`` fills; P skipped (its odd accumulator  from 614.4        16.2 (good ``N+1``
+   holds ``P_N+1``)                                                 slots, 598.2)
+   ``N+2`` crosses, P takes it into its cache     619.5 to 673.5,
                                                   56.3 late
    P programs ``N+2`` from its cache              682.0 to 822.0,
                                                   status 822.2
-   good columns' ``N+2`` status                   813.7
-   ``N+4`` fills; P skipped (its even accumulator from 819.2        5.5 (good ``N+2``
-   holds ``P_N+2``)                                                 slots, 813.7)
+   good columns' ``N+2`` status                   813.8
+   ``N+4`` fills; P skipped (its even accumulator from 819.2        5.4 (good ``N+2``
+   holds ``P_N+2``)                                                 slots, 813.8)
    ``P_N+3`` built                                819.2 to 824.3    137.0 (odd
                                                                     accumulator, 682.2)
-   ``N+3`` crosses, P takes it into its cache     824.3 to 878.2,
+   ``N+3`` crosses, P takes it into its cache     824.3 to 878.3,
                                                   56.3 late
-   ``N+3`` programmed on all six columns          to 1018.3,
-                                                  status 1018.5
-   ``N+5`` fills; P accumulates again             from 1024.0       5.5 (``N+3`` slots and
+   ``N+3`` programmed on all six columns          to 1018.4,
+                                                  status 1018.6
+   ``N+5`` fills; P accumulates again             from 1024.0       5.4 (``N+3`` slots and
                                                                     P's odd accumulator,
-                                                                    1018.5)
+                                                                    1018.6)
    ``P_N+4`` built                                1024.0 to 1029.1  201.8 (even
                                                                     accumulator, 822.2)
-   ``N+4`` crosses, P back to plain program       1029.1 to 1083.0,
+   ``N+4`` crosses, P back to plain program       1029.1 to 1083.1,
                                                   56.3 late
-   ``N+5`` crosses; the lateness falls 10.6 us a  from 1223.3,
-   stripe, on time from ``N+10``                  45.7 late
-   ``N+6`` fills                                  from 1228.8       5.5 (``N+4`` slots,
-                                                                    1223.3)
+   ``N+5`` crosses; the lateness falls 10.5 us a  from 1223.4,
+   stripe, on time from ``N+10``                  45.8 late
+   ``N+6`` fills                                  from 1228.8       5.4 (``N+4`` slots,
+                                                                    1223.4)
    ============================================== ================= ======================
 
-   The closest margin is 5.5 us, reached three times. A stripe with a
+   The closest margin is 5.4 us, reached three times. A stripe with a
    deferred build starts its bus operation 5.1 us after its fill ends, so its
-   status returns 204.8 + 5.1 + 194.24 = 404.1 us after its fill started,
-   5.5 us before stripe ``N+2`` needs the slots at 409.6 us. Streaming behind
+   status returns 204.8 + 5.1 + 194.26 = 404.2 us after its fill started,
+   5.4 us before stripe ``N+2`` needs the slots at 409.6 us. Streaming behind
    the builder instead of waiting for it would give back the 5.1 us.
 
 Further failures
    A replay costs the bus a page transfer and the cache busy time, and leaves
    the schedule up to 56.3 us late. A later replay adds to that, so a
-   data-column replay of a stripe that started ``d`` late leaves 16.3 - ``d``
-   us at ``N+3``, and a parity replay leaves the smaller of that and 5.5 us.
+   data-column replay of a stripe that started ``d`` late leaves 16.2 - ``d``
+   us at ``N+3``, and a parity replay leaves the smaller of that and 5.4 us.
    We therefore add one condition to the replay: a failure is replayed only
    if no column is catching up and the failed stripe's operation started at
-   most 12 us (1,416 core cycles) late. That keeps at least 16.3 - 12 =
-   4.3 us in any sequence of failures.
+   most 12 us (1,416 core cycles) late. That keeps at least 16.2 - 12 =
+   4.2 us in any sequence of failures.
 
    Every other failure is a second failure, handled by rule 7 of the
    microarchitecture page: the page is left as an erasure of its stripe and
@@ -705,15 +710,21 @@ Stopping and the closing stripe
    engine then waits for every outstanding program status. If a page of the
    last stripe was replayed, no later header exists to record the move, so a
    closing stripe is written on all six columns at their next page: flags
-   closing and last, no frame data (valid words 0), and the move record. A
-   failure in the closing stripe is counted but not replayed, since any one
-   of its six headers is enough. ``STATUS`` shows stopping until all of this
-   is done.
+   closing and last, no frame data (valid words 0), and the move record. Its
+   data pages hold zero words, and its P, Q and check words are computed as
+   for any stripe. Each move record still waiting gets a closing stripe of
+   its own, one after another, each marked closing and last, so "last" in a
+   header means that no stripe with frame data follows. A failure in a
+   closing stripe is counted but not replayed, since any one of its six
+   headers is enough. ``STATUS`` shows stopping until all of this is done.
 
 Capacity
-   A column has 4,096 blocks of 64 pages, so a recording holds at most
-   262,144 stripes (2 GiB of frames, 53.7 s at 40 MB/s), less the bad blocks.
-   When a column has no good block left, the recording ends as if stopped.
+   A column has 4,096 blocks of 64 pages. It must always hold a good block
+   after its current one, for a replay, so when a column enters a block
+   after which no good block is left, the recording ends there as if
+   stopped, and that last block holds one stripe. From block 0 with no bad
+   block a recording therefore holds at most 4,095 x 64 + 1 = 262,081
+   stripes (2 GiB of frames, 53.7 s at 40 MB/s), less the bad blocks.
 
 Program-failure response
 ------------------------
