@@ -1,32 +1,32 @@
 {
   "top": "lamphun",
   "files": [
-    "rtl/sync_cell.sv",
-    "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
-    "rtl/clock_mux.sv",
-    "rtl/sram_sp_512x64.sv",
-    "rtl/sram_tp_512x32.sv",
-    "rtl/sram_sp_256x48.sv",
-    "rtl/clock_reset.sv",
-    "rtl/ingest_deframer.sv",
-    "rtl/ingest_fifo.sv",
-    "rtl/spi_port.sv",
-    "rtl/register_file.sv",
-    "rtl/stripe_encoder.sv",
-    "rtl/parity_builder.sv",
-    "rtl/buffer_arbiter.sv",
-    "rtl/block_allocator.sv",
-    "rtl/stripe_manager.sv",
-    "rtl/secded_sector.sv",
-    "rtl/column_sequencer.sv",
-    "rtl/flash_bus.sv",
-    "rtl/recon_lane.sv",
-    "rtl/playback_navigator.sv",
-    "rtl/playback_reconstructor.sv",
-    "rtl/playback_port.sv",
-    "rtl/lamphun_core.sv",
-    "rtl/lamphun.sv"
+    "build/release/src/rtl/sync_cell.sv",
+    "build/release/src/rtl/reset_sync.sv",
+    "build/release/src/rtl/clock_gate.sv",
+    "build/release/src/rtl/clock_mux.sv",
+    "build/release/src/rtl/sram_sp_512x64.sv",
+    "build/release/src/rtl/sram_tp_512x32.sv",
+    "build/release/src/rtl/sram_sp_256x48.sv",
+    "build/release/src/rtl/clock_reset.sv",
+    "build/release/src/rtl/ingest_deframer.sv",
+    "build/release/src/rtl/ingest_fifo.sv",
+    "build/release/src/rtl/spi_port.sv",
+    "build/release/src/rtl/register_file.sv",
+    "build/release/src/rtl/stripe_encoder.sv",
+    "build/release/src/rtl/parity_builder.sv",
+    "build/release/src/rtl/buffer_arbiter.sv",
+    "build/release/src/rtl/block_allocator.sv",
+    "build/release/src/rtl/stripe_manager.sv",
+    "build/release/src/rtl/secded_sector.sv",
+    "build/release/src/rtl/column_sequencer.sv",
+    "build/release/src/rtl/flash_bus.sv",
+    "build/release/src/rtl/recon_lane.sv",
+    "build/release/src/rtl/playback_navigator.sv",
+    "build/release/src/rtl/playback_reconstructor.sv",
+    "build/release/src/rtl/playback_port.sv",
+    "build/release/src/rtl/lamphun_core.sv",
+    "build/release/src/rtl/lamphun.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,12 +54,12 @@
   "bench": {
     "top": "lamphun_tb",
     "files": [
-      "tb/lamphun_tb_pkg.sv",
-      "tb/instrument.sv",
-      "tb/nand_column.sv",
-      "tb/spi_master.sv",
-      "tb/playback_receiver.sv",
-      "tb/lamphun_tb.sv"
+      "build/release/src/tb/lamphun_tb_pkg.sv",
+      "build/release/src/tb/instrument.sv",
+      "build/release/src/tb/nand_column.sv",
+      "build/release/src/tb/spi_master.sv",
+      "build/release/src/tb/playback_receiver.sv",
+      "build/release/src/tb/lamphun_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -80,14 +80,16 @@ set_max_delay 25.0 -ignore_clock_latency -from [get_ports {fl_io4*}] -to [get_pi
 
 # Flash interface
 # Write data, address, commands and selects change with clk_flash, at the
-# falling edge of WE#, and the flash latches them at its rising edge. Read
-# data follows the falling edge of RE# and is taken on the next clk_flash
-# edge, one flash cycle later.
+# falling edge of WE#, and the flash latches them at its rising edge: tDS
+# 10 ns before it and tDH 5 ns after. Read data follows the falling edge of
+# RE# by tREA (16 ns at most), holds until the next fall, and is taken on
+# the next clk_flash edge, one flash cycle later. These are the interface's
+# figures, stricter than the limits' 3.8 and 4.2 ns.
 set flash_outputs [get_ports {fl_io* fl_ce_n* fl_cle fl_ale fl_wp_n}]
-set_output_delay -clock clk_flash_we -max 3.8 $flash_outputs
-set_output_delay -clock clk_flash_we -min 0.0 $flash_outputs
+set_output_delay -clock clk_flash_we -max 10.0 $flash_outputs
+set_output_delay -clock clk_flash_we -min -5.0 $flash_outputs
 set flash_inputs [get_ports fl_io*]
-set_input_delay -clock clk_flash_re -clock_fall -max 4.2 $flash_inputs
+set_input_delay -clock clk_flash_re -clock_fall -max 16.0 $flash_inputs
 set_input_delay -clock clk_flash_re -clock_fall -min 0.0 $flash_inputs
 
 # Ingest interface, sampled on the next rising edge of in_clk

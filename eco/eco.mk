@@ -4,10 +4,6 @@
 #   make eco-synth     the patched RTL synthesised as flow variant eco
 #   make eco-final     the patch on release 1.1's routed database (variant eco1)
 #   make eco-gds       its GDS
-#
-# ECO 2 on release 1.2 (ECO 1's routed database) follows below, as
-# eco2-src, eco2-synth (variant eco2rtl), eco2-final (variant eco2) and
-# eco2-gds.
 
 ECO_SRC = build/eco/src
 ECO_PATCHES = eco/fail_columns.patch
@@ -54,23 +50,19 @@ eco-gds: eco-final
 
 # Content stamps of the ECO's scripts
 define eco_stamp
-$(or $(3),$(ECO_STAMPS))/$(1).sha256: FORCE
-	@mkdir -p $$(@D)
+$(ECO_STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(ECO_STAMPS)
 	@cat $(2) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 $(eval $(call eco_stamp,eco_patch,eco/patch.py))
-$(eval $(call eco_stamp,eco_place,flow/setup.tcl eco/place.tcl))
+$(eval $(call eco_stamp,eco_place,flow/setup.tcl eco/eco1.tcl))
 
 # The patch, from release 1.1's final netlist and the resynthesised RTL
-# The patch replaces the last one only where it differs, so that the stages
-# after it are redone only for a new patch.
 $(ECO_RESULTS)/patch.json: $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $(ECO_STAMPS)/eco_patch.sha256
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	set -o pipefail; python3 eco/patch.py --prefix eco1 $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $@.new \
+	set -o pipefail; python3 eco/patch.py $(ECO_BASE)/6_final.v $(ECO_SYNTH)/1_2_yosys.v $@ \
 	  $(ECO_LIBERTY) 2>&1 | tee $(ECO_LOGS)/6_0_patch.log
-	if cmp -s $@.new $@ && cmp -s $(@D)/patch.tcl.new $(@D)/patch.tcl; then \
-	  rm $@.new $(@D)/patch.tcl.new; else mv $(@D)/patch.tcl.new $(@D)/patch.tcl; mv $@.new $@; fi
 
 $(ECO_BASE)/6_final.v: $(ECO_BASE)/6_final.odb
 	test -f $@
@@ -86,8 +78,8 @@ endif
 $(ECO_RESULTS)/6_1_eco.odb: $(ECO_RESULTS)/patch.json $(ECO_BASE)/6_final.odb $(ECO_STAMPS)/eco_place.sha256
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	set -o pipefail; ECO_START=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/patch.tcl \
-	  FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) ECO_PREFIX=eco1 \
-	  openroad -no_init -exit -threads $(ECO_THREADS) eco/place.tcl 2>&1 | tee $(ECO_LOGS)/6_1_eco.log
+	  FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	  openroad -no_init -exit -threads $(ECO_THREADS) eco/eco1.tcl 2>&1 | tee $(ECO_LOGS)/6_1_eco.log
 
 # Route of the patched database
 # Only the touched nets are routed, with the kept nets whose wires lie over
@@ -172,120 +164,3 @@ bench-gates:
 	  grep -m 3 "^BENCH FAIL" $$log; echo "$@: FAIL, no BENCH PASS at the end (log $$log)"; exit 1; \
 	fi; \
 	echo "$@: PASS on $(GATES_NETLIST)"
-
-
-# ECO 2 on release 1.2: the patch of eco/eco2.patch on ECO 1's routed
-# database, placed and routed by the same scripts
-ECO2_SRC = build/eco2/src
-ECO2_PATCHES = $(ECO_PATCHES) eco/eco2.patch
-ECO2_TB_PATCHES = $(ECO_TB_PATCHES) eco/eco2_tb.patch
-ECO2_SYNTH = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/eco2rtl
-ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/eco2
-ECO2_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lamphun/eco2
-ECO2_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lamphun/eco2
-ECO2_STAMPS = $(ECO2_RESULTS)/stamps
-
-.PHONY: eco2-src eco2-synth eco2-final eco2-gds
-
-eco2-src:
-	rm -rf $(ECO2_SRC).new
-	mkdir -p $(ECO2_SRC).new
-	cp -r rtl tb $(ECO2_SRC).new/
-	for patch in $(ECO2_PATCHES) $(ECO2_TB_PATCHES); do \
-	  patch -p1 -s -d $(ECO2_SRC).new < $$patch || exit 1; \
-	done
-	mkdir -p $(ECO2_SRC)
-	rsync -rc --delete $(ECO2_SRC).new/ $(ECO2_SRC)/
-	rm -rf $(ECO2_SRC).new
-
-eco2-synth: eco2-src
-	$(MAKE) --no-print-directory flow-synth FLOW_VARIANT=eco2rtl \
-	  FLOW_RTL="$(sort $(patsubst rtl/%,$(CURDIR)/$(ECO2_SRC)/rtl/%,$(wildcard rtl/*.sv)))"
-
-eco2-final: $(ECO2_RESULTS)/6_final.odb
-
-eco2-gds: eco2-final
-	$(MAKE) --no-print-directory flow-gds GDS_ODB=$(ECO2_RESULTS)/6_final.odb GDS_RESULTS=$(ECO2_RESULTS) \
-	  GDS_WORK=$(CURDIR)/build/gds/eco2
-
-$(eval $(call eco_stamp,eco_patch,eco/patch.py,$(ECO2_STAMPS)))
-$(eval $(call eco_stamp,eco_place,flow/setup.tcl eco/place.tcl,$(ECO2_STAMPS)))
-$(eval $(call eco_stamp,eco_route,flow/setup.tcl eco/route.tcl eco/route_ring.tcl,$(ECO2_STAMPS)))
-
-$(ECO2_RESULTS)/patch.json: $(ECO_RESULTS)/6_final.v $(ECO2_SYNTH)/1_2_yosys.v $(ECO2_STAMPS)/eco_patch.sha256
-	mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS)
-	set -o pipefail; python3 eco/patch.py --prefix eco2 $(ECO_RESULTS)/6_final.v $(ECO2_SYNTH)/1_2_yosys.v $@.new \
-	  $(ECO_LIBERTY) 2>&1 | tee $(ECO2_LOGS)/6_0_patch.log
-	if cmp -s $@.new $@ && cmp -s $(@D)/patch.tcl.new $(@D)/patch.tcl; then \
-	  rm $@.new $(@D)/patch.tcl.new; else mv $(@D)/patch.tcl.new $(@D)/patch.tcl; mv $@.new $@; fi
-
-$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
-	test -f $@
-
-ifeq ($(FLOW_VARIANT),base)
-$(ECO2_SYNTH)/1_2_yosys.v: FORCE
-	$(MAKE) --no-print-directory eco2-synth
-endif
-
-$(ECO2_RESULTS)/6_1_eco.odb: $(ECO2_RESULTS)/patch.json $(ECO_RESULTS)/6_final.odb $(ECO2_STAMPS)/eco_place.sha256
-	mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS)
-	set -o pipefail; ECO_START=$(ECO_RESULTS)/6_final.odb ECO_PATCH=$(ECO2_RESULTS)/patch.tcl \
-	  FLOW_RESULTS=$(ECO2_RESULTS) FLOW_REPORTS=$(ECO2_REPORTS) ECO_PREFIX=eco2 \
-	  openroad -no_init -exit -threads $(ECO_THREADS) eco/place.tcl 2>&1 | tee $(ECO2_LOGS)/6_1_eco.log
-
-$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_eco.odb $(ECO2_STAMPS)/eco_route.sha256
-	set -o pipefail; ECO_START=$(ECO2_RESULTS)/6_1_eco.odb ECO_NETS=$(ECO2_RESULTS)/6_1_eco_nets.txt \
-	  ECO_CELLS=$(ECO2_RESULTS)/6_1_eco_cells.txt FLOW_RESULTS=$(ECO2_RESULTS) FLOW_REPORTS=$(ECO2_REPORTS) \
-	  openroad -no_init -exit -threads $(ECO_THREADS) eco/route.tcl 2>&1 | tee $(ECO2_LOGS)/6_2_route.log
-
-# ECO 2's bench runs: each passes on the patched RTL and testbench, and
-# fails on release 1.2's RTL with that testbench, first for the reason that
-# its repair removes
-ECO2_RUNS = replay_header header_vote test_mode_entry playback_reset deframe_start ingest_reset_first
-ECO2_BENCH_VARS = BENCH_DESIGN=eco/eco2_design.json BENCH_TB_DIR=$(ECO2_SRC)/tb
-ECO2_BENCH = build/bench/eco2
-ECO2_FAULT_BENCH = build/bench/eco2-release-1.2
-
-.PHONY: check-eco2 check-eco2-fault bench-eco2 bench-eco2-fault
-
-check-eco2: eco2-src
-	$(MAKE) --no-print-directory bench-eco2 $(ECO2_BENCH_VARS) BENCH_BUILD=$(ECO2_BENCH)
-
-check-eco2-fault: eco-src eco2-src
-	$(MAKE) --no-print-directory bench-eco2-fault $(ECO2_BENCH_VARS) BENCH_BUILD=$(ECO2_FAULT_BENCH) \
-	  BENCH_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')"
-
-bench-eco2:
-	rm -rf $(BENCH_BUILD)
-	mkdir -p $(BENCH_BUILD)
-	$(call bench_build,$(ECO2_SRC)/rtl,$(BENCH_BUILD))
-	@status=0; for run in $(ECO2_RUNS); do \
-	  start=$$(date +%s); \
-	  timeout $(BENCH_TIMEOUT) $(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$$run +period_ns=8.474 \
-	    > $(BENCH_BUILD)/$$run.log 2>&1; code=$$?; \
-	  last=$$(grep '^BENCH' $(BENCH_BUILD)/$$run.log | tail -n 1); \
-	  if [ $$code = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(BENCH_BUILD)/$$run.log; then \
-	    echo "$@: +test=$$run PASS in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    echo "$@: +test=$$run FAIL, exit $$code: $$(grep -m 1 '^BENCH FAIL' $(BENCH_BUILD)/$$run.log)"; status=1; \
-	  fi; \
-	done; \
-	if [ $$status != 0 ]; then echo "check-eco2: FAIL"; exit 1; fi; echo "check-eco2: PASS"
-
-bench-eco2-fault:
-	rm -rf $(BENCH_BUILD)
-	mkdir -p $(BENCH_BUILD)
-	$(call bench_build,$(ECO_SRC)/rtl,$(BENCH_BUILD))
-	@status=0; \
-	$(foreach run,$(ECO2_RUNS),reason='$(ECO2_REASON_$(run))'; \
-	  timeout $(BENCH_TIMEOUT) $(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$(run) +period_ns=8.474 \
-	    > $(BENCH_BUILD)/$(run).log 2>&1; \
-	  first=$$(grep -m 1 '^BENCH FAIL' $(BENCH_BUILD)/$(run).log); \
-	  if [ -z "$$reason" ]; then echo "$@: no expected reason for +test=$(run)"; status=1; \
-	  elif grep -q '^BENCH PASS' $(BENCH_BUILD)/$(run).log || [ -z "$$first" ]; then \
-	    echo "$@: +test=$(run) does not fail on release 1.2's RTL"; status=1; \
-	  elif ! echo "$$first" | grep -q -F "$$reason"; then \
-	    echo "$@: +test=$(run) fails first for another reason: $$first"; status=1; \
-	  else echo "$@: +test=$(run) fails: $$first"; fi;) \
-	if [ $$status != 0 ]; then echo "check-eco2-fault: FAIL"; exit 1; fi; \
-	echo "check-eco2-fault: PASS, every run fails on release 1.2's RTL for the reason expected"

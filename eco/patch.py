@@ -8,10 +8,9 @@ A register of the new netlist whose next state differs from the routed
 netlist's, or that the routed netlist lacks, is patched: its fan-in cone is
 copied from the new netlist down to the first nets whose function some net
 of the routed netlist already has, and those nets are tapped instead. The
-result is a JSON file that eco/place.tcl applies to the database. New
-cells and nets are named PREFIX_cell_N and PREFIX_net_N (eco1 unless given).
+result is a JSON file that eco/eco1.tcl applies to the database.
 
-    patch.py [--prefix PREFIX] ROUTED.v NEW.v PATCH.json LIBERTY...
+    patch.py ROUTED.v NEW.v PATCH.json LIBERTY...
 """
 
 import json
@@ -186,13 +185,8 @@ def compiled(function):
 
 
 def main():
-    arguments = sys.argv[1:]
-    prefix = "eco1"
-    if arguments[:1] == ["--prefix"]:
-        prefix = arguments[1]
-        arguments = arguments[2:]
-    routed_path, new_path, output_path = arguments[:3]
-    library = read_liberty(arguments[3:])
+    routed_path, new_path, output_path = sys.argv[1:4]
+    library = read_liberty(sys.argv[4:])
     routed = Netlist(routed_path, library)
     new = Netlist(new_path, library)
     routed_registers = routed.registers()
@@ -277,19 +271,6 @@ def main():
         if new_value(new.cells[cell][1]["D"]) != routed_value(routed.cells[routed_cell][1]["D"]):
             changed.append(name)
 
-    # Registers whose reset or set pin takes another function, such as a
-    # register moved to another domain's reset
-    pins_changed = []
-    for name, cell in sorted(new_registers.items()):
-        if name not in routed_registers:
-            continue
-        new_pins = new.cells[cell][1]
-        routed_pins = routed.cells[routed_registers[name]][1]
-        for pin in ("RESET_B", "SET_B"):
-            if pin in new_pins and pin in routed_pins and \
-                    new_value(new_pins[pin]) != routed_value(routed_pins[pin]):
-                pins_changed.append((name, pin))
-
     # Cone copy down to taps
     cells = []
     copied = {}
@@ -299,7 +280,7 @@ def main():
         master, pins = new.cells[new_registers[name]]
         for pin, net in pins.items():
             if pin in library[master]["outputs"]:
-                nets.setdefault(net, f"{prefix}_net_{len(nets)}")
+                nets.setdefault(net, f"eco1_net_{len(nets)}")
 
     # Synthesis buffers are not copied: the layout's own repair buffers the
     # patch where its loads need it.
@@ -346,20 +327,20 @@ def main():
         if through is not None:
             return reference(through)
         if net not in nets:
-            nets[net] = f"{prefix}_net_{len(nets)}"
+            nets[net] = f"eco1_net_{len(nets)}"
             copy(cell)
         return {"net": nets[net]}
 
     def copy(cell):
         if cell in copied:
             return
-        copied[cell] = f"{prefix}_cell_{len(copied)}"
+        copied[cell] = f"eco1_cell_{len(copied)}"
         master, pins = new.cells[cell]
         entry = {"name": copied[cell], "master": master, "pins": {}}
         cells.append(entry)
         for pin, net in pins.items():
             if pin in library[master]["outputs"]:
-                nets.setdefault(net, f"{prefix}_net_{len(nets)}")
+                nets.setdefault(net, f"eco1_net_{len(nets)}")
                 entry["pins"][pin] = {"net": nets[net]}
         for pin, net in pins.items():
             if pin not in library[master]["outputs"]:
@@ -379,7 +360,7 @@ def main():
                          if load_pin == "CLK" and load.split("$")[0] in routed_registers]
                 entry["pins"][pin] = {"clock": sorted(set(peers))}
             elif pin in library[master]["outputs"]:
-                nets.setdefault(net, f"{prefix}_net_{len(nets)}")
+                nets.setdefault(net, f"eco1_net_{len(nets)}")
                 entry["pins"][pin] = {"net": nets[net]}
             else:
                 entry["pins"][pin] = reference(net)
@@ -425,9 +406,9 @@ def main():
         return found
 
     def new_gate(master, pins):
-        name = f"{prefix}_cell_{len(copied)}"
+        name = f"eco1_cell_{len(copied)}"
         copied[name] = name
-        output = f"{prefix}_net_{len(nets)}"
+        output = f"eco1_net_{len(nets)}"
         nets[output] = output
         cells.append({"name": name, "master": master, "pins": dict(pins, **{
             list(library[master]["outputs"])[0]: {"net": output}})})
@@ -494,11 +475,6 @@ def main():
                                                  "B1": {"tap": [old_net]}})
         rewired.append({"instance": routed_cell, "pin": "D", "was": old_net, "net": patched})
 
-    for name, pin in pins_changed:
-        routed_cell = routed_registers[name]
-        rewired.append({"instance": routed_cell, "pin": pin, "was": routed.cells[routed_cell][1][pin],
-                        "net": reference(new.cells[new_registers[name]][1][pin])})
-
     # Loads of the new registers' outputs are all inside the patch
     summary = {
         "registers_added": added,
@@ -509,11 +485,9 @@ def main():
         "cells": cells,
         "rewired": rewired,
     }
-    if pins_changed:
-        summary["register_pins_changed"] = [f"{name}/{pin}" for name, pin in pins_changed]
     json.dump(summary, open(output_path, "w"), indent=1)
 
-    # The same as Tcl lists for eco/place.tcl: name, master, then pin, kind
+    # The same as Tcl lists for eco/eco1.tcl: name, master, then pin, kind
     # and value for each pin
     def tcl_pin(pin, use):
         kind = list(use)[0]
@@ -537,8 +511,6 @@ def main():
         print(f"  added   {name}")
     for name in changed:
         print(f"  changed {name}")
-    for name, pin in pins_changed:
-        print(f"  pin     {name}/{pin}")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lamphun/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lamphun/$(FLOW_VARIANT)
 FLOW_SDC ?= $(CURDIR)/constraints/func.sdc
-FLOW_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+FLOW_RTL ?= $(sort $(patsubst rtl/%,$(CURDIR)/$(RELEASE_SRC)/rtl/%,$(wildcard rtl/*.sv)))
 FLOW_REPAIR_TIMING ?= 1
 
 export FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -73,6 +73,7 @@ endef
 FORCE:
 
 $(eval $(call stamp_rule,synth,$(FLOW_RTL) flow/config.mk))
+$(FLOW_STAMPS)/synth.sha256: release-src
 $(eval $(call stamp_rule,floorplan,flow/setup.tcl flow/floorplan.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call stamp_rule,macro,flow/setup.tcl flow/macro_place.tcl))
 $(eval $(call stamp_rule,scan,flow/setup.tcl flow/scan_replace.tcl))

@@ -16,8 +16,8 @@ report_tns -min
 # Playback outputs
 # pb_clk leaves on the same edge as the data that it forwards, through a
 # divider flop and a pad that rises about 0.9 ns slower at 10 pF, so the
-# data reaches its pins ahead of the clock. Three delay cells ahead of each
-# data pad hold it back, leaving 4 ns of the setup budget.
+# data reaches its pins ahead of the clock. Four delay cells ahead of each
+# data pad hold it back.
 foreach port {pb_data_0 pb_data_1 pb_data_2 pb_data_3 pb_valid} {
   for {set stage 0} {$stage < 4} {incr stage} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_pad_$port/c2p] \

@@ -1,7 +1,12 @@
-# Bench runs outside the sign-off set, built with Verilator from rtl/ and tb/
+# Bench runs outside the sign-off set, built with Verilator from the
+# release's RTL and testbench ($(RELEASE_SRC))
 #
-#   make check-end-of-block
-#   make check-end-of-block-fault
+#   make check-end-of-block       column 0's page 63 fails and the recording passes stripe 128
+#   make check-end-of-block-fault the same run on control mutant 100 must fail
+#   make check-fail-columns       the FAIL_COLUMNS run
+#   make check-fail-columns-gates the same run on the routed netlist
+#   make check-eco2               the runs of ECO 2's repairs
+#   make check-eco2-fault         the same runs on release 1.2's RTL must each fail for its own reason
 
 BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 3
@@ -11,7 +16,7 @@ BENCH_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/veri
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 BENCH_CELLS = scripts/scan_shift/pads.v scripts/scan_shift/clock_gates.v scripts/bench/cells.v
 BENCH_DESIGN ?= design.json
-BENCH_TB_DIR ?= tb
+BENCH_TB_DIR ?= $(RELEASE_SRC)/tb
 BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 BENCH_TB_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -19,7 +24,8 @@ BENCH_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-
   --top-module lamphun_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
   --output-split-cfuncs 1000
 
-.PHONY: check-end-of-block check-end-of-block-fault
+.PHONY: check-end-of-block check-end-of-block-fault check-fail-columns check-fail-columns-gates bench-gates \
+  check-eco2 check-eco2-fault
 
 # Bench build from the RTL in folder $(1) into folder $(2)
 define bench_build
@@ -32,7 +38,7 @@ define bench_build
 	done
 	@start=$$(date +%s); \
 	verilator $(BENCH_FLAGS) --Mdir $(2)/obj -I$(BENCH_TB_DIR) -I$(1) -I. $(BENCH_SRAM_MODELS) $(BENCH_CELLS) \
-	  $(patsubst rtl/%,$(1)/%,$(BENCH_RTL_FILES)) $(BENCH_TB_FILES) > $(2)/build.log 2>&1 \
+	  $(patsubst $(RELEASE_SRC)/rtl/%,$(1)/%,$(BENCH_RTL_FILES)) $(BENCH_TB_FILES) > $(2)/build.log 2>&1 \
 	  && python3 scripts/bench/plain_process.py $(2)/obj >> $(2)/build.log 2>&1 \
 	  && make -s -C $(2)/obj -f Vbench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
 	  >> $(2)/build.log 2>&1 \
@@ -53,10 +59,10 @@ endef
 
 # Column 0's page 63 fails, and the recording runs past stripe 128
 END_OF_BLOCK = $(BENCH_BUILD)/end_of_block
-check-end-of-block:
+check-end-of-block: release-src
 	rm -rf $(END_OF_BLOCK)
 	mkdir -p $(END_OF_BLOCK)
-	$(call bench_build,rtl,$(END_OF_BLOCK))
+	$(call bench_build,$(RELEASE_SRC)/rtl,$(END_OF_BLOCK))
 	$(call bench_run,end_of_block,$(END_OF_BLOCK))
 	@status=$$(cat $(END_OF_BLOCK)/end_of_block.status); \
 	log=$(END_OF_BLOCK)/end_of_block.log; \
@@ -71,12 +77,12 @@ check-end-of-block:
 # programs page 0 of the block it is already in, and for no earlier reason
 MUTANT_100 = $(BENCH_BUILD)/mutant_100
 MUTANT_100_REASON = column 0: program of block 18 page 0, which is not erased
-check-end-of-block-fault:
+check-end-of-block-fault: release-src
 	rm -rf $(MUTANT_100)
 	mkdir -p $(MUTANT_100)
-	cp -r rtl $(MUTANT_100)/rtl
+	cp -r $(RELEASE_SRC)/rtl $(MUTANT_100)/rtl
 	patch -s -p1 -d $(MUTANT_100) < scripts/bench/mutant_100.patch
-	! cmp -s rtl/stripe_manager.sv $(MUTANT_100)/rtl/stripe_manager.sv
+	! cmp -s $(RELEASE_SRC)/rtl/stripe_manager.sv $(MUTANT_100)/rtl/stripe_manager.sv
 	$(call bench_build,$(MUTANT_100)/rtl,$(MUTANT_100))
 	$(call bench_run,end_of_block,$(MUTANT_100))
 	@status=$$(cat $(MUTANT_100)/end_of_block.status); \
@@ -87,3 +93,100 @@ check-end-of-block-fault:
 	  echo "$@: FAIL, the run does not fail first with: $(MUTANT_100_REASON) (log $$log)"; exit 1; \
 	fi; \
 	echo "$@: PASS, the run fails on mutant 100 with: $$(grep -m 1 '^BENCH FAIL' $$log)"
+
+# A run of the bench in folder $(2) that must end with BENCH PASS
+define bench_expect_pass
+	@status=$$(cat $(2)/$(1).status); log=$(2)/$(1).log; \
+	if [ "$$status" = 124 ]; then echo "$@: FAIL, +test=$(1) timed out after $(BENCH_TIMEOUT) s"; exit 1; fi; \
+	if [ "$$status" != 0 ]; then echo "$@: FAIL, +test=$(1) exit status $$status (log $$log)"; exit 1; fi; \
+	if grep -q "^BENCH FAIL" $$log || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	  grep -m 3 "^BENCH FAIL" $$log; echo "$@: FAIL, +test=$(1) has no BENCH PASS at the end (log $$log)"; exit 1; \
+	fi
+endef
+
+# Runs $(1) of the bench in folder $(2), each of which must end with BENCH PASS
+define bench_runs_pass
+	@status=0; for run in $(1); do \
+	  start=$$(date +%s); \
+	  timeout $(BENCH_TIMEOUT) $(2)/obj/bench +verilator+seed+1 +test=$$run +period_ns=8.474 > $(2)/$$run.log 2>&1; \
+	  code=$$?; last=$$(grep '^BENCH' $(2)/$$run.log | tail -n 1); \
+	  if [ $$code = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(2)/$$run.log; then \
+	    echo "$@: +test=$$run PASS in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "$@: +test=$$run FAIL, exit $$code: $$(grep -m 1 -E '^BENCH FAIL|Error' $(2)/$$run.log)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status != 0 ]; then echo "$@: FAIL"; exit 1; fi
+endef
+
+# The FAIL_COLUMNS run, which the sign-off bench leaves out (it holds
+# twelve runs at most)
+FAIL_COLUMNS_BENCH = $(BENCH_BUILD)/fail_columns
+check-fail-columns: release-src
+	rm -rf $(FAIL_COLUMNS_BENCH)
+	mkdir -p $(FAIL_COLUMNS_BENCH)
+	$(call bench_build,$(RELEASE_SRC)/rtl,$(FAIL_COLUMNS_BENCH))
+	$(call bench_run,fail_columns,$(FAIL_COLUMNS_BENCH))
+	$(call bench_expect_pass,fail_columns,$(FAIL_COLUMNS_BENCH))
+	@grep "fail_columns:" $(FAIL_COLUMNS_BENCH)/fail_columns.log | head -n 12; echo "$@: PASS"
+
+# The same run at gate level: the routed netlist with cell models from the
+# kit's Liberty (as the scan shift check makes them) and the pads' and
+# clock gates' models
+GATES_NETLIST ?= $(FLOW_WORK)/results/ihp-sg13g2/lamphun/base/6_final.v
+GATES_BUILD ?= $(BENCH_BUILD)/gates
+GATES_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+GATES_RUNS ?= fail_columns
+
+check-fail-columns-gates: release-src
+	$(MAKE) --no-print-directory bench-gates
+
+bench-gates: BENCH_CELLS = scripts/scan_shift/pads.v scripts/scan_shift/clock_gates.v $(GATES_BUILD)/cells_liberty.v
+bench-gates: BENCH_RTL_FILES = $(GATES_NETLIST)
+bench-gates:
+	@test -f $(GATES_NETLIST) || { echo "$@: FAIL, no netlist $(GATES_NETLIST)"; exit 1; }
+	rm -rf $(GATES_BUILD)
+	mkdir -p $(GATES_BUILD)
+	python3 -c 'import sys, pathlib; sys.path.insert(0, "scripts/scan_shift"); import scan_shift; \
+	  scan_shift.liberty_models("$(GATES_LIBERTY)", pathlib.Path("$(GATES_BUILD)"))'
+	$(call bench_build,$(GATES_BUILD),$(GATES_BUILD))
+	$(call bench_runs_pass,$(GATES_RUNS),$(GATES_BUILD))
+	@echo "$@: PASS on $(GATES_NETLIST) ($(GATES_RUNS))"
+
+# ECO 2's runs: each passes on the release's RTL and fails on release
+# 1.2's RTL (the frozen RTL with ECO 1's patch alone) with this testbench,
+# first for the reason that its repair removes
+ECO2_RUNS = replay_header header_vote test_mode_entry playback_reset deframe_start ingest_reset_first
+ECO2_REASON_replay_header = replay_header: replay at block 17 page 0 has header L 0
+ECO2_REASON_header_vote = header_vote playback: stripe 1 sent wrong
+ECO2_REASON_test_mode_entry = Assertion failed in lamphun_tb.dut.u_core.u_flash_bus
+ECO2_REASON_playback_reset = output resumed with frame 3 instead of 1
+ECO2_REASON_deframe_start = and the recording begins with a frame never sent
+ECO2_REASON_ingest_reset_first = is not recorded padded
+ECO2_BENCH = $(BENCH_BUILD)/eco2
+ECO2_FAULT = $(BENCH_BUILD)/eco2_release_1_2
+
+check-eco2: release-src
+	rm -rf $(ECO2_BENCH)
+	mkdir -p $(ECO2_BENCH)
+	$(call bench_build,$(RELEASE_SRC)/rtl,$(ECO2_BENCH))
+	$(call bench_runs_pass,$(ECO2_RUNS),$(ECO2_BENCH))
+	@echo "$@: PASS, $(words $(ECO2_RUNS)) runs"
+
+check-eco2-fault: release-src
+	rm -rf $(ECO2_FAULT)
+	mkdir -p $(ECO2_FAULT)
+	cp -r rtl $(ECO2_FAULT)/rtl
+	patch -s -p1 -d $(ECO2_FAULT) < eco/fail_columns.patch
+	$(call bench_build,$(ECO2_FAULT)/rtl,$(ECO2_FAULT))
+	@status=0; \
+	$(foreach run,$(ECO2_RUNS),timeout $(BENCH_TIMEOUT) $(ECO2_FAULT)/obj/bench +verilator+seed+1 +test=$(run) \
+	    +period_ns=8.474 > $(ECO2_FAULT)/$(run).log 2>&1; \
+	  first=$$(grep -m 1 -E '^BENCH FAIL|Assertion failed' $(ECO2_FAULT)/$(run).log); \
+	  if grep -q '^BENCH PASS' $(ECO2_FAULT)/$(run).log || [ -z "$$first" ]; then \
+	    echo "$@: +test=$(run) does not fail on release 1.2's RTL"; status=1; \
+	  elif ! echo "$$first" | grep -q -F '$(ECO2_REASON_$(run))'; then \
+	    echo "$@: +test=$(run) fails first for another reason: $$first"; status=1; \
+	  else echo "$@: +test=$(run) fails: $$first"; fi;) \
+	if [ $$status != 0 ]; then echo "$@: FAIL"; exit 1; fi; \
+	echo "$@: PASS, every run fails on release 1.2's RTL for the reason expected"

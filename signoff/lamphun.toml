@@ -1,4 +1,5 @@
-# Lamphun-SSRC, the whole chip as one level
+# Lamphun-SSRC, the whole chip as one level, built from the frozen RTL with
+# the patches of ECO 1 and ECO 2 (the release's sources, build/release/src)
 include = ["signoff/lamphun.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
@@ -174,6 +175,11 @@ from = ["u_core.u_register_file.soft_reset_held[0]"]
 reason = "SOFT_RESET bit 0 joins rst_n ahead of the ingest domain's reset_sync, which releases it on in_clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core.u_register_file.frame_len_changing"]
+reason = "a change of the deframer's frame length outside recordings joins SOFT_RESET bit 0 ahead of the ingest domain's reset_sync, which releases it on in_clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ingest_fifo.memory"]
 to = ["u_core.u_ingest_fifo.word", "u_core.u_ingest_fifo.word_first", "u_core.u_ingest_fifo.word_cut"]
@@ -195,7 +201,7 @@ reason = "the MISO register loads the read word only with the synchronised ackno
 scheme = "qualified"
 from = ["u_core.u_register_file.record_frame_len"]
 to = ["u_core.u_ingest_deframer.words_left"]
-reason = "the frame length is latched as a recording starts and loaded into the deframer only while the synchronised recording enable is high"
+reason = "the frame length follows FRAME_LEN only outside recordings and holds the ingest domain in reset from the cycle before it changes to the cycle after, and is static while a recording runs"
 
 [[crossing]]
 scheme = "other"
@@ -220,3 +226,14 @@ scheme = "other"
 from = ["fl_io4"]
 to = ["u_core.u_flash_bus.rx_data", "u_core.u_flash_bus.op_status"]
 reason = "read data is captured one bus cycle after RE# falls and timed by its input delay, against clk_flash_re in func (Interface, Flash port) and the capture clock in capture, and only the scan-in bound on these pins makes them asynchronous to the check"
+
+# Runs beside the design file's twelve, the most that the bench takes: the
+# FAIL_COLUMNS run and the runs of ECO 2's repairs
+[[extra_bench]]
+top = "lamphun_tb"
+files = ["build/release/src/tb/lamphun_tb_pkg.sv", "build/release/src/tb/instrument.sv",
+         "build/release/src/tb/nand_column.sv", "build/release/src/tb/spi_master.sv",
+         "build/release/src/tb/playback_receiver.sv", "build/release/src/tb/lamphun_tb.sv"]
+plusargs = ["+test=fail_columns", "+test=replay_header", "+test=header_vote", "+test=test_mode_entry",
+            "+test=playback_reset", "+test=deframe_start", "+test=ingest_reset_first"]
+timescale = "1ns/1ps"

@@ -1,7 +1,6 @@
-# An ECO on a routed database: the patch of eco/patch.py placed among
-# locked cells, and the nets that it touches unrouted, for eco/route.tcl to
-# route around every other wire. ECO_PREFIX names the cells and nets that
-# this script adds (eco1 unless given).
+# ECO 1 on release 1.1's routed database: the patch of eco/patch.py placed
+# among locked cells, and the nets that it touches unrouted, for
+# eco/route.tcl to route around every other wire
 
 source flow/setup.tcl
 read_db $::env(ECO_START)
@@ -10,7 +9,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ECO_PATCH)
-set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 
 
 # Database names escape the brackets of bus bits
@@ -302,11 +300,11 @@ dict for {net_name loads} [expr {[info exists overflow] ? $overflow : {}}] {
       }
     }
   }
-  set name ${prefix}_split_$split
+  set name eco1_split_$split
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
   dict set new_insts $name $buffer
   dict set places $name $here
-  set output [odb::dbNet_create $block ${prefix}_split_net_$split]
+  set output [odb::dbNet_create $block eco1_split_net_$split]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   set moved_load [lindex $nearest 1]
@@ -340,9 +338,9 @@ foreach inst [dict values $new_insts] {
       continue
     }
     set moved [lrange $loads 7 end]
-    set name ${prefix}_fanout_$buffered
+    set name eco1_fanout_$buffered
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
-    set output [odb::dbNet_create $block ${prefix}_fanout_net_$buffered]
+    set output [odb::dbNet_create $block eco1_fanout_net_$buffered]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     set sx 0
