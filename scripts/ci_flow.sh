@@ -5,9 +5,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-make -f flow/flow.mk flow-detail FLOW_VARIANT=ci FLOW_REPAIR_TIMING=0
+make flow-detail FLOW_VARIANT=ci FLOW_REPAIR_TIMING=0
 
 for mode in func shift capture; do
   CHECK_MODE=$mode CHECK_ODB=build/flow/results/ihp-sg13g2/lamphun/ci/3_2_detail.odb \
-    make -f flow/flow.mk flow-check-mode
+    make flow-check-mode
 done

@@ -119,13 +119,26 @@ there. The rest say what the checks leave out.
 
 ## RTL and ECOs
 
-The RTL is locked with the specification's limits. A change to it is an
-ECO: a patch in `eco/` that `make` applies to a copy, and a script on the
-release's routed database, so that `make` still rebuilds the release. ECO 1
-(`FAIL_COLUMNS`, release 1.2) is `eco/fail_columns.patch` and
-`eco/fail_columns_tb.patch`, the patch finder `eco/patch.py`, its placement
-`eco/eco1.tcl` and its route `eco/route.tcl`, judged by
-`signoff/eco1.toml` (`runs/eco1.rst`).
+The RTL in `rtl/` is locked with the specification's limits. A change to it
+is an ECO: a patch in `eco/` that `make release-src` applies, with its
+testbench patch, to a copy in `build/release/src`, which the flow, the bench
+and sign-off read.
+
+- ECO 1 adds `FAIL_COLUMNS` (`eco/fail_columns.patch`,
+  `eco/fail_columns_tb.patch`, `runs/eco1.rst`).
+- ECO 2 repairs six faults of release 1.2 (`eco/eco2.patch`,
+  `eco/eco2_tb.patch`, `runs/release_1_3.rst`): a replay's header, the
+  choice of a stripe's header in playback, the playback port's and the
+  ingest domain's soft resets, the deframer at the start of frame taking,
+  and the flash engine's phase assertion in the test modes. The flash port
+  is constrained at the interface's tREA, tDS and tDH.
+
+Release 1.3 lays the chip out again from that copy, since ECO 2 was too
+large for a change of release 1.2's routed database (`runs/release_1_3.rst`).
+ECO 1's patch finder, placement and route on release 1.1's routed database
+(`eco/eco.mk`, `eco/patch.py`, `eco/eco1.tcl`, `eco/route.tcl`,
+`eco/route_ring.tcl`, `signoff/eco1.toml`, `eco/design.json`) stay in the
+tree outside the build and CI, and run as `make signoff` of commit 9af4228.
 
 ## Layout of the repository
 
@@ -154,18 +167,17 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks in every mode, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the CI test: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, ECO 2's runs on the release's RTL and on release 1.2's (`check-eco2`, `check-eco2-fault`), the flow through placement with its checks in every mode, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make release-src` | the release's RTL and testbench: `rtl/` and `tb/` with the ECOs' patches, in `build/release/src` (every target that reads them makes it first) |
 | `make bench` | the testbench, coverage and mutants through the sign-off command |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make flow-synth` ... `flow-detail`, `flow-cts`, `flow-setup`, `flow-hold`, `flow-test-hold`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-incremental`, `flow-final`, `flow-gds` | one stage of the physical flow, from the saved database of the stage before; a stage reruns when its scripts' content changes |
 | `make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_VIEW=units` | the layout picture with the units in colour and the macros and pad groups named |
 | `make floorplan-distances` | the units' distances to their pads and SRAMs on a routed database |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
-| `make signoff` | release 1.1's chip from this checkout to GDS, then ECO 1 on it, each with the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`) and 8 for the ECO; about three hours from an empty build folder on 15 cores; `FLOW_ECO=1` puts the timing ECO rounds ahead of the final stage |
+| `make signoff` | the chip from this checkout to GDS, with the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`); about two hours from an empty build folder on 15 cores; `FLOW_ECO=1` puts the timing ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour`, `check-end-of-block` | the project's own checks, each on the final database or netlist by default; `check-end-of-block` builds the testbench with Verilator and records past the end of a block (about 2 minutes) |
-| `make check-function-faults`, `check-layout-faults`, `check-end-of-block-fault` | each own check run once on a bad input, which it must reject |
-| `make eco-src`, `eco-synth`, `eco-final`, `eco-gds` | ECO 1: the patched RTL and testbench in `build/eco/src`, their synthesis, the patch on release 1.1's routed database, its GDS |
-| `make signoff-eco1` | the ECO level's sign-off run and own checks on what is built |
-| `make check-fail-columns`, `check-fail-columns-gates`, `check-eco-end-of-block` | the ECO level's bench runs outside the sign-off set, on the patched RTL and on the ECO's netlist; `check-fail-columns-fault` and `check-fail-columns-gates-fault` must fail on release 1.1 |
+| `make check-fail-columns`, `check-fail-columns-gates`, `check-eco2` | bench runs outside the sign-off set: `FAIL_COLUMNS` on the release's RTL and on the routed netlist, and ECO 2's six runs |
+| `make check-function-faults`, `check-layout-faults`, `check-end-of-block-fault`, `check-eco2-fault` | each own check run once on a bad input, which it must reject |
 
 CI runs `.ci/run`, which installs pytest and calls `make test`.
