@@ -73,10 +73,10 @@ set_max_delay 8.0 -ignore_clock_latency -to [get_pins */SCD]
 # on SCD reaches Q in this mode.
 set_false_path -hold -to [get_pins */SCD]
 # The scan-in pads reach the first flop of each chain only through SCD, so
-# with scan_en held at 0 (proof above) those paths carry no data here. They
-# are timed in the shift mode, and here they would count the flash input
-# delay against a clock that never captures them.
-set_false_path -from [get_ports {fl_io4*}] -to [get_pins */SCD]
+# with scan_en held at 0 (proof above) those paths carry no data here, and
+# they are timed in the shift mode. Each keeps the bound of one flash bus
+# cycle after the flash input delay (16 ns and 25.42 ns).
+set_max_delay 41.42 -ignore_clock_latency -from [get_ports {fl_io4*}] -to [get_pins */SCD]
 
 # Flash interface
 # Write data, address, commands and selects change with clk_flash, at the
