@@ -198,10 +198,10 @@ to = ["u_core.u_spi_port.shift_out"]
 reason = "the MISO register loads the read word only with the synchronised acknowledge high, and the core holds the word from before the acknowledge until the next request"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_core.u_register_file.record_frame_len"]
 to = ["u_core.u_ingest_deframer.words_left"]
-reason = "the frame length follows FRAME_LEN only outside recordings and holds the ingest domain in reset from the cycle before it changes to the cycle after, and is static while a recording runs"
+reason = "the deframer loads the frame length at every marker, so no enable qualifies it; the length is static while a recording runs, and outside recordings it changes only while frame_len_changing holds the deframer in reset, from the core cycle before the change to the cycle after, with the release two in_clk edges later (register_file, bench run deframe_start)"
 
 [[crossing]]
 scheme = "other"
