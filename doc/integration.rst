@@ -354,12 +354,13 @@ behaviour.
 domain alone        resets, released on        pins while it lasts            after the release
 =================== ========================== ============================== ====================================
 ingest, bit 0       ``rst_ingest_n`` on        ``in_data`` and ``in_valid``   the deframer samples from the third
-                    ``in_clk``, the FIFO's     ignored, the frame in progress ``in_clk`` edge and finds the first
-                    read side on ``clk_core``  padded and counted             marker that starts there
-playback, bit 1     ``rst_playback_n`` on      ``pb_clk``, ``pb_data`` and    ``pb_clk`` runs again, and output
-                    ``clk_playback``, the      ``pb_valid`` low               resumes with the marker of the next
-                    FIFO's write side on                                      whole frame
-                    ``clk_core``
+                    ``in_clk`` (the deframer;  ignored; the words in the FIFO ``in_clk`` edge and finds the first
+                    the FIFO keeps its words)  are taken, then the frame in   marker that starts there
+                                               progress is padded and counted
+playback, bit 1     ``rst_playback_n`` on      ``pb_clk``, ``pb_data`` and    ``pb_clk`` runs again, the rest of
+                    ``clk_playback`` (the      ``pb_valid`` low               the cut frame is dropped, and output
+                    port's output side; the                                   resumes with the marker of the next
+                    FIFO keeps its words)                                     frame
 flash engine, bit 2 ``rst_engine_n`` on        CE# high, data not driven,     the engine resets the columns (FFh),
                     ``clk_core``,              ``fl_wp_n`` low; the operation then sets idle
                     ``rst_flash_n`` on         is cut at the start of a bus

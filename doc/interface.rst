@@ -111,8 +111,14 @@ change of ``in_data`` and ``in_valid`` 0 to 4.5 ns after an ``in_clk`` rise
 setup to the next rise                 5.5 ns, what remains of the period
 ====================================== ====================================
 
-Frames are taken only while recording. Frames that arrive at any other time,
-stopping included, are discarded and not counted. A frame that is cut after
+The deframer follows the frames on the stream at all times, with
+``FRAME_LEN`` outside recordings and the recording's length during one.
+Frames are taken only while recording: a frame is taken if its marker comes
+while frames are taken, and a frame already under way when taking starts is
+discarded whole, at every start. Frames that arrive at any other time,
+stopping included, are discarded and not counted. ``FRAME_LEN`` must match
+the stream, since a marker pattern inside the data of a frame of another
+length can be taken for a marker. A frame that is cut after
 its first word while recording is padded with zero words to its full length,
 recorded, and counted in ``LOST_FRAMES``. That happens when the clock-crossing
 FIFO fills during the frame, when the ingest domain is reset during the frame,
@@ -414,7 +420,12 @@ Start and stop playback
    to start at a recording's first stripe (``REC_FIRSTc``), because frame
    boundaries are counted from the first stripe played. It ends after the
    stripe marked last, after ``PB_STRIPES`` stripes, or when no header of the
-   next stripe can be read, and then sets ``IRQ_STATUS`` bit 1. When
+   next stripe can be read, and then sets ``IRQ_STATUS`` bit 1. A data
+   column's header counts as read when its check passes and another data
+   column read in the same operation holds the same stripe number and
+   fields, or when it is the only one with that stripe number whose check
+   passed. A copy that is contradicted counts as an erased column, so a
+   failed page never decides a stripe's fields. When
    ``PB_STRIPES`` ends inside a frame, the marker and the words of that
    frame that the played stripes hold are sent, so the last frame is shorter
    than ``FRAME_LEN``. If no header of stripe 0 can be read, no word is
@@ -538,6 +549,10 @@ erasing                                        already in use or prefetched stay
 ``FRAME_LEN``, ``REC_BLOCK``, ``ERASE_FIRST``, stored at once, used at the next start of
 ``PB_BLOCKc`` or ``PB_STRIPES`` changed while  the operation that reads them
 an operation runs
+``FRAME_LEN`` changed outside a recording      the deframer is reset for a few core cycles
+                                               and follows the stream with the new
+                                               length from the first marker after that,
+                                               as when ``SOFT_RESET`` bit 0 is released
 ``ERASE_LAST`` changed during an erase         the erase ends at the first block above the
                                                new value, as under `Operations`_
 ============================================== ============================================
@@ -551,17 +566,22 @@ their values through every one of them.
 ============================================== ============================================
 reset                                          outcome
 ============================================== ============================================
-``SOFT_RESET`` bit 0 set during a frame        the frame in progress is padded and counted
-                                               as under `Ingest port`_; ``in_data`` is
-                                               ignored until the domain leaves reset, and
-                                               the first marker that starts on or after
-                                               that edge is found
+``SOFT_RESET`` bit 0 set during a frame        the words of the frame in progress that
+                                               reached the ingest FIFO are recorded, and
+                                               the frame is then padded and counted as
+                                               under `Ingest port`_, whether its first
+                                               word had reached the core or not;
+                                               ``in_data`` is ignored until the domain
+                                               leaves reset, and the first marker that
+                                               starts on or after that edge is found
 ``SOFT_RESET`` bit 1 set during output         ``pb_valid`` falls at once and ``pb_clk``
                                                stops low, so the frame is cut at the pins;
                                                the playback waits while the port is held,
-                                               the rest of the cut frame is lost, and
-                                               output resumes with a marker at the next
-                                               frame
+                                               and the port keeps the words it holds; the
+                                               rest of the cut frame is lost, a frame
+                                               whose marker had begun at the pins counts
+                                               as cut, and output resumes with the marker
+                                               of the next frame
 ``SOFT_RESET`` bit 2 set during a flash        the operation is cut at the start of a bus
 operation                                      cycle, where every CE# rises; the WE# or RE#
                                                pulse already enabled for that cycle still

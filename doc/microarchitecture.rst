@@ -188,12 +188,13 @@ port                      dir   meaning
 ``rst_engine_n``          out   reset of the record and playback engines on
                                 the core groups (``rst_n`` or soft bit 2)
 ``rst_flash_n``           out   reset on ``clk_flash`` (``rst_n`` or bit 2)
-``rst_ingest_n``          out   on ``clk_ingest`` (``rst_n`` or bit 0)
-``rst_ingest_core_n``     out   on ``clk_core`` for the ingest FIFO's read
-                                side (``rst_n`` or bit 0)
-``rst_playback_n``        out   on ``clk_playback`` (``rst_n`` or bit 1)
-``rst_playback_core_n``   out   on ``clk_core`` for the playback FIFO's
-                                write side (``rst_n`` or bit 1)
+``rst_ingest_n``          out   deframer on ``clk_ingest`` (``rst_n``, bit
+                                0, or a change of the frame length)
+``rst_ingest_fifo_n``     out   ingest FIFO's write side and the deframer's
+                                output register on ``clk_ingest``, from
+                                ``rst_n`` only
+``rst_playback_n``        out   playback port's output side on
+                                ``clk_playback`` (``rst_n`` or bit 1)
 ``rst_spi_n``             out   SPI shift logic: low while ``spi_cs_n`` is
                                 high, ``rst_n`` is low or bit 3 is set
 ========================= ===== ==============================================
@@ -201,7 +202,10 @@ port                      dir   meaning
 Every reset asserts asynchronously and is released through a two-flop
 ``sync_cell`` on its own clock, except ``rst_spi_n``, which is released by the
 falling edge of ``spi_cs_n`` itself. While ``test_mode`` is high every reset
-bypasses its synchroniser and follows ``rst_n``.
+bypasses its synchroniser and follows ``rst_n``. Both FIFOs keep their words
+through the soft resets: the ingest FIFO's read side and the playback FIFO
+with its read pointer are reset by ``rst_core_n``, so that a soft reset
+loses no more than the frame that it cuts.
 
 Wrappers
 --------
@@ -411,7 +415,11 @@ of the plan and from the second review.
    the headers of open stripes (headers not yet sent) get the move record
    ``(c, B')``, and the replay's program operation (CE# of ``c`` alone, 80h,
    row ``(B', page of N)``, cache confirm) is presented to the flash engine.
-   ``flash_bus`` holds WE# and the drivers for tRHW and tRHZ (100 ns).
+   ``flash_bus`` holds WE# and the drivers for tRHW and tRHZ (100 ns). The
+   replay programs the page that failed, header included, so its ``L`` is
+   the one latched when ``N`` was loaded for programming. Only the stripe
+   sent last can be replayed, and the next stripe of its parity may already
+   have been given another ``L``.
 6. After the replay, column ``c`` takes ``N+1`` into its cache and follows
    the rules above. A parity column's accumulator that is busy with a replay
    is skipped by the encoder and its page is built from the four held data
@@ -451,14 +459,18 @@ For stripe ``N`` the reconstructor:
 
 1. Probes the spare area of stripe ``N+1`` at its expected place (the same
    block at the next page, or the next-block field of ``N``'s header after
-   page 63). If the probe's header (from any column whose header check
-   passes and whose stripe number is ``N+1``; a column of
-   ``PB_ERASE_MASK`` gives no header) carries a move record for
+   page 63). The probe's header comes from the lowest data column whose
+   header check passes, whose stripe number is ``N+1``, and whose fields
+   equal those of another such column, or which is the only such column; a
+   column of ``PB_ERASE_MASK`` gives no header. A failed page can pass its
+   header check with wrong fields, which the other copies then outvote. If
+   that header carries a move record for
    column ``m``, stripe ``N``'s page of ``m`` is read from the moved block,
    and ``m`` continues from there.
 2. Reads stripe ``N`` from all six columns into the buffers, with SEC-DED
    correction.
 3. Treats as erased every column with an uncorrectable sector, a failed
-   header check, a forced erasure (``PB_ERASE_MASK``) or a wrong stripe
-   number, solves up to two erasures and sends the valid words in fill order.
+   or contradicted header, a forced erasure (``PB_ERASE_MASK``) or a wrong
+   stripe number, solves up to two erasures and sends the valid words in
+   fill order.
 4. Stops after the stripe marked last, or after ``PB_STRIPES`` stripes.

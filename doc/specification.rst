@@ -482,13 +482,15 @@ reset alone         what it resets                       while it lasts         
                                                                                                   then the engine resets the columns
                                                                                                   (FFh) and waits for ``fl_rb_n``
                                                                                                   (``STATUS`` 0), then ``STATUS`` idle
-``SOFT_RESET``      the deframer and the FIFO's write    ``in_data`` ignored; the encoder pads    the deframer samples ``in_data`` from
-bit 0, ingest       side (``rst_ingest_n``), the FIFO's  the frame in progress and counts it      the third ``in_clk`` edge, and a marker
-                    read side (``rst_ingest_core_n``)    in ``LOST_FRAMES``, and a recording      that starts there is found
-                                                         goes on waiting for frames
-``SOFT_RESET``      the playback port                    ``pb_clk``, ``pb_data`` and ``pb_valid`` ``pb_clk`` runs again, and output
-bit 1, playback     (``rst_playback_n``) and its FIFO's  low; the reconstructor waits             starts with the marker of the next
-                    write side (``rst_playback_core_n``)                                          whole frame
+``SOFT_RESET``      the deframer (``rst_ingest_n``); the ``in_data`` ignored; the core takes the  the deframer samples ``in_data`` from
+bit 0, ingest       ingest FIFO and the deframer's       words already in the FIFO, then the      the third ``in_clk`` edge, and a marker
+                    output register keep their words     encoder pads the cut frame and counts it that starts there is found
+                                                         in ``LOST_FRAMES``, and a recording goes
+                                                         on waiting for frames
+``SOFT_RESET``      the playback port's output side      ``pb_clk``, ``pb_data`` and ``pb_valid`` ``pb_clk`` runs again; the port drops
+bit 1, playback     (``rst_playback_n``); its FIFO keeps low; the reconstructor fills the FIFO    the words of the cut frame, and output
+                    its words and frame starts           and waits                                resumes with the marker of the next
+                                                                                                  frame
 ``SOFT_RESET``      flash bus, sequencers, stripe        CE# high, and a WE# or RE# pulse already the engine resets the columns (FFh)
 bit 2, flash engine manager, allocator, encoder and      enabled for the cut cycle still occurs,  and sets idle after tRST; the first
                     reconstructor (``rst_engine_n``,     then the strobes stay idle; ``fl_wp_n``  start that finds idle is served

@@ -13,7 +13,8 @@ checks.
 Testbench
 ---------
 
-The testbench in ``tb/`` instantiates ``lamphun`` as ``dut`` and drives only
+The testbench in ``tb/``, with the ECOs' patches applied as for the RTL
+(``make release-src``), instantiates ``lamphun`` as ``dut`` and drives only
 its pins. Around it are an instrument that sends frames on the ingest port, a
 flash model for each of the six columns, a playback receiver and an SPI
 master. ``signoff run --only design,bench`` builds it with Verilator and runs
@@ -334,7 +335,8 @@ a bad input, and a check that cannot run fails.
      - one net's wire moved to TopMetal1 (``make check-layout-faults``)
      - passes on the routed database (61,274 nets)
    * - ``make check-end-of-block``
-     - the testbench built with Verilator from ``rtl/`` and ``tb/``, run
+     - the testbench built with Verilator from the release's RTL and
+       testbench (``build/release/src``), run
        with ``+test=end_of_block``: 1,050 frames of 1,020 bytes (131
        stripes) at 40 MB/s with column 0's program of page 63 failing. The
        replay fills block 17, so column 0 must enter block 18 at stripe 64
@@ -347,37 +349,109 @@ a bad input, and a check that cannot run fails.
        stripe 128
 
    * - ``make check-fail-columns``
-     - the testbench of the ECO level (``eco/fail_columns_tb.patch``) built
-       with Verilator from the patched RTL and run with
-       ``+test=fail_columns``: ``FAIL_COLUMNS`` after ``rst_n``, a failure
-       on each column with bits 10:8 checked after each, W1C on bits 5:0
-       alone, a clearing write landing one cycle before, in and after the
-       cycle of a failure (timed at the pins from ``irq``), columns 4 and 5
-       failing in one status read, and the soft resets
-     - the frozen RTL, where 0x13 reads 0 (``make check-fail-columns-fault``)
-     - passes on the patched RTL, and fails on the frozen RTL at the first
-       failure (column 2 reads 0000 against 0204)
+     - ``+test=fail_columns`` on the release's RTL: ``FAIL_COLUMNS`` after
+       ``rst_n``, a failure on each column with bits 10:8 checked after
+       each, W1C on bits 5:0 alone, a clearing write landing one cycle
+       before, in and after the cycle of a failure (timed at the pins from
+       ``irq``), columns 4 and 5 failing in one status read, and the soft
+       resets
+     - the frozen RTL without ECO 1's patch, where 0x13 reads 0 (shown at
+       release 1.2, ``runs/eco1.rst``)
+     - part of ``make signoff``
    * - ``make check-fail-columns-gates``
-     - the same run on the ECO's final netlist, with cell models from the
-       kit's Liberty as ``make check-scan`` makes them, from one start
-     - release 1.1's netlist (``make check-fail-columns-gates-fault``)
-     - fails on release 1.1's netlist at the first failure, as on the RTL
-   * - ``make check-eco-end-of-block``
-     - ``+test=end_of_block`` on the patched RTL and testbench
-     - as ``make check-end-of-block``
-     - part of ``make signoff`` at the ECO level
+     - the same run on the routed netlist, with cell models from the kit's
+       Liberty as ``make check-scan`` makes them, from one start
+     - release 1.1's netlist (shown at release 1.2)
+     - part of ``make signoff``
+   * - ``make check-badmap-read``
+     - ``+test=badmap_idle_read``: column 0 bad over its lowest 160 map
+       words, a recording start that fails at once (``REC_BLOCK`` 4,095 with
+       column 3's last block bad), then a new ``BADMAP_ADDR`` while idle:
+       ``BADMAP_DATA`` must return the new bit, ``STATUS`` idle, only
+       ``IRQ_STATUS`` bit 0 set and no page programmed. Sign-off counts it
+       for coverage and mutants
+     - mutant 13 of the sign-off draw, which starts the allocator's unused
+       lookup at every recording start (checked by hand, not in a target)
+     - part of ``make signoff``
+   * - ``make check-eco2``
+     - the six runs of ECO 2's repairs (below) on the release's RTL
+     - release 1.2's RTL (``make check-eco2-fault``): each run must fail
+       there, first with the message that its repair removes
+     - part of ``make signoff`` and of CI
 
 Flat timing across a hierarchy needs no script of its own, since the chip is
 one level.
 
-ECO level
----------
+ECO runs
+--------
 
-Release 1.2 is ECO 1 on release 1.1's routed database (``eco/``). Its
-sign-off configuration, ``signoff/eco1.toml``, reads the patched copies in
-``build/eco/src`` through ``eco/design.json``, which keeps the twelve runs
-above. The ``fail_columns`` run is a thirteenth, so it is given to the
+The RTL in ``rtl/`` is locked, so each repair is a patch in ``eco/`` that
+``make release-src`` applies with its testbench patch to a copy in
+``build/release/src``, which the flow, the bench and sign-off read. ECO 1
+added ``FAIL_COLUMNS`` (``eco/fail_columns.patch``) and ECO 2 repairs six
+faults of release 1.2 (``eco/eco2.patch``). The sign-off bench keeps the
+twelve runs above, so ``fail_columns`` and ECO 2's runs are given to the
 sign-off command as an extra bench, which its coverage and mutants count
-but its bench and gate-level checks do not run. ``make check-fail-columns``
-and ``make check-fail-columns-gates`` run it in ``make signoff`` instead,
-on the patched RTL and on the ECO's final netlist.
+but its bench and gate-level checks do not run. ``make signoff`` runs them
+on the release's RTL (``make check-fail-columns``, ``make check-eco2``),
+and ``fail_columns`` on the routed netlist too. Each of ECO 2's runs fails on
+release 1.2's RTL, first for the reason its repair removes
+(``make check-eco2-fault``, in CI).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 10
+
+   * - run
+     - what it checks
+     - fails on release 1.2 with
+   * - ``+test=replay_header``
+     - Parts program in 190 to 210 us and column 0's in 220 to 270 us; 41
+       frames recorded at 40 MB/s from ``REC_BLOCK`` 16, with column 0's
+       program of stripe 0 failing. Stripe 2 must start to fill before the
+       failing status is read. The replay must be the failed page byte for
+       byte, header included, equal to columns 1 to 3's header of stripe 0;
+       every frame not recorded whole is counted in ``LOST_FRAMES``, and a
+       playback from ``REC_FIRSTc`` returns exactly the recorded frames with
+       ``CORRECTED``, ``ERASED_COLUMNS`` and ``UNRECOVERABLE`` unchanged.
+     - the replay's header has ``L`` 0 where stripe 0 sent 3
+   * - ``+test=header_vote``
+     - Four stripes recorded; column 0's program of stripe 1 fails and is
+       replayed, and the failed page keeps what was sent but for header bits
+       28, 64 and 96. The move record in stripe 2 is checked, then the whole
+       recording is played back: each stripe comes back as recorded, or as
+       zero words counted once in ``UNRECOVERABLE``.
+     - stripe 1 sent wrong from stream byte 8,192, nothing counted
+   * - ``+test=test_mode_entry``
+     - After bring-up, ``clk`` stopped low, ``test_mode`` and ``scan_en``
+       high, ``rst_n`` low for 200 ns, then 200 shift edges and 40 capture
+       edges at 10 ns. The design's assertions must hold and the flash
+       control pins keep their reset values. Then back to function with a
+       reset: ``ID``, a 9-frame recording and its playback.
+     - the flash engine's phase assertion, 14 test clock edges in
+   * - ``+test=playback_reset``
+     - A one-stripe recording of 16-byte frames played back five times,
+       with ``SOFT_RESET`` bit 1 set 60 to 200 us after the start (twice in a
+       frame's marker, three times in its data) and cleared 5 to 40 us
+       later. Only the cut frame is lost, output resumes with the marker of
+       the next frame, every later frame is whole and in order, and
+       ``pb_clk`` and the data pins stay low during the reset.
+     - output resumes two frames later than it should
+   * - ``+test=deframe_start``
+     - Recording starts while the instrument already streams frames at
+       40 MB/s whose data hold the pattern 1ACFFC1D: 1,020-byte frames with
+       it at a byte offset (started, stopped and started again), and 44-byte
+       frames with it at an odd nibble (six starts across a frame). By
+       playback, the frame on the wire at the start is discarded whole,
+       every later frame is recorded as sent, and ``LOST_FRAMES`` rises only
+       for a frame padded at the stop.
+     - the recording begins with a frame never sent
+   * - ``+test=ingest_reset_first``
+     - 16-byte frames at 40 MB/s while 13 writes of ``SOFT_RESET`` bit 0 land
+       16 to 92 ns after a frame's first word came in, across the ingest
+       FIFO's crossing, the cycle in which the FIFO hands the word over
+       included. Each such frame is padded, recorded and counted in
+       ``LOST_FRAMES``; the frames around the resets are whole or absent, and
+       all others whole and in order.
+     - a frame whose first word came in 15.8 ns before the reset is neither
+       recorded nor counted

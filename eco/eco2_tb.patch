@@ -1,7 +1,16 @@
 diff -ruN a/tb/lamphun_tb.sv b/tb/lamphun_tb.sv
 --- a/tb/lamphun_tb.sv
 +++ b/tb/lamphun_tb.sv
-@@ -437,6 +437,12 @@
+@@ -415,6 +415,8 @@
+     void'($value$plusargs("test=%s", test_name));
+     if (test_name == "end_of_block")
+       watchdog_ns = 100_000_000.0;
++    if (test_name == "badmap_idle_read")
++      watchdog_ns = 40_000_000.0;
+     fork
+       begin
+         #(watchdog_ns);
+@@ -437,6 +439,13 @@
        "overflow": run_overflow();
        "fail_columns": run_fail_columns();
        "end_of_block": run_end_of_block();
@@ -11,6 +20,7 @@ diff -ruN a/tb/lamphun_tb.sv b/tb/lamphun_tb.sv
 +      "playback_reset": run_playback_reset();
 +      "deframe_start": run_deframe_start();
 +      "ingest_reset_first": run_ingest_reset_first();
++      "badmap_idle_read": run_badmap_idle_read();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
      finish_run();
@@ -49,7 +59,7 @@ diff -ruN a/tb/lamphun_tb_pkg.sv b/tb/lamphun_tb_pkg.sv
 diff -ruN a/tb/lamphun_tb_runs.svh b/tb/lamphun_tb_runs.svh
 --- a/tb/lamphun_tb_runs.svh
 +++ b/tb/lamphun_tb_runs.svh
-@@ -1302,3 +1302,624 @@
+@@ -1302,3 +1302,666 @@
          fail($sformatf("end_of_block playback: column %0d block %0d page %0d never read", key >> 20,
                         place[key] >> 6, place[key] & 63));
    endtask
@@ -673,6 +683,48 @@ diff -ruN a/tb/lamphun_tb_runs.svh b/tb/lamphun_tb_runs.svh
 +    expect_irq(IRQ_FRAME_LOST, IRQ_FRAME_LOST, "ingest_reset_first");
 +    note($sformatf("ingest_reset_first: %0d resets, %0d frames padded, %0d frames played", cut_frames.size(), padded,
 +                   played_numbers.size()));
++  endtask
++
++  // BADMAP_DATA read while idle, just after a recording start that fails.
++  // We mark the lowest 2,560 blocks of column 0 bad, so that a stray search
++  // of that column from block 0 would hold the allocator for 160 map words,
++  // longer than the two transfers between the start and the fetch. The load
++  // takes about 18 ms of SPI traffic.
++  task automatic run_badmap_idle_read();
++    int programs [COLUMNS];
++    int status;
++    realtime start;
++
++    for (int block = 0; block < 2560; block++)
++      factory_bad[block_key(0, block)] = 1;
++    factory_bad[block_key(3, 4095)] = 1;
++    power_on();
++    load_bad_blocks();
++    reg_write(REG_IRQ_ENABLE, IRQ_RECORD_END);
++    reg_write(REG_BADMAP_ADDR, block_key(0, 0));
++    reg_expect(REG_BADMAP_DATA, 1, "badmap_idle_read: BADMAP before the start");
++
++    // No good block at or above REC_BLOCK on column 3, so the start ends at once
++    programs = program_count;
++    reg_write(REG_CONFIG, 1);
++    reg_write(REG_REC_BLOCK, 4095);
++    reg_write(REG_COMMAND, CMD_START_RECORD);
++    start = $realtime;
++    while (irq !== 1'b1 && $realtime - start < 20_000.0)
++      #(10.0);
++    if (irq !== 1'b1)
++      fail("badmap_idle_read: no interrupt from the failed start");
++
++    // Idle since irq rose: the fetch of the new address must come first
++    reg_write(REG_BADMAP_ADDR, block_key(1, 0));
++    reg_expect(REG_BADMAP_DATA, 0, "badmap_idle_read: BADMAP read while idle after a new address");
++    note($sformatf("badmap_idle_read: read done %0.1f ns after the start command", $realtime - start));
++    reg_read(REG_STATUS, status);
++    if (status != ST_IDLE)
++      fail($sformatf("badmap_idle_read: STATUS %04h after the failed start", status));
++    expect_irq(IRQ_RECORD_END, 16'h7F, "badmap_idle_read");
++    if (program_count != programs)
++      fail("badmap_idle_read: a page was programmed");
 +  endtask
 diff -ruN a/tb/nand_column.sv b/tb/nand_column.sv
 --- a/tb/nand_column.sv

@@ -7,6 +7,7 @@
 #   make check-fail-columns-gates the same run on the routed netlist
 #   make check-eco2               the runs of ECO 2's repairs
 #   make check-eco2-fault         the same runs on release 1.2's RTL must each fail for its own reason
+#   make check-badmap-read        an idle BADMAP_DATA read after a failed recording start
 
 BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 3
@@ -25,7 +26,7 @@ BENCH_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-
   --output-split-cfuncs 1000
 
 .PHONY: check-end-of-block check-end-of-block-fault check-fail-columns check-fail-columns-gates bench-gates \
-  check-eco2 check-eco2-fault
+  check-eco2 check-eco2-fault check-badmap-read
 
 # Bench build from the RTL in folder $(1) into folder $(2)
 define bench_build
@@ -152,6 +153,17 @@ bench-gates:
 	$(call bench_build,$(GATES_BUILD),$(GATES_BUILD))
 	$(call bench_runs_pass,$(GATES_RUNS),$(GATES_BUILD))
 	@echo "$@: PASS on $(GATES_NETLIST) ($(GATES_RUNS))"
+
+# An idle BADMAP_DATA read after a failed recording start, with column 0
+# bad over 160 map words; with the allocator's unused lookup started by the
+# recording (mutant 13 of the sign-off draw) the read returns the old bit
+BADMAP_READ_BENCH = $(BENCH_BUILD)/badmap_idle_read
+check-badmap-read: release-src
+	rm -rf $(BADMAP_READ_BENCH)
+	mkdir -p $(BADMAP_READ_BENCH)
+	$(call bench_build,$(RELEASE_SRC)/rtl,$(BADMAP_READ_BENCH))
+	$(call bench_runs_pass,badmap_idle_read,$(BADMAP_READ_BENCH))
+	@echo "$@: PASS"
 
 # ECO 2's runs: each passes on the release's RTL and fails on release
 # 1.2's RTL (the frozen RTL with ECO 1's patch alone) with this testbench,
