@@ -1,7 +1,37 @@
 diff -ruN a/tb/lamphun_tb.sv b/tb/lamphun_tb.sv
 --- a/tb/lamphun_tb.sv
 +++ b/tb/lamphun_tb.sv
-@@ -415,6 +415,8 @@
+@@ -130,15 +130,21 @@
+   // step, which halves the speed of the bench.
+   realtime last_edge = 0.0;
+ 
++  // The monitors start with the second edge. At the first, a gate-level
++  // netlist can still show the random power-on values of its flops at the
++  // pins, since its asynchronous reset settles within that time step; the
++  // pins' reset values are checked 150 ns into the reset instead.
+   always @(posedge clk or negedge clk) begin
+-    u_nand0.sample(last_edge);
+-    u_nand1.sample(last_edge);
+-    u_nand2.sample(last_edge);
+-    u_nand3.sample(last_edge);
+-    u_nand4.sample(last_edge);
+-    u_nand5.sample(last_edge);
+-    u_receiver.sample(last_edge);
+-    sample_pins(last_edge);
++    if (last_edge > 0.0) begin
++      u_nand0.sample(last_edge);
++      u_nand1.sample(last_edge);
++      u_nand2.sample(last_edge);
++      u_nand3.sample(last_edge);
++      u_nand4.sample(last_edge);
++      u_nand5.sample(last_edge);
++      u_receiver.sample(last_edge);
++      sample_pins(last_edge);
++    end
+     last_edge = $realtime;
+     if ($realtime >= nand_due)
+       service_flash();
+@@ -415,6 +421,8 @@
      void'($value$plusargs("test=%s", test_name));
      if (test_name == "end_of_block")
        watchdog_ns = 100_000_000.0;
@@ -10,7 +40,7 @@ diff -ruN a/tb/lamphun_tb.sv b/tb/lamphun_tb.sv
      fork
        begin
          #(watchdog_ns);
-@@ -437,6 +439,13 @@
+@@ -437,6 +445,13 @@
        "overflow": run_overflow();
        "fail_columns": run_fail_columns();
        "end_of_block": run_end_of_block();
