@@ -10,12 +10,11 @@ seen at each pin and register is specified on the interface page, and the
 notes do not repeat it.
 
 The timing and power figures quoted here come from the sign-off run of
-release 1.2 (runs record *ECO 1: FAIL_COLUMNS*, ``make signoff`` of commit
-9af4228 from an empty build folder), whose build folder also made the
-hand-off views. Release 1.2 is release 1.1 with
-the register ``FAIL_COLUMNS`` added by an ECO on its routed database. The
-pads, pins and outline are release 1.1's, and the sign-off command's frozen
-check holds them to it.
+release 1.3 (runs record *Release 1.3: ECO 2, laid out again*, ``make
+signoff`` from an empty build folder), whose build folder also made the
+hand-off views. Release 1.3 is laid out from the frozen RTL with the
+patches of ECO 1 and ECO 2. Its pads, pins, floorplan and outline are those
+of releases 1.1 and 1.2.
 
 Pads
 ----
@@ -147,29 +146,25 @@ selects, CLE, ALE and WP# stay inside their tables, which reach 30 pF. A
 board that keeps the load at each ``fl_io`` pin to 9.6 pF, the pad
 included, is inside the tables.
 
-The worst slacks at the flash pins in release 1.2 are given below, at
-10 pF, with the release's netlist, SPEF and SDC as ``make handoff-views``
-reads them back (OpenSTA with the constraints' 5% on-chip variation; sign-off's
-own figures differ from these by up to 0.06 ns). Each is the worst over the
-three corners, and the corner is given in parentheses.
+The worst slacks at the flash pins in func in release 1.3 are given below,
+at 10 pF, with the release's netlist, SPEF and SDC as ``make
+handoff-views`` reads them back (OpenSTA with the constraints' 5% on-chip
+variation; sign-off's own figures differ from these by up to 0.06 ns).
+Each is the worst over the three corners, and the corner is given in
+parentheses. The constraints hold read data to tREA of 16 ns and write
+data to tDS of 10 ns and tDH of 5 ns (interface page, Flash port).
 
-======= ============================ =========================== ============================ ===========================
-mode    setup, pins to chip          hold, pins to chip          setup, chip to pins          hold, chip to pins
-======= ============================ =========================== ============================ ===========================
-func    +8.03 (fast), ``fl_rb_n``    +2.29 (fast), ``fl_io0[2]`` +7.47 (slow), ``fl_ce_n[5]`` +7.20 (slow), ``fl_io1[7]``
-shift   scan-in, see sign-off        scan-in, see sign-off       +27.14 (slow), ``fl_io0[1]`` +2.55 (fast), ``fl_io0[5]``
-capture +28.62 (slow), ``fl_io5[6]`` +3.86 (slow), ``fl_io0[2]`` +26.98 (slow), ``fl_io0[4]`` +2.65 (fast), ``fl_io0[5]``
-======= ============================ =========================== ============================ ===========================
+============================ ============================ ============================ ============================
+setup, pins to chip          hold, pins to chip           setup, chip to pins          hold, chip to pins
+============================ ============================ ============================ ============================
+-0.507 (slow), ``fl_io4[6]`` +1.911 (fast), ``fl_io3[2]`` +1.554 (slow), ``fl_io4[0]`` +2.712 (slow), ``fl_io1[7]``
+============================ ============================ ============================ ============================
 
-Slacks are in ns. The shift mode's flash inputs are the scan-in pins, whose
-paths end at scan data inputs and are judged by sign-off's shift timing,
-with hold met at +0.107 ns or more.
-
-The smallest slack at a bidirectional pin in func and capture is the
-+2.29 ns of read data hold at the fast corner. In release 1.1 read data on
-``fl_io`` kept +10.26 ns of setup at the slow corner in func (sign-off,
-``fl_io5[6]`` into the bus engine's read register), and release 1.2 was not
-read for it.
+Slacks are in ns. The read capture misses tREA of 16 ns at the slow corner
+(sign-off: -0.448 ns into the bus engine's status register), so at that
+corner the chip reads parts with tREA up to 15.5 ns, and the board's and
+the parts' read timing must leave that. In shift and capture the flash
+pins carry the tester's budgets and meet setup and hold in sign-off.
 
 On the board ``fl_rb_n`` needs a pull-up, the chip must be the only device
 on its MISO line, and ``test_mode`` and ``scan_en`` are held low (interface
@@ -428,12 +423,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from one routed
-database and its GDS. Release 1.2's views were written by ``make
-handoff-views`` with ``FLOW_VARIANT=eco1``, the ECO level's sign-off run
-(``SIGNOFF_OUT=build/signoff/eco1``, ``SIGNOFF_CONFIG=signoff/eco1.toml``),
-its shift IR (``LAYOUT_CHECK_WORK=build/lsc-eco1``) and release 1.1's chain
-map, which the ECO does not change. All 12 reads back passed, and the
-Liberty models time 79 of the 81 signal pins.
+database and its GDS. Release 1.3's views were written by ``make
+handoff-views`` from the build folder of its first build (whose layout is
+the release's byte for byte). All 12 reads back passed, and the Liberty
+models time 79 of the 81 signal pins.
 
 ====================================================================== ============================================================
 file                                                                   contents
@@ -494,20 +487,22 @@ Sign-off covers the modes func, shift and capture at three corners, slow
 What is open
 ------------
 
-The chip is not signed off. The sign-off run of release 1.2 (runs record
-*ECO 1: FAIL_COLUMNS*) ended SIGNOFF OPEN with 29 checks passing. DRC and
-LVS are clean, no net is over the antenna ratio, and setup and hold are
-met in every mode at every corner. Its worst slacks, with extracted
-parasitics and 5% on-chip variation, are:
+The chip is not signed off. The sign-off run of release 1.3 (runs record
+*Release 1.3: ECO 2, laid out again*) ended VERDICT. DRC and LVS are
+clean, no net is over the antenna ratio, and hold is met in every mode at
+every corner. Setup is met everywhere but at the flash read capture in
+func at the slow corner, which misses the interface's tREA of 16 ns by
+0.448 ns (section Flash pins at the board load). Its worst slacks, with
+extracted parasitics and 5% on-chip variation, are:
 
 ======= ======== ======== ======== ======== ======== ========
 mode    setup,   setup,   setup,   hold,    hold,    hold,
         slow     typical  fast     slow     typical  fast
         (ns)     (ns)     (ns)     (ns)     (ns)     (ns)
 ======= ======== ======== ======== ======== ======== ========
-func    +0.490   +2.321   +2.944   +0.264   +0.141   +0.059
-shift   +2.713   +4.782   +4.928   +0.356   +0.221   +0.107
-capture +2.613   +3.621   +4.171   +0.232   +0.115   +0.043
+func    -0.448   +1.847   +2.001   +0.242   +0.124   +0.072
+shift   +2.808   +4.814   +4.945   +0.326   +0.198   +0.081
+capture +3.361   +4.127   +4.477   +0.326   +0.198   +0.100
 ======= ======== ======== ======== ======== ======== ========
 
 - The bidirectional pads' outside pins carry the 10 pF board load and the
@@ -516,10 +511,8 @@ capture +2.613   +3.621   +4.171   +0.232   +0.115   +0.043
 - The routing check counts the 81 pad nets as above Metal5 because of the
   pads' own TopMetal2 pins, which is a fault of the check. No routed wire is
   above Metal5.
-- The ECO routed 256 nets again and kept every other wire of release
-  1.1; its goals bound that at 260 and pass.
-- The ECO's 15 registers are not on a scan chain, so scan does not test
-  them. The chain map is release 1.1's.
+- The core clock's worst setup in func at the slow corner is +0.472 ns;
+  the -0.448 ns above is the flash read capture alone.
 - Capture mode has not been simulated at gate level, and the shift
   simulation has no cell delays.
 - Power has not been reported per supply, so the split between VDD and

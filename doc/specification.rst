@@ -858,11 +858,12 @@ flash outputs (data, against WE# rising at     12.71 ns each side of WE# rising,
 CLE, ALE, CE#)       the pin: max 10 ns        the data path against the strobe path, both
                      (tDS), min -5 ns (tDH);   through about 4 ns of pad at 10 pF
                      the limit asks 3.8 ns
-flash inputs         against RE# falling at    captured 25.42 ns after RE# falls inside; after
-                     the pin: max 16 ns        the RE# pad (3.9 ns), tREA and the input pad
-                     (tREA), min 0 ns;         (0.9 ns) about 3 ns is left, estimated from the
-                     the limit asks 4.2 ns     pad Liberty with a 1.5 ns clock tree; a part
-                                               with tREA 20 ns would fail by about 0.6 ns
+flash inputs         against RE# falling at    captured 25.42 ns after RE# falls inside; RE#
+                     the pin: max 16 ns        reaches the pin 9.6 ns after its clock edge at
+                     (tREA), min 0 ns;         the slow corner (tree, gate and pad), and with
+                     the limit asks 4.2 ns     tREA, the input pad and a hold delay cell the
+                                               capture misses by 0.448 ns there in release 1.3's
+                                               sign-off, so parts up to tREA 15.5 ns are read
 ingest               0 to 4.5 ns after an      5.5 ns of setup window; since data may change at
                      ``in_clk`` rise           the edge, the ``in_clk`` insertion (pad and tree)
                                                needs matching delay on ``in_data`` (hold repair)

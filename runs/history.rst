@@ -113,3 +113,18 @@ nets over or beside the new cells given back to it, the ECO's route
 touched 256 nets, kept every other wire, and came out clean with the
 verdict of release 1.1. Release 1.2 is that ECO's database, built by
 ``make signoff`` from an empty build folder on 9af4228 (``eco1.rst``).
+
+Release 1.3
+-----------
+
+Release 1.2 had six RTL faults (a replay's header, the choice of a
+stripe's header in playback, both FIFOs' soft resets, the deframer at the
+start of frame taking, and an assertion in the test modes), and its flash
+read constraint was weaker than the interface's tREA. The repairs are
+ECO 2, a patch of the frozen RTL with a bench run for each fault. On
+release 1.2's routed database the patch came to about a thousand unsized
+cells and 414 removed ones, -12.2 ns on the placement estimate, so the
+chip was laid out again from the patched RTL with the same flow. Setup and
+hold closed everywhere but at the flash read capture, which misses tREA of
+16 ns by 0.448 ns at the slow corner and stays a listed miss
+(``release_1_3.rst``).
