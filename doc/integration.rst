@@ -488,7 +488,7 @@ What is open
 ------------
 
 The chip is not signed off. The sign-off run of release 1.3 (runs record
-*Release 1.3: ECO 2, laid out again*) ended VERDICT. DRC and LVS are
+*Release 1.3: ECO 2, laid out again*) ended SIGNOFF OPEN with 26 checks passing. DRC and LVS are
 clean, no net is over the antenna ratio, and hold is met in every mode at
 every corner. Setup is met everywhere but at the flash read capture in
 func at the slow corner, which misses the interface's tREA of 16 ns by

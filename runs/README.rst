@@ -84,6 +84,10 @@ tree trial, all held        3706526-  hold                             -0.63    
 `end_of_block`_             46c159f   RTL bench                                                                 end_of_block passes, 131 stripes; mutant 100 caught outside sign-off
 `release_1_1`_              c7e2999   sign-off  +0.490     0           +0.105       0 (20 it.)       0          release 1.1: SIGNOFF OPEN, 28 pass (pads' load, top_layer); every own check passes
 `eco1`_                     9af4228   sign-off  +0.490     0           +0.043       0                0          release 1.2, ECO 1: SIGNOFF OPEN, 29 pass (pads' load, top_layer); 256 nets rerouted; own checks pass
+`release_1_3`_ ECO trial    8ed61fc+  placement -12.2 est. not timed   not timed    not reached                  ECO 2 on release 1.2's database: 998 cells added, 414 removed, 1,795 nets; stopped
+`release_1_3`_ 4_3          612183b   tree      -1.53      -50.7       +0.18 fast   not reached                 tREA 16 ns: 71 read-capture endpoints miss; scan-in bound -4.33 ns, restarted
+`release_1_3`_ GRT          75ac70a   route     +0.48 est. 0           not timed    0 (20 it.)                  core clock met; only the flash read capture misses (-1.25 ns est.)
+`release_1_3`_              daa7d80   sign-off  -0.448     -4.9        +0.072       0 (20 it.)       0          release 1.3: SIGNOFF OPEN, 26 pass (tREA, pads' load, top_layer)
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -105,6 +109,7 @@ iterations on the database after hold repair. The records follow.
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
 .. _eco1: eco1.rst
+.. _release_1_3: release_1_3.rst
 .. _grt_layers: grt_layers.rst
 .. _eighth_signoff: eighth_signoff.rst
 .. _twelfth_signoff: twelfth_signoff.rst

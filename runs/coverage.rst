@@ -239,3 +239,24 @@ outside. The sign-off mutant check therefore still lists 100 as a survivor
 (26 of 30 and 18 of 20 at 46c159f), and the block change after page 63 stays
 among the uncovered branches of the sign-off coverage. The record is
 ``runs/end_of_block.rst``.
+
+Release 1.3
+-----------
+
+The patches of ECO 1 and ECO 2 change the RTL, and with it the draw. On
+release 1.3's sources the general draw left 3, 4, 13 and 22 at first (26 of
+30 with the sign-off bench and the runs outside it). Mutant 13 is the old
+12 (``lookup_pending`` inverted at a recording start). The run
+``+test=badmap_idle_read`` catches it with 160 bad map words of column 0
+and a recording start that fails at once, after which an idle
+``BADMAP_DATA`` read returns the old bit on the mutant. Sign-off counts the
+run as an extra bench (``signoff run --record`` on release 1.3's build
+folder): 27 of 30 in the general draw and 18 of 20 in the control draw,
+survivors 3, 4, 22, 95 and 100.
+
+Mutant 4 holds ``recording_before`` at 1 in the load of the recording's
+frame length, so the length is no longer latched at the start. Outside
+recordings the length now follows ``FRAME_LEN`` anyway, so the two differ
+only if a ``FRAME_LEN`` write and the start command land in consecutive
+core cycles, while the SPI port lands one write every 3.4 us at most. We
+found no input at the pins that shows it; this is an argument, not a proof.

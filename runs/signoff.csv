@@ -18,16 +18,16 @@ eco1,wire_length_um,5.65623e+06
 lamphun,bench_fail_response_cycles,3
 lamphun,bench_fail_response_cycles_parity,3
 lamphun,bench_record_mbps,40.16
-lamphun,cell_area_um2,1.09512e+06
+lamphun,cell_area_um2,1.1245e+06
 lamphun,core_area_um2,4.60978e+06
 lamphun,die_area_um2,8.41e+06
-lamphun,excepted_endpoints,30493
+lamphun,excepted_endpoints,30594
 lamphun,exceptions,38
-lamphun,hold_slack_ns,0.10527
-lamphun,max_delays_ns,73
+lamphun,hold_slack_ns,0.072081
+lamphun,max_delays_ns,89.42
 lamphun,period_ns,8.474
-lamphun,power_mw,134.439
-lamphun,setup_slack_ns,0.490044
-lamphun,synth_cells,98594
-lamphun,timed_endpoints,37925
-lamphun,wire_length_um,5.64192e+06
+lamphun,power_mw,133.77
+lamphun,setup_slack_ns,-0.448196
+lamphun,synth_cells,101409
+lamphun,timed_endpoints,38024
+lamphun,wire_length_um,5.75901e+06

@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of release 1.2 (commit 9af4228), units in colour, macros and pad groups named](runs/routed.png)
+![Routed chip of release 1.3, units in colour, macros and pad groups named](runs/routed.png)
 
 The flip-flops are coloured by unit (the flat netlist names its gates by
 number, so they stay grey): green, column sequencers 0 and 1; yellow,
@@ -26,58 +26,66 @@ pads and SRAMs.
 
 | release | built by `make signoff` in a clean clone of | verdict | record |
 |---|---|---|---|
+| 1.3 | commit daa7d80: the frozen RTL with ECO 1 and ECO 2, laid out again | SIGNOFF OPEN, 26 checks pass; open the flash read capture at tREA 16 ns (setup -0.448 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes | `runs/release_1_3.rst` |
 | 1.2 | commit 9af4228: ECO 1 (`FAIL_COLUMNS`) on release 1.1's routed database, every wire kept but 256 nets | SIGNOFF OPEN, 28 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row), as release 1.1; frozen and goals pass; every own check passes | `runs/eco1.rst` |
 | 1.1 | commit c7e2999 | SIGNOFF OPEN, 28 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row); `--release` fails on those two alone; every own check passes | `runs/release_1_1.rst` |
 | 1.0 | commit 0ab6340 | SIGNOFF OPEN, 25 checks pass; setup, hold, slew, clock slew and the pads' load open; two own checks fail | `runs/release_1_0.rst` |
 
-The chip is **not signed off**: only SIGNOFF PASS is. Release 1.2 is
-the chip that an integrator takes. It is release 1.1 with one register
-added by an ECO on its routed database (`runs/eco1.rst`), and its build
-folder gave the hand-off views (`make handoff-views`, `doc/integration.rst`).
-To rebuild it, run `make signoff` in a clean checkout of commit 9af4228,
-which builds release 1.1 and then the ECO level. The later commits change
-records and documents only. A first build of release 1.2 (af599be) routed
-the whole chip again; it is replaced by this one (`runs/eco1.rst`). How the chip got here, run by run, is in
-`runs/history.rst` and the table of runs (`runs/README.rst`).
+The chip is **not signed off**: only SIGNOFF PASS is. Release 1.3 is the
+chip that an integrator takes. It repairs six faults of release 1.2 and is
+laid out again from the frozen RTL with the patches of ECO 1 and ECO 2
+(`runs/release_1_3.rst`), and its build folder gave the hand-off views
+(`make handoff-views`, `doc/integration.rst`). It reads flash parts with
+tREA up to 15.5 ns at the slow corner, short of the interface's 16 ns. To
+rebuild it, run `make signoff` in a clean checkout of commit daa7d80; the
+later commits change records and documents only. How the chip got here,
+run by run, is in `runs/history.rst` and the table of runs
+(`runs/README.rst`).
 
 ## Targets and results
 
-Figures are those of release 1.2 (`runs/eco1.rst`, commit 9af4228).
+Figures are those of release 1.3 (`runs/release_1_3.rst`, commit daa7d80).
 
-| target | specification | release 1.2 | source |
+| target | specification | release 1.3 | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.490 ns in `func`, extracted parasitics; met at every corner in every mode | sign-off slack |
-| hold | met at every corner | +0.059 ns in `func`, +0.107 ns in `shift` and +0.043 ns in `capture` at the fast corner; output hold at the playback pins met | sign-off slack |
-| standard cells | about 33,000 (ceiling 66,000) | 45,216 logic cells after synthesis of the patched RTL (buffers, ties and pads aside; the specification's size table gives them by unit); 66,006 placed cells without fill, 76 of them added by the ECO and 4 antenna diodes | sign-off size and placement |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.472 ns on the core clock in `func`, extracted parasitics; every path but the flash read capture meets setup at every corner in every mode | sign-off slack |
+| flash read data | tREA 16 ns (interface page) | -0.448 ns at the slow corner into the status and read registers (24 endpoints), so parts with tREA up to 15.5 ns are read; met at the typical and fast corners (a listed miss) | sign-off slack |
+| flash write data | tDS 10 ns, tDH 5 ns | met: +1.623 ns of setup against WE# rising at the slow corner | sign-off slack |
+| hold | met at every corner | +0.072 ns in `func`, +0.081 ns in `shift` and +0.100 ns in `capture` at the fast corner | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 46,919 logic cells after synthesis of the patched RTL (buffers, ties and pads aside; the specification's size table gives them by unit); 68,048 placed cells without fill | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | specification, size table |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst` |
-| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost | `+test=workload` in sign-off |
+| sustained recording | 40 MB/s | 40.16 MB/s, no frame lost, with the flash model's tPROG of 140 us | `+test=workload` in sign-off |
 | program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity` in sign-off |
-| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass, on the RTL and the final netlist; the `FAIL_COLUMNS` run passes on both (`make check-fail-columns`, `check-fail-columns-gates`) | sign-off bench and gatesim |
+| testbench | every run passes, under 40 s in all | 17 of 17 bench items pass, on the RTL and both netlists; `FAIL_COLUMNS`, ECO 2's six runs and the idle map read pass on the RTL, and `FAIL_COLUMNS` on the routed netlist | sign-off bench and gatesim, own checks |
 | end of a block | (the bad-block rules at a block change) | passes: 131 stripes with column 0's page 63 failing, 1 move, no page lost, 1,050 frames played back; fails on control mutant 100 (`make check-end-of-block-fault`) | `make check-end-of-block` |
-| coverage | 90% of lines and branches | 98.2% of lines, 96.0% of branches | sign-off coverage, and in CI |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off mutants |
-| utilization | 53% of the core less the keep-out | 54.01% | `make check-utilization` |
+| coverage | 90% of lines and branches | 98.3% of lines, 96.1% of branches | sign-off coverage, and in CI |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, counting the runs outside the sign-off bench (26 of 30 by the sign-off bench alone) | sign-off mutants |
+| utilization | 53% of the core less the keep-out | 54.63% | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
-| scan chains | 8, lengths within 2% | 8 chains of 936 to 946 flops (1.1%), stitched in row order; every chain shifts at gate level on the routed netlist; map in `runs/scan_chains.txt` | `make check-scan` |
-| group clock balance | group means within 100 ps | 22.1 ps at the slow corner, 18.9 ps typical, 19.5 ps fast | `make check-clock-spread` |
-| hold buffers | under 8% of cell area | 6.79% | `make check-hold-share` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.08 mV (0.26%), VSS 3.23 mV (0.27%) of 1.2 V, vectorless activity | `make check-shift-ir` |
-| static IR, recording | 1.6% at measured power (sign-off) | 4.27 mV (0.36%) at 134.6 mW | sign-off IR |
+| scan chains | 8, lengths within 2% | 8 chains of 939 to 948 flops (1.0%), stitched in row order, every register of the patched RTL on one; every chain shifts at gate level on the routed netlist; map in `runs/scan_chains.txt` | `make check-scan` |
+| group clock balance | group means within 100 ps | 66.6 ps at the slow corner, 60.5 ps typical, 61.5 ps fast | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 6.94% | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.13 mV (0.26%), VSS 3.26 mV (0.27%) of 1.2 V, vectorless activity | `make check-shift-ir` |
+| static IR, recording | 1.6% at measured power (sign-off) | 4.30 mV (0.36%) at 133.8 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none, after one round of 4 diodes on the ECO's route | sign-off antenna |
-| clock slew | 150 ps | 93 ps worst register clock pin | sign-off clocks |
+| antennas | no net over the ratio | none, after the route's repair (1 diode) | sign-off antenna |
+| clock slew | 150 ps | 112 ps worst register clock pin | sign-off clocks |
 | electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over only at the 48 bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (a listed miss) | sign-off electrical |
 | detours | (the floorplan's routes) | 6 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open are electrical (the pads' load) and routing's `top_layer` item (a `tool:` row) | `signoff run`, `signoff/pending` |
-
-| ECO size | cells added, removed and moved, nets rerouted, bounded by the patch | 76 cells added, none removed or moved; 256 nets rerouted against the bound of 260: the 127 that the patch touches, 130 kept nets over or beside the new cells and 3 of the antenna round, every other wire as release 1.1 routed it | sign-off frozen and goals (`signoff/eco1.toml`) |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; open are slack (the flash read capture at tREA 16 ns), electrical (the pads' load) and routing's `top_layer` item (a `tool:` row) | `signoff run`, `signoff/pending` |
 
 ## Open items
 
-The first two are the rows of `signoff/pending`, with their figures
+The first three are the rows of `signoff/pending`, with their figures
 there. The rest say what the checks leave out.
 
+- Flash read data misses the interface's tREA of 16 ns by 0.448 ns at the
+  slow corner, into the bus engine's read and status registers, so the
+  chip reads parts with tREA up to 15.5 ns there. `constraints/func.sdc`
+  states the 16 ns. Capturing a core cycle later would fail hold against
+  the next RE#, so the repair is a design change (a delayed capture clock
+  or a slower read cycle).
 - The bidirectional pads' outside pins carry 10.39 pF, beyond the end of
   the kit's tables for `sg13g2_IOPadInOut30mA` at 10 pF. The
   specification's 10 pF is the board's load outside the pad and stands,
@@ -94,22 +102,27 @@ there. The rest say what the checks leave out.
   without on-chip variation. `constraints/func.sdc` with the netlist and
   SPEF stays the full timing view of those pins. `test_mode` and `scan_en`
   have no arcs, since func holds them (`runs/handoff.rst`).
-- The 15 registers that ECO 1 adds are not on a scan chain, since the
-  chains are frozen with release 1.1's layout, so scan does not test them.
-- The `FAIL_COLUMNS` run is outside the sign-off bench, which holds twelve
-  runs at most. The sign-off command counts it for coverage and mutants,
-  and `make check-fail-columns` and `check-fail-columns-gates` run it on
-  the patched RTL and the ECO's netlist.
+- `FAIL_COLUMNS`, ECO 2's six runs and the idle map read are outside the
+  sign-off bench, which holds twelve runs at most. The sign-off command
+  counts them for coverage and mutants, and the own checks run them on the
+  release's RTL; only `fail_columns` also runs on the routed netlist.
+- Sustained recording at 40 MB/s needs tPROG of at most 150 us (204.8 us a
+  stripe less 54.26 us of bus and status time). With parts of 190 to
+  210 us, as in the run `replay_header`, frames are lost and counted in
+  `LOST_FRAMES`.
 - The end of a block is checked outside the sign-off bench, by
   `make check-end-of-block`, whose run takes about 50 s against the sign-off
   bench's 40 s in all. The sign-off coverage still misses the block change,
   and its mutant count still lists 100, since its 12 runs end before
   stripe 64. The run has not been simulated at gate level, and only a data
   column's page-63 failure is tried (`runs/end_of_block.rst`).
-- Two mutants of the control draw (95, 100) and four of the general draw
-  (3, 12, 22, 24) survive the sign-off bench within the bars
-  (`runs/coverage.rst`). Mutant 100 is caught by
-  `make check-end-of-block`.
+- Two mutants of the control draw (95, 100) and three of the general draw
+  (3, 4, 22) survive (`runs/coverage.rst`). Mutant 100 is caught by
+  `make check-end-of-block`. Mutant 4 removes the load of the frame length
+  at a recording's start, which the length that follows `FRAME_LEN`
+  outside recordings makes redundant unless two register writes land in
+  consecutive core cycles, which the SPI port cannot do (an argument, not a
+  proof).
 - The specification's limits leave out a few clocks and the non-flash pins
   in the test modes. `signoff/lamphun.toml` adds entries for them, each
   with its reason.
