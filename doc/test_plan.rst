@@ -378,6 +378,17 @@ a bad input, and a check that cannot run fails.
      - release 1.2's RTL (``make check-eco2-fault``): each run must fail
        there, first with the message that its repair removes
      - part of ``make signoff`` and of CI
+   * - ``make check-eco2-gates``
+     - the same six runs and ``badmap_idle_read`` on the routed netlist,
+       with cell models from the kit's Liberty as ``make
+       check-fail-columns-gates`` has them, from one start;
+       ``test_mode_entry`` checks the pins and the return to function
+       there, since the netlist holds no assertion
+     - release 1.2's RTL synthesised by the flow's synthesis
+       (``make check-eco2-gates-fault``): each run but ``test_mode_entry``,
+       whose repair changes no gate, must fail there first with the message
+       that its repair removes
+     - part of ``make signoff``
 
 Flat timing across a hierarchy needs no script of its own, since the chip is
 one level.
@@ -393,10 +404,12 @@ faults of release 1.2 (``eco/eco2.patch``). The sign-off bench keeps the
 twelve runs above, so ``fail_columns`` and ECO 2's runs are given to the
 sign-off command as an extra bench, which its coverage and mutants count
 but its bench and gate-level checks do not run. ``make signoff`` runs them
-on the release's RTL (``make check-fail-columns``, ``make check-eco2``),
-and ``fail_columns`` on the routed netlist too. Each of ECO 2's runs fails on
-release 1.2's RTL, first for the reason its repair removes
-(``make check-eco2-fault``, in CI).
+on the release's RTL (``make check-fail-columns``, ``make check-eco2``)
+and on the routed netlist (``make check-fail-columns-gates``, ``make
+check-eco2-gates``). Each of ECO 2's runs fails on release 1.2's RTL, first
+for the reason its repair removes (``make check-eco2-fault``, in CI), and
+each that changes gates fails so on release 1.2's synthesised netlist too
+(``make check-eco2-gates-fault``).
 
 .. list-table::
    :header-rows: 1

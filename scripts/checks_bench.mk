@@ -7,6 +7,8 @@
 #   make check-fail-columns-gates the same run on the routed netlist
 #   make check-eco2               the runs of ECO 2's repairs
 #   make check-eco2-fault         the same runs on release 1.2's RTL must each fail for its own reason
+#   make check-eco2-gates         ECO 2's runs and the idle map read on the routed netlist
+#   make check-eco2-gates-fault   the same runs on release 1.2's synthesised netlist must each fail
 #   make check-badmap-read        an idle BADMAP_DATA read after a failed recording start
 
 BENCH_BUILD ?= build/bench
@@ -26,7 +28,7 @@ BENCH_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-
   --output-split-cfuncs 1000
 
 .PHONY: check-end-of-block check-end-of-block-fault check-fail-columns check-fail-columns-gates bench-gates \
-  check-eco2 check-eco2-fault check-badmap-read
+  check-eco2 check-eco2-fault check-eco2-gates check-eco2-gates-fault check-badmap-read
 
 # Bench build from the RTL in folder $(1) into folder $(2)
 define bench_build
@@ -177,6 +179,44 @@ ECO2_REASON_deframe_start = and the recording begins with a frame never sent
 ECO2_REASON_ingest_reset_first = is not recorded padded
 ECO2_BENCH = $(BENCH_BUILD)/eco2
 ECO2_FAULT = $(BENCH_BUILD)/eco2_release_1_2
+
+# ECO 2's runs and the idle map read at gate level, as
+# check-fail-columns-gates runs FAIL_COLUMNS: the routed netlist, cell
+# models from the kit's Liberty, in a folder of their own; test_mode_entry
+# there checks the pins and the return to func, since the netlist has no
+# assertion
+check-eco2-gates: release-src
+	$(MAKE) --no-print-directory bench-gates GATES_BUILD=$(BENCH_BUILD)/eco2_gates \
+	  GATES_RUNS="$(ECO2_RUNS) badmap_idle_read"
+
+# The gate-level runs on release 1.2's RTL (the frozen RTL with ECO 1's
+# patch alone), synthesised by the flow's synthesis as variant release_1_2:
+# each run but test_mode_entry, whose repair changes no gate, must fail
+# first for the reason that its repair removes
+ECO2_GATES_FAULT = $(BENCH_BUILD)/eco2_gates_release_1_2
+ECO2_GATES_FAULT_RUNS = $(filter-out test_mode_entry,$(ECO2_RUNS))
+ECO2_GATES_FAULT_NETLIST = $(FLOW_WORK)/results/ihp-sg13g2/lamphun/release_1_2/1_2_yosys.v
+check-eco2-gates-fault: release-src
+	rm -rf $(ECO2_GATES_FAULT)/rtl
+	mkdir -p $(ECO2_GATES_FAULT)
+	cp -r rtl $(ECO2_GATES_FAULT)/rtl
+	patch -s -p1 -d $(ECO2_GATES_FAULT) < eco/fail_columns.patch
+	$(MAKE) --no-print-directory flow-synth FLOW_VARIANT=release_1_2 \
+	  FLOW_RTL="$(sort $(patsubst rtl/%,$(CURDIR)/$(ECO2_GATES_FAULT)/rtl/%,$(wildcard rtl/*.sv)))"
+	-$(MAKE) --no-print-directory bench-gates GATES_NETLIST=$(ECO2_GATES_FAULT_NETLIST) GATES_BUILD=$(ECO2_GATES_FAULT)/gates \
+	  GATES_RUNS="$(ECO2_GATES_FAULT_RUNS)"
+	@test -x $(ECO2_GATES_FAULT)/gates/obj/bench || { echo "$@: FAIL, no gate-level bench was built"; exit 1; }; \
+	status=0; \
+	$(foreach run,$(ECO2_GATES_FAULT_RUNS),log=$(ECO2_GATES_FAULT)/gates/$(run).log; \
+	  first=$$(grep -m 1 '^BENCH FAIL' $$log); \
+	  if [ ! -f $$log ]; then echo "$@: +test=$(run) did not run"; status=1; \
+	  elif grep -q '^BENCH PASS' $$log || [ -z "$$first" ]; then \
+	    echo "$@: +test=$(run) does not fail on release 1.2's netlist"; status=1; \
+	  elif ! echo "$$first" | grep -q -F '$(ECO2_REASON_$(run))'; then \
+	    echo "$@: +test=$(run) fails for another reason: $$first"; status=1; \
+	  else echo "$@: +test=$(run) fails as expected: $$first"; fi;) \
+	exit $$status
+	@echo "$@: PASS, $(words $(ECO2_GATES_FAULT_RUNS)) runs fail on release 1.2's netlist"
 
 check-eco2: release-src
 	rm -rf $(ECO2_BENCH)
