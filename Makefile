@@ -32,6 +32,7 @@ release-src:
 
 include model/model.mk
 include flow/flow.mk
+include scripts/checks_formal.mk
 include flow/gds.mk
 include flow/handoff.mk
 include scripts/checks_function.mk
@@ -50,14 +51,14 @@ bench-quick: release-src
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-quick
 
 # What CI runs on every landing
-test: check-model bench check-eco2 check-eco2-fault ci-flow ci-floorplan ci-early
+test: check-model bench check-formal check-formal-fault check-eco2 check-eco2-fault ci-flow ci-floorplan ci-early
 
 # The chip from this checkout to GDS, the sign-off command and the
 # project's own checks. Every check runs, and the target fails if any did.
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/lamphun
 OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers \
-  check-detour check-end-of-block check-fail-columns check-fail-columns-gates check-eco2 check-eco2-gates check-badmap-read
+  check-detour check-end-of-block check-fail-columns check-fail-columns-gates check-eco2 check-eco2-gates check-badmap-read check-formal
 
 signoff: release-src flow-final flow-gds
 	status=0; \

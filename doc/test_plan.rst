@@ -389,6 +389,19 @@ a bad input, and a check that cannot run fails.
        whose repair changes no gate, must fail there first with the message
        that its repair removes
      - part of ``make signoff``
+   * - ``make check-formal``
+     - proofs by k-induction on the release's RTL (``formal/frame_len_start``):
+       the stripe manager's recording status rises only in the cycle after
+       a start command, and, with register writes two or more core cycles
+       apart, the register file's latched frame length equals ``FRAME_LEN``
+       wherever the status rises and the length is not being loaded anyway.
+       Together they show that survivor 4 of the mutant draw changes
+       nothing; the spacing of the SPI port's writes is assumed from the
+       interface's SCLK limit
+     - ``make check-formal-fault``: an erase command that also starts a
+       recording, and writes in consecutive cycles, each give a
+       counterexample
+     - part of ``make signoff`` and, with its bad inputs, of CI
 
 Flat timing across a hierarchy needs no script of its own, since the chip is
 one level.

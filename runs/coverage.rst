@@ -258,5 +258,17 @@ Mutant 4 holds ``recording_before`` at 1 in the load of the recording's
 frame length, so the length is no longer latched at the start. Outside
 recordings the length now follows ``FRAME_LEN`` anyway, so the two differ
 only if a ``FRAME_LEN`` write and the start command land in consecutive
-core cycles, while the SPI port lands one write every 3.4 us at most. We
-found no input at the pins that shows it; this is an argument, not a proof.
+core cycles, while the SPI port lands one write every 3.2 us at most (32
+SCLK rises at the interface's fastest SCLK). ``make check-formal`` proves
+the first step by k-induction on the release's RTL
+(``formal/frame_len_start``): the recording status of the stripe manager
+rises only in the cycle after a start command, and, with register writes
+two or more core cycles apart, the register file's latched length equals
+``FRAME_LEN`` wherever the status rises and the length is not being loaded
+anyway, so the load that the mutant removes writes the value already held.
+With writes allowed in consecutive cycles the second proof fails, and with
+an erase command that starts a recording the first fails (``make
+check-formal-fault``, both in CI). The spacing of the SPI port's writes
+rests on the interface's SCLK limit and ``spi_port``'s toggle synchroniser
+and is not proved. The sign-off command still lists the mutant as a
+survivor, since no run at the pins can show it.
