@@ -58,7 +58,7 @@ test: check-model bench check-formal check-formal-fault check-eco2 check-eco2-fa
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/lamphun
 OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers \
-  check-detour check-end-of-block check-fail-columns check-fail-columns-gates check-eco2 check-eco2-gates check-badmap-read check-formal
+  check-detour check-end-of-block check-fail-columns check-fail-columns-gates check-eco2 check-runs-gates check-badmap-read check-formal
 
 signoff: release-src flow-final flow-gds
 	status=0; \

@@ -7,8 +7,8 @@
 #   make check-fail-columns-gates the same run on the routed netlist
 #   make check-eco2               the runs of ECO 2's repairs
 #   make check-eco2-fault         the same runs on release 1.2's RTL must each fail for its own reason
-#   make check-eco2-gates         ECO 2's runs and the idle map read on the routed netlist
-#   make check-eco2-gates-fault   the same runs on release 1.2's synthesised netlist must each fail
+#   make check-runs-gates         ECO 2's runs, the idle map read and the end of a block on the routed netlist
+#   make check-eco2-gates-fault   ECO 2's runs on release 1.2's synthesised netlist must each fail
 #   make check-badmap-read        an idle BADMAP_DATA read after a failed recording start
 
 BENCH_BUILD ?= build/bench
@@ -28,7 +28,7 @@ BENCH_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-
   --output-split-cfuncs 1000
 
 .PHONY: check-end-of-block check-end-of-block-fault check-fail-columns check-fail-columns-gates bench-gates \
-  check-eco2 check-eco2-fault check-eco2-gates check-eco2-gates-fault check-badmap-read
+  check-eco2 check-eco2-fault check-runs-gates check-eco2-gates-fault check-badmap-read
 
 # Bench build from the RTL in folder $(1) into folder $(2)
 define bench_build
@@ -180,14 +180,14 @@ ECO2_REASON_ingest_reset_first = is not recorded padded
 ECO2_BENCH = $(BENCH_BUILD)/eco2
 ECO2_FAULT = $(BENCH_BUILD)/eco2_release_1_2
 
-# ECO 2's runs and the idle map read at gate level, as
-# check-fail-columns-gates runs FAIL_COLUMNS: the routed netlist, cell
-# models from the kit's Liberty, in a folder of their own; test_mode_entry
-# there checks the pins and the return to func, since the netlist has no
-# assertion
-check-eco2-gates: release-src
-	$(MAKE) --no-print-directory bench-gates GATES_BUILD=$(BENCH_BUILD)/eco2_gates \
-	  GATES_RUNS="$(ECO2_RUNS) badmap_idle_read"
+# The runs outside the sign-off set at gate level, as
+# check-fail-columns-gates runs FAIL_COLUMNS: ECO 2's six, the idle map read
+# and the end of a block, on the routed netlist with cell models from the
+# kit's Liberty, in a folder of their own; test_mode_entry there checks the
+# pins and the return to func, since the netlist has no assertion
+check-runs-gates: release-src
+	$(MAKE) --no-print-directory bench-gates GATES_BUILD=$(BENCH_BUILD)/runs_gates \
+	  GATES_RUNS="$(ECO2_RUNS) badmap_idle_read end_of_block" BENCH_TIMEOUT=900
 
 # The gate-level runs on release 1.2's RTL (the frozen RTL with ECO 1's
 # patch alone), synthesised by the flow's synthesis as variant release_1_2:
