@@ -379,8 +379,8 @@ a bad input, and a check that cannot run fails.
        there, first with the message that its repair removes
      - part of ``make signoff`` and of CI
    * - ``make check-runs-gates``
-     - the same six runs, ``badmap_idle_read`` and ``end_of_block`` on the
-       routed netlist, with cell models from the kit's Liberty as ``make
+     - the same six runs and ``badmap_idle_read`` on the routed netlist,
+       three at a time, with cell models from the kit's Liberty as ``make
        check-fail-columns-gates`` has them, from one start;
        ``test_mode_entry`` checks the pins and the return to function
        there, since the netlist holds no assertion
@@ -419,7 +419,9 @@ sign-off command as an extra bench, which its coverage and mutants count
 but its bench and gate-level checks do not run. ``make signoff`` runs them
 on the release's RTL (``make check-fail-columns``, ``make check-eco2``)
 and on the routed netlist (``make check-fail-columns-gates``, ``make
-check-runs-gates``, which also runs ``end_of_block``). Each of ECO 2's runs fails on release 1.2's RTL, first
+check-runs-gates``). ``end_of_block`` takes about half an hour at gate
+level, so ``make check-end-of-block-gates`` runs it on the routed netlist
+outside ``make signoff``. Each of ECO 2's runs fails on release 1.2's RTL, first
 for the reason its repair removes (``make check-eco2-fault``, in CI), and
 each that changes gates fails so on release 1.2's synthesised netlist too
 (``make check-eco2-gates-fault``).

@@ -7,7 +7,8 @@
 #   make check-fail-columns-gates the same run on the routed netlist
 #   make check-eco2               the runs of ECO 2's repairs
 #   make check-eco2-fault         the same runs on release 1.2's RTL must each fail for its own reason
-#   make check-runs-gates         ECO 2's runs, the idle map read and the end of a block on the routed netlist
+#   make check-runs-gates         ECO 2's runs and the idle map read on the routed netlist
+#   make check-end-of-block-gates the end of a block on the routed netlist (about 40 minutes)
 #   make check-eco2-gates-fault   ECO 2's runs on release 1.2's synthesised netlist must each fail
 #   make check-badmap-read        an idle BADMAP_DATA read after a failed recording start
 
@@ -28,7 +29,7 @@ BENCH_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-
   --output-split-cfuncs 1000
 
 .PHONY: check-end-of-block check-end-of-block-fault check-fail-columns check-fail-columns-gates bench-gates \
-  check-eco2 check-eco2-fault check-runs-gates check-eco2-gates-fault check-badmap-read
+  check-eco2 check-eco2-fault check-runs-gates check-end-of-block-gates check-eco2-gates-fault check-badmap-read
 
 # Bench build from the RTL in folder $(1) into folder $(2)
 define bench_build
@@ -122,6 +123,24 @@ define bench_runs_pass
 	if [ $$status != 0 ]; then echo "$@: FAIL"; exit 1; fi
 endef
 
+# Runs $(1) of the bench in folder $(2), $(BENCH_JOBS) at a time, each of
+# which must end with BENCH PASS
+define bench_runs_pass_jobs
+	@printf '%s\n' $(1) | xargs -P $(BENCH_JOBS) -I RUN sh -c 'start=$$(date +%s); \
+	  timeout $(BENCH_TIMEOUT) $(2)/obj/bench +verilator+seed+1 +test=RUN +period_ns=8.474 > $(2)/RUN.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(2)/RUN.status'
+	@status=0; for run in $(1); do \
+	  if [ ! -f $(2)/$$run.status ]; then echo "$@: +test=$$run FAIL, did not run"; status=1; continue; fi; \
+	  read code secs < $(2)/$$run.status; last=$$(grep '^BENCH' $(2)/$$run.log | tail -n 1); \
+	  if [ "$$code" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(2)/$$run.log; then \
+	    echo "$@: +test=$$run PASS in $$secs s"; \
+	  else \
+	    echo "$@: +test=$$run FAIL, exit $$code: $$(grep -m 1 -E '^BENCH FAIL|Error' $(2)/$$run.log)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status != 0 ]; then echo "$@: FAIL"; exit 1; fi
+endef
+
 # The FAIL_COLUMNS run, which the sign-off bench leaves out (it holds
 # twelve runs at most)
 FAIL_COLUMNS_BENCH = $(BENCH_BUILD)/fail_columns
@@ -153,7 +172,7 @@ bench-gates:
 	python3 -c 'import sys, pathlib; sys.path.insert(0, "scripts/scan_shift"); import scan_shift; \
 	  scan_shift.liberty_models("$(GATES_LIBERTY)", pathlib.Path("$(GATES_BUILD)"))'
 	$(call bench_build,$(GATES_BUILD),$(GATES_BUILD))
-	$(call bench_runs_pass,$(GATES_RUNS),$(GATES_BUILD))
+	$(call bench_runs_pass_jobs,$(GATES_RUNS),$(GATES_BUILD))
 	@echo "$@: PASS on $(GATES_NETLIST) ($(GATES_RUNS))"
 
 # An idle BADMAP_DATA read after a failed recording start, with column 0
@@ -181,13 +200,19 @@ ECO2_BENCH = $(BENCH_BUILD)/eco2
 ECO2_FAULT = $(BENCH_BUILD)/eco2_release_1_2
 
 # The runs outside the sign-off set at gate level, as
-# check-fail-columns-gates runs FAIL_COLUMNS: ECO 2's six, the idle map read
-# and the end of a block, on the routed netlist with cell models from the
-# kit's Liberty, in a folder of their own; test_mode_entry there checks the
-# pins and the return to func, since the netlist has no assertion
+# check-fail-columns-gates runs FAIL_COLUMNS: ECO 2's six and the idle map
+# read, on the routed netlist with cell models from the kit's Liberty, in a
+# folder of their own; test_mode_entry there checks the pins and the return
+# to func, since the netlist has no assertion. The end of a block takes
+# about half an hour there, so check-end-of-block-gates runs it alone,
+# outside make signoff.
 check-runs-gates: release-src
 	$(MAKE) --no-print-directory bench-gates GATES_BUILD=$(BENCH_BUILD)/runs_gates \
-	  GATES_RUNS="$(ECO2_RUNS) badmap_idle_read end_of_block" BENCH_TIMEOUT=900
+	  GATES_RUNS="$(ECO2_RUNS) badmap_idle_read" BENCH_TIMEOUT=1200
+
+check-end-of-block-gates: release-src
+	$(MAKE) --no-print-directory bench-gates GATES_BUILD=$(BENCH_BUILD)/end_of_block_gates \
+	  GATES_RUNS=end_of_block BENCH_TIMEOUT=3600
 
 # The gate-level runs on release 1.2's RTL (the frozen RTL with ECO 1's
 # patch alone), synthesised by the flow's synthesis as variant release_1_2:

@@ -105,7 +105,7 @@ there. The rest say what the checks leave out.
 - `FAIL_COLUMNS`, ECO 2's six runs and the idle map read are outside the
   sign-off bench, which holds twelve runs at most. The sign-off command
   counts them for coverage and mutants, and the own checks run them on the
-  release's RTL; only `fail_columns` also runs on the routed netlist.
+  release's RTL and on the routed netlist.
 - Sustained recording at 40 MB/s needs tPROG of at most 150 us (204.8 us a
   stripe less 54.26 us of bus and status time). With parts of 190 to
   210 us, as in the run `replay_header`, frames are lost and counted in
@@ -114,15 +114,18 @@ there. The rest say what the checks leave out.
   `make check-end-of-block`, whose run takes about 50 s against the sign-off
   bench's 40 s in all. The sign-off coverage still misses the block change,
   and its mutant count still lists 100, since its 12 runs end before
-  stripe 64. The run has not been simulated at gate level, and only a data
-  column's page-63 failure is tried (`runs/end_of_block.rst`).
+  stripe 64. At gate level it takes about half an hour, so
+  `make check-end-of-block-gates` runs it on the routed netlist outside
+  `make signoff`. Only a data column's page-63 failure is tried
+  (`runs/end_of_block.rst`).
 - Two mutants of the control draw (95, 100) and three of the general draw
   (3, 4, 22) survive (`runs/coverage.rst`). Mutant 100 is caught by
   `make check-end-of-block`. Mutant 4 removes the load of the frame length
   at a recording's start, which the length that follows `FRAME_LEN`
   outside recordings makes redundant unless two register writes land in
-  consecutive core cycles, which the SPI port cannot do (an argument, not a
-  proof).
+  consecutive core cycles. `make check-formal` proves that redundancy on the
+  register file and stripe manager; that the SPI port lands writes 3.2 us
+  or more apart rests on the interface's SCLK limit and is not proved.
 - The specification's limits leave out a few clocks and the non-flash pins
   in the test modes. `signoff/lamphun.toml` adds entries for them, each
   with its reason.
@@ -163,6 +166,7 @@ tree outside the build and CI, and run as `make signoff` of commit 9af4228.
 | `tests/` | tests of the reference model, and generated test inputs in `tests/cases/` |
 | `constraints/` | SDC of the modes `func`, `shift` and `capture` |
 | `flow/` | ORFS synthesis settings, the project's own Tcl stages and the GDS stage |
+| `formal/` | SymbiYosys proofs on the release's RTL, with their properties |
 | `scripts/` | the project's own checks: floorplan and flow in CI, scan shift, reset, hold share, clock balance, utilization, shift IR |
 | `signoff/` | the sign-off configuration, the locked limits, coverage exclusions and the pending list |
 | `doc/` | specification, interface, microarchitecture, protocol models, design review, test plan and integration notes |
@@ -173,14 +177,14 @@ tree outside the build and CI, and run as `make signoff` of commit 9af4228.
 The project needs the installed sign-off command `signoff` (its verdict is the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest,
-and rumur for the Murphi models. Only the IHP SG13G2 kit in `$PDK_ROOT` is
+SymbiYosys with Yices for the RTL proofs, and rumur for the Murphi models. Only the IHP SG13G2 kit in `$PDK_ROOT` is
 used, with the flow platform's views of it in `$FLOW_HOME`.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, ECO 2's runs on the release's RTL and on release 1.2's (`check-eco2`, `check-eco2-fault`), the flow through placement with its checks in every mode, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the CI test: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the RTL proofs and their bad inputs (`check-formal`, `check-formal-fault`), ECO 2's runs on the release's RTL and on release 1.2's (`check-eco2`, `check-eco2-fault`), the flow through placement with its checks in every mode, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make release-src` | the release's RTL and testbench: `rtl/` and `tb/` with the ECOs' patches, in `build/release/src` (every target that reads them makes it first) |
 | `make bench` | the testbench, coverage and mutants through the sign-off command |
 | `make model` | the Murphi models (outside CI, about five minutes) |
@@ -190,7 +194,9 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
 | `make signoff` | the chip from this checkout to GDS, with the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`); about two hours from an empty build folder on 15 cores; `FLOW_ECO=1` puts the timing ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour`, `check-end-of-block` | the project's own checks, each on the final database or netlist by default; `check-end-of-block` builds the testbench with Verilator and records past the end of a block (about 2 minutes) |
-| `make check-fail-columns`, `check-fail-columns-gates`, `check-eco2` | bench runs outside the sign-off set: `FAIL_COLUMNS` on the release's RTL and on the routed netlist, and ECO 2's six runs |
-| `make check-function-faults`, `check-layout-faults`, `check-end-of-block-fault`, `check-eco2-fault` | each own check run once on a bad input, which it must reject |
+| `make check-fail-columns`, `check-fail-columns-gates`, `check-eco2`, `check-runs-gates` | bench runs outside the sign-off set on the release's RTL and on the routed netlist: `FAIL_COLUMNS`, ECO 2's six runs and the idle map read |
+| `make check-end-of-block-gates` | the end of a block on the routed netlist, outside `make signoff` (about 40 minutes) |
+| `make check-formal` | proofs by SymbiYosys on the release's RTL (`formal/`): the load of the recording frame length at a recording's start changes nothing, given register writes two or more core cycles apart (survivor 4 of the mutant draw) |
+| `make check-function-faults`, `check-layout-faults`, `check-end-of-block-fault`, `check-eco2-fault`, `check-eco2-gates-fault`, `check-formal-fault` | each own check run once on a bad input, which it must reject |
 
 CI runs `.ci/run`, which installs pytest and calls `make test`.
