@@ -714,7 +714,8 @@ by either passes when its own items do. A failing case has its miss in
        (``runs/end_of_block.rst``)
      - passes on the RTL: 131 stripes, 1 move, 0 lost pages, 1,050 frames
        played back; fails on control mutant 100 at stripe 128 as it
-       must
+       must; passes on release 1.3's routed netlist too (``make
+       check-end-of-block-gates``, 1,770 s, ``runs/release_1_3.rst``)
    * - H7
      - The hand-off Liberty timed 16 of the 81 signal pins, and the flash
        pins had no arcs.

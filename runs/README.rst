@@ -88,6 +88,7 @@ tree trial, all held        3706526-  hold                             -0.63    
 `release_1_3`_ 4_3          612183b   tree      -1.53      -50.7       +0.18 fast   not reached                 tREA 16 ns: 71 read-capture endpoints miss; scan-in bound -4.33 ns, restarted
 `release_1_3`_ GRT          75ac70a   route     +0.48 est. 0           not timed    0 (20 it.)                  core clock met; only the flash read capture misses (-1.25 ns est.)
 `release_1_3`_              daa7d80   sign-off  -0.448     -4.9        +0.072       0 (20 it.)       0          release 1.3: SIGNOFF OPEN, 26 pass (tREA, pads' load, top_layer)
+`release_1_3`_ rebuild      34528a1   sign-off  -0.448     -4.9        +0.072       0 (20 it.)       0          rebuilt from empty: SIGNOFF OPEN, 27 pass, record equal; gate-level runs pass
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad

@@ -128,3 +128,10 @@ chip was laid out again from the patched RTL with the same flow. Setup and
 hold closed everywhere but at the flash read capture, which misses tREA of
 16 ns by 0.448 ns at the slow corner and stays a listed miss
 (``release_1_3.rst``).
+
+A rebuild of release 1.3 from an empty build folder gave the same
+recorded figures (record 18 of 18). ECO 2's runs, the idle map read and
+the end of a block then ran at gate level on its routed netlist, and a
+proof by k-induction showed that survivor 4 of the mutant draw changes
+nothing where register writes land two or more cycles apart
+(``release_1_3.rst``, ``coverage.rst``).

@@ -191,6 +191,38 @@ layout is the release's byte for byte, with its sign-off run and shift IR:
 all 12 reads back passed, and the Liberty models time 79 of the 81 signal
 pins. The flash pins' slacks in func are in ``doc/integration.rst``.
 
+Rebuild and checks after the release
+------------------------------------
+
+``make signoff`` of 34528a1 (the release's sources and records) from an
+empty build folder in a clean clone, at 12 flow threads beside a CI dry run
+and the runs below: SIGNOFF OPEN with 27 checks passing, the record check
+among them (18 of 18 figures equal to the ones recorded above), open only
+the three rows of ``signoff/pending``. Routing's ``top_layer`` item, tried
+again, names the same 81 pad nets on TopMetal2, and the command's own
+figures give 0 um of wire on TopMetal1 and TopMetal2. Every own check of
+that ``make signoff`` passed. The whole target took 238 minutes, sharing
+the machine with the runs below.
+
+Checks added after the release, each run on this rebuild's netlists and
+seen to fail on a bad input:
+
+======================================= =========================================================
+check                                   result
+======================================= =========================================================
+``make check-runs-gates`` (routed       ECO 2's six runs and ``badmap_idle_read`` pass, three at a
+netlist)                                time, in 15 minutes with the build (the longest run,
+                                        ``badmap_idle_read``, 508 s)
+``make check-eco2-gates-fault``         release 1.2's RTL synthesised by the flow: the five runs
+                                        whose repairs change gates each fail first with the
+                                        message of the RTL runs; on this release's synthesised
+                                        netlist the same runs pass and the fault check fails
+``make check-end-of-block-gates``       ``end_of_block`` passes on the routed netlist in 1,770 s
+``make check-formal``                   both proofs by k-induction pass (a few seconds);
+                                        ``make check-formal-fault`` gives a counterexample for
+                                        each bad input
+======================================= =========================================================
+
 Open and unchecked
 ------------------
 
@@ -198,13 +230,15 @@ Open and unchecked
   ``top_layer`` item are open (``signoff/pending``).
 - The ECO route on release 1.2's database was stopped unfinished; its
   figures above are from the placement estimate.
-- ECO 2's runs and the idle map read run on the RTL only, not at gate
-  level; ``fail_columns`` runs at gate level on the routed netlist.
+- ECO 2's runs, the idle map read and the end of a block ran on the RTL
+  only at this release's sign-off; they ran at gate level on the rebuild
+  (above).
 - Survivor 4 of the general draw (the start-of-recording load of the frame
   length) is not seen at the pins: the load is redundant with the length
   that follows ``FRAME_LEN`` outside recordings, unless two register writes
-  land in consecutive core cycles, which one SPI write every 3.4 us or
-  more cannot do. This argument was not checked by a proof.
+  land in consecutive core cycles, which one SPI write every 3.2 us or
+  more cannot do. ``make check-formal`` proves the redundancy on the RTL
+  given that spacing (``coverage.rst``); the spacing itself is not proved.
 - Parts with tPROG over 150 us cannot sustain 40 MB/s (interface page);
   the run ``replay_header`` uses 190 to 270 us and counts the frames lost.
 - The bench's pin monitors now start at the second clock edge, since the
