@@ -192,7 +192,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_VIEW=units` | the layout picture with the units in colour and the macros and pad groups named |
 | `make floorplan-distances` | the units' distances to their pads and SRAMs on a routed database |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
-| `make signoff` | the chip from this checkout to GDS, with the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`); about two hours from an empty build folder on 15 cores; `FLOW_ECO=1` puts the timing ECO rounds ahead of the final stage |
+| `make signoff` | the chip from this checkout to GDS, with the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`); about two and a quarter hours from an empty build folder on 15 cores (the gate-level runs of `check-runs-gates` take 15 minutes of it); `FLOW_ECO=1` puts the timing ECO rounds ahead of the final stage |
 | `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour`, `check-end-of-block` | the project's own checks, each on the final database or netlist by default; `check-end-of-block` builds the testbench with Verilator and records past the end of a block (about 2 minutes) |
 | `make check-fail-columns`, `check-fail-columns-gates`, `check-eco2`, `check-runs-gates` | bench runs outside the sign-off set on the release's RTL and on the routed netlist: `FAIL_COLUMNS`, ECO 2's six runs and the idle map read |
 | `make check-end-of-block-gates` | the end of a block on the routed netlist, outside `make signoff` (about 40 minutes) |
