@@ -16,7 +16,7 @@ all: test
 # patch or a frozen source changes. ECO 1's route on release 1.1's database
 # (eco/eco.mk, eco/eco1.tcl, eco/route.tcl) is no longer built.
 RELEASE_SRC = build/release/src
-RELEASE_PATCHES = eco/fail_columns.patch eco/eco2.patch
+RELEASE_PATCHES = eco/fail_columns.patch eco/eco2.patch eco/eco3.patch
 RELEASE_TB_PATCHES = eco/fail_columns_tb.patch eco/eco2_tb.patch
 
 release-src:

@@ -1,5 +1,5 @@
 # Lamphun-SSRC, the whole chip as one level, built from the frozen RTL with
-# the patches of ECO 1 and ECO 2 (the release's sources, build/release/src)
+# the patches of ECO 1, ECO 2 and ECO 3 (the release's sources, build/release/src)
 include = ["signoff/lamphun.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
