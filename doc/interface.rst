@@ -137,7 +137,9 @@ The chip drives the forwarded clock ``pb_clk`` (the core clock divided by two,
 50% duty) while the playback domain is out of reset, and holds it low while
 the domain is in reset. ``pb_data[3:0]`` and ``pb_valid`` change just after a
 rising edge of ``pb_clk`` and are sampled by the receiver on the next rising
-edge. Each frame leaves as the sync marker 0x1ACFFC1D followed by its
+edge. As the domain leaves reset with words held, ``pb_data`` can show the
+marker's first nibble, with ``pb_valid`` low, from the edge before
+``pb_clk``'s first rise. Each frame leaves as the sync marker 0x1ACFFC1D followed by its
 ``FRAME_LEN`` bytes, high nibble first, with ``pb_valid`` high on every
 nibble of the marker and the frame. Frames may be separated by cycles with
 ``pb_valid`` low.
@@ -409,7 +411,8 @@ Start recording
    good block after its current one, for a replay, so when a column enters
    a block after which no good block is left, at a block change or by a
    replay, the recording ends there as a stop does, and a column's last
-   good block holds one stripe.
+   good block holds one stripe, or, when a replay entered it, the replayed
+   stripe and the last one.
 
 Stop recording
    Acts only once frames are being taken, so a stop written during the

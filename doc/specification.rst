@@ -724,7 +724,8 @@ Capacity
    A column has 4,096 blocks of 64 pages. It must always hold a good block
    after its current one, for a replay, so when a column enters a block
    after which no good block is left, the recording ends there as if
-   stopped, and that last block holds one stripe. From block 0 with no bad
+   stopped, and that last block holds one stripe, or, when a replay entered
+   it, the replayed stripe and the last one. From block 0 with no bad
    block a recording therefore holds at most 4,095 x 64 + 1 = 262,081
    stripes (2 GiB of frames, 53.7 s at 40 MB/s), less the bad blocks.
 
