@@ -430,12 +430,15 @@ Start and stop playback
    to start at a recording's first stripe (``REC_FIRSTc``), because frame
    boundaries are counted from the first stripe played. It ends after the
    stripe marked last, after ``PB_STRIPES`` stripes, or when no header of the
-   next stripe can be read, and then sets ``IRQ_STATUS`` bit 1. A data
-   column's header counts as read when its check passes and another data
-   column read in the same operation holds the same stripe number and
-   fields, or when it is the only one with that stripe number whose check
-   passed. A copy that is contradicted counts as an erased column, so a
-   failed page never decides a stripe's fields. When
+   next stripe can be read, and then sets ``IRQ_STATUS`` bit 1. The copies
+   of a stripe's header are the four data columns' and column 5's, which
+   holds 0x0F times the header. A data column's header counts as read when
+   its check passes and another copy read in the same operation holds the
+   same stripe number and fields, or when it is the only copy with that
+   stripe number whose check passed. A data column whose copy is
+   contradicted counts as erased. A failed page therefore decides a
+   stripe's fields only where its copy is the only one that passed, which
+   takes three data columns and column 5 lost. When
    ``PB_STRIPES`` ends inside a frame, the marker and the words of that
    frame that the played stripes hold are sent, so the last frame is shorter
    than ``FRAME_LEN``. If no header of stripe 0 can be read, no word is

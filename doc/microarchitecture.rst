@@ -383,7 +383,8 @@ Stripe manager (or reconstructor) to the flash engine
    ``op_corrected[17:0]`` (the number of sectors corrected in each column's
    page, three bits a column, column ``k`` in bits ``3k+2:3k``),
    ``op_header_ok[5:0]`` and ``op_read_header[127:0]`` (the header of the
-   lowest-numbered data column whose header check passed).
+   lowest-numbered data column whose header passed its check and the
+   agreement of playback navigation).
    The stripe manager owns the port in recording, erase and idle; the
    reconstructor owns it while ``playing`` is high.
 
@@ -459,18 +460,21 @@ For stripe ``N`` the reconstructor:
 
 1. Probes the spare area of stripe ``N+1`` at its expected place (the same
    block at the next page, or the next-block field of ``N``'s header after
-   page 63). The probe's header comes from the lowest data column whose
-   header check passes, whose stripe number is ``N+1``, and whose fields
-   equal those of another such column, or which is the only such column; a
-   column of ``PB_ERASE_MASK`` gives no header. A failed page can pass its
-   header check with wrong fields, which the other copies then outvote. If
-   that header carries a move record for
-   column ``m``, stripe ``N``'s page of ``m`` is read from the moved block,
-   and ``m`` continues from there.
+   page 63). The copies of the header are the four data columns' and
+   column 5's divided by 0x0F (each byte times 0x96), and the probe reads
+   the spare areas of the data columns and of column 5. The probe's header
+   comes from the lowest data column whose header check passes, whose
+   stripe number is ``N+1``, and whose fields equal those of another such
+   copy, or which is the only such copy. A column of ``PB_ERASE_MASK``
+   gives no copy. A failed page can pass its header check with wrong
+   fields, which the other copies then outvote. With two data columns lost
+   it meets one good data copy, and column 5's copy decides. If that
+   header carries a move record for column ``m``, stripe ``N``'s page of
+   ``m`` is read from the moved block, and ``m`` continues from there.
 2. Reads stripe ``N`` from all six columns into the buffers, with SEC-DED
    correction.
 3. Treats as erased every column with an uncorrectable sector, a failed
-   or contradicted header, a forced erasure (``PB_ERASE_MASK``) or a wrong
-   stripe number, solves up to two erasures and sends the valid words in
-   fill order.
+   header, a contradicted data column header, a forced erasure
+   (``PB_ERASE_MASK``) or a wrong stripe number in a data column, solves
+   up to two erasures and sends the valid words in fill order.
 4. Stops after the stripe marked last, or after ``PB_STRIPES`` stripes.

@@ -412,19 +412,21 @@ ECO runs
 The RTL in ``rtl/`` is locked, so each repair is a patch in ``eco/`` that
 ``make release-src`` applies with its testbench patch to a copy in
 ``build/release/src``, which the flow, the bench and sign-off read. ECO 1
-added ``FAIL_COLUMNS`` (``eco/fail_columns.patch``) and ECO 2 repairs six
-faults of release 1.2 (``eco/eco2.patch``). The sign-off bench keeps the
-twelve runs above, so ``fail_columns`` and ECO 2's runs are given to the
-sign-off command as an extra bench, which its coverage and mutants count
-but its bench and gate-level checks do not run. ``make signoff`` runs them
-on the release's RTL (``make check-fail-columns``, ``make check-eco2``)
-and on the routed netlist (``make check-fail-columns-gates``, ``make
+added ``FAIL_COLUMNS`` (``eco/fail_columns.patch``), ECO 2 repairs six
+faults of release 1.2 (``eco/eco2.patch``) and ECO 3 one of release 1.3
+(``eco/eco3.patch``). The sign-off bench keeps the twelve runs above, so
+``fail_columns`` and the ECO runs are given to the sign-off command as an
+extra bench, which its coverage and mutants count but its bench and
+gate-level checks do not run. ``make signoff`` runs them on the release's
+RTL (``make check-fail-columns``, ``make check-eco2``, ``make
+check-eco3``) and on the routed netlist (``make check-fail-columns-gates``, ``make
 check-runs-gates``). ``end_of_block`` takes about half an hour at gate
 level, so ``make check-end-of-block-gates`` runs it on the routed netlist
 outside ``make signoff``. Each of ECO 2's runs fails on release 1.2's RTL, first
 for the reason its repair removes (``make check-eco2-fault``, in CI), and
 each that changes gates fails so on release 1.2's synthesised netlist too
-(``make check-eco2-gates-fault``).
+(``make check-eco2-gates-fault``). ECO 3's run fails so on release 1.3's
+RTL (``make check-eco3-fault``, in CI).
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +485,20 @@ each that changes gates fails so on release 1.2's synthesised netlist too
        all others whole and in order.
      - a frame whose first word came in 15.8 ns before the reset is neither
        recorded nor counted
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 10
+
+   * - run
+     - what it checks
+     - fails on release 1.3 with
+   * - ``+test=header_two_lost``
+     - The recording of ``header_vote`` with 40 frames (five stripes),
+       played back three times from ``REC_FIRSTc`` with ``PB_ERASE_MASK``
+       0x06, 0x0A and 0x0C. Two data columns are then erasures, and the
+       probe of stripe 1 finds only column 0's failed page and one good
+       data copy, which differ. Each playback must return all 40 frames as
+       recorded with ``UNRECOVERABLE`` unchanged and read column 0's
+       replayed page.
+     - 8 of 40 frames played with mask 0x06, playback ended

@@ -7,9 +7,11 @@
 #   make check-fail-columns-gates the same run on the routed netlist
 #   make check-eco2               the runs of ECO 2's repairs
 #   make check-eco2-fault         the same runs on release 1.2's RTL must each fail for its own reason
-#   make check-runs-gates         ECO 2's runs and the idle map read on the routed netlist
+#   make check-runs-gates         ECO 2's and ECO 3's runs and the idle map read on the routed netlist
 #   make check-end-of-block-gates the end of a block on the routed netlist (about 40 minutes)
 #   make check-eco2-gates-fault   ECO 2's runs on release 1.2's synthesised netlist must each fail
+#   make check-eco3               the run of ECO 3's repair
+#   make check-eco3-fault         the same run on release 1.3's RTL must fail for its reason
 #   make check-badmap-read        an idle BADMAP_DATA read after a failed recording start
 
 BENCH_BUILD ?= build/bench
@@ -29,7 +31,7 @@ BENCH_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-
   --output-split-cfuncs 1000
 
 .PHONY: check-end-of-block check-end-of-block-fault check-fail-columns check-fail-columns-gates bench-gates \
-  check-eco2 check-eco2-fault check-runs-gates check-end-of-block-gates check-eco2-gates-fault check-badmap-read
+  check-eco2 check-eco2-fault check-eco3 check-eco3-fault check-runs-gates check-end-of-block-gates check-eco2-gates-fault check-badmap-read
 
 # Bench build from the RTL in folder $(1) into folder $(2)
 define bench_build
@@ -200,15 +202,15 @@ ECO2_BENCH = $(BENCH_BUILD)/eco2
 ECO2_FAULT = $(BENCH_BUILD)/eco2_release_1_2
 
 # The runs outside the sign-off set at gate level, as
-# check-fail-columns-gates runs FAIL_COLUMNS: ECO 2's six and the idle map
-# read, on the routed netlist with cell models from the kit's Liberty, in a
+# check-fail-columns-gates runs FAIL_COLUMNS: ECO 2's six, ECO 3's and the
+# idle map read, on the routed netlist with cell models from the kit's Liberty, in a
 # folder of their own; test_mode_entry there checks the pins and the return
 # to func, since the netlist has no assertion. The end of a block takes
 # about half an hour there, so check-end-of-block-gates runs it alone,
 # outside make signoff.
 check-runs-gates: release-src
 	$(MAKE) --no-print-directory bench-gates GATES_BUILD=$(BENCH_BUILD)/runs_gates \
-	  GATES_RUNS="$(ECO2_RUNS) badmap_idle_read" BENCH_TIMEOUT=1200
+	  GATES_RUNS="$(ECO2_RUNS) $(ECO3_RUNS) badmap_idle_read" BENCH_TIMEOUT=1200
 
 check-end-of-block-gates: release-src
 	$(MAKE) --no-print-directory bench-gates GATES_BUILD=$(BENCH_BUILD)/end_of_block_gates \
@@ -250,20 +252,50 @@ check-eco2: release-src
 	$(call bench_runs_pass,$(ECO2_RUNS),$(ECO2_BENCH))
 	@echo "$@: PASS, $(words $(ECO2_RUNS)) runs"
 
+# Runs $(1) of the bench in folder $(2), on the RTL of release $(3), each of
+# which must fail first with its reason $(4)_REASON_<run>
+define bench_runs_fail
+	@status=0; \
+	$(foreach run,$(1),timeout $(BENCH_TIMEOUT) $(2)/obj/bench +verilator+seed+1 +test=$(run) \
+	    +period_ns=8.474 > $(2)/$(run).log 2>&1; \
+	  first=$$(grep -m 1 -E '^BENCH FAIL|Assertion failed' $(2)/$(run).log); \
+	  if grep -q '^BENCH PASS' $(2)/$(run).log || [ -z "$$first" ]; then \
+	    echo "$@: +test=$(run) does not fail on release $(3)'s RTL"; status=1; \
+	  elif ! echo "$$first" | grep -q -F '$($(4)_REASON_$(run))'; then \
+	    echo "$@: +test=$(run) fails first for another reason: $$first"; status=1; \
+	  else echo "$@: +test=$(run) fails: $$first"; fi;) \
+	if [ $$status != 0 ]; then echo "$@: FAIL"; exit 1; fi; \
+	echo "$@: PASS, every run fails on release $(3)'s RTL for the reason expected"
+endef
+
 check-eco2-fault: release-src
 	rm -rf $(ECO2_FAULT)
 	mkdir -p $(ECO2_FAULT)
 	cp -r rtl $(ECO2_FAULT)/rtl
 	patch -s -p1 -d $(ECO2_FAULT) < eco/fail_columns.patch
 	$(call bench_build,$(ECO2_FAULT)/rtl,$(ECO2_FAULT))
-	@status=0; \
-	$(foreach run,$(ECO2_RUNS),timeout $(BENCH_TIMEOUT) $(ECO2_FAULT)/obj/bench +verilator+seed+1 +test=$(run) \
-	    +period_ns=8.474 > $(ECO2_FAULT)/$(run).log 2>&1; \
-	  first=$$(grep -m 1 -E '^BENCH FAIL|Assertion failed' $(ECO2_FAULT)/$(run).log); \
-	  if grep -q '^BENCH PASS' $(ECO2_FAULT)/$(run).log || [ -z "$$first" ]; then \
-	    echo "$@: +test=$(run) does not fail on release 1.2's RTL"; status=1; \
-	  elif ! echo "$$first" | grep -q -F '$(ECO2_REASON_$(run))'; then \
-	    echo "$@: +test=$(run) fails first for another reason: $$first"; status=1; \
-	  else echo "$@: +test=$(run) fails: $$first"; fi;) \
-	if [ $$status != 0 ]; then echo "$@: FAIL"; exit 1; fi; \
-	echo "$@: PASS, every run fails on release 1.2's RTL for the reason expected"
+	$(call bench_runs_fail,$(ECO2_RUNS),$(ECO2_FAULT),1.2,ECO2)
+
+# ECO 3's run: it passes on the release's RTL and fails on release 1.3's
+# RTL (the frozen RTL with the patches of ECO 1 and ECO 2) with this
+# testbench, first for the reason that its repair removes
+ECO3_RUNS = header_two_lost
+ECO3_REASON_header_two_lost = header_two_lost playback mask 0x06: 8 of 40 frames played
+ECO3_BENCH = $(BENCH_BUILD)/eco3
+ECO3_FAULT = $(BENCH_BUILD)/eco3_release_1_3
+
+check-eco3: release-src
+	rm -rf $(ECO3_BENCH)
+	mkdir -p $(ECO3_BENCH)
+	$(call bench_build,$(RELEASE_SRC)/rtl,$(ECO3_BENCH))
+	$(call bench_runs_pass,$(ECO3_RUNS),$(ECO3_BENCH))
+	@echo "$@: PASS, $(words $(ECO3_RUNS)) run"
+
+check-eco3-fault: release-src
+	rm -rf $(ECO3_FAULT)
+	mkdir -p $(ECO3_FAULT)
+	cp -r rtl $(ECO3_FAULT)/rtl
+	patch -s -p1 -d $(ECO3_FAULT) < eco/fail_columns.patch
+	patch -s -p1 -d $(ECO3_FAULT) < eco/eco2.patch
+	$(call bench_build,$(ECO3_FAULT)/rtl,$(ECO3_FAULT))
+	$(call bench_runs_fail,$(ECO3_RUNS),$(ECO3_FAULT),1.3,ECO3)

@@ -228,8 +228,8 @@ to = ["u_core.u_flash_bus.rx_data", "u_core.u_flash_bus.op_status"]
 reason = "read data is captured one bus cycle after RE# falls and timed by its input delay, against clk_flash_re in func (Interface, Flash port) and the capture clock in capture, and only the scan-in bound on these pins makes them asynchronous to the check"
 
 # Runs beside the design file's twelve, the most that the bench takes: the
-# FAIL_COLUMNS run, the runs of ECO 2's repairs, and an idle BADMAP_DATA
-# read after a failed recording start
+# FAIL_COLUMNS run, the runs of ECO 2's and ECO 3's repairs, and an idle
+# BADMAP_DATA read after a failed recording start
 [[extra_bench]]
 top = "lamphun_tb"
 files = ["build/release/src/tb/lamphun_tb_pkg.sv", "build/release/src/tb/instrument.sv",
@@ -237,5 +237,5 @@ files = ["build/release/src/tb/lamphun_tb_pkg.sv", "build/release/src/tb/instrum
          "build/release/src/tb/playback_receiver.sv", "build/release/src/tb/lamphun_tb.sv"]
 plusargs = ["+test=fail_columns", "+test=replay_header", "+test=header_vote", "+test=test_mode_entry",
             "+test=playback_reset", "+test=deframe_start", "+test=ingest_reset_first",
-            "+test=badmap_idle_read"]
+            "+test=header_two_lost", "+test=badmap_idle_read"]
 timescale = "1ns/1ps"
