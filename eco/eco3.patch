@@ -47,7 +47,7 @@ diff -ruN a/rtl/flash_bus.sv b/rtl/flash_bus.sv
  
    // Flash pins
    output logic                flash_we_en,
-@@ -187,25 +188,28 @@
+@@ -187,23 +188,48 @@
    // Header agreement
    // A failed page may pass its header check with wrong fields. A data column
    // with the stripe number playback wants therefore passes only where
@@ -55,39 +55,65 @@ diff -ruN a/rtl/flash_bus.sv b/rtl/flash_bus.sv
 -  // column passed, so that a stripe with three data columns lost still
 -  // keeps its place. Columns with another number keep their check result,
 -  // so that playback still sees them as another stripe.
--  logic [3:0][102:0] header_fields;
--  logic [3:0]        header_wanted;
--  logic [3:0]        header_agreed;
 +  // another copy with that number holds the same fields, or where it is the
 +  // only such copy, so that a stripe with three data columns lost still
 +  // keeps its place. Column 5's header, divided by 0x0F, is the fifth copy,
 +  // so that a failed page meeting one good copy is still outvoted when two
 +  // data columns are lost. Columns with another number keep their check
 +  // result, so that playback still sees them as another stripe.
-+  logic [4:0][102:0] header_fields;
+   logic [3:0][102:0] header_fields;
+-  logic [3:0]        header_wanted;
+-  logic [3:0]        header_agreed;
++  logic [102:0]      parity_fields;
++  logic [3:0]        parity_same;
++  logic [3:0]        parity_agrees;
++  logic              parity_wanted;
 +  logic [4:0]        header_wanted;
 +  logic [4:0]        header_agreed;
    logic              header_alone;
  
 -  assign header_wanted = seq_header_ok[3:0] & header_numbered;
 -  assign header_alone = (header_wanted & (header_wanted - 4'd1)) == 4'd0;
-+  assign header_wanted = {seq_header_ok[5], seq_header_ok[3:0]} & header_numbered;
-+  assign header_alone = (header_wanted & (header_wanted - 5'd1)) == 5'd0;
- 
+-
    always_comb begin
      for (int k = 0; k < 4; k++) begin
        header_fields[k] = {seq_header[k][103:100], seq_header[k][98:0]};
++      parity_same[k] = header_fields[k] == parity_fields;
++    end
++  end
++
++  assign parity_fields = {seq_parity_header[103:100], seq_parity_header[98:0]};
++
++  // Column 5's copy comes from across the core, so its compare is
++  // registered. Every header settles two or more core cycles before op_done,
++  // which the assertion below checks.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      parity_agrees <= 4'd0;
++      parity_wanted <= 1'b0;
++    end else begin
++      parity_agrees <= parity_same;
++      parity_wanted <= seq_header_ok[5] & header_numbered[4];
      end
 -    header_agreed = header_alone ? header_wanted : 4'd0;
-+    header_fields[4] = {seq_parity_header[103:100], seq_parity_header[98:0]};
++  end
++
++  assign header_wanted = {parity_wanted, seq_header_ok[3:0] & header_numbered[3:0]};
++  assign header_alone = (header_wanted & (header_wanted - 5'd1)) == 5'd0;
++
++  always_comb begin
 +    header_agreed = header_alone ? header_wanted : 5'd0;
      for (int j = 0; j < 4; j++) begin
--      for (int k = j + 1; k < 4; k++) begin
-+      for (int k = j + 1; k < 5; k++) begin
+       for (int k = j + 1; k < 4; k++) begin
          if (header_wanted[j] && header_wanted[k] && header_fields[j] == header_fields[k]) begin
-           header_agreed[j] = 1'b1;
+@@ -211,10 +237,14 @@
            header_agreed[k] = 1'b1;
-@@ -214,7 +218,7 @@
+         end
+       end
++      if (header_wanted[j] && parity_wanted && parity_agrees[j]) begin
++        header_agreed[j] = 1'b1;
++        header_agreed[4] = 1'b1;
++      end
      end
    end
  
@@ -96,6 +122,21 @@ diff -ruN a/rtl/flash_bus.sv b/rtl/flash_bus.sv
  
    always_comb begin
      if (op_header_ok[0]) begin
+@@ -554,6 +584,14 @@
+     end
+   end
+ 
++  // Column 5's registered compare must equal the current one at every
++  // read's op_done.
++  always @(posedge clk) begin
++    if (op_done && kind == KIND_READ) begin
++      assert (parity_agrees == parity_same && parity_wanted == (seq_header_ok[5] & header_numbered[4]));
++    end
++  end
++
+   // clk_flash must rise at the end of the core cycle with PHASE_LAST. The
+   // check starts with the first edge after reset and holds in func only: in
+   // shift and capture clk_flash is the slot-0 pulse, one in four clk edges,
 diff -ruN a/rtl/lamphun_core.sv b/rtl/lamphun_core.sv
 --- a/rtl/lamphun_core.sv
 +++ b/rtl/lamphun_core.sv
