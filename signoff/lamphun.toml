@@ -149,8 +149,9 @@ reason = "the columns' wired ready/busy has no timing at the pin (Interface, Pad
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_ingest_fifo.write_gray", "u_core.u_ingest_fifo.read_gray",
+        "u_core.u_ingest_fifo.write_bin[4]", "u_core.u_ingest_fifo.read_bin[4]",
         "u_core.u_ingest_fifo.drop_toggle"]
-reason = "the ingest FIFO's Gray pointers and dropped-frame toggle cross bit by bit through sync_cell; synthesis merges each pointer's top bit with its binary pointer's, which is equal, and since the netlist of commit 6f799cb keeps the Gray name for the merged flop"
+reason = "the ingest FIFO's Gray pointers and dropped-frame toggle cross bit by bit through sync_cell; synthesis merges each pointer's top bit with its binary pointer's, which is equal, and the merged flop keeps either name (the Gray name in the netlist of commit 6f799cb, the binary name in release 1.4's), so both top bits are listed"
 
 [[crossing]]
 scheme = "synchroniser"
