@@ -191,9 +191,9 @@ by either passes when its own items do. A failing case has its miss in
        and tWHR, and the part must have tREA of 16 ns or less.
      - the flash model's limits; func timing of the flash inputs in
        ``signoff run``
-     - fails: with tREA of 16 ns in the constraints, release 1.3's
-       sign-off misses the read capture by 0.448 ns at the slow corner, so
-       tREA of 15.5 ns is met there (``runs/release_1_3.rst``)
+     - fails: with tREA of 16 ns in the constraints, release 1.4's
+       sign-off misses the read capture by 0.072 ns at the slow corner, so
+       tREA of 15.9 ns is met there (``runs/release_1_4.rst``)
    * - C4
      - ``SOFT_RESET`` bit 3 held the SPI shift logic in reset, so the port
        could never take the write that clears it.

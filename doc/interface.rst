@@ -220,7 +220,7 @@ tCH   CE# held after WE# rises                     >= 5 ns   12.71 ns
 tRC   RE# cycle                                    >= 25 ns  25.42 ns
 tRP   RE# low                                      >= 12 ns  12.71 ns
 tREH  RE# high                                     >= 10 ns  12.71 ns
-tREA  RE# fall to read data valid                  <= 16 ns  15.5 ns (see below)
+tREA  RE# fall to read data valid                  <= 16 ns  15.9 ns (see below)
 tADL  last address WE# rise to first data WE# rise >= 70 ns  76.27 ns
 tWHR  WE# rise to RE# fall (status)                >= 80 ns  88.98 ns
 tRHW  RE# rise to WE# fall                         >= 100 ns 114.40 ns
@@ -228,9 +228,9 @@ tRHZ  RE# rise to our drivers on                   >= 100 ns 114.40 ns
 tWB   confirm WE# rise to ``fl_rb_n`` valid        <= 100 ns status read later
 ===== ============================================ ========= ====================
 
-The routed chip of release 1.3 meets tREA of 16 ns at the typical and fast
-corners, but at the slow corner only up to 15.5 ns: its sign-off misses the
-16 ns by 0.448 ns, into the status and read registers. Sustained recording
+The routed chip of release 1.4 meets tREA of 16 ns at the typical and fast
+corners, but at the slow corner only up to 15.9 ns: its sign-off misses the
+16 ns by 0.072 ns, into the read and status registers. Sustained recording
 at 40 MB/s needs tPROG of at most 150 us, since a stripe fills in 204.8 us
 and its bus operation and status read take 54.26 us. Slower parts lose
 frames, counted in ``LOST_FRAMES``.

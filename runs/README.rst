@@ -89,6 +89,10 @@ tree trial, all held        3706526-  hold                             -0.63    
 `release_1_3`_ GRT          75ac70a   route     +0.48 est. 0           not timed    0 (20 it.)                  core clock met; only the flash read capture misses (-1.25 ns est.)
 `release_1_3`_              daa7d80   sign-off  -0.448     -4.9        +0.072       0 (20 it.)       0          release 1.3: SIGNOFF OPEN, 26 pass (tREA, pads' load, top_layer)
 `release_1_3`_ rebuild      34528a1   sign-off  -0.448     -4.9        +0.072       0 (20 it.)       0          rebuilt from empty: SIGNOFF OPEN, 27 pass, record equal; gate-level runs pass
+`release_1_4`_ GRT          f2089c2   route     -0.47 est. -55.4       not timed    0 (20 it.)                  ECO 3's compare unregistered: 147 endpoints from column 5 miss; stopped
+mutants                     2eade05   RTL bench                                                                 ECO 3: 27 of 30 general, 18 of 20 control, same survivors
+`release_1_4`_ GRT          2eade05   route     +0.22 est. 0           not timed    0 (20 it.)                  compare registered: core clock met; read capture -0.79 ns est.
+`release_1_4`_              c37e7d7   sign-off  -0.072     -0.2        +0.038       0 (20 it.)       0          release 1.4: SIGNOFF FAIL, 25 pass (clock slew at 3 pins); utilization 55.21%
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -111,6 +115,7 @@ iterations on the database after hold repair. The records follow.
 .. _release_1_1: release_1_1.rst
 .. _eco1: eco1.rst
 .. _release_1_3: release_1_3.rst
+.. _release_1_4: release_1_4.rst
 .. _grt_layers: grt_layers.rst
 .. _eighth_signoff: eighth_signoff.rst
 .. _twelfth_signoff: twelfth_signoff.rst

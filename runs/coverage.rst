@@ -272,3 +272,14 @@ check-formal-fault``, both in CI). The spacing of the SPI port's writes
 rests on the interface's SCLK limit and ``spi_port``'s toggle synchroniser
 and is not proved. The sign-off command still lists the mutant as a
 survivor, since no run at the pins can show it.
+
+Release 1.4
+-----------
+
+ECO 3 adds column 5's header decoder, its registered compare and the
+run ``+test=header_two_lost`` to the extra bench. The draw did not move:
+on release 1.4's sources (CI's ``make bench`` on 2eade05, and ``make
+signoff SIGNOFF_ARGS=--record`` on release 1.4's build folder) the general
+draw caught 27 of 30 and the control draw 18 of 20, with the same
+survivors 3, 4, 22, 95 and 100, and coverage stayed at 98.3% of lines and
+96.1% of branches.

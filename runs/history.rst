@@ -135,3 +135,19 @@ the end of a block then ran at gate level on its routed netlist, and a
 proof by k-induction showed that survivor 4 of the mutant draw changes
 nothing where register writes land two or more cycles apart
 (``release_1_3.rst``, ``coverage.rst``).
+
+Release 1.4
+-----------
+
+With two data columns lost, a failed page whose header passed its check
+with wrong fields met one good data copy, neither passed the header
+agreement, and playback ended early. ECO 3 makes column 5's header,
+divided by 0x0F, a fifth copy in that agreement. Its compare first ran
+unregistered from column 5's sequencer into the navigator and missed
+setup by 0.469 ns at global route, so it is registered, with an assertion
+that the headers have settled by the end of every read. The chip was laid
+out again from the patched RTL. The core clock and hold closed and the
+flash read capture misses by less than before, but the clock tree left
+three flash output registers over the clock-slew limit and the core's
+utilization rose to 55.21%, both listed misses for the next layout
+(``release_1_4.rst``).

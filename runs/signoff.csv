@@ -18,16 +18,16 @@ eco1,wire_length_um,5.65623e+06
 lamphun,bench_fail_response_cycles,3
 lamphun,bench_fail_response_cycles_parity,3
 lamphun,bench_record_mbps,40.16
-lamphun,cell_area_um2,1.1245e+06
+lamphun,cell_area_um2,1.1508e+06
 lamphun,core_area_um2,4.60978e+06
 lamphun,die_area_um2,8.41e+06
-lamphun,excepted_endpoints,30594
+lamphun,excepted_endpoints,30600
 lamphun,exceptions,38
-lamphun,hold_slack_ns,0.072081
+lamphun,hold_slack_ns,0.037834
 lamphun,max_delays_ns,89.42
 lamphun,period_ns,8.474
-lamphun,power_mw,133.77
-lamphun,setup_slack_ns,-0.448196
-lamphun,synth_cells,101409
-lamphun,timed_endpoints,38024
-lamphun,wire_length_um,5.75901e+06
+lamphun,power_mw,134.862
+lamphun,setup_slack_ns,-0.072134
+lamphun,synth_cells,103862
+lamphun,timed_endpoints,38046
+lamphun,wire_length_um,5.97267e+06
