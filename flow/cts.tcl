@@ -303,8 +303,16 @@ puts [format "SRAM clock buffers: farthest %.0f um from its pin round the macro"
 # to two registers 400 um apart (204 ps at a sequencer's register, first
 # chip on the fitted wire estimate), so each register now gets a buffer of
 # its own beside it, which also gives it the leaves' one more stage.
+#
+# A branch net with no leaf buffer can carry registers too: in release 1.4
+# one flash-clock branch net fed six registers and a dummy load, three of
+# them 763 to 1,174 um from its driver, with up to 294.7 ps of clock slew at
+# the typical corner (runs/release_1_4.rst). On such a net each register
+# over 400 um from the driver gets its own buffer beside it as well; the
+# buffer's input takes the long wire's slew, and the register a short one.
 set straggler_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set straggler_index 0
+set straggler_reach [ord::microns_to_dbu 400]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -322,8 +330,26 @@ foreach net [$block getNets] {
       lappend registers $iterm
     }
   }
-  if {!$buffers || ![llength $registers]} {
+  if {![llength $registers]} {
     continue
+  }
+  if {!$buffers} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $straggler_reach} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set registers $far
   }
   foreach iterm $registers {
     set register [$iterm getInst]
@@ -339,7 +365,11 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
     incr straggler_index
   }
-  puts "[$net getName]: [llength $registers] registers beside $buffers buffers moved behind buffers of their own"
+  if {$buffers} {
+    puts "[$net getName]: [llength $registers] registers beside $buffers buffers moved behind buffers of their own"
+  } else {
+    puts "[$net getName]: [llength $registers] registers over 400 um from the driver moved behind buffers of their own"
+  }
 }
 
 # Clock nets over the fanout limit

@@ -46,6 +46,17 @@ report_checks -path_delay min -from [all_inputs] -group_path_count 20 -format en
 # global route after it read 53.92% utilization, hold buffers 6.81% of cell
 # area and setup +0.51 ns on its estimate, against 54.14%, 3.4% and +0.41 ns
 # with the old chain order (review case G27, runs/fourteenth_signoff.rst).
+#
+# In shift the steps need little: on release 1.4's placement the worst of
+# the 3,770 endpoints under the margin stood 0.051 ns short of it at the
+# fast corner, and the session gave each an sg13g2_dlygate4sd3_1 (16.33 um2,
+# about 0.4 ns there), 61,560 um2 in all, which with ECO 3's logic took the
+# core to 55.21% against 53% +/- 2 points (runs/release_1_4.rst). So shift
+# repairs with buffers alone, as the global-route hold sessions of capture
+# do (flow/grt_hold_fast.tcl); an sg13g2_buf_1 is 7.26 um2.
+if {$test_mode eq "shift"} {
+  set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
 repair_timing -hold -hold_margin 0.2 -max_utilization 72 -max_buffer_percent 12
 global_connect
 detailed_placement
