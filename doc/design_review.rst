@@ -191,9 +191,9 @@ by either passes when its own items do. A failing case has its miss in
        and tWHR, and the part must have tREA of 16 ns or less.
      - the flash model's limits; func timing of the flash inputs in
        ``signoff run``
-     - fails: with tREA of 16 ns in the constraints, release 1.4's
-       sign-off misses the read capture by 0.072 ns at the slow corner, so
-       tREA of 15.9 ns is met there (``runs/release_1_4.rst``)
+     - fails: with tREA of 16 ns in the constraints, release 1.5's
+       sign-off misses the read capture by 0.307 ns at the slow corner, so
+       tREA of 15.6 ns is met there (``runs/release_1_5.rst``)
    * - C4
      - ``SOFT_RESET`` bit 3 held the SPI shift logic in reset, so the port
        could never take the write that clears it.
@@ -572,6 +572,25 @@ by either passes when its own items do. A failing case has its miss in
        a 12% hold buffer cap (``runs/fourteenth_signoff.rst``).
      - electrical in ``signoff run``
      - passes, fifteenth run
+   * - G28
+     - The tree left three flash output registers 763 to 1,174 um down a
+       clock branch net with no leaf buffer, with up to 294.7 ps of clock
+       slew at the typical corner against 150 ps (release 1.4).
+     - serious
+     - On a clock net with no leaf buffer, each register over 400 um from
+       the driver gets a buffer of its own beside it (``flow/cts.tcl``,
+       ``runs/release_1_5.rst``).
+     - clocks in ``signoff run``
+     - passes, release 1.5 (146.0 ps at most)
+   * - G29
+     - Utilization 55.21% against 53% with the project's 2 points, after
+       ECO 3's logic and one delay cell on each of 3,770 scan steps
+       (release 1.4).
+     - serious
+     - The shift mode's hold sessions repair with buffers alone
+       (``flow/repair_test_hold.tcl``, ``runs/release_1_5.rst``).
+     - ``make check-utilization``, ``make check-hold-share``
+     - passes, release 1.5 (54.66%, hold buffers 4.86%)
    * - T1
      - Turned, every buffer read still passes the arbiter near the hub, so a
        column 2 read runs about 1.3 mm against 0.5 mm straight out.

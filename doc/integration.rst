@@ -10,11 +10,11 @@ seen at each pin and register is specified on the interface page, and the
 notes do not repeat it.
 
 The timing and power figures quoted here come from the sign-off run of
-release 1.4 (runs record *Release 1.4: ECO 3, laid out again*, ``make
-signoff`` from an empty build folder), whose build folder also made the
-hand-off views. Release 1.4 is laid out from the frozen RTL with the
-patches of ECO 1, ECO 2 and ECO 3. Its pads, pins, floorplan and outline
-are those of releases 1.1 to 1.3.
+release 1.5 (runs record *Release 1.5: the clock tree's far registers and
+the scan steps' hold buffers*, ``make signoff`` from an empty build
+folder), whose build folder also made the hand-off views. Release 1.5 is
+laid out from the frozen RTL with the patches of ECO 1, ECO 2 and ECO 3.
+Its pads, pins, floorplan and outline are those of releases 1.1 to 1.4.
 
 Pads
 ----
@@ -146,7 +146,7 @@ selects, CLE, ALE and WP# stay inside their tables, which reach 30 pF. A
 board that keeps the load at each ``fl_io`` pin to 9.6 pF, the pad
 included, is inside the tables.
 
-The worst slacks at the flash pins in func in release 1.4 are given below,
+The worst slacks at the flash pins in func in release 1.5 are given below,
 at 10 pF, with the release's netlist, SPEF and SDC as ``make
 handoff-views`` reads them back (OpenSTA with the constraints' 5% on-chip
 variation; sign-off's own figures differ from these by up to 0.07 ns).
@@ -157,12 +157,12 @@ data to tDS of 10 ns and tDH of 5 ns (interface page, Flash port).
 ============================ ============================ ============================ ============================
 setup, pins to chip          hold, pins to chip           setup, chip to pins          hold, chip to pins
 ============================ ============================ ============================ ============================
--0.137 (slow), ``fl_io4[6]`` +1.987 (fast), ``fl_io3[3]`` +1.419 (slow), ``fl_io5[7]`` +2.374 (slow), ``fl_io2[5]``
+-0.366 (slow), ``fl_io1[2]`` +2.049 (fast), ``fl_io3[2]`` +1.245 (slow), ``fl_io4[0]`` +2.833 (slow), ``fl_io2[5]``
 ============================ ============================ ============================ ============================
 
 Slacks are in ns. The read capture misses tREA of 16 ns at the slow corner
-(sign-off: -0.072 ns into the bus engine's read register), so at that
-corner the chip reads parts with tREA up to 15.9 ns, and the board's and
+(sign-off: -0.307 ns into the bus engine's read register), so at that
+corner the chip reads parts with tREA up to 15.6 ns, and the board's and
 the parts' read timing must leave that. In shift and capture the flash
 pins carry the tester's budgets and meet setup and hold in sign-off.
 
@@ -379,9 +379,9 @@ case       power                              conditions                        
 ========== ================================== ======================================== ========================
 recording  134.9 mW: clock network 41.7,      the testbench's sustained workload       sign-off power check,
            sequential 33.4, combinational     (40.16 MB/s), typical corner (1.2 V,     release run
-           1.8, SRAMs 3.2 and pad cells       25 C), routed chip, 10 pF on every
+           1.7, SRAMs 3.2 and pad cells       25 C), routed chip, 10 pF on every
            54.9 mW                            output
-scan shift 52.0 mW in cells and SRAMs, pads   vectorless, every scan flop and scan     ``make check-shift-ir``
+scan shift 51.4 mW in cells and SRAMs, pads   vectorless, every scan flop and scan     ``make check-shift-ir``
            left out                           input changing 0.5 times a 40 ns frame,  on the release run's
                                               typical corner                           routed chip
 ========== ================================== ======================================== ========================
@@ -393,10 +393,10 @@ the core grid in both cases is given below.
 ============================= ====== ======= ======== ============== ================================================
 case                          supply drop    of 1.2 V limit          source
 ============================= ====== ======= ======== ============== ================================================
-recording at its power        VDD    4.12 mV 0.34%    1.6% (19.2 mV) sign-off IR check, release run
+recording at its power        VDD    4.13 mV 0.34%    1.6% (19.2 mV) sign-off IR check, release run
 recording at its power        VSS    4.35 mV 0.36%    1.6% (19.2 mV) sign-off IR check, release run
-shift at 1.25 times its power VDD    3.39 mV 0.28%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
-shift at 1.25 times its power VSS    3.52 mV 0.29%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
+shift at 1.25 times its power VDD    3.41 mV 0.28%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
+shift at 1.25 times its power VSS    3.49 mV 0.29%    2% (24 mV)     ``make check-shift-ir``, release run's routed chip
 ============================= ====== ======= ======== ============== ================================================
 
 The two limits are the specification's 2% at 1.25 times the power. For a
@@ -423,7 +423,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from one routed
-database and its GDS. Release 1.4's views were written by ``make
+database and its GDS. Release 1.5's views were written by ``make
 handoff-views`` from its build folder, after its sign-off. All 12 reads
 back passed, and the Liberty models time 79 of the 81 signal pins.
 
@@ -486,13 +486,15 @@ Sign-off covers the modes func, shift and capture at three corners, slow
 What is open
 ------------
 
-The chip is not signed off. The sign-off run of release 1.4 (runs record
-*Release 1.4: ECO 3, laid out again*) ended SIGNOFF FAIL with 25 checks
-passing, failed on the clock slew at three registers (below). DRC and LVS
-are clean, no net is over the antenna ratio, and hold is met in every mode
-at every corner. Setup is met everywhere but at the flash read capture in
-func at the slow corner, which misses the interface's tREA of 16 ns by
-0.072 ns (section Flash pins at the board load). Its worst slacks, with
+The chip is not signed off. The sign-off run of release 1.5 (runs record
+*Release 1.5: the clock tree's far registers and the scan steps' hold
+buffers*) ended SIGNOFF OPEN
+with 26 checks passing. DRC and LVS are clean, no net
+is over the antenna ratio, no register clock pin is over the clock-slew
+limit, and hold is met in every mode at every corner. Setup is met
+everywhere but at the flash read capture in func at the slow corner,
+which misses the interface's tREA of 16 ns by 0.307 ns (section Flash
+pins at the board load). Its worst slacks, with
 extracted parasitics and 5% on-chip variation, are:
 
 ======= ======== ======== ======== ======== ======== ========
@@ -500,9 +502,9 @@ mode    setup,   setup,   setup,   hold,    hold,    hold,
         slow     typical  fast     slow     typical  fast
         (ns)     (ns)     (ns)     (ns)     (ns)     (ns)
 ======= ======== ======== ======== ======== ======== ========
-func    -0.072   +1.739   +1.924   +0.404   +0.242   +0.118
-shift   +2.636   +4.925   +5.000   +0.395   +0.183   +0.050
-capture +3.026   +4.130   +4.486   +0.404   +0.193   +0.038
+func    -0.307   +1.652   +1.862   +0.337   +0.220   +0.116
+shift   +2.708   +4.778   +4.927   +0.337   +0.220   +0.118
+capture +2.898   +4.146   +4.496   +0.337   +0.167   +0.050
 ======= ======== ======== ======== ======== ======== ========
 
 - The bidirectional pads' outside pins carry the 10 pF board load and the
@@ -511,13 +513,8 @@ capture +3.026   +4.130   +4.486   +0.404   +0.193   +0.038
 - The routing check counts the 81 pad nets as above Metal5 because of the
   pads' own TopMetal2 pins, which is a fault of the check. No routed wire is
   above Metal5.
-- The core clock's worst setup in func at the slow corner is +0.084 ns;
-  the -0.072 ns above is the flash read capture alone.
-- Three output registers of the flash data pins (``fl_io4[6]``,
-  ``fl_io4[7]`` and ``fl_io3[0]``) see 294.7, 293.5 and 199.1 ps of clock
-  slew at the typical corner, against 150 ps, since the clock tree left
-  them on a branch net with no leaf buffer. Their paths meet setup and
-  hold. The next layout mends the tree.
+- The core clock's worst setup in func at the slow corner is +0.365 ns;
+  the -0.307 ns above is the flash read capture alone.
 - Capture mode has not been simulated at gate level, and the shift
   simulation has no cell delays.
 - Power has not been reported per supply, so the split between VDD and

@@ -860,11 +860,11 @@ CLE, ALE, CE#)       the pin: max 10 ns        the data path against the strobe 
                      (tDS), min -5 ns (tDH);   through about 4 ns of pad at 10 pF
                      the limit asks 3.8 ns
 flash inputs         against RE# falling at    captured 25.42 ns after RE# falls inside; RE#
-                     the pin: max 16 ns        reaches the pin 9.6 ns after its clock edge at
+                     the pin: max 16 ns        reaches the pin 9.5 ns after its clock edge at
                      (tREA), min 0 ns;         the slow corner (tree, gate and pad), and with
-                     the limit asks 4.2 ns     tREA, the input pad and a hold delay cell the
-                                               capture misses by 0.072 ns there in release 1.4's
-                                               sign-off, so parts up to tREA 15.9 ns are read
+                     the limit asks 4.2 ns     tREA, the input pad and the wire to the engine the
+                                               capture misses by 0.307 ns there in release 1.5's
+                                               sign-off, so parts up to tREA 15.6 ns are read
 ingest               0 to 4.5 ns after an      5.5 ns of setup window; since data may change at
                      ``in_clk`` rise           the edge, the ``in_clk`` insertion (pad and tree)
                                                needs matching delay on ``in_data`` (hold repair)

@@ -93,6 +93,10 @@ tree trial, all held        3706526-  hold                             -0.63    
 mutants                     2eade05   RTL bench                                                                 ECO 3: 27 of 30 general, 18 of 20 control, same survivors
 `release_1_4`_ GRT          2eade05   route     +0.22 est. 0           not timed    0 (20 it.)                  compare registered: core clock met; read capture -0.79 ns est.
 `release_1_4`_              c37e7d7   sign-off  -0.072     -0.2        +0.038       0 (20 it.)       0          release 1.4: SIGNOFF FAIL, 25 pass (clock slew at 3 pins); utilization 55.21%
+`release_1_5`_ trial        314efde+  tree                                                                      far-register pass and shift hold on 1.4's databases: 7 registers buffered; 4,648 buffers for 3,770 delay cells
+`release_1_5`_ GRT          314efde   route     +0.37 est. 0           not timed    0                           tree's far registers buffered: core clock met; read capture -0.76 ns est.
+`release_1_5`_              314efde   sign-off  -0.307     -0.9        +0.050       0                0          release 1.5: SIGNOFF FAIL, 25 pass (clocks: the old pending row alone); utilization 54.66%
+`release_1_5`_ record       284015f   sign-off  -0.307     -0.9        +0.050       0                0          release 1.5, row removed: SIGNOFF OPEN, 26 pass (tREA, pads' load, top_layer)
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -116,6 +120,7 @@ iterations on the database after hold repair. The records follow.
 .. _eco1: eco1.rst
 .. _release_1_3: release_1_3.rst
 .. _release_1_4: release_1_4.rst
+.. _release_1_5: release_1_5.rst
 .. _grt_layers: grt_layers.rst
 .. _eighth_signoff: eighth_signoff.rst
 .. _twelfth_signoff: twelfth_signoff.rst

@@ -283,3 +283,13 @@ signoff SIGNOFF_ARGS=--record`` on release 1.4's build folder) the general
 draw caught 27 of 30 and the control draw 18 of 20, with the same
 survivors 3, 4, 22, 95 and 100, and coverage stayed at 98.3% of lines and
 96.1% of branches.
+
+Release 1.5
+-----------
+
+Release 1.5 changes only the flow, so its sources are release 1.4's. Its
+sign-off (``make signoff SIGNOFF_ARGS=--record`` on its build folder, and
+``signoff run --record`` again at 284015f) gave the same draw, 27 of 30
+and 18 of 20 with the same survivors, and the same coverage.
+``make check-end-of-block-gates`` passed on its routed netlist, so the
+block change now runs at gate level on this release too.

@@ -151,3 +151,14 @@ flash read capture misses by less than before, but the clock tree left
 three flash output registers over the clock-slew limit and the core's
 utilization rose to 55.21%, both listed misses for the next layout
 (``release_1_4.rst``).
+
+Release 1.5
+-----------
+
+Release 1.4's RTL was laid out again with two changes of the flow. The
+tree stage now gives a register far down a clock net with no leaf buffer
+a buffer of its own, which brought every register clock pin under the
+clock-slew limit, and the shift mode's hold sessions repair the scan
+steps with buffers instead of delay cells, which brought the core from
+55.21% to 54.66%. The flash read capture still misses tREA of 16 ns at the
+slow corner, by 0.307 ns (``release_1_5.rst``).

@@ -18,16 +18,16 @@ eco1,wire_length_um,5.65623e+06
 lamphun,bench_fail_response_cycles,3
 lamphun,bench_fail_response_cycles_parity,3
 lamphun,bench_record_mbps,40.16
-lamphun,cell_area_um2,1.1508e+06
+lamphun,cell_area_um2,1.12596e+06
 lamphun,core_area_um2,4.60978e+06
 lamphun,die_area_um2,8.41e+06
 lamphun,excepted_endpoints,30600
 lamphun,exceptions,38
-lamphun,hold_slack_ns,0.037834
+lamphun,hold_slack_ns,0.049759
 lamphun,max_delays_ns,89.42
 lamphun,period_ns,8.474
-lamphun,power_mw,134.862
-lamphun,setup_slack_ns,-0.072134
+lamphun,power_mw,134.883
+lamphun,setup_slack_ns,-0.307395
 lamphun,synth_cells,103862
 lamphun,timed_endpoints,38046
-lamphun,wire_length_um,5.97267e+06
+lamphun,wire_length_um,5.96704e+06

@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of release 1.4, units in colour, macros and pad groups named](runs/routed.png)
+![Routed chip of release 1.5, units in colour, macros and pad groups named](runs/routed.png)
 
 The flip-flops are coloured by unit (the flat netlist names its gates by
 number, so they stay grey): green, column sequencers 0 and 1; yellow,
@@ -26,74 +26,67 @@ pads and SRAMs.
 
 | release | built by `make signoff` in a clean clone of | verdict | record |
 |---|---|---|---|
+| 1.5 | commit 284015f: release 1.4's RTL laid out again with the tree stage's far registers buffered and the scan steps' hold repaired with buffers | SIGNOFF OPEN, 26 checks pass; open the flash read capture at tREA 16 ns (setup -0.307 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes | `runs/release_1_5.rst` |
 | 1.4 | commit c37e7d7: the frozen RTL with ECO 1, ECO 2 and ECO 3, laid out again | SIGNOFF FAIL, 25 checks pass; failed the clock slew at three registers of one flash clock net (294.7 ps against 150 ps at the typical corner, a listed miss); open the flash read capture at tREA 16 ns (setup -0.072 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes but utilization (55.21%, a listed miss) | `runs/release_1_4.rst` |
 | 1.3 | commit daa7d80: the frozen RTL with ECO 1 and ECO 2, laid out again | SIGNOFF OPEN, 26 checks pass; open the flash read capture at tREA 16 ns (setup -0.448 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes | `runs/release_1_3.rst` |
 | 1.2 | commit 9af4228: ECO 1 (`FAIL_COLUMNS`) on release 1.1's routed database, every wire kept but 256 nets | SIGNOFF OPEN, 28 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row), as release 1.1; frozen and goals pass; every own check passes | `runs/eco1.rst` |
 | 1.1 | commit c7e2999 | SIGNOFF OPEN, 28 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row); `--release` fails on those two alone; every own check passes | `runs/release_1_1.rst` |
 | 1.0 | commit 0ab6340 | SIGNOFF OPEN, 25 checks pass; setup, hold, slew, clock slew and the pads' load open; two own checks fail | `runs/release_1_0.rst` |
 
-The chip is **not signed off**: only SIGNOFF PASS is. Release 1.4 is the
-latest chip. It repairs a fault of release 1.3 in playback's choice of a
-stripe's header and is laid out again from the frozen RTL with the patches
-of ECO 1, ECO 2 and ECO 3 (`runs/release_1_4.rst`), and its build folder
-gave the hand-off views (`make handoff-views`, `doc/integration.rst`). It
-reads flash parts with tREA up to 15.9 ns at the slow corner, short of the
-interface's 16 ns. Its clock tree leaves three output registers of the
-flash data pins over the clock-slew limit, which the next layout must mend
-before the chip is taped out. To rebuild it, run `make signoff` in a clean
-checkout of commit c37e7d7; the later commits change records, documents and
-the pending list only. How the chip got here,
+The chip is **not signed off**: only SIGNOFF PASS is. Release 1.5 is the
+latest chip: release 1.4's RTL, the frozen RTL with the patches of ECO 1,
+ECO 2 and ECO 3, laid out again so that the clock tree buffers registers
+far down a clock net and the shift mode's hold repair uses buffers, which
+mends release 1.4's clock slew and utilization misses
+(`runs/release_1_5.rst`). Its build folder gave the hand-off views
+(`make handoff-views`, `doc/integration.rst`). It reads flash parts with
+tREA up to 15.6 ns at the slow corner, short of the interface's 16 ns. To
+rebuild it, run `make signoff` in a clean checkout of commit 284015f; the
+later commits change records and documents only. How the chip got here,
 run by run, is in `runs/history.rst` and the table of runs
 (`runs/README.rst`).
 
 ## Targets and results
 
-Figures are those of release 1.4 (`runs/release_1_4.rst`, commit c37e7d7).
+Figures are those of release 1.5 (`runs/release_1_5.rst`, build of commit 314efde, signed off again at 284015f).
 
-| target | specification | release 1.4 | source |
+| target | specification | release 1.5 | source |
 |---|---|---|---|
-| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.084 ns on the core clock in `func` (column 0's header into the navigator's block register), extracted parasitics; every path but the flash read capture meets setup at every corner in every mode | sign-off slack |
-| flash read data | tREA 16 ns (interface page) | -0.072 ns at the slow corner into the read and status registers (3 endpoints), so parts with tREA up to 15.9 ns are read; met at the typical and fast corners (a listed miss) | sign-off slack |
-| flash write data | tDS 10 ns, tDH 5 ns | met: +1.480 ns of output setup at the flash pins at the slow corner | sign-off slack |
-| hold | met at every corner | +0.118 ns in `func`, +0.050 ns in `shift` and +0.038 ns in `capture` at the fast corner | sign-off slack |
-| standard cells | about 33,000 (ceiling 66,000) | 48,155 logic cells after synthesis of the patched RTL (buffers, ties and pads aside; the specification's size table gives them by unit); 70,005 placed cells without fill | sign-off size and placement |
+| core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.365 ns on the core clock in `func` (column 2's header into the navigator's block register), extracted parasitics; every path but the flash read capture meets setup at every corner in every mode | sign-off slack |
+| flash read data | tREA 16 ns (interface page) | -0.307 ns at the slow corner into the read and status registers (5 endpoints), so parts with tREA up to 15.6 ns are read; met at the typical and fast corners (a listed miss) | sign-off slack |
+| flash write data | tDS 10 ns, tDH 5 ns | met: +1.306 ns of output setup at the flash pins at the slow corner | sign-off slack |
+| hold | met at every corner | +0.116 ns in `func`, +0.118 ns in `shift` and +0.050 ns in `capture` at the fast corner | sign-off slack |
+| standard cells | about 33,000 (ceiling 66,000) | 48,155 logic cells after synthesis of the patched RTL (buffers, ties and pads aside; the specification's size table gives them by unit); 71,044 placed cells without fill | sign-off size and placement |
 | `RECON_LANES` | 2 to 4, nearest 33,000 cells | 2 | specification, size table |
 | SRAM macros, pads | 10 macros, 93 pads | 10 macros in pin-to-pin pairs along the south and north edges, 93 pads | `runs/floorplan_rows.rst` |
 | sustained recording | 40 MB/s | 40.16 MB/s, no frame lost, with the flash model's tPROG of 140 us | `+test=workload` in sign-off |
 | program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity` in sign-off |
 | testbench | every run passes, under 40 s in all | 17 of 17 bench items pass, on the RTL and both netlists; `FAIL_COLUMNS`, ECO 2's six runs, ECO 3's run and the idle map read pass on the RTL and on the routed netlist | sign-off bench and gatesim, own checks |
-| end of a block | (the bad-block rules at a block change) | passes: 131 stripes with column 0's page 63 failing, 1 move, no page lost, 1,050 frames played back; fails on control mutant 100 (`make check-end-of-block-fault`) | `make check-end-of-block` |
+| end of a block | (the bad-block rules at a block change) | passes: 131 stripes with column 0's page 63 failing, 1 move, no page lost, 1,050 frames played back, on the RTL and on the routed netlist (1,667 s); fails on control mutant 100 (`make check-end-of-block-fault`) | `make check-end-of-block` |
 | coverage | 90% of lines and branches | 98.3% of lines, 96.1% of branches | sign-off coverage, and in CI |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, counting the runs outside the sign-off bench (26 of 30 by the sign-off bench alone) | sign-off mutants |
-| utilization | 53% of the core less the keep-out | 55.21%, outside the own check's 2 points (a listed miss) | `make check-utilization` |
+| utilization | 53% of the core less the keep-out | 54.66% | `make check-utilization` |
 | die and core | square core, die 2,900 um | die 2,900 um, core 2,147.04 um square (4.610 mm2), keep-out 300 x 300 um | floorplan, `runs/core_71.rst`; goals pass |
 | scan chains | 8, lengths within 2% | 8 chains of 939 to 949 flops (1.1%), stitched in row order, every register of the patched RTL on one; every chain shifts at gate level on the routed netlist; map in `runs/scan_chains.txt` | `make check-scan` |
-| group clock balance | group means within 100 ps | 30.9 ps at the slow corner, 25.1 ps typical, 21.9 ps fast | `make check-clock-spread` |
-| hold buffers | under 8% of cell area | 7.17% | `make check-hold-share` |
-| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.39 mV (0.28%), VSS 3.52 mV (0.29%) of 1.2 V, vectorless activity | `make check-shift-ir` |
+| group clock balance | group means within 100 ps | 38.6 ps at the slow corner, 37.8 ps typical, 31.1 ps fast | `make check-clock-spread` |
+| hold buffers | under 8% of cell area | 4.86% | `make check-hold-share` |
+| static IR, shift | 2% per rail at 1.25 times the power | VDD 3.41 mV (0.28%), VSS 3.49 mV (0.29%) of 1.2 V, vectorless activity | `make check-shift-ir` |
 | static IR, recording | 1.6% at measured power (sign-off) | 4.35 mV (0.36%) at 134.9 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none, after the route's three rounds of antenna repair (475 diodes) | sign-off antenna |
-| clock slew | 150 ps | over at 3 of 7,560 register clock pins, all on one branch net of the flash clock: 294.7 ps at the output registers of `fl_io4[6]` and `fl_io4[7]` and 199.1 ps at that of `fl_io3[0]`, at the typical corner (a listed miss) | sign-off clocks |
+| antennas | no net over the ratio | none, after the route's three rounds of antenna repair (510 diodes) | sign-off antenna |
+| clock slew | 150 ps | at most 146.0 ps at the typical corner, at the output-enable register of `fl_io4`; none of the 7,560 register clock pins over | sign-off clocks |
 | electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over only at the 48 bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (a listed miss) | sign-off electrical |
-| detours | (the floorplan's routes) | 6 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
+| detours | (the floorplan's routes) | 8 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
 | sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; failed is clocks (the clock slew above, which the pending list carries from the next commit on); open are slack (the flash read capture at tREA 16 ns), electrical (the pads' load) and routing's `top_layer` item (a `tool:` row) | `signoff run`, `signoff/pending` |
 
 ## Open items
 
-The first four are the rows of `signoff/pending`, with their figures
+The first three are the rows of `signoff/pending`, with their figures
 there. The rest say what the checks leave out.
 
-- The clock tree leaves six registers on a branch net of the flash clock
-  with no leaf buffer, and the output registers of `fl_io4[6]`, `fl_io4[7]`
-  and `fl_io3[0]` see 294.7, 293.5 and 199.1 ps of clock slew at the
-  typical corner, against 150 ps. Every path through them meets setup and
-  hold. The tree stage gives a register its own buffer only on a net that
-  also feeds leaf buffers (`flow/cts.tcl`), so the next layout must take
-  far registers on any clock net as well.
-- Flash read data misses the interface's tREA of 16 ns by 0.072 ns at the
+- Flash read data misses the interface's tREA of 16 ns by 0.307 ns at the
   slow corner, into the bus engine's read and status registers, so the
-  chip reads parts with tREA up to 15.9 ns there. `constraints/func.sdc`
+  chip reads parts with tREA up to 15.6 ns there. `constraints/func.sdc`
   states the 16 ns. Capturing a core cycle later would fail hold against
   the next RE#, so the repair is a design change (a delayed capture clock
   or a slower read cycle).
@@ -108,10 +101,6 @@ there. The rest say what the checks leave out.
   overlap with no routed wire. It is a `tool:` row, and
   `make check-route-layers` stands in for it: no routed wire of the signal
   and clock nets is above Metal5.
-- Utilization is 55.21%, 0.21 points over the band of 53% +/- 2 points
-  that `make check-utilization` holds, so that own check fails on
-  release 1.4 (`runs/release_1_4.rst`). ECO 3's logic and more hold
-  buffers added 1,957 placed cells.
 - The hand-off Liberty models time 79 of the 81 signal pins, the flash and
   playback pins against `clk` from a model-only SDC, as one-cycle bounds
   without on-chip variation. `constraints/func.sdc` with the netlist and
@@ -121,6 +110,12 @@ there. The rest say what the checks leave out.
   outside the sign-off bench, which holds twelve runs at most. The sign-off command
   counts them for coverage and mutants, and the own checks run them on the
   release's RTL and on the routed netlist.
+- ECO 3's run `header_two_lost` tries column 0's failed page with data
+  columns 1 and 2, 1 and 3 or 2 and 3 lost. Other pairs of lost columns, a
+  failed page in column 5 and two failed pages in one stripe are not run.
+  Where a failed page's copy is the only one that passed its check (three
+  data columns and column 5 lost), it still decides the stripe's fields
+  (interface, Start and stop playback).
 - Sustained recording at 40 MB/s needs tPROG of at most 150 us (204.8 us a
   stripe less 54.26 us of bus and status time). With parts of 190 to
   210 us, as in the run `replay_header`, frames are lost and counted in
@@ -172,7 +167,8 @@ and sign-off read.
 Release 1.3 lays the chip out again from that copy, since ECO 2 was too
 large for a change of release 1.2's routed database (`runs/release_1_3.rst`),
 and release 1.4 does so again with ECO 3, whose first cut needed the flow's
-timing repair (`runs/release_1_4.rst`).
+timing repair (`runs/release_1_4.rst`). Release 1.5 lays out release 1.4's
+RTL again with two changes of the flow (`runs/release_1_5.rst`).
 ECO 1's patch finder, placement and route on release 1.1's routed database
 (`eco/eco.mk`, `eco/patch.py`, `eco/eco1.tcl`, `eco/route.tcl`,
 `eco/route_ring.tcl`, `signoff/eco1.toml`, `eco/design.json`) stay in the
