@@ -42,17 +42,19 @@ under the margin, the worst 0.051 ns short, and gave each an
 The shift sessions now repair with buffers alone, as the global-route hold
 sessions of capture already did (``flow/repair_test_hold.tcl``). An
 ``sg13g2_buf_1`` is 7.26 um2. Tried first on release 1.4's hold-stage
-database, the shift session at the fast corner put 4,648 buffers (+1.4%
-of design area) where it had put 3,770 delay cells (+2.6%), and both
-reached the margin.
+database (the fast session alone, without the slow one that comes before
+it in the flow), the shift session at the fast corner put 4,648 buffers
+(+1.4% of design area) where release 1.4's flow had put 3,770 delay cells
+(+2.6%), and both reached the margin.
 
 The layout
 ----------
 
 ``make flow-final flow-gds`` in a clean clone of 314efde from an empty
 build folder, at 12 flow threads, sharing the machine with a CI dry run
-for its first 45 minutes: 121 minutes. The placement is release 1.4's,
-since nothing before the tree stage changed. The shift sessions put 146
+for its first 45 minutes: 121 minutes. Nothing before the tree stage
+changed, and the detailed placement database is byte for byte release
+1.4's. The shift sessions put 146
 (slow) and 4,500 (fast) hold buffers, and the test hold stage ended at
 2,423,093 um2 of design area against 2,451,752 um2 in release 1.4. At
 global route the core clock had +0.365 ns on the estimate and the flash
