@@ -42,7 +42,7 @@ mends release 1.4's clock slew and utilization misses
 (`make handoff-views`, `doc/integration.rst`). It reads flash parts with
 tREA up to 15.6 ns at the slow corner, short of the interface's 16 ns. To
 rebuild it, run `make signoff` in a clean checkout of commit 284015f; the
-later commits change records and documents only. How the chip got here,
+later commits change records, documents and the pending list's text only. How the chip got here,
 run by run, is in `runs/history.rst` and the table of runs
 (`runs/README.rst`).
 
