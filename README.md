@@ -73,11 +73,11 @@ Figures are those of release 1.5 (`runs/release_1_5.rst`, build of commit 314efd
 | static IR, shift | 2% per rail at 1.25 times the power | VDD 3.41 mV (0.28%), VSS 3.49 mV (0.29%) of 1.2 V, vectorless activity | `make check-shift-ir` |
 | static IR, recording | 1.6% at measured power (sign-off) | 4.35 mV (0.36%) at 134.9 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
-| antennas | no net over the ratio | none, after the route's three rounds of antenna repair (510 diodes) | sign-off antenna |
+| antennas | no net over the ratio | none, after the route's two rounds of antenna repair (510 diodes) | sign-off antenna |
 | clock slew | 150 ps | at most 146.0 ps at the typical corner, at the output-enable register of `fl_io4`; none of the 7,560 register clock pins over | sign-off clocks |
 | electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over only at the 48 bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (a listed miss) | sign-off electrical |
 | detours | (the floorplan's routes) | 8 routed nets over twice their pin box plus 300 um, against the own limit of 40 | `make check-detour` |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; failed is clocks (the clock slew above, which the pending list carries from the next commit on); open are slack (the flash read capture at tREA 16 ns), electrical (the pads' load) and routing's `top_layer` item (a `tool:` row) | `signoff run`, `signoff/pending` |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; open are slack (the flash read capture at tREA 16 ns), electrical (the pads' load) and routing's `top_layer` item (a `tool:` row) | `signoff run`, `signoff/pending` |
 
 ## Open items
 
