@@ -220,7 +220,7 @@ tCH   CE# held after WE# rises                     >= 5 ns   12.71 ns
 tRC   RE# cycle                                    >= 25 ns  25.42 ns
 tRP   RE# low                                      >= 12 ns  12.71 ns
 tREH  RE# high                                     >= 10 ns  12.71 ns
-tREA  RE# fall to read data valid                  <= 16 ns  15.9 ns (see below)
+tREA  RE# fall to read data valid                  <= 16 ns  15.6 ns (see below)
 tADL  last address WE# rise to first data WE# rise >= 70 ns  76.27 ns
 tWHR  WE# rise to RE# fall (status)                >= 80 ns  88.98 ns
 tRHW  RE# rise to WE# fall                         >= 100 ns 114.40 ns
