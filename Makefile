@@ -51,14 +51,15 @@ bench-quick: release-src
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench-quick
 
 # What CI runs on every landing
-test: check-model bench check-formal check-formal-fault check-eco2 check-eco2-fault check-eco3 check-eco3-fault ci-flow ci-floorplan ci-early
+test: check-model bench check-formal check-formal-fault check-eco2 check-eco2-fault check-eco3 check-eco3-fault check-tm2-wide-space-fault \
+  ci-flow ci-floorplan ci-early
 
 # The chip from this checkout to GDS, the sign-off command and the
 # project's own checks. Every check runs, and the target fails if any did.
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/lamphun
 OWN_CHECKS = check-scan check-reset check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers \
-  check-detour check-end-of-block check-fail-columns check-fail-columns-gates check-eco2 check-eco3 check-runs-gates check-badmap-read \
+  check-tm2-wide-space check-detour check-end-of-block check-fail-columns check-fail-columns-gates check-eco2 check-eco3 check-runs-gates check-badmap-read \
   check-formal
 
 signoff: release-src flow-final flow-gds

@@ -1,8 +1,10 @@
 # Layout checks of our own on a database given by ODB: hold buffer share,
 # clock balance of the core groups, utilization, routing layers, static IR
-# in scan shift and signal net detours
+# in scan shift and signal net detours; and on the GDS given by LAYOUT_GDS,
+# the kit's rule TM2.bR
 
 ODB ?= build/flow/results/ihp-sg13g2/lamphun/base/6_final.odb
+LAYOUT_GDS ?= build/flow/results/ihp-sg13g2/lamphun/base/6_final.gds
 SPEF ?=
 FLOW_PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
 LAYOUT_CHECK_THREADS ?= 2
@@ -14,7 +16,7 @@ LAYOUT_OPENROAD = FLOW_PLATFORM=$(FLOW_PLATFORM) SPEF=$(SPEF) LAYOUT_CHECK_WORK=
   openroad -no_init -exit -threads $(LAYOUT_CHECK_THREADS)
 
 .PHONY: check-hold-share check-clock-spread check-utilization check-shift-ir check-route-layers check-detour check-layout-faults \
-  floorplan-distances
+  floorplan-distances check-tm2-wide-space check-tm2-wide-space-fault
 
 check-hold-share:
 	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/hold_share.tcl
@@ -32,6 +34,28 @@ check-utilization:
 # Stands in for the sign-off routing check's top_layer item (signoff/pending)
 check-route-layers:
 	ODB=$(ODB) $(LAYOUT_OPENROAD) $(LAYOUT_CHECKS)/route_layers.tcl
+
+# The kit's recommended rule TM2.bR, which the sign-off DRC does not flag
+# between two wide lines (see the script's head)
+TM2_CHECK = klayout -b -r $(LAYOUT_CHECKS)/tm2_wide_space.drc
+
+check-tm2-wide-space:
+	mkdir -p $(LAYOUT_CHECK_WORK)
+	$(TM2_CHECK) -rd input=$(LAYOUT_GDS) -rd top=lamphun -rd report=$(LAYOUT_CHECK_WORK)/tm2_wide_space.lyrdb
+
+# The check on two small layouts: it must fail at 4.0 um and pass at 5.0 um
+TM2_CASES = $(LAYOUT_CHECK_WORK)/tm2_cases
+
+check-tm2-wide-space-fault:
+	klayout -b -r $(LAYOUT_CHECKS)/tm2_wide_space_cases.py -rd work=$(TM2_CASES)
+	! $(TM2_CHECK) -rd input=$(TM2_CASES)/tm2_bad.gds -rd top=tm2_case -rd report=$(TM2_CASES)/tm2_bad.lyrdb \
+	  > $(TM2_CASES)/tm2_bad.log 2>&1
+	grep 'FAIL 1 TM2.bR markers' $(TM2_CASES)/tm2_bad.log
+	@echo "tm2_bad: rejected"
+	$(TM2_CHECK) -rd input=$(TM2_CASES)/tm2_edge.gds -rd top=tm2_case -rd report=$(TM2_CASES)/tm2_edge.lyrdb \
+	  > $(TM2_CASES)/tm2_edge.log 2>&1
+	grep '^PASS no TM2.bR marker' $(TM2_CASES)/tm2_edge.log
+	@echo "tm2_edge: passed"
 
 # Global-route guides, or the routed wire where there is any
 check-detour:
