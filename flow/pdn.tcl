@@ -8,13 +8,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The ring's two 18 um lines run side by side the whole length of the core,
-# so they keep 5.0 um apart: the kit's rule TM2.bR asks 5.0 um beside a
-# TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um.
-# The ring then takes 8 + 18 + 5 + 18 = 49 um of the 56 um between the core
-# and the pads.
+# The ring's two 18 um lines run side by side the whole length of the core.
+# On TopMetal2 (south and north) they keep 5.0 um apart: the kit's rule
+# TM2.bR asks 5.0 um beside a TopMetal2 line wider than 5.0 um over a
+# parallel run of more than 50 um. TopMetal1 (west and east) has no such
+# rule and stays at 4.0 um, so the via stacks that join the Metal1 rails to
+# the ring there, and the pad wires routed between them, keep their places.
+# The ring takes 8 + 18 + 5 + 18 = 49 um of the 56 um between the core and
+# the pads on the south and north, and 48 um on the west and east.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 18.0 -spacings 5.0 \
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 18.0 -spacings {5.0 4.0} \
   -core_offsets 8.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -spacing 4.0 -pitch 50.4 \
