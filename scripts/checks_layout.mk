@@ -39,9 +39,13 @@ check-route-layers:
 # between two wide lines (see the script's head)
 TM2_CHECK = klayout -b -r $(LAYOUT_CHECKS)/tm2_wide_space.drc
 
+TM2_REPORT = $(LAYOUT_CHECK_WORK)/tm2_wide_space.lyrdb
+
 check-tm2-wide-space:
 	mkdir -p $(LAYOUT_CHECK_WORK)
-	$(TM2_CHECK) -rd input=$(LAYOUT_GDS) -rd top=lamphun -rd report=$(LAYOUT_CHECK_WORK)/tm2_wide_space.lyrdb
+	rm -f $(TM2_REPORT)
+	$(TM2_CHECK) -rd input=$(LAYOUT_GDS) -rd top=lamphun -rd report=$(TM2_REPORT)
+	test -s $(TM2_REPORT) || { echo "FAIL no marker report at $(TM2_REPORT)"; exit 1; }
 
 # The check on two small layouts: it must fail at 4.0 um and pass at 5.0 um
 TM2_CASES = $(LAYOUT_CHECK_WORK)/tm2_cases
@@ -52,9 +56,11 @@ check-tm2-wide-space-fault:
 	  > $(TM2_CASES)/tm2_bad.log 2>&1
 	grep 'FAIL 1 TM2.bR markers' $(TM2_CASES)/tm2_bad.log
 	@echo "tm2_bad: rejected"
+	rm -f $(TM2_CASES)/tm2_edge.lyrdb
 	$(TM2_CHECK) -rd input=$(TM2_CASES)/tm2_edge.gds -rd top=tm2_case -rd report=$(TM2_CASES)/tm2_edge.lyrdb \
 	  > $(TM2_CASES)/tm2_edge.log 2>&1
 	grep '^PASS no TM2.bR marker' $(TM2_CASES)/tm2_edge.log
+	test -s $(TM2_CASES)/tm2_edge.lyrdb
 	@echo "tm2_edge: passed"
 
 # Global-route guides, or the routed wire where there is any

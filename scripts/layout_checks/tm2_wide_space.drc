@@ -11,6 +11,8 @@
 #
 # Run: klayout -b -r tm2_wide_space.drc -rd input=GDS -rd top=CELL -rd report=LYRDB
 # Prints the markers and ends with PASS, or raises (klayout then exits 1).
+# A failure to write the report at the end does not change klayout's exit
+# status, so the caller checks that the report exists.
 
 space_um = 5.0
 wide_um = 5.0
@@ -18,8 +20,13 @@ run_um = 50.0
 
 raise "FAIL no input GDS given" unless $input && File.file?($input)
 raise "FAIL no report path given" unless $report
+# KLayout takes a relative report path from the input's folder, so it is
+# made absolute from the working folder here. The report is written at the
+# end of the run; the make target fails if it is not there.
+report_path = File.expand_path($report)
+raise "FAIL no folder for the report #{report_path}" unless File.directory?(File.dirname(report_path))
 source($input, $top)
-report("TopMetal2 space beside a line wider than #{wide_um} um (TM2.bR)", $report)
+report("TopMetal2 space beside a line wider than #{wide_um} um (TM2.bR)", report_path)
 deep
 
 metal = input(134, 0)
