@@ -14,8 +14,10 @@ it was found:
 - F1 to F12, changes made in the first pass through the clock tree and
   routing, and V1 to V6, a review by reading only of F1 and F3
 - G1 to G27, faults read from the reports and layouts of the third to
-  fourteenth runs, and T1 to T12, a review by reading only of the trial
-  with turned macros (G1) before its run
+  fourteenth runs, G28 and G29 from release 1.4's and G30 from a check of
+  release 1.5's GDS against the kit's recommended rule TM2.bR, and T1 to
+  T12, a review by reading only of the trial with turned macros (G1)
+  before its run
 - H1 to H8, faults of the chip, its hand-off views and the repository's
   documents as they stood after the fifteenth run
 
@@ -191,9 +193,9 @@ by either passes when its own items do. A failing case has its miss in
        and tWHR, and the part must have tREA of 16 ns or less.
      - the flash model's limits; func timing of the flash inputs in
        ``signoff run``
-     - fails: with tREA of 16 ns in the constraints, release 1.5's
+     - fails: with tREA of 16 ns in the constraints, release 1.6's
        sign-off misses the read capture by 0.307 ns at the slow corner, so
-       tREA of 15.6 ns is met there (``runs/release_1_5.rst``)
+       tREA of 15.6 ns is met there (``runs/release_1_6.rst``)
    * - C4
      - ``SOFT_RESET`` bit 3 held the SPI shift logic in reset, so the port
        could never take the write that clears it.
@@ -591,6 +593,19 @@ by either passes when its own items do. A failing case has its miss in
        (``flow/repair_test_hold.tcl``, ``runs/release_1_5.rst``).
      - ``make check-utilization``, ``make check-hold-share``
      - passes, release 1.5 (54.66%, hold buffers 4.86%)
+   * - G30
+     - The core ring's two 18 um TopMetal2 lines ran 4.0 um apart along the
+       south and north edges, against the kit's recommended 5.0 um beside
+       a line wider than 5.0 um over a run of more than 50 um (TM2.bR), a
+       rule the sign-off DRC does not flag between two wide lines
+       (release 1.5).
+     - serious
+     - The ring's TopMetal2 lines lie 5.0 um apart (``flow/pdn.tcl``,
+       ``runs/release_1_6.rst``).
+     - ``make check-tm2-wide-space``, and its bad input in
+       ``make check-tm2-wide-space-fault``
+     - passes, release 1.6 (no marker; on the power-grid stage's GDS the
+       check fails on release 1.5's ring with the two markers)
    * - T1
      - Turned, every buffer read still passes the arbiter near the hub, so a
        column 2 read runs about 1.3 mm against 0.5 mm straight out.

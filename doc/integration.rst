@@ -10,11 +10,13 @@ seen at each pin and register is specified on the interface page, and the
 notes do not repeat it.
 
 The timing and power figures quoted here come from the sign-off run of
-release 1.5 (runs record *Release 1.5: the clock tree's far registers and
-the scan steps' hold buffers*, ``make signoff`` from an empty build
-folder), whose build folder also made the hand-off views. Release 1.5 is
-laid out from the frozen RTL with the patches of ECO 1, ECO 2 and ECO 3.
-Its pads, pins, floorplan and outline are those of releases 1.1 to 1.4.
+release 1.6 (runs record *Release 1.6: the core ring's TopMetal2 lines
+5.0 um apart*, ``make signoff`` in a clean clone), whose build folder also
+made the hand-off views. Release 1.6 is laid out from the frozen RTL with
+the patches of ECO 1, ECO 2 and ECO 3, as release 1.5, with the core
+ring's TopMetal2 lines 5.0 um apart; every figure of its sign-off equals
+release 1.5's. Its pads, pins, floorplan and outline are those of
+releases 1.1 to 1.5.
 
 Pads
 ----
@@ -146,7 +148,7 @@ selects, CLE, ALE and WP# stay inside their tables, which reach 30 pF. A
 board that keeps the load at each ``fl_io`` pin to 9.6 pF, the pad
 included, is inside the tables.
 
-The worst slacks at the flash pins in func in release 1.5 are given below,
+The worst slacks at the flash pins in func in release 1.6 are given below,
 at 10 pF, with the release's netlist, SPEF and SDC as ``make
 handoff-views`` reads them back (OpenSTA with the constraints' 5% on-chip
 variation; sign-off's own figures differ from these by up to 0.07 ns).
@@ -416,14 +418,16 @@ front-end fill out of an area that is obstructed on every metal layer. The
 project's utilization check fails if any cell lies in the square.
 
 The monitor itself is not part of our layout. The square meets the core's
-north and east edges, and outside them run our core power ring (TopMetal1
-and TopMetal2, from 8 um outside the core) and then the pad ring.
+north and east edges, and outside them run our core power ring (two 18 um
+lines from 8 um outside the core: TopMetal2 along the north edge, 5.0 um
+apart, out to 49 um, and TopMetal1 along the east edge, 4.0 um apart, out
+to 48 um) and then the pad ring.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from one routed
-database and its GDS. Release 1.5's views were written by ``make
+database and its GDS. Release 1.6's views were written by ``make
 handoff-views`` from its build folder, after its sign-off. All 12 reads
 back passed, and the Liberty models time 79 of the 81 signal pins.
 
@@ -486,9 +490,9 @@ Sign-off covers the modes func, shift and capture at three corners, slow
 What is open
 ------------
 
-The chip is not signed off. The sign-off run of release 1.5 (runs record
-*Release 1.5: the clock tree's far registers and the scan steps' hold
-buffers*) ended SIGNOFF OPEN
+The chip is not signed off. The sign-off run of release 1.6 (runs record
+*Release 1.6: the core ring's TopMetal2 lines 5.0 um apart*) ended SIGNOFF
+OPEN
 with 26 checks passing. DRC and LVS are clean, no net
 is over the antenna ratio, no register clock pin is over the clock-slew
 limit, and hold is met in every mode at every corner. Setup is met

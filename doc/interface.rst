@@ -228,7 +228,7 @@ tRHZ  RE# rise to our drivers on                   >= 100 ns 114.40 ns
 tWB   confirm WE# rise to ``fl_rb_n`` valid        <= 100 ns status read later
 ===== ============================================ ========= ====================
 
-The routed chip of release 1.5 meets tREA of 16 ns at the typical and fast
+The routed chip of release 1.6 meets tREA of 16 ns at the typical and fast
 corners, but at the slow corner only up to 15.6 ns: its sign-off misses the
 16 ns by 0.307 ns, into the read and status registers. Sustained recording
 at 40 MB/s needs tPROG of at most 150 us, since a stripe fills in 204.8 us

@@ -828,7 +828,17 @@ Power and IR drop
 The grid uses Metal1 rails, Metal5 straps (which also cross every SRAM's
 Metal4 supply pins) and a TopMetal1 and TopMetal2 mesh with a core ring,
 joined to four VDD and four VSS core pads, a pair near the middle of each
-side. The specification allows 2% static drop per rail at 1.25 times the
+side. The ring is two 18 um lines, VDD outside, from 8 um outside the core,
+on TopMetal2 along the south and north edges and TopMetal1 along the west
+and east. The TopMetal2 lines lie 5.0 um apart, as the kit's recommended
+rule TM2.bR asks beside a TopMetal2 line wider than 5.0 um over a run of
+more than 50 um, and the TopMetal1 lines, which have no such rule, 4.0 um.
+So the ring takes 49 um of the about 56 um between the core and the pads
+on the south and north, and 48 um on the west and east.
+``make check-tm2-wide-space`` holds the GDS to TM2.bR, since the sign-off
+DRC does not flag two wide lines side by side.
+
+The specification allows 2% static drop per rail at 1.25 times the
 power of sustained recording and, separately, of scan shift. A static drop
 scales with current, so that is 2% / 1.25 = 1.6% at the measured power, or
 19.2 mV of 1.2 V, and this is the locked limit. The chip is one level, so the
@@ -863,7 +873,7 @@ flash inputs         against RE# falling at    captured 25.42 ns after RE# falls
                      the pin: max 16 ns        reaches the pin 9.5 ns after its clock edge at
                      (tREA), min 0 ns;         the slow corner (tree, gate and pad), and with
                      the limit asks 4.2 ns     tREA, the input pad and the wire to the engine the
-                                               capture misses by 0.307 ns there in release 1.5's
+                                               capture misses by 0.307 ns there in release 1.6's
                                                sign-off, so parts up to tREA 15.6 ns are read
 ingest               0 to 4.5 ns after an      5.5 ns of setup window; since data may change at
                      ``in_clk`` rise           the edge, the ``in_clk`` insertion (pad and tree)

@@ -97,6 +97,9 @@ mutants                     2eade05   RTL bench                                 
 `release_1_5`_ GRT          314efde   route     +0.37 est. 0           not timed    0                           tree's far registers buffered: core clock met; read capture -0.76 ns est.
 `release_1_5`_              314efde   sign-off  -0.307     -0.9        +0.050       0                0          release 1.5: SIGNOFF FAIL, 25 pass (clocks: the old pending row alone); utilization 54.66%
 `release_1_5`_ record       284015f   sign-off  -0.307     -0.9        +0.050       0                0          release 1.5, row removed: SIGNOFF OPEN, 26 pass (tREA, pads' load, top_layer)
+`release_1_6`_ TM2.bR check 0703b51+  grid                                                                      own check on the grid stage's GDS: 2 markers with 1.5's ring (the kit's deck 0), none at 5.0 um
+`release_1_6`_ 5.0 um both  0703b51   sign-off  -0.431     -2.3        +0.047       0                0          TopMetal1 ring also 5.0 um apart: pad wires rerouted, 13 endpoints miss; SIGNOFF OPEN, 26 pass
+`release_1_6`_              85c7afd   sign-off  -0.307     -0.9        +0.050       0                0          release 1.6: SIGNOFF OPEN, 26 pass (tREA, pads' load, top_layer); 1.5's figures; TM2.bR check passes
 =========================== ========= ========= ========== =========== ============ ================ ========== ====================================
 
 DRC is the number of markers of the kit's deck that sign-off counts (bond pad
@@ -121,6 +124,7 @@ iterations on the database after hold repair. The records follow.
 .. _release_1_3: release_1_3.rst
 .. _release_1_4: release_1_4.rst
 .. _release_1_5: release_1_5.rst
+.. _release_1_6: release_1_6.rst
 .. _grt_layers: grt_layers.rst
 .. _eighth_signoff: eighth_signoff.rst
 .. _twelfth_signoff: twelfth_signoff.rst

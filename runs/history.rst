@@ -162,3 +162,15 @@ clock-slew limit, and the shift mode's hold sessions repair the scan
 steps with buffers instead of delay cells, which brought the core from
 55.21% to 54.66%. The flash read capture still misses tREA of 16 ns at the
 slow corner, by 0.307 ns (``release_1_5.rst``).
+
+Release 1.6
+-----------
+
+The core ring's two 18 um TopMetal2 lines ran 4.0 um apart along the south
+and north edges, against the 5.0 um that the kit's recommended rule TM2.bR
+asks beside a line wider than 5.0 um. The sign-off DRC runs the kit's
+deck, whose form of the rule never flags two wide lines side by side, so
+the project's own check now holds the GDS to it. With both ring layers at
+5.0 um the west and east via stacks moved and the pad wires routed anew,
+and the flash read capture fell to -0.431 ns; with the TopMetal2 lines
+alone at 5.0 um the route is release 1.5's (``release_1_6.rst``).

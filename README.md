@@ -9,7 +9,7 @@ rebuilt at playback. It answers a program failure by replaying the page into a
 fresh block while recording runs on at 40 MB/s. The core runs at 118 MHz at
 the slow corner, with ten SRAM macros inside a 93-pad ring.
 
-![Routed chip of release 1.5, units in colour, macros and pad groups named](runs/routed.png)
+![Routed chip of release 1.6, units in colour, macros and pad groups named](runs/routed.png)
 
 The flip-flops are coloured by unit (the flat netlist names its gates by
 number, so they stay grey): green, column sequencers 0 and 1; yellow,
@@ -26,6 +26,7 @@ pads and SRAMs.
 
 | release | built by `make signoff` in a clean clone of | verdict | record |
 |---|---|---|---|
+| 1.6 | commit 85c7afd: release 1.5 with the core ring's TopMetal2 lines 5.0 um apart, as the kit's rule TM2.bR asks | SIGNOFF OPEN, 26 checks pass, every figure release 1.5's; open the flash read capture at tREA 16 ns (setup -0.307 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes, `check-tm2-wide-space` among them | `runs/release_1_6.rst` |
 | 1.5 | commit 284015f: release 1.4's RTL laid out again with the tree stage's far registers buffered and the scan steps' hold repaired with buffers | SIGNOFF OPEN, 26 checks pass; open the flash read capture at tREA 16 ns (setup -0.307 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes | `runs/release_1_5.rst` |
 | 1.4 | commit c37e7d7: the frozen RTL with ECO 1, ECO 2 and ECO 3, laid out again | SIGNOFF FAIL, 25 checks pass; failed the clock slew at three registers of one flash clock net (294.7 ps against 150 ps at the typical corner, a listed miss); open the flash read capture at tREA 16 ns (setup -0.072 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes but utilization (55.21%, a listed miss) | `runs/release_1_4.rst` |
 | 1.3 | commit daa7d80: the frozen RTL with ECO 1 and ECO 2, laid out again | SIGNOFF OPEN, 26 checks pass; open the flash read capture at tREA 16 ns (setup -0.448 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes | `runs/release_1_3.rst` |
@@ -33,24 +34,26 @@ pads and SRAMs.
 | 1.1 | commit c7e2999 | SIGNOFF OPEN, 28 checks pass; open only the bidirectional pads' load and routing's `top_layer` (`tool:` row); `--release` fails on those two alone; every own check passes | `runs/release_1_1.rst` |
 | 1.0 | commit 0ab6340 | SIGNOFF OPEN, 25 checks pass; setup, hold, slew, clock slew and the pads' load open; two own checks fail | `runs/release_1_0.rst` |
 
-The chip is **not signed off**: only SIGNOFF PASS is. Release 1.5 is the
+The chip is **not signed off**: only SIGNOFF PASS is. Release 1.6 is the
 latest chip: release 1.4's RTL, the frozen RTL with the patches of ECO 1,
-ECO 2 and ECO 3, laid out again so that the clock tree buffers registers
-far down a clock net and the shift mode's hold repair uses buffers, which
-mends release 1.4's clock slew and utilization misses
-(`runs/release_1_5.rst`). Its build folder gave the hand-off views
-(`make handoff-views`, `doc/integration.rst`). It reads flash parts with
-tREA up to 15.6 ns at the slow corner, short of the interface's 16 ns. To
-rebuild it, run `make signoff` in a clean checkout of commit 284015f; the
-later commits change records, documents and the pending list's text only. How the chip got here,
-run by run, is in `runs/history.rst` and the table of runs
-(`runs/README.rst`).
+ECO 2 and ECO 3, laid out as in release 1.5 (the clock tree buffers
+registers far down a clock net, and the shift mode's hold repair uses
+buffers), with the core ring's TopMetal2 lines 5.0 um apart
+(`runs/release_1_6.rst`). Its route has release 1.5's via count, and its
+layout picture is byte for byte release 1.5's. Its build folder gave the hand-off
+views (`make handoff-views`, `doc/integration.rst`). It reads flash parts
+with tREA up to 15.6 ns at the slow corner, short of the interface's
+16 ns. To rebuild it, run `make signoff` in a clean checkout of commit
+85c7afd; the later commits change the TM2.bR check's report path,
+records, documents and the pending list's text only, so the flow's stages
+are the same. How the chip got here, run by run, is in
+`runs/history.rst` and the table of runs (`runs/README.rst`).
 
 ## Targets and results
 
-Figures are those of release 1.5 (`runs/release_1_5.rst`, build of commit 314efde, signed off again at 284015f).
+Figures are those of release 1.6 (`runs/release_1_6.rst`, build and sign-off of commit 85c7afd).
 
-| target | specification | release 1.5 | source |
+| target | specification | release 1.6 | source |
 |---|---|---|---|
 | core clock at the slow corner | 118 MHz (8.474 ns) | setup +0.365 ns on the core clock in `func` (column 2's header into the navigator's block register), extracted parasitics; every path but the flash read capture meets setup at every corner in every mode | sign-off slack |
 | flash read data | tREA 16 ns (interface page) | -0.307 ns at the slow corner into the read and status registers (5 endpoints), so parts with tREA up to 15.6 ns are read; met at the typical and fast corners (a listed miss) | sign-off slack |
@@ -62,7 +65,7 @@ Figures are those of release 1.5 (`runs/release_1_5.rst`, build of commit 314efd
 | sustained recording | 40 MB/s | 40.16 MB/s, no frame lost, with the flash model's tPROG of 140 us | `+test=workload` in sign-off |
 | program-failure response | 8 core cycles | 3 core cycles (data and parity column) | `+test=fail_data`, `+test=fail_parity` in sign-off |
 | testbench | every run passes, under 40 s in all | 17 of 17 bench items pass, on the RTL and both netlists; `FAIL_COLUMNS`, ECO 2's six runs, ECO 3's run and the idle map read pass on the RTL and on the routed netlist | sign-off bench and gatesim, own checks |
-| end of a block | (the bad-block rules at a block change) | passes: 131 stripes with column 0's page 63 failing, 1 move, no page lost, 1,050 frames played back, on the RTL and on the routed netlist (1,667 s); fails on control mutant 100 (`make check-end-of-block-fault`) | `make check-end-of-block` |
+| end of a block | (the bad-block rules at a block change) | passes: 131 stripes with column 0's page 63 failing, 1 move, no page lost, 1,050 frames played back, on the RTL and on the routed netlist (2,042 s); fails on control mutant 100 (`make check-end-of-block-fault`) | `make check-end-of-block` |
 | coverage | 90% of lines and branches | 98.3% of lines, 96.1% of branches | sign-off coverage, and in CI |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, counting the runs outside the sign-off bench (26 of 30 by the sign-off bench alone) | sign-off mutants |
 | utilization | 53% of the core less the keep-out | 54.66% | `make check-utilization` |
@@ -73,6 +76,7 @@ Figures are those of release 1.5 (`runs/release_1_5.rst`, build of commit 314efd
 | static IR, shift | 2% per rail at 1.25 times the power | VDD 3.41 mV (0.28%), VSS 3.49 mV (0.29%) of 1.2 V, vectorless activity | `make check-shift-ir` |
 | static IR, recording | 1.6% at measured power (sign-off) | 4.35 mV (0.36%) at 134.9 mW | sign-off IR |
 | DRC and LVS | clean | no marker of the kit's deck outside the pad cells; layout and netlist match | sign-off drc, lvs |
+| TopMetal2 beside wide lines | the kit's rule TM2.bR: 5.0 um beside a line over 5.0 um wide, over a run of more than 50 um | no marker | `make check-tm2-wide-space` |
 | antennas | no net over the ratio | none, after the route's two rounds of antenna repair (510 diodes) | sign-off antenna |
 | clock slew | 150 ps | at most 146.0 ps at the typical corner, at the output-enable register of `fl_io4`; none of the 7,560 register clock pins over | sign-off clocks |
 | electrical | Liberty's and the SDC's limits | no pin over its slew limit; capacitance over only at the 48 bidirectional pads' outside pins, 10.39 pF against tables ending at 10 pF (a listed miss) | sign-off electrical |
@@ -136,6 +140,11 @@ there. The rest say what the checks leave out.
   consecutive core cycles. `make check-formal` proves that redundancy on the
   register file and stripe manager; that the SPI port lands writes 3.2 us
   or more apart rests on the interface's SCLK limit and is not proved.
+- The sign-off DRC runs the kit's deck, whose form of the recommended rule
+  TM2.bR sees a thin TopMetal2 line beside a wide one but never two wide
+  lines side by side (`runs/release_1_6.rst`). No sign-off item fails on
+  it, so there is no pending row; `make check-tm2-wide-space` stands in
+  and holds the GDS to the rule.
 - The specification's limits leave out a few clocks and the non-flash pins
   in the test modes. `signoff/lamphun.toml` adds entries for them, each
   with its reason.
@@ -168,7 +177,9 @@ Release 1.3 lays the chip out again from that copy, since ECO 2 was too
 large for a change of release 1.2's routed database (`runs/release_1_3.rst`),
 and release 1.4 does so again with ECO 3, whose first cut needed the flow's
 timing repair (`runs/release_1_4.rst`). Release 1.5 lays out release 1.4's
-RTL again with two changes of the flow (`runs/release_1_5.rst`).
+RTL again with two changes of the flow (`runs/release_1_5.rst`), and
+release 1.6 lays it out again with the core ring's TopMetal2 lines
+5.0 um apart (`runs/release_1_6.rst`).
 ECO 1's patch finder, placement and route on release 1.1's routed database
 (`eco/eco.mk`, `eco/patch.py`, `eco/eco1.tcl`, `eco/route.tcl`,
 `eco/route_ring.tcl`, `signoff/eco1.toml`, `eco/design.json`) stay in the
@@ -185,7 +196,7 @@ tree outside the build and CI, and run as `make signoff` of commit 9af4228.
 | `constraints/` | SDC of the modes `func`, `shift` and `capture` |
 | `flow/` | ORFS synthesis settings, the project's own Tcl stages and the GDS stage |
 | `formal/` | SymbiYosys proofs on the release's RTL, with their properties |
-| `scripts/` | the project's own checks: floorplan and flow in CI, scan shift, reset, hold share, clock balance, utilization, shift IR |
+| `scripts/` | the project's own checks: floorplan and flow in CI, scan shift, reset, hold share, clock balance, utilization, shift IR, routing layers, detours, TopMetal2 spacing beside wide lines |
 | `signoff/` | the sign-off configuration, the locked limits, coverage exclusions and the pending list |
 | `doc/` | specification, interface, microarchitecture, protocol models, design review, test plan and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout picture |
@@ -202,7 +213,7 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the RTL proofs and their bad inputs (`check-formal`, `check-formal-fault`), ECO 2's runs on the release's RTL and on release 1.2's (`check-eco2`, `check-eco2-fault`), ECO 3's run on the release's RTL and on release 1.3's (`check-eco3`, `check-eco3-fault`), the flow through placement with its checks in every mode, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the CI test: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants`, the RTL proofs and their bad inputs (`check-formal`, `check-formal-fault`), ECO 2's runs on the release's RTL and on release 1.2's (`check-eco2`, `check-eco2-fault`), ECO 3's run on the release's RTL and on release 1.3's (`check-eco3`, `check-eco3-fault`), the TM2.bR check on its two small layouts (`check-tm2-wide-space-fault`), the flow through placement with its checks in every mode, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make release-src` | the release's RTL and testbench: `rtl/` and `tb/` with the ECOs' patches, in `build/release/src` (every target that reads them makes it first) |
 | `make bench` | the testbench, coverage and mutants through the sign-off command |
 | `make model` | the Murphi models (outside CI, about five minutes) |
@@ -211,10 +222,10 @@ used, with the flow platform's views of it in `$FLOW_HOME`.
 | `make floorplan-distances` | the units' distances to their pads and SRAMs on a routed database |
 | `make handoff` | after the flow to GDS, `make handoff-views`: GDS with seal ring and fill, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the scan-inserted netlist, the three modes' SDC as sign-off read them, the scan chain map, both IR results, a manifest and a read-back report, in `build/handoff` |
 | `make signoff` | the chip from this checkout to GDS, with the full sign-off run and the project's own checks, at 12 flow threads (`FLOW_THREADS`); about two and a quarter hours from an empty build folder on 15 cores (the gate-level runs of `check-runs-gates` take 15 minutes of it); `FLOW_ECO=1` puts the timing ECO rounds ahead of the final stage |
-| `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-detour`, `check-end-of-block` | the project's own checks, each on the final database or netlist by default; `check-end-of-block` builds the testbench with Verilator and records past the end of a block (about 2 minutes) |
+| `make check-scan`, `check-reset`, `check-hold-share`, `check-clock-spread`, `check-utilization`, `check-shift-ir`, `check-route-layers`, `check-tm2-wide-space`, `check-detour`, `check-end-of-block` | the project's own checks, each on the final database, GDS or netlist by default; `check-end-of-block` builds the testbench with Verilator and records past the end of a block (about 2 minutes) |
 | `make check-fail-columns`, `check-fail-columns-gates`, `check-eco2`, `check-eco3`, `check-runs-gates` | bench runs outside the sign-off set on the release's RTL and on the routed netlist: `FAIL_COLUMNS`, ECO 2's six runs, ECO 3's run and the idle map read |
 | `make check-end-of-block-gates` | the end of a block on the routed netlist, outside `make signoff` (about 40 minutes) |
 | `make check-formal` | proofs by SymbiYosys on the release's RTL (`formal/`): the load of the recording frame length at a recording's start changes nothing, given register writes two or more core cycles apart (survivor 4 of the mutant draw) |
-| `make check-function-faults`, `check-layout-faults`, `check-end-of-block-fault`, `check-eco2-fault`, `check-eco2-gates-fault`, `check-eco3-fault`, `check-formal-fault` | each own check run once on a bad input, which it must reject |
+| `make check-function-faults`, `check-layout-faults`, `check-tm2-wide-space-fault`, `check-end-of-block-fault`, `check-eco2-fault`, `check-eco2-gates-fault`, `check-eco3-fault`, `check-formal-fault` | each own check run once on a bad input, which it must reject |
 
 CI runs `.ci/run`, which installs pytest and calls `make test`.
