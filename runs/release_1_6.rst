@@ -41,8 +41,9 @@ fails with 1 marker, and the same lines 5.0 um apart with a 3.2 um line
 
 Run by hand on the GDS of the power-grid stage (``2_4_pdn``, streamed
 without fill), the check failed on the ring of release 1.5's
-``flow/pdn.tcl`` with exactly the two markers above, (347.32, 348.00) to (2,552.36, 352.00) and (347.32,
-2,551.04) to (2,552.36, 2,555.04), and passed on this release's.
+``flow/pdn.tcl`` with exactly the two markers above, (347.32, 348.00) to
+(2,552.36, 352.00) and (347.32, 2,551.04) to (2,552.36, 2,555.04), and
+passed on this release's.
 
 The ring
 --------
@@ -71,10 +72,10 @@ The layout
 ----------
 
 ``make flow-final flow-gds`` in a clean clone of 85c7afd at 12 flow
-threads, 67 minutes. Synthesis to the power grid came from a build of the
-same files in this session, and the flow ran from global placement. The
-logs of detailed placement to test hold are line for line those of the
-2bf7b7d run, and global route gave the core clock +0.365 ns and the flash
+threads, 67 minutes. Synthesis to the power grid came from another build
+folder's stages of the same files, and the flow ran from global placement.
+The logs of detailed placement, the tree, hold repair and test hold are,
+but for times and paths, line for line those of the 2bf7b7d run, and global route gave the core clock +0.365 ns and the flash
 read capture -0.758 ns on the estimate, release 1.5's figures. The detailed
 route ended with no violation, 531,756 vias as in release 1.5, and the
 layout picture drawn from the final database (``routed.png``) is byte for
@@ -94,7 +95,8 @@ Sign-off
    SIGNOFF OPEN lamphun (not signed off): 26 passed; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Every figure that the run wrote into ``signoff.csv`` equals release 1.5's,
-and the file did not change. So do the others of its report: 71,044
+and the file did not change. So do those that release 1.5's record gives:
+71,044
 placed cells, 1,125,959 um2 of cells, 5,967,038 um of wire, 531,756 vias,
 setup -0.307 ns at the slow corner on 5 endpoints (0.892 ns in all),
 core clock met at every corner, hold +0.116, +0.118 and +0.050 ns in
@@ -120,8 +122,8 @@ on the routed netlist (``make check-runs-gates``), the idle map read on
 the RTL and both proofs. ``make signoff`` ended after 78 minutes with
 no own check failed.
 
-In that run the TM2.bR check printed its result but wrote no marker
-report: KLayout took the relative report path from the GDS's folder and
+In this run and in the 2bf7b7d run's, the TM2.bR check printed its
+result but wrote no marker report: KLayout took the relative report path from the GDS's folder and
 failed to save it, without changing its exit status. The script now makes
 the path absolute, and ``make check-tm2-wide-space`` fails when no report
 is there; run by hand with the former script it failed so ("FAIL no marker

@@ -26,7 +26,7 @@ pads and SRAMs.
 
 | release | built by `make signoff` in a clean clone of | verdict | record |
 |---|---|---|---|
-| 1.6 | commit 85c7afd: release 1.5 with the core ring's TopMetal2 lines 5.0 um apart, as the kit's rule TM2.bR asks | SIGNOFF OPEN, 26 checks pass, every figure release 1.5's; open the flash read capture at tREA 16 ns (setup -0.307 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes, `check-tm2-wide-space` among them | `runs/release_1_6.rst` |
+| 1.6 | commit 85c7afd: release 1.5 with the core ring's TopMetal2 lines 5.0 um apart, as the kit's rule TM2.bR asks | SIGNOFF OPEN, 26 checks pass, every recorded figure release 1.5's; open the flash read capture at tREA 16 ns (setup -0.307 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes, `check-tm2-wide-space` among them | `runs/release_1_6.rst` |
 | 1.5 | commit 284015f: release 1.4's RTL laid out again with the tree stage's far registers buffered and the scan steps' hold repaired with buffers | SIGNOFF OPEN, 26 checks pass; open the flash read capture at tREA 16 ns (setup -0.307 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes | `runs/release_1_5.rst` |
 | 1.4 | commit c37e7d7: the frozen RTL with ECO 1, ECO 2 and ECO 3, laid out again | SIGNOFF FAIL, 25 checks pass; failed the clock slew at three registers of one flash clock net (294.7 ps against 150 ps at the typical corner, a listed miss); open the flash read capture at tREA 16 ns (setup -0.072 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes but utilization (55.21%, a listed miss) | `runs/release_1_4.rst` |
 | 1.3 | commit daa7d80: the frozen RTL with ECO 1 and ECO 2, laid out again | SIGNOFF OPEN, 26 checks pass; open the flash read capture at tREA 16 ns (setup -0.448 ns at the slow corner, a listed miss), the bidirectional pads' load and routing's `top_layer` (`tool:` row); every own check passes | `runs/release_1_3.rst` |
